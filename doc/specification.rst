@@ -1,0 +1,597 @@
+Crombec-CSI specification
+=========================
+
+Crombec-CSI evaluates multi-user CSI hypotheses for the modem's NR Type II
+reports. For each occasion it receives the channel estimates of 32 NZP
+CSI-RS ports on four receive antennas in 16 subbands, projects them onto
+eight DFT beam-ports (four beams on two polarizations), and then, for each
+hypothesis, rebuilds the co-scheduled users' effective channels, forms and
+factors the interference-plus-noise covariance per subband, and scores the
+own candidate precoders of ranks 1 and 2 by MMSE SINR per layer. The best
+candidate per rank and its per-subband SINR codes leave on the report
+stream.
+
+The block is one ASAP7 hard macro with one clock, ``clk``, at 983.04 MHz
+(period 1017.25 ps). It is implemented flat, with about 50,000 placed cells
+and eight SRAM macros. What is seen at the ports is specified in the
+interface document; this document covers the architecture, the arithmetic
+and the schedule, which the reference model in ``model/`` follows to the bit
+and to the cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingest
+     - ``csi_ingest``
+     - input registers and skid buffer, type decode, order check,
+       port-channel writes, configuration decode and write buffer,
+       descriptor bank swap, occasion state
+   * - Sequencer
+     - ``csi_sequencer``, ``csi_expand``
+     - phase and loop counters, SRAM addresses, coefficient expansion, the
+       broadcast operand, lane operations, clock-gate enables
+   * - Lanes
+     - ``csi_lane`` (``LANES`` copies)
+     - complex multiply-accumulate with a 36-bit saturating accumulator,
+       narrowing stage, local vector registers
+   * - Solver
+     - ``csi_solver``
+     - LDL\ :sup:`H` of the 4x4 covariance, L\ :sup:`-1` by forward
+       substitution, D\ :sup:`-1`
+   * - Reciprocal
+     - ``csi_recip``
+     - table seed and one Newton step, shared by the solver (phases B and C)
+       and the SINR unit (phase D), with its own clock gate
+   * - SINR and search
+     - ``csi_sinr``, ``csi_search``
+     - per-layer MMSE SINR, 0.125 dB codes, metric, best candidate per rank
+   * - Report
+     - ``csi_report``
+     - packet formatting and the output stage
+   * - Wrappers
+     - ``csi_sram``, ``csi_clock_gate``
+     - SRAM macros with registered read data, the kit's clock-gating cell
+
+``LANES`` is the only sizing parameter. It may be 3 to 6. Results do not
+depend on it, only the latency does.
+
+Memories
+--------
+
+Every macro is single-port and sits behind ``csi_sram``, which registers the
+read data beside the macro. A read requested in cycle *t* is available to the
+logic in cycle *t* + 2. SRAM contents are never reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Address
+   * - ``u_pc0``, ``u_pc1``
+     - fakeram_256x128
+     - port channel H, one word per (subband, port) holding four Rx samples;
+       even subbands in ``u_pc0``, odd in ``u_pc1``
+     - 32 x (subband / 2) + port
+   * - ``u_bd``
+     - fakeram7_64x256
+     - beam-domain channel G; one word per (half band, Rx, beam-port)
+       holding the eight subbands of the half band
+     - 32 x half band + 8 x Rx + beam-port
+   * - ``u_hd``
+     - fakeram7_128x64
+     - descriptor banks 0 and 1 of 64 words each
+     - 64 x bank + word
+   * - ``u_ld0`` to ``u_ld3``
+     - fakeram_256x64
+     - L\ :sup:`-1`, D\ :sup:`-1` and exponents; the four banks form one
+       256-bit row, two rows per (hypothesis, subband)
+     - 32 x hypothesis + 2 x subband + row
+
+A complex sample is 32 bits, with I in the low half and Q in the high half,
+each a 16-bit two's-complement number. In a ``u_pc`` word, Rx *r* occupies
+bits 32r+31 to 32r. In a ``u_bd`` word, subband slot *s* (subband 8 x half
+band + *s*) occupies bits 32s+31 to 32s.
+
+Descriptor bank
+---------------
+
+A configuration packet carries a complete bank image of 64 words. Word
+*w* of a packet is written to word *w* of the shadow bank. The active bank is
+read by the sequencer only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - occasion parameters (table below)
+   * - 1
+     - noise power sigma\ :sup:`2`, bits 31:0, unsigned, in the units of the
+       covariance (see Phase B); bits 63:32 are ignored
+   * - 2 + 3h + k
+     - precoder of co-user *k* (0 to 2) of hypothesis *h* (0 to 7)
+   * - 26 + h
+     - candidate list of hypothesis *h*
+   * - 34 + c
+     - rank-1 codebook entry *c* (0 to 7)
+   * - 42 + 2c + layer
+     - rank-2 codebook entry *c* (0 to 7), layer 0 or 1
+   * - 58 to 63
+     - not used
+
+.. list-table:: Word 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - ``hyp_count_m1``
+     - number of hypotheses minus one (1 to 8 hypotheses)
+   * - 4:3
+     - ``couser_count``
+     - co-users per hypothesis, 0 to 3
+   * - 8:5
+     - ``rank1_count``
+     - rank-1 candidates per hypothesis, 0 to 8 (9 to 15 are taken as 8)
+   * - 12:9
+     - ``rank2_count``
+     - rank-2 candidates per hypothesis, 0 to 8 (9 to 15 are taken as 8)
+   * - 18:13, 24:19, 30:25, 36:31
+     - ``beam0`` to ``beam3``
+     - DFT beam indices, 0 to 63
+   * - 63:37
+     - reserved
+     - ignored
+
+A precoder word holds, for each beam-port *b* (0 to 7), an amplitude code
+in bits 6b+2:6b and a phase code in bits 6b+5:6b+3. Bits 63:48 are ignored.
+The candidate list of hypothesis *h* holds in bits 3i+2:3i the rank-1
+codebook entry of its candidate *i*, and in bits 24+3i+2:24+3i the rank-2
+codebook entry of its candidate *i* (*i* from 0 to 7). Candidates keep their
+list position as their index in the report.
+
+Notation
+--------
+
+All arithmetic is on integers. The following operations are used
+throughout, and the model defines them once.
+
+* ``bitlen(x)`` for x >= 0 is the number of bits of x (``bitlen(0)`` = 0).
+* ``rshift_round(x, s)`` for s > 0 rounds x / 2\ :sup:`s` to the nearest
+  integer, ties away from zero: sign(x) x floor((\|x\| + 2\ :sup:`s-1`) /
+  2\ :sup:`s`). For s = 0 it is x, and for s < 0 it is x x 2\ :sup:`-s`.
+* ``sat(x, n)`` clamps x to [-2\ :sup:`n-1`, 2\ :sup:`n-1` - 1].
+* ``narrow(x, s, n)`` is ``sat(rshift_round(x, s), n)``. Every narrowing in
+  the design is a ``narrow`` with the shift and width given below; each of I
+  and Q is narrowed on its own.
+* A complex product of (a, b) and (c, d) is (ac - bd, ad + bc), computed
+  exactly. ``conj`` negates Q.
+* A lane accumulator holds I and Q as 36-bit two's-complement numbers.
+  Every addition into it is followed by ``sat(., 36)``.
+
+Lane operations
+---------------
+
+Every matrix product is a sequence of *groups* on the lanes. A group is one
+to 32 consecutive operations, each adding one complex product to the lane's
+accumulator. The first operation of a group adds to a preset instead of the
+previous value (zero, sigma\ :sup:`2`, or a vector entry shifted left by
+12). When a group ends, its accumulator is narrowed and written to a local
+register of the lane. All lanes perform the same operation in the same
+cycle, each on its own subband, with one operand that is either broadcast
+from the sequencer (a 10-bit coefficient, sign-extended) or local.
+
+A group's result can be an operand of an operation issued eight or more
+cycles after the group's last operation. The schedules below keep that
+distance. The lane pipeline (operand register, two multiplier stages,
+product register, accumulator, narrowing register, local write) fits within
+it.
+
+Phase A, beam transform
+-----------------------
+
+The DFT weight of port *p* (0 to 31) for beam-port *bp* (0 to 7) is zero
+unless the port's polarization ``p div 16`` equals ``bp div 4``. Otherwise,
+with beam index *k* = ``beam[bp mod 4]`` and *n* = ((p mod 16) x k) mod 64,
+it is the 10-bit complex number C(n) from the quarter-wave table
+
+``QW[i] = min(511, round(512 cos(2 pi i / 64)))`` for i = 0 to 16,
+
+with q = n div 16 and r = n mod 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - I
+     - Q
+   * - 0
+     - QW[r]
+     - QW[16 - r]
+   * - 1
+     - -QW[16 - r]
+     - QW[r]
+   * - 2
+     - -QW[r]
+     - -QW[16 - r]
+   * - 3
+     - QW[16 - r]
+     - -QW[r]
+
+The beam-domain channel of subband *sb*, Rx *rx* and beam-port *bp* is
+
+``G[sb][rx][bp] = narrow(sum over the 16 ports p of its polarization, in
+increasing order, of H[sb][rx][p] x C(p, bp), 13, 16)``.
+
+A *pass* covers one half band *hb* and one beam-port; passes run with
+*hb* outer and *bp* inner. In a pass the 32 (subband, Rx) pairs of the half
+band are numbered q = 4 x (sb - 8 hb) + rx and handed to the lanes in groups
+of ``LANES``: lane *l* of group *g* takes pair q = g x LANES + l, and is idle
+when q >= 32. Each group runs 16 operations, port by port. A group spans at
+most two adjacent subbands, one in each port-channel SRAM, so both SRAMs are
+read once per cycle at most. A pass takes 16 x ceil(32 / LANES) cycles, and
+the narrowed results are gathered into the four ``u_bd`` words of the pass
+while the next pass runs.
+
+Phase B, covariance
+-------------------
+
+Phase B runs in *rounds*. A round covers ``LANES`` subbands of one half
+band: in round *r* (0 to R - 1, with R_hb = ceil(8 / LANES) rounds per half
+band and R = 2 R_hb), lane *l* takes subband slot s = (r mod R_hb) x LANES +
+l of half band r div R_hb and is idle when s >= 8.
+
+Co-user precoders and candidates are expanded to 10-bit coefficients as in
+Coefficient expansion. For hypothesis *h* with K co-users (K = 0 to 3), each
+lane computes, for k = 0 to K - 1 and rx = 0 to 3,
+
+``u[k][rx] = narrow(sum over bp = 0..7 of G[sb][rx][bp] x c_k[bp], 9, 16)``
+
+as 32 groups of eight operations (k outer, rx inner, bp in each group), with
+the coefficient broadcast. It then forms the covariance, with K' = max(K, 1)
+operations per entry, in the order R00, R11, R22, R33, R10, R20, R21, R30,
+R31, R32, each entry summing over k = 0 to K - 1 in order:
+
+``R[i][j] = P + sum over k of u[k][i] x conj(u[k][j])``
+
+where the preset P is sigma\ :sup:`2` on the diagonal and zero off it. With
+K = 0 each entry is one operation with a zero product. The diagonal entries
+are kept at full width (the real part, which is never negative), the
+exponent ``e = max(0, bitlen(max(R00, R11, R22, R33)) - 15)`` is formed, and
+the normalized covariance is
+
+* ``Rn[j][j] = min(rshift_round(R[j][j], e), 32767)``
+* ``Rn[i][j] = narrow(R[i][j], e, 16)`` for i > j.
+
+Four idle cycles separate the diagonal entries from the off-diagonal ones,
+so that e is known before the first off-diagonal entry is narrowed. A round
+of phase B therefore takes ``B_round = 32 K + 10 K' + 4`` operation cycles.
+
+Phase C, factorization
+----------------------
+
+The solver factors Rn = L D L\ :sup:`H` by the column recursion below. W
+holds L x d before the division. Sums run over k in increasing order, and
+each sum is exact before its single rounding.
+
+::
+
+    for j in 0..3:
+        acc = Rn[j][j] << 12  -  sum_{k<j} Re(W[j][k] * conj(L[j][k]))
+        d[j] = rshift_round(acc, 12)
+        if d[j] < 1:  d[j] = 1, floor[j] = 1
+        if d[j] > 32767:  d[j] = 32767
+        (rm[j], p[j]) = recip(d[j])
+        for i in j+1..3:
+            acc = Rn[i][j] << 12  -  sum_{k<j} W[i][k] * conj(L[j][k])
+            W[i][j] = sat(rshift_round(acc, 12), 18)
+            L[i][j] = narrow(W[i][j] * rm[j], p[j] + 2, 16)
+
+    for each (i, j) with i > j, in the order (1,0) (2,0) (2,1) (3,0) (3,1) (3,2):
+        acc = -(L[i][j] << 12) - sum_{j<k<i} L[i][k] * Linv[k][j]
+        Linv[i][j] = narrow(acc, 12, 16)
+
+L and L\ :sup:`-1` are in units of 2\ :sup:`-12` (Q12). Re(a conj(b)) is
+the real part of the complex product, ``a.I b.I + a.Q b.Q``. A pivot below
+one LSB (zero noise with three co-users gives a zero last pivot, and zero
+noise with no co-users gives four) is floored to one and flagged, so every
+result stays defined.
+
+The solver stores, per (hypothesis, subband), L\ :sup:`-1`, rm[0..3],
+p[0..3], the exponent e and the floor flags.
+
+Reciprocal
+----------
+
+``recip(X)`` accepts an integer X >= 1 of up to 32 bits and returns a
+mantissa rm and an exponent p with 1 / X ~ rm x 2\ :sup:`-(p+14)`.
+
+::
+
+    p = bitlen(X)
+    x = rshift_round(X, p - 16)          # left shift when p < 16
+    if x == 65536:  x = 32768, p = p + 1
+    i = (x >> 8) & 127
+    y0 = SEED[i]
+    t = (1 << 31) - x * y0
+    y1 = rshift_round(y0 * rshift_round(t, 14), 16)
+    rm = min(y1, 32767)
+
+``SEED[i] = round(2^30 / (32768 + 256 i + 128))`` for i = 0 to 127 (the
+reciprocal of the middle of each table interval, 15 to 16 bits). The seed is
+within 2\ :sup:`-8` of the reciprocal, and the Newton step brings rm to
+within a few LSB of 2\ :sup:`30` / x.
+
+Phase D, search
+---------------
+
+Phase D loops over hypotheses, then rank 1 before rank 2, then candidates,
+then rounds as in phase B. Rank-1 candidates go in pairs (list positions 2i
+and 2i + 1) as the two columns of one pass. With an odd count the last pair
+has a zero second column, whose results are discarded. A rank-2 candidate
+has its two layers as the columns. One (candidate or pair, round) is an
+*item*.
+
+For each item, each active lane computes, for column c = 0, 1 and Rx i,
+
+* ``h[c][i] = narrow(sum over bp of G[sb][i][bp] x w_c[bp], 9, 16)``
+  (64 operations, groups in the order c, i; bp inner)
+* whitening: ``y[c][0] = h[c][0]``, and for i = 1 to 3,
+  ``y[c][i] = narrow((h[c][i] << 12) + sum_{k<i} Linv[i][k] x h[c][k], 12,
+  16)``, the preset being h[c][i] shifted by 12 (12 operations, in the
+  order (i, c) = (1,0) (1,1) (2,0) (2,1) (3,0) (3,1))
+* ``z[c][i] = narrow(y[c][i] x rm[i], 15 + p[i] - pmin, 16)`` with
+  ``pmin = min(p[0..3])`` (8 operations, i outer, c inner)
+* the Gram entries, ``m_ab = sum over i of conj(y[a][i]) x z[b][i]``, for
+  m00, m11 and, at rank 2 only, m01 (4 operations each, i = 0 to 3)
+
+and narrows each Gram entry to absolute units with 16 fraction bits,
+``M_ab = narrow(m_ab, e + pmin - 17, 32)`` (a left shift when the shift is
+negative). M00 and M11 take the I part. Because h and the covariance are in
+the same units, M = H\ :sup:`H` R\ :sup:`-1` H needs no further scale.
+
+Coefficient expansion
+---------------------
+
+A precoder word is expanded to eight 10-bit complex coefficients, one per
+beam-port, scaled to unit power. Amplitude code *a* (0 to 7) has the power
+PA[a] = 0, 1, 2, 4, 8, 16, 32, 64 in units of 1/64, and the amplitude
+A[a] = sqrt(PA[a] / 64). Phase code *f* (0 to 7) is the angle 2 pi f / 8.
+
+* ``E[a][f] = (round(16384 A[a] cos(pi f / 4)), round(16384 A[a] sin(pi f /
+  4)))``
+* S = sum over the eight beam-ports of PA[a], from 0 to 512
+* t is the smallest integer >= 0 with ``rshift_round(S, 2t) <= 64``, and
+  s = ``rshift_round(S, 2t)``
+* ``N1[s] = round(2048 x 8 / sqrt(s))`` and ``N2[s] = round(2048 x 8 /
+  sqrt(2 s))`` for s = 1 to 64
+* the coefficient is ``narrow(E[a][f] x N[s], 16 + t, 10)``, with N1 for
+  co-users and rank-1 candidates and N2 for the two layers of a rank-2
+  candidate
+
+A precoder with S = 0 expands to zeros. The largest single coefficient
+(one beam at full amplitude) saturates at 511 of 512.
+
+SINR and codes
+--------------
+
+From the Gram entries of a subband, the SINR in units of 2\ :sup:`-16` is
+
+* rank 1: ``SINR = M00`` for the pair's first candidate and ``M11`` for its
+  second
+* rank 2, layer 0: ``SINR0 = M00 - I(M01, M11)``; layer 1:
+  ``SINR1 = M11 - I(M01, M00)``
+
+where the interference term is
+
+::
+
+    k = max(0, bitlen(max(|M01.I|, |M01.Q|)) - 15)
+    a = narrow(M01.I, k, 16),  b = narrow(M01.Q, k, 16)
+    P = a*a + b*b
+    D = min(Mdiag + 65536, 2^31 - 1)          # 1 + m, saturating
+    (rm, p) = recip(D)
+    I = min(rshift_round(P * rm, p + 14 - 2k), 2^32 - 1)
+
+A code is an unsigned 9-bit number with SINR in dB = code / 8 - 20, so
+codes 0 and 511 stand for -20 dB and 43.875 dB. For SINR S:
+
+::
+
+    if S <= 0:  code = 0
+    else:
+        b = bitlen(S)
+        f = ((S << 7) >> b) & 63                # six bits below the leading one
+        v = (b - 17) * 6165 + LOG[f]
+        code = clamp(rshift_round(v, 8) + 160, 0, 511)
+
+with ``LOG[f] = round(256 x 80 log10(1 + (f + 0.5) / 64))`` for f = 0 to
+63, and 6165 = round(256 x 80 log10 2). An SINR of zero or below, and one
+below the range, takes code 0; one above the range takes code 511.
+
+A candidate's metric is the sum of its codes over its subbands and layers
+(16 codes at rank 1 and 32 at rank 2, at most 16,352). The best candidate of
+each rank is the one with the highest metric, and a tie goes to the lower
+list position.
+
+Schedule
+--------
+
+The schedule depends only on the occasion's counts and ``LANES``. The one
+exception is back-pressure on the report stream (see Report stalls). Cycle 0
+is the cycle after the handshake of the occasion's 512th channel beat, and
+the *report latency* is the number of cycles from that handshake to the
+handshake of the report's last beat with ``m_axis_tready`` held high.
+
+With H hypotheses, K co-users, n1 and n2 candidates, P1 = ceil(n1 / 2),
+R = 2 ceil(8 / LANES) and K' = max(K, 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - start, parameter read
+     - 4
+   * - phase A
+     - 16 x 16 x ceil(32 / LANES)
+   * - hand-off A to B
+     - 16
+   * - phases B and C, H x R slots
+     - H x R x max(32 K + 10 K' + 4, 40 LANES)
+   * - solver drain
+     - 40 (L_last - 1) + 8 + 100, with L_last the lanes active in round
+       R - 1
+   * - phase D, each hypothesis with n1 + n2 > 0
+     - 16 + R (92 P1 + 96 n2) + 16 + 32 + 2 LANES
+   * - report of the last hypothesis
+     - 1 + its beats (5 for a rank-1 block, 9 for a rank-2 block)
+
+Phases B and C run in *slots* of ``T_slot = max(B_round, 40 LANES)``
+cycles. In slot *s* the lanes compute the covariances of round *s*: the
+co-user vectors in slot cycles 0 to 32K - 1 and the covariance entries in
+the last 10 K' + 4 cycles. In slot *s* + 1 the solver takes the matrix of
+lane *l* at slot cycle 40 l + 8 and writes its two ``u_ld`` rows within 100
+cycles. One slot follows the last (the drain), in which the lanes are idle.
+
+In phase D the items of a hypothesis form a stream. Each item's 64
+h-operations run in a *period*, interleaved with the tail (whitening, z and
+Gram operations) of the previous item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period cycles
+     - after a rank-2 item
+     - after a rank-1 pair
+   * - 0 to 7
+     - h of this item
+     - h of this item
+   * - 8 to 19
+     - whitening of the previous item
+     - whitening of the previous item
+   * - 20 to 27
+     - z of the previous item
+     - z of the previous item
+   * - 28 to 35
+     - h of this item
+     - h of this item
+   * - 36 to 47
+     - m00, m11, m01 of the previous item
+     - m00, m11 of the previous item (36 to 43)
+   * - 48 to 95
+     - h of this item
+     - h of this item (44 to 91)
+
+The first period of a hypothesis holds the first item's 64 h-operations
+alone, and the last has only the last item's tail in the same positions (48
+or 44 cycles). A hypothesis therefore takes R (92 P1 + 96 n2) + 16
+operation cycles, after 16 cycles to fetch its first coefficients and G
+words and before 32 + 2 ``LANES`` cycles for the last SINR codes, the
+search and the hand-off to the report. L\ :sup:`-1` and D\ :sup:`-1` of
+each item are read from ``u_ld`` during its own h-operations. Phase D starts
+only after the solver's last write.
+
+For the largest configuration (8 hypotheses of 3 co-users, 8 candidates at
+each rank) this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 3 lanes
+     - 4 lanes
+   * - start
+     - 4
+     - 4
+   * - A
+     - 2,816
+     - 2,048
+   * - hand-off A to B
+     - 16
+     - 16
+   * - B and C
+     - 6,240
+     - 5,120
+   * - solver drain
+     - 148
+     - 228
+   * - D
+     - 55,088
+     - 36,928
+   * - last report block
+     - 15
+     - 15
+   * - report latency
+     - 64,327
+     - 44,359
+
+The bound is 70,000 cycles at three lanes, which leaves 8.1%. Five and six
+lanes are slower than four because phases B and C become solver-bound at 40
+``LANES`` cycles a round.
+
+Report stalls
+-------------
+
+The report unit holds one hypothesis's results while it sends them, and the
+search holds the hypothesis being evaluated. When a hypothesis ends while the
+report unit is still sending the previous one, the sequencer waits before
+handing it over and before starting the next hypothesis. Results are never
+overwritten before they are sent. Only back-pressure on ``m_axis_tready``
+can cause this wait, and only it moves the schedule.
+
+Clocks, gating and reset
+------------------------
+
+``clk`` is the only clock. Each lane, the solver and the reciprocal have a
+clock gate (``csi_clock_gate`` around the kit's ICGx2 cell), whose enable is
+a register set one cycle before the unit's first active cycle and cleared
+after its pipeline has drained. The reciprocal's gate is enabled while either
+the solver or the SINR unit is active. The gates' test enable is
+``scan_en``. Reset forces every gate on, so the synchronous reset reaches
+every gated flop.
+
+``rst_n`` is synchronous and active low. It is registered once, and the
+registered reset drives every control flop. Datapath pipeline registers
+without reset are qualified by reset valid flags. The minimum reset length is
+8 cycles (rst_n sampled low at 8 consecutive rising edges), which covers the
+reset register, the enable registers and the deepest unreset pipeline
+(6 stages). The effects of reset at the ports are given in the interface
+document.
+
+Unit interfaces
+---------------
+
+These are internal and not visible at the ports.
+
+* Lane to solver: each lane holds its normalized covariance (Rn diagonal as
+  four 16-bit values, six off-diagonal complex values and e) stable from
+  slot cycle 6 of the slot after it was computed to slot cycle 40 (LANES -
+  1) + 9. The sequencer pulses ``solver_take`` with the lane number, the
+  hypothesis and the subband at slot cycle 40 l + 8.
+* Solver to ``u_ld``: row 0 (bits 255:0) holds Linv10, Linv20, Linv21,
+  Linv30, Linv31, Linv32 as complex words in bits 32n+31:32n (n = 0 to 5)
+  and rm[0..3] in bits 16j+207:16j+192. Row 1 holds p[0..3] in bits
+  4j+3:4j, e in bits 20:16 and the floor flags in bits 27:24; all other
+  bits are zero. The solver writes both rows of a matrix on consecutive
+  cycles and owns the ``u_ld`` port outside phase D.
+* Reciprocal: a request (X, valid) is accepted every cycle and answered
+  after a fixed latency of 4 cycles. The solver drives it outside phase D,
+  the SINR unit inside.
+* Lane to SINR: at the end of each item's tail each lane presents M00,
+  M11, M01 and its subband's floor flags, with the item's rank, candidate
+  index, round and a last-round flag from the sequencer, and holds them for
+  at least 40 cycles.
+* Search to report: at the end of a hypothesis the search offers the
+  hypothesis number, per rank the best list position, metric and codes, and
+  the OR of the floor flags; the report accepts when its buffer is free.

@@ -1,0 +1,71 @@
+// Single-port SRAM wrapper with its read data registered beside the macro.
+module csi_sram #(
+  parameter int DEPTH = 256,
+  parameter int WIDTH = 128
+) (
+  input  logic                     clk,
+  input  logic                     request,      // read or write this cycle
+  input  logic                     write,
+  input  logic [$clog2(DEPTH)-1:0] address,
+  input  logic [WIDTH-1:0]         write_data,
+  output logic [WIDTH-1:0]         read_data     // two cycles after a read request
+);
+
+  logic [WIDTH-1:0] macro_data;
+  logic             read_pending;
+
+  // MACRO
+  generate
+    if (DEPTH == 256 && WIDTH == 128) begin : g_pc
+      fakeram_256x128 u_macro (
+        .clk     (clk),
+        .ce_in   (request),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (macro_data)
+      );
+    end else if (DEPTH == 64 && WIDTH == 256) begin : g_bd
+      fakeram7_64x256 u_macro (
+        .clk     (clk),
+        .ce_in   (request),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (macro_data)
+      );
+    end else if (DEPTH == 128 && WIDTH == 64) begin : g_hd
+      fakeram7_128x64 u_macro (
+        .clk     (clk),
+        .ce_in   (request),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (macro_data)
+      );
+    end else begin : g_ld
+      fakeram_256x64 u_macro (
+        .clk     (clk),
+        .ce_in   (request),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (macro_data)
+      );
+    end
+  endgenerate
+
+  // READ CAPTURE
+  // The capture register is enabled only after a read, so the macro's
+  // undefined output after an idle cycle never reaches the logic.
+  always_ff @(posedge clk) begin
+    read_pending <= request & ~write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
