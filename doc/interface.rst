@@ -213,8 +213,10 @@ set on the last beat of the packet.
    * - 63:37
      - zero
 
-In a header-only report bits 28:16 are zero. Bit 35 is cleared once it has
-been reported.
+In a header-only report bits 28:16 are zero. Bit 35 reports every packet
+that ended badly before the occasion ended, a packet cut by the header that
+ends the occasion included, and is then cleared. A packet that ends badly
+after the occasion's last beat is reported with the next occasion.
 
 .. list-table:: Block header beat
    :header-rows: 1

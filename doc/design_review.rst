@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through
+later. Each row is a failing case that was shown step by step, with the fix
+that the specification now carries and the test or run that covers it. Rows
+N1 to N3 were found while the arithmetic and the schedule were fixed in the
+specification, and were reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - In phase D the solver is idle and its clock gated off. With the
+       reciprocal inside the solver, every rank-2 SINR used an unclocked
+       reciprocal.
+     - high
+     - The reciprocal is its own unit with its own gate, enabled while the
+       solver or the SINR unit is active.
+     - bench ``workload``, rank-2 codes against the model
+   * - DR2
+     - SINR was not absolute. Equal-power co-users with one beam and with
+       eight beams differed by 9 dB, and two subbands whose covariances
+       differ by 2\ :sup:`4` gave Gram values 16 times apart.
+     - high
+     - Every precoder is scaled to unit power in the expansion (a further
+       1/sqrt(2) per layer at rank 2). The block exponent is stored with
+       D\ :sup:`-1` and applied to the Gram entries.
+     - model unit tests (equal power, scaled covariance); bench against the
+       model
+   * - DR3
+     - A packet for occasion N+1 accepted during N's phase A rewrote N's
+       counts, beams and noise.
+     - high
+     - Occasion parameters live in the bank image. Packets write the shadow
+       bank only, and a header swaps only a pending bank.
+     - bench ``config_during``
+   * - DR4
+     - With the sequencer and ingest sharing the descriptor port,
+       configuration during phase D moved the latency.
+     - medium
+     - The sequencer owns the port. Words wait in a write buffer that drains
+       in free cycles, and ``s_axis_tready`` falls one cycle before it
+       fills.
+     - bench ``config_during``, latency equal to the model's
+   * - DR5
+     - Two swapped beats hung the occasion or let processing read words the
+       occasion had not written. A duplicated header swapped back to a stale
+       bank.
+     - high
+     - Each beat is written at its own address and counted. An occasion ends
+       at 512 beats or an early header, and any order error gives a
+       header-only report.
+     - bench ``order_errors``
+   * - DR6
+     - A synchronous reset could not reach gated flops whose enable register
+       started at 0, which left random control state (phantom matrices in
+       the solver).
+     - high
+     - Reset forces every clock gate on. The minimum reset length (8 cycles)
+       covers the reset register, the enable registers and the deepest
+       unreset pipeline.
+     - bench ``reset_min``; gate-level runs from random starts
+   * - DR7
+     - At zero noise with three co-users the last pivot is 0, and with no
+       co-users all are. 1 + m11 wrapped at 2\ :sup:`35` - 1, and SINR at or
+       below zero has no logarithm.
+     - medium
+     - Pivots are floored at one LSB and flagged, 1 + m saturates, and such
+       SINR takes the end code.
+     - bench ``noise_zero``, ``saturation``
+   * - DR8
+     - Reset in the cycle that completes a beat took the beat into logic
+       being reset. Reset in mid-report dropped ``m_axis_tvalid`` with no
+       ``tlast``.
+     - medium
+     - The interface document states both outcomes and that the UCI
+       multiplexer must share the reset.
+     - bench ``reset_traffic``
+   * - DR9
+     - A lone rank-1 candidate exposes the lane's result latency and takes
+       48 to 50 cycles, which costs up to 1,536 cycles at three lanes.
+     - medium
+     - Rank-1 candidates go in pairs, as two columns of one 92-cycle pass.
+     - bench ``workload`` latency against the model
+   * - DR10
+     - At four lanes phase D could start while the solver still factored
+       the last round, and read ``u_ld`` rows of subbands 14 and 15 before
+       they were written.
+     - medium
+     - Phase D starts after the solver's last write. The drain is a row of
+       the schedule.
+     - bench ``workload``, codes and latency against the model
+   * - DR11
+     - The macro rows did not fit: 185 of 201 um, leaving 16 um for five pin
+       faces and the east units. ``u_ld2`` and ``u_ld3`` faced away from
+       both users.
+     - high
+     - The LDL banks stand back to back above and below ``u_bd`` in one
+       33.4 um column. The ingest strip is 10 um, leaving an east bay of
+       about 55 um.
+     - floorplan check in CI; placement record
+   * - DR12
+     - The hold-buffer budget was too small: at FF the 909 SRAM inputs need
+       36 to 46 ps each, 2,700 to 4,550 buffers.
+     - medium
+     - The SRAM clock pins are tapped about 40 ps ahead of the register
+       leaves, and 4,500 buffers are budgeted until the first tree.
+     - first clock-tree record
+   * - DR13
+     - Five and six lanes were said to shorten phase A alone. Phases B and C
+       then become solver-bound, so they are slower than four.
+     - low
+     - Corrected. ``LANES`` is chosen between 3 and 4.
+     - model latency tests; trial synthesis record
+   * - R1
+     - A report stall of 10,000 cycles at four lanes spans two searches of
+       4,616 cycles. With no storage for them the results of hypotheses 1
+       and 2 were overwritten before they were sent.
+     - high
+     - The sequencer waits at a hypothesis boundary until the report has
+       taken the previous results. Report back-pressure is the only
+       exception to the fixed schedule.
+     - bench ``stall``
+   * - R2
+     - A short packet after a complete one left the pending mark set, so
+       the next header swapped in 20 words of the short packet and 44 of
+       the complete one.
+     - high
+     - The first beat of every packet clears the mark, and only a complete
+       packet sets it.
+     - bench ``config_errors``
+   * - R3
+     - Channel beats outside an occasion (after a reset, or a 513th beat)
+       were either counted into an error report for an occasion never
+       opened, or ignored.
+     - medium
+     - Only a header opens an occasion. Beats with no open occasion are
+       accepted and discarded, uncounted and unreported.
+     - bench ``order_errors``, ``reset_traffic``
+   * - N1
+     - The block exponent comes from the diagonal, but in the plan's 30
+       covariance cycles the off-diagonal entries were narrowed before the
+       last diagonal entry was known.
+     - medium
+     - Diagonal entries are summed first and kept at full width, and four
+       idle cycles precede the off-diagonal ones (134 cycles a round with
+       three co-users). Phases B and C at three lanes take 6,240 cycles
+       instead of 6,048.
+     - bench ``workload`` at 3 and 4 lanes
+   * - N2
+     - At three lanes a round has three matrices, and a solver working in
+       pairs needs 160 cycles for them, not the plan's 126.
+     - medium
+     - The solver takes one matrix every 40 cycles as a continuous stream,
+       with up to 100 cycles per matrix in flight.
+     - bench ``workload`` at 3 lanes
+   * - N3
+     - The locked limits give a planned size of 100,000 cells, while the
+       requirements estimate about 50,000.
+     - low
+     - The limit is kept as locked and the difference is listed as an open
+       item. The design is sized from its own synthesis.
+     - trial synthesis record

@@ -1,0 +1,588 @@
+import math
+import random
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import engine, make_cases
+from model.arith import SEED, accumulate, narrow, recip, rshift_round, sat
+from model.descriptor import Bank, bank_image, precoder_word
+from model.schedule import latency_breakdown, report_latency
+from model.stream import (CONFIG_ERROR, EARLY_HEADER, HEADER_ONLY, NO_CONFIG, ORDER_ERROR,
+                          Beat, PortModel, channel_beat, configuration_beats, header_beat)
+from model.tables import E, LOG, LOG2_STEP, N1, N2, QW, dft_weight
+
+RECIP_WORST_LSB = 1.13
+BEAMS = (0, 4, 8, 12)
+
+
+# HELPERS
+
+def reference_round(value, shift):
+    exact = Fraction(value, 1 << shift)
+    magnitude = math.floor(abs(exact) + Fraction(1, 2))
+    return magnitude if exact >= 0 else -magnitude
+
+
+def simple_bank(hypotheses=1, co_users=0, n1=1, n2=0, sigma2=100000, co_user_words=None,
+                rank1_codebook=None, rank2_codebook=None, candidate_lists=None):
+    co_user_words = co_user_words or [[precoder_word([7] + [0] * 7, [0] * 8)] * co_users] * hypotheses
+    rank1_codebook = rank1_codebook or [precoder_word([7] + [0] * 7, [0] * 8)] * 8
+    rank2_codebook = rank2_codebook or [(precoder_word([7] + [0] * 7, [0] * 8),
+                                         precoder_word([0, 7] + [0] * 6, [0] * 8))] * 8
+    candidate_lists = candidate_lists or [(list(range(8)), list(range(8)))] * hypotheses
+    return bank_image(hypotheses, co_users, n1, n2, BEAMS, sigma2, co_user_words,
+                      candidate_lists, rank1_codebook, rank2_codebook)
+
+
+def random_channel(rng, level):
+    return [[[(round(rng.gauss(0, level)), round(rng.gauss(0, level))) for _ in range(32)]
+             for _ in range(4)] for _ in range(16)]
+
+
+def random_words(rng, hypotheses, co_users, n1, n2, sigma2):
+    return make_cases.random_bank(rng, hypotheses, co_users, n1, n2, sigma2, beams=list(BEAMS))
+
+
+def occasion(number, channel):
+    return make_cases.occasion_beats(number, channel)
+
+
+def isotropic_channel(gain):
+    """Beam-domain channel G = gain [I, jI] on beams 0, 4, 8 and 12, which are orthogonal over 16 ports."""
+    channel = []
+    for _ in range(16):
+        rows = []
+        for rx in range(4):
+            row = []
+            for port in range(32):
+                beam_port = rx if port < 16 else 4 + rx
+                weight = dft_weight(port, beam_port, BEAMS)
+                value = complex(weight[0], -weight[1]) * gain / 512 * (1 if port < 16 else 1j)
+                row.append((round(value.real), round(value.imag)))
+            rows.append(row)
+        channel.append(rows)
+    return channel
+
+
+def float_sinr(bank, channel):
+    beam_domain = engine.beam_transform(channel, bank.beams)
+
+    def column(coefficients):
+        return np.array([complex(*c) for c in coefficients]) / 512
+
+    sinr = {}
+    for h in range(bank.hypotheses):
+        co_users = [column(engine.expand(bank.co_user(h, k))) for k in range(bank.co_users)]
+        for sb in range(16):
+            g = np.array([[complex(*v) for v in row] for row in beam_domain[sb]])
+            r = bank.sigma2 * np.eye(4, dtype=complex)
+            for c in co_users:
+                u = g @ c
+                r += np.outer(u, u.conj())
+            inverse = np.linalg.inv(r)
+            for position in range(bank.rank1_count):
+                own = g @ column(engine.expand(bank.rank1_candidate(h, position)))
+                sinr[(h, 1, position, sb)] = (own.conj() @ inverse @ own).real
+            for position in range(bank.rank2_count):
+                layers = bank.rank2_candidate(h, position)
+                own = np.stack([g @ column(engine.expand(w, rank2_layer=True)) for w in layers], 1)
+                m = own.conj().T @ inverse @ own
+                cross = abs(m[0, 1]) ** 2
+                sinr[(h, 2, position, 2 * sb)] = m[0, 0].real - cross / (1 + m[1, 1].real)
+                sinr[(h, 2, position, 2 * sb + 1)] = m[1, 1].real - cross / (1 + m[0, 0].real)
+    return sinr
+
+
+def header_flags(report):
+    return report.words[0] & (0x1F << 32)
+
+
+# OPERATIONS
+
+def test_rshift_round_ties_away_from_zero():
+    assert rshift_round(5, 1) == 3
+    assert rshift_round(-5, 1) == -3
+    assert rshift_round(3, 1) == 2
+    assert rshift_round(-3, 1) == -2
+    assert rshift_round(6, 2) == 2
+    assert rshift_round(-6, 2) == -2
+    assert rshift_round(-2, 2) == -1
+    assert rshift_round(1, 2) == 0
+    assert rshift_round(-1, 2) == 0
+
+
+def test_rshift_round_matches_exact_rounding():
+    for shift in range(1, 9):
+        for value in range(-1100, 1100):
+            assert rshift_round(value, shift) == reference_round(value, shift)
+
+
+def test_rshift_round_zero_and_negative_shifts():
+    assert rshift_round(-7, 0) == -7
+    assert rshift_round(3, -2) == 12
+    assert rshift_round(-3, -4) == -48
+
+
+def test_saturation_and_narrow():
+    assert sat(32768, 16) == 32767
+    assert sat(-32769, 16) == -32768
+    assert sat(-32768, 16) == -32768
+    assert narrow((1 << 20) - 1, 4, 16) == 32767
+    assert narrow(-(1 << 19) - 8, 4, 16) == -32768
+    assert narrow(24, 4, 16) == 2
+    assert narrow(-24, 4, 16) == -2
+
+
+def test_accumulator_saturates_after_every_addition():
+    top = (1 << 35) - 1
+    big = 1 << 17
+    assert accumulate((top - 5, 0), [((big, 0), (big, 0))]) == (top, 0)
+    assert accumulate((top, 0), [((big, 0), (big, 0)), ((-big, 0), (big, 0))]) == (top - (1 << 34), 0)
+    assert accumulate((0, -top), [((0, -big), (big, 0))] * 3) == (0, -(1 << 35))
+
+
+# RECIPROCAL
+
+def test_seed_table():
+    assert len(SEED) == 128
+    for i, seed in enumerate(SEED):
+        assert abs(seed - 2 ** 30 / (32768 + 256 * i + 128)) <= 0.5
+
+
+def test_recip_over_the_16_bit_range():
+    worst = 0.0
+    for value in range(1, 1 << 16):
+        rm, p = recip(value)
+        x = value << (16 - p)
+        error = rm - 2 ** 30 / x
+        worst = max(worst, abs(error))
+        assert rm * 2.0 ** -(p + 14) == pytest.approx(1 / value, rel=4e-5)
+    assert worst <= RECIP_WORST_LSB
+    assert worst > 1.0
+
+
+def test_recip_rounds_up_to_the_next_power():
+    rm, p = recip((1 << 20) - 1)
+    assert p == 21
+    assert rm == 32767
+    rm, p = recip(1)
+    assert (rm, p) == (32767, 1)
+
+
+# TABLES
+
+def test_tables_follow_their_formulas():
+    assert QW[0] == 511
+    assert QW[8] == 362
+    assert QW[16] == 0
+    assert E[7][0] == (16384, 0)
+    assert E[7][1] == (11585, 11585)
+    assert N1[64] == 2048
+    assert N2[1] == 11585
+    assert LOG2_STEP == 6165
+    assert LOG[0] == 69
+
+
+def test_no_table_entry_sits_on_a_rounding_tie():
+    exact = [512 * math.cos(2 * math.pi * i / 64) for i in range(17)]
+    exact += [16384 * math.sqrt(pa / 64) * math.cos(math.pi * f / 4)
+              for pa in (1, 2, 4, 8, 16, 32, 64) for f in range(8)]
+    exact += [16384 / math.sqrt(s) for s in range(1, 65)] + [16384 / math.sqrt(2 * s) for s in range(1, 65)]
+    exact += [20480 * math.log10(1 + (f + 0.5) / 64) for f in range(64)]
+    for value in exact:
+        assert abs(abs(value - math.floor(value)) - 0.5) > 1e-6
+
+
+def test_dft_weights_are_orthogonal_beams():
+    for bp in range(8):
+        for other in range(8):
+            total = 0
+            for port in range(32):
+                a = complex(*dft_weight(port, bp, BEAMS))
+                b = complex(*dft_weight(port, other, BEAMS))
+                total += a * b.conjugate()
+            if bp == other:
+                assert abs(total) == pytest.approx(16 * 511 ** 2, rel=0.01)
+            else:
+                assert abs(total) < 0.002 * 16 * 512 ** 2
+
+
+# EXPANSION
+
+def test_single_full_beam_saturates():
+    coefficients = engine.expand(precoder_word([7] + [0] * 7, [0] * 8))
+    assert coefficients[0] == (511, 0)
+    assert all(c == (0, 0) for c in coefficients[1:])
+    assert engine.expand(precoder_word([0] * 8, [3] * 8)) == [(0, 0)] * 8
+
+
+def test_expansion_gives_unit_power():
+    rng = random.Random(3)
+    for _ in range(300):
+        amplitudes = [rng.randint(0, 7) for _ in range(8)]
+        if not any(amplitudes):
+            continue
+        word = precoder_word(amplitudes, [rng.randint(0, 7) for _ in range(8)])
+        for layer, target in ((False, 512 ** 2), (True, 512 ** 2 / 2)):
+            power = sum(i * i + q * q for i, q in engine.expand(word, rank2_layer=layer))
+            assert power == pytest.approx(target, rel=0.05)
+
+
+# CODES
+
+def test_code_end_points():
+    assert engine.sinr_code(0) == 0
+    assert engine.sinr_code(-5) == 0
+    assert engine.sinr_code(1) == 0
+    assert engine.sinr_code(1 << 16) == 160
+    assert engine.sinr_code((1 << 31) - 1) == 511
+
+
+def test_codes_follow_decibels():
+    rng = random.Random(5)
+    previous = -1
+    for sinr in sorted(rng.randint(1 << 10, (1 << 31) - 1) for _ in range(5000)):
+        code = engine.sinr_code(sinr)
+        ideal = 8 * (10 * math.log10(sinr / 65536) + 20)
+        assert abs(code - min(max(ideal, 0), 511)) <= 0.8
+        assert code >= previous
+        previous = code
+
+
+# SOLVER
+
+def test_factor_inverts_the_covariance():
+    rng = random.Random(11)
+    for _ in range(50):
+        vectors = [[(round(rng.gauss(0, 3000)), round(rng.gauss(0, 3000))) for _ in range(4)] for _ in range(3)]
+        cov = engine.covariance(vectors, 4_000_000)
+        fac = engine.factor(cov)
+        rn = np.zeros((4, 4), dtype=complex)
+        for (i, j), value in cov.normalized.items():
+            rn[i, j] = value if i == j else complex(*value)
+            rn[j, i] = np.conj(rn[i, j])
+        linv = np.eye(4, dtype=complex)
+        for (i, j), value in fac.linv.items():
+            linv[i, j] = complex(*value) / 4096
+        d_inverse = np.diag([fac.rm[i] * 2.0 ** -(fac.p[i] + 14) for i in range(4)])
+        approximate = linv.conj().T @ d_inverse @ linv
+        exact = np.linalg.inv(rn)
+        assert np.abs(approximate - exact).max() <= 0.01 * np.abs(exact).max()
+        assert not any(fac.floors)
+
+
+def test_pivot_floors_without_noise():
+    no_one = engine.factor(engine.covariance([], 0))
+    assert no_one.floors == (1, 1, 1, 1)
+    assert no_one.pivots == (1, 1, 1, 1)
+
+    rng = random.Random(12)
+    floored = 0
+    for _ in range(20):
+        vectors = [[(round(rng.gauss(0, 3000)), round(rng.gauss(0, 3000))) for _ in range(4)] for _ in range(3)]
+        fac = engine.factor(engine.covariance(vectors, 0))
+        assert fac.floors[:3] == (0, 0, 0)
+        floored += fac.floors[3]
+    assert floored >= 10
+
+
+# SINR AGAINST FLOATING POINT
+
+def test_codes_match_floating_point_at_moderate_interference():
+    rng = random.Random(21)
+    words = random_words(rng, 2, 3, 4, 4, sigma2=150_000)
+    channel = random_channel(rng, 3000)
+    bank = Bank(tuple(words))
+    results = engine.evaluate(bank, channel)
+    errors = []
+    for (h, rank, position, index), sinr in float_sinr(bank, channel).items():
+        code = results[h].candidate_codes[(rank, position)][index]
+        ideal = 8 * (10 * math.log10(sinr) + 20) if sinr > 0 else -1
+        if 1 < ideal < 510:
+            errors.append(code - ideal)
+    errors = np.array(errors)
+    assert len(errors) > 200
+    assert np.abs(errors).max() <= 2.0
+    assert np.sqrt(np.mean(errors ** 2)) <= 0.5
+
+
+def test_interference_term():
+    m00 = (3 << 16, 0)
+    m11 = (1 << 16, 0)
+    m01 = (1 << 16, 1 << 16)
+    sinr0, sinr1 = engine.rank2_sinr(m00, m11, m01)
+    assert sinr0 / 65536 == pytest.approx(3 - 2 / 2, abs=1e-3)
+    assert sinr1 / 65536 == pytest.approx(1 - 2 / 4, abs=1e-3)
+
+
+def test_saturated_gram_gives_the_lowest_rank2_code():
+    top = (1 << 31) - 1
+    assert engine.interference((top, top), top) > top
+    sinr0, sinr1 = engine.rank2_sinr((top, 0), (top, 0), (top, top))
+    assert engine.sinr_code(sinr0) == 0
+    assert engine.sinr_code(sinr1) == 0
+
+
+# DR2: ABSOLUTE SCALE
+
+EQUAL_POWER_SHAPES = (
+    ([7] * 8, [0] * 8),
+    ([4] * 8, [0] * 8),
+    ([5] * 8, [0] * 8),
+    ([7, 7, 7, 7, 0, 0, 0, 0], [0] * 8),
+)
+
+
+@pytest.mark.parametrize("amplitudes,phases", EQUAL_POWER_SHAPES)
+def test_co_users_of_equal_power_give_equal_codes(amplitudes, phases):
+    one_beam = precoder_word([7] + [0] * 7, [0] * 8)
+    spread = precoder_word(amplitudes, phases)
+    own = precoder_word([7, 7] + [0] * 6, [0] * 8)
+    words = simple_bank(hypotheses=2, co_users=1, n1=1, sigma2=1_600_000,
+                        co_user_words=[[one_beam], [spread]], rank1_codebook=[own] * 8)
+    results = engine.evaluate(Bank(tuple(words)), isotropic_channel(4000))
+    first = results[0].candidate_codes[(1, 0)]
+    second = results[1].candidate_codes[(1, 0)]
+    assert max(abs(a - b) for a, b in zip(first, second)) <= 1
+    assert first == second
+    assert 210 <= first[0] <= 225
+
+
+@pytest.mark.parametrize("amplitudes,phases", EQUAL_POWER_SHAPES)
+def test_candidates_of_equal_power_give_equal_codes(amplitudes, phases):
+    one_beam = precoder_word([7] + [0] * 7, [0] * 8)
+    spread = precoder_word(amplitudes, phases)
+    co_user = precoder_word([7, 7] + [0] * 6, [0] * 8)
+    words = simple_bank(hypotheses=1, co_users=1, n1=2, sigma2=1_600_000,
+                        co_user_words=[[co_user]], rank1_codebook=[one_beam, spread] + [one_beam] * 6)
+    results = engine.evaluate(Bank(tuple(words)), isotropic_channel(4000))
+    first = results[0].candidate_codes[(1, 0)]
+    second = results[0].candidate_codes[(1, 1)]
+    assert first == second
+
+
+def test_rank2_layers_of_equal_power_give_equal_codes():
+    narrow_pair = (precoder_word([7] + [0] * 7, [0] * 8), precoder_word([0, 7] + [0] * 6, [0] * 8))
+    wide_pair = (precoder_word([7, 0, 0, 0, 7, 0, 0, 0], [0] * 8),
+                 precoder_word([0, 7, 0, 0, 0, 7, 0, 0], [0] * 8))
+    words = simple_bank(n1=0, n2=2, sigma2=1_600_000, rank2_codebook=[narrow_pair, wide_pair] * 4)
+    results = engine.evaluate(Bank(tuple(words)), isotropic_channel(4000))
+    first = results[0].candidate_codes[(2, 0)]
+    second = results[0].candidate_codes[(2, 1)]
+    assert max(abs(a - b) for a, b in zip(first, second)) <= 1
+
+
+@pytest.mark.parametrize("scale", (1, 2, 3))
+def test_scaled_covariance_gives_the_same_codes(scale):
+    rng = random.Random(7)
+    words = random_words(rng, 2, 3, 4, 4, sigma2=50_000)
+    channel = random_channel(rng, 900)
+    reference = engine.evaluate(Bank(tuple(words)), channel)
+
+    scaled_words = list(words)
+    scaled_words[1] = words[1] << (2 * scale)
+    scaled_channel = [[[(i << scale, q << scale) for i, q in row] for row in rows] for rows in channel]
+    scaled = engine.evaluate(Bank(tuple(scaled_words)), scaled_channel)
+
+    differences = []
+    for a, b in zip(reference, scaled):
+        for key, codes in a.candidate_codes.items():
+            differences += [x - y for x, y in zip(codes, b.candidate_codes[key])]
+        assert [block.position for block in a.blocks] == [block.position for block in b.blocks]
+        for block_a, block_b in zip(a.blocks, b.blocks):
+            assert abs(block_a.metric - block_b.metric) <= 4
+    assert max(abs(d) for d in differences) <= 1
+    assert sum(1 for d in differences if d) <= 0.2 * len(differences)
+
+
+# SCHEDULE
+
+def test_latency_of_the_largest_configuration():
+    assert report_latency(8, 3, 8, 8, 3) == 64327
+    assert report_latency(8, 3, 8, 8, 4) == 44359
+    assert report_latency(8, 3, 8, 8, 5) > report_latency(8, 3, 8, 8, 4)
+    assert report_latency(8, 3, 8, 8, 6) > report_latency(8, 3, 8, 8, 5)
+    assert report_latency(8, 3, 8, 8, 3) < 70000
+
+
+def test_latency_rows_of_the_schedule_table():
+    three = latency_breakdown(8, 3, 8, 8, 3)
+    four = latency_breakdown(8, 3, 8, 8, 4)
+    assert (three.start, three.phase_a, three.handoff, three.phases_bc, three.drain, three.phase_d,
+            three.last_block) == (4, 2816, 16, 6240, 148, 55088, 15)
+    assert (four.start, four.phase_a, four.handoff, four.phases_bc, four.drain, four.phase_d,
+            four.last_block) == (4, 2048, 16, 5120, 228, 36928, 15)
+
+
+def test_latency_of_small_configurations():
+    assert report_latency(1, 0, 1, 0, 4) == 4 + 2048 + 16 + 1 * 4 * 160 + 228 + (16 + 4 * 92 + 16 + 32 + 8) + 6
+    assert report_latency(2, 1, 0, 3, 3) == 4 + 2816 + 16 + 2 * 6 * 120 + 148 + 2 * (16 + 6 * 288 + 16 + 32 + 6) + 10
+    assert report_latency(1, 0, 9, 15, 4) == report_latency(1, 0, 8, 8, 4)
+    with pytest.raises(ValueError):
+        report_latency(1, 0, 0, 0, 4)
+
+
+# PORT MODEL
+
+@pytest.fixture(scope="module")
+def setup():
+    rng = random.Random(31)
+    words = random_words(rng, 2, 1, 2, 1, sigma2=80_000)
+    other = random_words(rng, 1, 2, 1, 2, sigma2=80_000)
+    channel = random_channel(rng, 3000)
+    return words, other, channel
+
+
+def test_processed_report_layout(setup):
+    words, _, channel = setup
+    reports = PortModel().run(configuration_beats(words) + occasion(9, channel))
+    assert len(reports) == 1
+    report = reports[0]
+    assert len(report.words) == 1 + 2 * (5 + 9)
+    header = report.words[0]
+    assert header & 0xFFFF == 9
+    assert (header >> 16) & 7 == 1
+    assert (header >> 19) & 3 == 1
+    assert (header >> 21) & 15 == 2
+    assert (header >> 25) & 15 == 1
+    assert header >> 32 == 0
+    block = report.words[1]
+    assert block & 15 == 0
+    assert block >> 22 == 0
+    assert [last for _, last in report.beats] == [0] * 28 + [1]
+    rank2 = report.words[6]
+    assert rank2 & 15 == 8
+    for word in report.words[2:6] + report.words[7:15]:
+        for n in range(4):
+            assert (word >> (16 * n + 9)) & 0x7F == 0
+
+
+def test_no_configuration_after_reset(setup):
+    words, _, channel = setup
+    model = PortModel()
+    model.run(configuration_beats(words) + occasion(1, channel))
+    model.reset()
+    reports = model.run(occasion(2, channel))
+    assert reports[0].words == [2 | HEADER_ONLY | NO_CONFIG]
+
+
+def test_bank_swaps_only_when_pending(setup):
+    words, other, channel = setup
+    reports = PortModel().run(configuration_beats(words) + occasion(1, channel) + occasion(2, channel)
+                              + configuration_beats(other) + occasion(3, channel))
+    assert reports[0].words[1:] == reports[1].words[1:]
+    assert reports[2].bank.words == tuple(other)
+    assert reports[0].bank.words == tuple(words)
+
+
+def test_short_packet_cancels_pending_bank(setup):
+    words, other, channel = setup
+    beats = (configuration_beats(words) + occasion(1, channel) + configuration_beats(other)
+             + configuration_beats(other, length=31) + occasion(2, channel) + occasion(3, channel))
+    reports = PortModel().run(beats)
+    assert header_flags(reports[1]) == CONFIG_ERROR
+    assert reports[1].bank.words == tuple(words)
+    assert header_flags(reports[2]) == 0
+
+
+def test_long_packet_writes_only_32_beats(setup):
+    words, other, channel = setup
+    long_packet = configuration_beats(other, length=33)
+    long_packet[32] = Beat(long_packet[32].tuser, (1 << 128) - 1, 1)
+    beats = configuration_beats(words) + occasion(1, channel) + long_packet + occasion(2, channel)
+    reports = PortModel().run(beats)
+    assert header_flags(reports[1]) == CONFIG_ERROR
+    assert reports[1].bank.words == tuple(words)
+    assert reports[1].words[1:] == reports[0].words[1:]
+
+
+def test_packet_ended_by_channel_beat(setup):
+    words, other, channel = setup
+    beats = configuration_beats(words) + [header_beat(1)] + occasion(1, channel)[1:100]
+    beats += configuration_beats(other)[:5] + occasion(1, channel)[100:]
+    reports = PortModel().run(beats + occasion(2, channel))
+    assert header_flags(reports[0]) == CONFIG_ERROR
+    assert header_flags(reports[1]) == 0
+
+
+def test_stray_and_extra_channel_beats_are_discarded(setup):
+    words, _, channel = setup
+    clean = PortModel().run(configuration_beats(words) + occasion(1, channel))
+    stray = [channel_beat(3, 4, [(1, 2)] * 4)] * 7
+    body = occasion(1, channel)
+    reports = PortModel().run(stray + configuration_beats(words) + stray + body + stray + [body[1]])
+    assert len(reports) == 1
+    assert reports[0].words == clean[0].words
+
+
+def test_order_errors_and_early_headers(setup):
+    words, _, channel = setup
+    swapped = occasion(1, channel)
+    swapped[5], swapped[6] = swapped[6], swapped[5]
+    beats = configuration_beats(words) + swapped + occasion(2, channel)[:50] + [header_beat(3), header_beat(4)]
+    reordered = occasion(5, channel)
+    reordered[300] = reordered[299]
+    beats += reordered[:400] + occasion(6, channel)
+    reports = PortModel().run(beats)
+    assert [r.occasion for r in reports] == [1, 2, 3, 4, 5, 6]
+    assert reports[0].words == [1 | HEADER_ONLY | ORDER_ERROR]
+    assert reports[1].words == [2 | HEADER_ONLY | EARLY_HEADER]
+    assert reports[2].words == [3 | HEADER_ONLY | EARLY_HEADER]
+    assert reports[3].words == [4 | HEADER_ONLY | EARLY_HEADER]
+    assert reports[4].words == [5 | HEADER_ONLY | EARLY_HEADER | ORDER_ERROR]
+    assert reports[5].processed
+
+
+def test_zero_candidate_configuration(setup):
+    _, _, channel = setup
+    words = simple_bank(hypotheses=3, co_users=2, n1=0, n2=0)
+    reports = PortModel().run(configuration_beats(words) + occasion(7, channel))
+    assert reports[0].words == [7 | HEADER_ONLY]
+
+
+def test_counts_above_eight_are_taken_as_eight(setup):
+    _, _, channel = setup
+    words = simple_bank(hypotheses=1, n1=13, n2=9)
+    report = PortModel().run(configuration_beats(words) + occasion(7, channel))[0]
+    assert (report.words[0] >> 21) & 0xFF == 8 | (8 << 4)
+    assert len(report.words) == 1 + 5 + 9
+
+
+def test_config_error_is_reported_once(setup):
+    words, _, channel = setup
+    beats = configuration_beats(words, length=3) + configuration_beats(words) + occasion(1, channel)
+    beats += occasion(2, channel)
+    reports = PortModel().run(beats)
+    assert header_flags(reports[0]) == CONFIG_ERROR
+    assert header_flags(reports[1]) == 0
+
+
+# CASES
+
+def test_cases_are_up_to_date():
+    assert make_cases.compare(ROOT / "tests" / "cases", list(make_cases.CASES)) == []
+
+
+def test_case_files_are_consistent():
+    for name in make_cases.CASES:
+        folder = ROOT / "tests" / "cases" / name
+        stimulus = (folder / "stimulus.hex").read_text().split()
+        expected = (folder / "expected.hex").read_text().split()
+        info = [int(line, 16) for line in (folder / "info.hex").read_text().split()]
+        assert all(len(line) == 36 for line in stimulus)
+        assert all(len(line) == 17 for line in expected)
+        assert info[0] == len(stimulus)
+        assert info[1] == len(expected)
+        assert len(info) == 3 + 6 * info[2]
+        assert int(expected[-1], 16) >> 64 == 1
+        for n in range(info[2]):
+            end, last = info[3 + 6 * n: 5 + 6 * n]
+            assert (int(stimulus[end], 16) >> 138) & 3 == 0
+            assert int(expected[last], 16) >> 64 == 1
