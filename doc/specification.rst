@@ -424,6 +424,23 @@ A candidate's metric is the sum of its codes over its subbands and layers
 each rank is the one with the highest metric, and a tie goes to the lower
 list position.
 
+Numerical range
+---------------
+
+The formats hold the SINR to within one code of a floating-point
+evaluation while the interference-to-noise ratio per Rx stays below about
+12 dB, and to within 4.4 codes at 22 dB. Beyond that the Q12 entries of L
+and L\ :sup:`-1` limit the cancellation of strong co-users (18 codes at
+27.5 dB, 66 codes at 32 dB). These figures come from the model, with
+floating-point L\ :sup:`-1` substituted to isolate the cause. Two more
+limits follow from the formats:
+
+* When e + pmin < 17 the Gram entries are shifted left, so weak inputs
+  (e = 0, pmin = 1) resolve the SINR only to one linear unit.
+* With zero noise and no co-users the Gram entries saturate, M01 saturates
+  too, and every rank-2 code is 0 while rank 1 gives 511. The result is
+  defined and flagged by the pivot floor, but it is not meaningful.
+
 Schedule
 --------
 

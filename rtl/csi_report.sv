@@ -1,0 +1,205 @@
+// Report packet assembly and the east stream output stage.
+module csi_report (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              reset,
+
+  // HEADER FROM THE SEQUENCER
+  input  logic              report_header_valid,
+  input  logic [63:0]       report_header,
+
+  // RESULTS FROM THE SEARCH
+  input  logic              block_valid,
+  output logic              block_ready,
+  input  logic [2:0]        block_hypothesis,
+  input  logic              block_floor,
+  input  logic [2:0]        block_rank1_position,
+  input  logic [13:0]       block_rank1_metric,
+  input  logic [16*9-1:0]   block_rank1_codes,
+  input  logic [2:0]        block_rank2_position,
+  input  logic [13:0]       block_rank2_metric,
+  input  logic [32*9-1:0]   block_rank2_codes,
+
+  // EAST STREAM
+  output logic [63:0]       m_axis_tdata,
+  output logic              m_axis_tlast,
+  output logic              m_axis_tvalid,
+  input  logic              m_axis_tready,
+
+  output logic              report_done
+);
+
+  localparam logic [3:0] RANK1_HEADER = 4'd0;
+  localparam logic [3:0] RANK1_LAST   = 4'd4;
+  localparam logic [3:0] RANK2_HEADER = 4'd5;
+  localparam logic [3:0] RANK2_LAST   = 4'd13;
+
+  // REPORT HEADER
+  logic        header_pending;
+  logic [63:0] header_beat;
+  logic        rank1_present;
+  logic        rank2_present;
+  logic [2:0]  last_hypothesis;
+  logic        blocks_open;      // header sent, blocks to follow
+
+  always_ff @(posedge clk) begin
+    if (report_header_valid) begin
+      header_beat     <= report_header;
+      rank1_present   <= report_header[24:21] != 4'd0;
+      rank2_present   <= report_header[28:25] != 4'd0;
+      last_hypothesis <= report_header[18:16];
+    end
+  end
+
+  // BLOCK BUFFER
+  logic             block_held;
+  logic [3:0]       beat_index;
+  logic [2:0]       held_hypothesis;
+  logic             held_floor;
+  logic [2:0]       held_rank1_position;
+  logic [13:0]      held_rank1_metric;
+  logic [15:0][8:0] held_rank1_code;
+  logic [2:0]       held_rank2_position;
+  logic [13:0]      held_rank2_metric;
+  logic [31:0][8:0] held_rank2_code;
+  logic             block_take;
+
+  assign block_ready = blocks_open & ~block_held;
+  assign block_take  = block_valid & block_ready;
+
+  always_ff @(posedge clk) begin
+    if (block_take) begin
+      held_hypothesis     <= block_hypothesis;
+      held_floor          <= block_floor;
+      held_rank1_position <= block_rank1_position;
+      held_rank1_metric   <= block_rank1_metric;
+      held_rank1_code     <= block_rank1_codes;
+      held_rank2_position <= block_rank2_position;
+      held_rank2_metric   <= block_rank2_metric;
+      held_rank2_code     <= block_rank2_codes;
+    end
+  end
+
+  // BEAT FORMAT
+  logic [63:0] block_beat;
+  logic [1:0]  rank1_beat;
+  logic [2:0]  rank2_beat;
+  logic [8:0]  beat_code [4];
+
+  assign rank1_beat = 2'(beat_index - 4'd1);
+  assign rank2_beat = 3'(beat_index - 4'd6);
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      if (beat_index <= RANK1_LAST) begin
+        beat_code[n] = held_rank1_code[{rank1_beat, 2'(n)}];
+      end else begin
+        beat_code[n] = held_rank2_code[{rank2_beat, 2'(n)}];
+      end
+    end
+  end
+
+  always_comb begin
+    case (beat_index)
+      RANK1_HEADER: block_beat = {42'd0, held_floor, held_rank1_metric, held_rank1_position, 1'b0, held_hypothesis};
+      RANK2_HEADER: block_beat = {42'd0, held_floor, held_rank2_metric, held_rank2_position, 1'b1, held_hypothesis};
+      default:      block_beat = {7'd0, beat_code[3], 7'd0, beat_code[2], 7'd0, beat_code[1], 7'd0, beat_code[0]};
+    endcase
+  end
+
+  // BEAT SOURCE
+  logic        source_ready;
+  logic        source_valid;
+  logic [63:0] source_data;
+  logic        source_last;
+  logic        push;
+  logic        block_final;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_last;
+
+  assign block_final  = (beat_index == RANK2_LAST) || (beat_index == RANK1_LAST && !rank2_present);
+  assign source_ready = ~skid_valid;
+  assign source_valid = header_pending | block_held;
+  assign source_data  = header_pending ? header_beat : block_beat;
+  assign source_last  = header_pending ? header_beat[32] : (block_final && held_hypothesis == last_hypothesis);
+  assign push         = source_valid & source_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      header_pending <= 1'b0;
+      blocks_open    <= 1'b0;
+      block_held     <= 1'b0;
+      beat_index     <= RANK1_HEADER;
+    end else begin
+      if (report_header_valid) begin
+        header_pending <= 1'b1;
+      end else if (push && header_pending) begin
+        header_pending <= 1'b0;
+        blocks_open    <= ~header_beat[32];
+      end
+      if (block_take) begin
+        block_held <= 1'b1;
+        beat_index <= rank1_present ? RANK1_HEADER : RANK2_HEADER;
+      end else if (push && !header_pending) begin
+        beat_index <= beat_index + 4'd1;
+        if (block_final) begin
+          block_held <= 1'b0;
+          if (held_hypothesis == last_hypothesis) begin
+            blocks_open <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // OUTPUT STAGE
+  // The source moves only on the registered skid state, so nothing depends
+  // on m_axis_tready within a cycle. rst_n clears the valid bits directly,
+  // which drops m_axis_tvalid right after the first edge of a reset.
+  logic output_free;
+
+  assign output_free = ~m_axis_tvalid | m_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (reset || !rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
+      skid_valid    <= 1'b0;
+    end else if (output_free) begin
+      if (skid_valid) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tlast  <= skid_last;
+        skid_valid    <= 1'b0;
+      end else begin
+        m_axis_tvalid <= push;
+        m_axis_tlast  <= push & source_last;
+      end
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      m_axis_tdata <= skid_valid ? skid_data : source_data;
+    end
+    if (!skid_valid) begin
+      skid_data <= source_data;
+      skid_last <= source_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      report_done <= 1'b0;
+    end else begin
+      report_done <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
+    end
+  end
+
+  // CHECKS
+  header_when_idle: assert property (@(posedge clk) disable iff (reset)
+    report_header_valid |-> !header_pending && !blocks_open && !block_held);
+
+endmodule
