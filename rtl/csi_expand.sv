@@ -98,32 +98,22 @@ module csi_expand (
   end
 
   // COEFFICIENTS
+  // The nonzero parts of an element share one level, so each beam-port selects one magnitude.
   logic [159:0] coefficient_value;
 
   for (genvar b = 0; b < 8; b++) begin : g_beam
-    logic [9:0] code;
-    logic [9:0] magnitude_i;
-    logic [9:0] magnitude_q;
+    logic [6:0] code;
+    logic [9:0] magnitude;
+    logic [9:0] positive;
+    logic [9:0] negative;
 
     assign code = element(level_codes[6 * b +: 3], level_codes[6 * b + 3 +: 3]);
-    assign magnitude_i = level_magnitudes[code[2:0]];
-    assign magnitude_q = level_magnitudes[code[7:5]];
-    assign coefficient_value[20 * b +: 10] = signed_level(code[4], code[3], magnitude_i);
-    assign coefficient_value[20 * b + 10 +: 10] = signed_level(code[9], code[8], magnitude_q);
+    assign magnitude = level_magnitudes[code[6:4]];
+    assign positive = magnitude[9] ? 10'd511 : magnitude;   // 512 saturates, -512 does not
+    assign negative = -magnitude;
+    assign coefficient_value[20 * b +: 10] = code[2] ? 10'd0 : (code[3] ? negative : positive);
+    assign coefficient_value[20 * b + 10 +: 10] = code[0] ? 10'd0 : (code[1] ? negative : positive);
   end
-
-  // A magnitude of 512 saturates to 511 when positive and is exact when negative.
-  function automatic logic [9:0] signed_level(input logic negative, input logic zero, input logic [9:0] magnitude);
-    if (zero) begin
-      signed_level = 10'd0;
-    end else if (negative) begin
-      signed_level = -magnitude;
-    end else if (magnitude[9]) begin
-      signed_level = 10'd511;
-    end else begin
-      signed_level = magnitude;
-    end
-  endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -155,73 +145,73 @@ module csi_expand (
     endcase
   endfunction
 
-  function automatic logic [9:0] element(input logic [2:0] amplitude, input logic [2:0] phase);
+  function automatic logic [6:0] element(input logic [2:0] amplitude, input logic [2:0] phase);
     case ({amplitude, phase})
-      6'o00: element = 10'b0100001000;
-      6'o01: element = 10'b0100001000;
-      6'o02: element = 10'b0100001000;
-      6'o03: element = 10'b0100001000;
-      6'o04: element = 10'b0100001000;
-      6'o05: element = 10'b0100001000;
-      6'o06: element = 10'b0100001000;
-      6'o07: element = 10'b0100001000;
-      6'o10: element = 10'b0100000110;
-      6'o11: element = 10'b0011100111;
-      6'o12: element = 10'b0011001000;
-      6'o13: element = 10'b0011110111;
-      6'o14: element = 10'b0100010110;
-      6'o15: element = 10'b1011110111;
-      6'o16: element = 10'b1011001000;
-      6'o17: element = 10'b1011100111;
-      6'o20: element = 10'b0100000101;
-      6'o21: element = 10'b0011000110;
-      6'o22: element = 10'b0010101000;
-      6'o23: element = 10'b0011010110;
-      6'o24: element = 10'b0100010101;
-      6'o25: element = 10'b1011010110;
-      6'o26: element = 10'b1010101000;
-      6'o27: element = 10'b1011000110;
-      6'o30: element = 10'b0100000100;
-      6'o31: element = 10'b0010100101;
-      6'o32: element = 10'b0010001000;
-      6'o33: element = 10'b0010110101;
-      6'o34: element = 10'b0100010100;
-      6'o35: element = 10'b1010110101;
-      6'o36: element = 10'b1010001000;
-      6'o37: element = 10'b1010100101;
-      6'o40: element = 10'b0100000011;
-      6'o41: element = 10'b0010000100;
-      6'o42: element = 10'b0001101000;
-      6'o43: element = 10'b0010010100;
-      6'o44: element = 10'b0100010011;
-      6'o45: element = 10'b1010010100;
-      6'o46: element = 10'b1001101000;
-      6'o47: element = 10'b1010000100;
-      6'o50: element = 10'b0100000010;
-      6'o51: element = 10'b0001100011;
-      6'o52: element = 10'b0001001000;
-      6'o53: element = 10'b0001110011;
-      6'o54: element = 10'b0100010010;
-      6'o55: element = 10'b1001110011;
-      6'o56: element = 10'b1001001000;
-      6'o57: element = 10'b1001100011;
-      6'o60: element = 10'b0100000001;
-      6'o61: element = 10'b0001000010;
-      6'o62: element = 10'b0000101000;
-      6'o63: element = 10'b0001010010;
-      6'o64: element = 10'b0100010001;
-      6'o65: element = 10'b1001010010;
-      6'o66: element = 10'b1000101000;
-      6'o67: element = 10'b1001000010;
-      6'o70: element = 10'b0100000000;
-      6'o71: element = 10'b0000100001;
-      6'o72: element = 10'b0000001000;
-      6'o73: element = 10'b0000110001;
-      6'o74: element = 10'b0100010000;
-      6'o75: element = 10'b1000110001;
-      6'o76: element = 10'b1000001000;
-      6'o77: element = 10'b1000100001;
-      default: element = 10'b0100001000;
+      6'o00: element = 7'b0000101;
+      6'o01: element = 7'b0000101;
+      6'o02: element = 7'b0000101;
+      6'o03: element = 7'b0000101;
+      6'o04: element = 7'b0000101;
+      6'o05: element = 7'b0000101;
+      6'o06: element = 7'b0000101;
+      6'o07: element = 7'b0000101;
+      6'o10: element = 7'b1100001;
+      6'o11: element = 7'b1110000;
+      6'o12: element = 7'b1100100;
+      6'o13: element = 7'b1111000;
+      6'o14: element = 7'b1101001;
+      6'o15: element = 7'b1111010;
+      6'o16: element = 7'b1100110;
+      6'o17: element = 7'b1110010;
+      6'o20: element = 7'b1010001;
+      6'o21: element = 7'b1100000;
+      6'o22: element = 7'b1010100;
+      6'o23: element = 7'b1101000;
+      6'o24: element = 7'b1011001;
+      6'o25: element = 7'b1101010;
+      6'o26: element = 7'b1010110;
+      6'o27: element = 7'b1100010;
+      6'o30: element = 7'b1000001;
+      6'o31: element = 7'b1010000;
+      6'o32: element = 7'b1000100;
+      6'o33: element = 7'b1011000;
+      6'o34: element = 7'b1001001;
+      6'o35: element = 7'b1011010;
+      6'o36: element = 7'b1000110;
+      6'o37: element = 7'b1010010;
+      6'o40: element = 7'b0110001;
+      6'o41: element = 7'b1000000;
+      6'o42: element = 7'b0110100;
+      6'o43: element = 7'b1001000;
+      6'o44: element = 7'b0111001;
+      6'o45: element = 7'b1001010;
+      6'o46: element = 7'b0110110;
+      6'o47: element = 7'b1000010;
+      6'o50: element = 7'b0100001;
+      6'o51: element = 7'b0110000;
+      6'o52: element = 7'b0100100;
+      6'o53: element = 7'b0111000;
+      6'o54: element = 7'b0101001;
+      6'o55: element = 7'b0111010;
+      6'o56: element = 7'b0100110;
+      6'o57: element = 7'b0110010;
+      6'o60: element = 7'b0010001;
+      6'o61: element = 7'b0100000;
+      6'o62: element = 7'b0010100;
+      6'o63: element = 7'b0101000;
+      6'o64: element = 7'b0011001;
+      6'o65: element = 7'b0101010;
+      6'o66: element = 7'b0010110;
+      6'o67: element = 7'b0100010;
+      6'o70: element = 7'b0000001;
+      6'o71: element = 7'b0010000;
+      6'o72: element = 7'b0000100;
+      6'o73: element = 7'b0011000;
+      6'o74: element = 7'b0001001;
+      6'o75: element = 7'b0011010;
+      6'o76: element = 7'b0000110;
+      6'o77: element = 7'b0010010;
+      default: element = 7'b0000101;
     endcase
   endfunction
 

@@ -11,7 +11,7 @@ module csi_solver
   input  logic [LANES*64-1:0]  rn_diag_all,
   input  logic [LANES*192-1:0] rn_off_all,
   input  logic [LANES*5-1:0]   rn_exponent_all,
-  output logic                 ld_request,        // rows 0 and 1 on steps 37 and 38 after the take
+  output logic                 ld_request,        // rows 0 and 1, 37 and 38 cycles after the take
   output logic                 ld_write,
   output logic [7:0]           ld_address,
   output logic [255:0]         ld_data,
@@ -29,111 +29,118 @@ module csi_solver
   localparam logic [5:0] LAST_STEP = 6'd38;
 
   // OPERAND A SOURCES
-  localparam logic [3:0] A_OFF10 = 4'd0;
-  localparam logic [3:0] A_OFF20 = 4'd1;
-  localparam logic [3:0] A_OFF30 = 4'd2;
-  localparam logic [3:0] A_OFF21 = 4'd3;
-  localparam logic [3:0] A_OFF31 = 4'd4;
-  localparam logic [3:0] A_OFF32 = 4'd5;
-  localparam logic [3:0] A_LOWER21 = 4'd6;
-  localparam logic [3:0] A_LOWER31 = 4'd7;
-  localparam logic [3:0] A_LOWER32 = 4'd8;
+  localparam logic [3:0] A_W10 = 4'd0;
+  localparam logic [3:0] A_W20 = 4'd1;
+  localparam logic [3:0] A_W30 = 4'd2;
+  localparam logic [3:0] A_W21 = 4'd3;
+  localparam logic [3:0] A_W31 = 4'd4;
+  localparam logic [3:0] A_W32 = 4'd5;
+  localparam logic [3:0] A_L21 = 4'd6;
+  localparam logic [3:0] A_L31 = 4'd7;
+  localparam logic [3:0] A_L32 = 4'd8;
 
   // OPERAND B SOURCES
-  localparam logic [3:0] B_RECIP = 4'd0;   // mantissa straight from the reciprocal
+  // A reciprocal mantissa goes to both multipliers, as the real factor of both parts of W.
+  localparam logic [3:0] B_RECIP = 4'd0;
   localparam logic [3:0] B_RM0 = 4'd1;
   localparam logic [3:0] B_RM1 = 4'd2;
-  localparam logic [3:0] B_LOWER10 = 4'd3;
-  localparam logic [3:0] B_LOWER20 = 4'd4;
-  localparam logic [3:0] B_LOWER30 = 4'd5;
-  localparam logic [3:0] B_LOWER21 = 4'd6;
-  localparam logic [3:0] B_LOWER31 = 4'd7;
-  localparam logic [3:0] B_LOWER32 = 4'd8;
+  localparam logic [3:0] B_L10 = 4'd3;
+  localparam logic [3:0] B_L20 = 4'd4;
+  localparam logic [3:0] B_L30 = 4'd5;
+  localparam logic [3:0] B_L21 = 4'd6;
+  localparam logic [3:0] B_L31 = 4'd7;
+  localparam logic [3:0] B_L32 = 4'd8;
 
   // PRESETS
   localparam logic [3:0] P_ZERO = 4'd0;
   localparam logic [3:0] P_DIAG1 = 4'd1;     // shifted left by 12
   localparam logic [3:0] P_DIAG2 = 4'd2;     // full width
   localparam logic [3:0] P_DIAG3 = 4'd3;     // full width
-  localparam logic [3:0] P_OFF21 = 4'd4;     // shifted left by 12
-  localparam logic [3:0] P_OFF31 = 4'd5;
-  localparam logic [3:0] P_OFF32 = 4'd6;
-  localparam logic [3:0] P_LOWER20 = 4'd7;
-  localparam logic [3:0] P_LOWER30 = 4'd8;
-  localparam logic [3:0] P_LOWER31 = 4'd9;
+  localparam logic [3:0] P_W21 = 4'd4;       // Rn21 shifted left by 12
+  localparam logic [3:0] P_W31 = 4'd5;
+  localparam logic [3:0] P_W32 = 4'd6;
+  localparam logic [3:0] P_L20 = 4'd7;       // shifted left by 12
+  localparam logic [3:0] P_L30 = 4'd8;
+  localparam logic [3:0] P_L31 = 4'd9;
   localparam logic [3:0] P_PARTIAL = 4'd10;  // full width
 
   // RESULT MODES
   localparam logic [2:0] M_NONE = 3'd0;
-  localparam logic [2:0] M_FACTOR = 3'd1;    // L, shift p + 2, 16 bits
+  localparam logic [2:0] M_FACTOR = 3'd1;    // L = W rm, shift p + 2, 16 bits, both parts
   localparam logic [2:0] M_UPDATE = 3'd2;    // W, shift 12, 18 bits
   localparam logic [2:0] M_INVERSE = 3'd3;   // L^-1, shift 12, 16 bits
   localparam logic [2:0] M_PIVOT = 3'd4;     // d, shift 12, 1 to 32767
   localparam logic [2:0] M_PARTIAL = 3'd5;   // exact sum kept for a later term
 
-  // RESULT REGISTERS
-  localparam logic [3:0] T_NONE = 4'd0;
-  localparam logic [3:0] T_LOWER10 = 4'd1;
-  localparam logic [3:0] T_LOWER20 = 4'd2;
-  localparam logic [3:0] T_LOWER30 = 4'd3;
-  localparam logic [3:0] T_LOWER21 = 4'd4;
-  localparam logic [3:0] T_LOWER31 = 4'd5;
-  localparam logic [3:0] T_LOWER32 = 4'd6;
-  localparam logic [3:0] T_OFF21 = 4'd7;
-  localparam logic [3:0] T_OFF31 = 4'd8;
-  localparam logic [3:0] T_OFF32 = 4'd9;
-  localparam logic [3:0] T_DIAG2 = 4'd10;
-  localparam logic [3:0] T_DIAG3 = 4'd11;
-  localparam logic [3:0] T_PARTIAL = 4'd12;
-  localparam logic [3:0] T_PIVOT = 4'd13;
+  // RESULT INDEXES
+  // L[i][j] and W[i][j] share the index of entry (i, j).
+  localparam logic [2:0] E10 = 3'd0;
+  localparam logic [2:0] E20 = 3'd1;
+  localparam logic [2:0] E30 = 3'd2;
+  localparam logic [2:0] E21 = 3'd3;
+  localparam logic [2:0] E31 = 3'd4;
+  localparam logic [2:0] E32 = 3'd5;
+  localparam logic [2:0] S_DIAG2 = 3'd0;     // partial sums
+  localparam logic [2:0] S_DIAG3 = 3'd1;
+  localparam logic [2:0] S_PARTIAL = 3'd2;
 
   typedef struct packed {
     logic [3:0] a_source;
     logic [3:0] b_source;
     logic       b_limit;          // -32768 read as -32767, so that the product is -L^-1 exactly
+    logic       imaginary;        // Q part of a complex product: A's parts swap places
     logic       conjugate;        // A conj(B)
     logic [3:0] preset;
     logic       negate_preset;
     logic       negate_product;
     logic [2:0] mode;
-    logic [3:0] target;
+    logic [2:0] index;
     logic [1:0] column;           // column of an L result or of a pivot
   } operation_t;
 
-  localparam operation_t IDLE = '{A_OFF10, B_RECIP, 1'b0, 1'b0, P_ZERO, 1'b0, 1'b0, M_NONE, T_NONE, 2'd0};
+  localparam operation_t IDLE = '{A_W10, B_RECIP, 1'b0, 1'b0, 1'b0, P_ZERO, 1'b0, 1'b0, M_NONE, 3'd0, 2'd0};
 
   // SCHEDULE
-  // One operation is issued per step. Its products are formed on the issue step, summed with the
-  // preset on the next and narrowed into the result register on the one after, so a result can be
-  // an operand three steps after its issue. Each pivot goes to the reciprocal on the step after it
-  // is narrowed, and the mantissa comes back four steps later.
+  // One operation is issued per step on two 18x16 multipliers: both parts of W rm, the real part
+  // of W conj(L) for a pivot, or one part of a complex product. Its products are formed on the
+  // issue step, summed with the preset on the next and narrowed on the one after, so a result is
+  // an operand three steps after its issue. Each pivot goes to the reciprocal on the step after
+  // it is narrowed, and its mantissa comes back four steps later.
   //
   // W[i][0] is Rn[i][0]. Linv[i][i-1] = sat(-L[i][i-1]) is not stored: the row write negates L,
   // and the products L x Linv[k][j] take B = L[k][j] limited to -32767 with the product added.
   // Linv20, Linv30 and Linv31 replace L20, L30 and L31 once these are no longer read.
   function automatic operation_t schedule(input logic [5:0] step);
     case (step)
-      //                A          B           limit conj  preset     -pre  -prod mode        target     column
-      6'd6:  schedule = '{A_OFF10,   B_RECIP,   1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  T_LOWER10, 2'd0};
-      6'd7:  schedule = '{A_OFF20,   B_RM0,     1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  T_LOWER20, 2'd0};
-      6'd8:  schedule = '{A_OFF30,   B_RM0,     1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  T_LOWER30, 2'd0};
-      6'd9:  schedule = '{A_OFF10,   B_LOWER10, 1'b0, 1'b1, P_DIAG1,   1'b0, 1'b1, M_PIVOT,   T_PIVOT,   2'd1};
-      6'd10: schedule = '{A_OFF20,   B_LOWER10, 1'b0, 1'b1, P_OFF21,   1'b0, 1'b1, M_UPDATE,  T_OFF21,   2'd0};
-      6'd11: schedule = '{A_OFF30,   B_LOWER10, 1'b0, 1'b1, P_OFF31,   1'b0, 1'b1, M_UPDATE,  T_OFF31,   2'd0};
-      6'd12: schedule = '{A_OFF20,   B_LOWER20, 1'b0, 1'b1, P_DIAG2,   1'b0, 1'b1, M_PARTIAL, T_DIAG2,   2'd0};
-      6'd13: schedule = '{A_OFF30,   B_LOWER30, 1'b0, 1'b1, P_DIAG3,   1'b0, 1'b1, M_PARTIAL, T_DIAG3,   2'd0};
-      6'd14: schedule = '{A_OFF30,   B_LOWER20, 1'b0, 1'b1, P_OFF32,   1'b0, 1'b1, M_PARTIAL, T_PARTIAL, 2'd0};
-      6'd16: schedule = '{A_OFF21,   B_RECIP,   1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  T_LOWER21, 2'd1};
-      6'd17: schedule = '{A_OFF31,   B_RM1,     1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  T_LOWER31, 2'd1};
-      6'd19: schedule = '{A_OFF21,   B_LOWER21, 1'b0, 1'b1, P_DIAG2,   1'b0, 1'b1, M_PIVOT,   T_PIVOT,   2'd2};
-      6'd20: schedule = '{A_OFF31,   B_LOWER21, 1'b0, 1'b1, P_PARTIAL, 1'b0, 1'b1, M_UPDATE,  T_OFF32,   2'd0};
-      6'd21: schedule = '{A_LOWER21, B_LOWER10, 1'b1, 1'b0, P_LOWER20, 1'b1, 1'b0, M_INVERSE, T_LOWER20, 2'd0};
-      6'd22: schedule = '{A_OFF31,   B_LOWER31, 1'b0, 1'b1, P_DIAG3,   1'b0, 1'b1, M_PARTIAL, T_DIAG3,   2'd0};
-      6'd23: schedule = '{A_LOWER31, B_LOWER10, 1'b1, 1'b0, P_LOWER30, 1'b1, 1'b0, M_PARTIAL, T_PARTIAL, 2'd0};
-      6'd26: schedule = '{A_OFF32,   B_RECIP,   1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  T_LOWER32, 2'd2};
-      6'd29: schedule = '{A_OFF32,   B_LOWER32, 1'b0, 1'b1, P_DIAG3,   1'b0, 1'b1, M_PIVOT,   T_PIVOT,   2'd3};
-      6'd30: schedule = '{A_LOWER32, B_LOWER21, 1'b1, 1'b0, P_LOWER31, 1'b1, 1'b0, M_INVERSE, T_LOWER31, 2'd0};
-      6'd31: schedule = '{A_LOWER32, B_LOWER20, 1'b0, 1'b0, P_PARTIAL, 1'b0, 1'b1, M_INVERSE, T_LOWER30, 2'd0};
+      //                A      B        limit imag  conj  preset     -pre  -prod mode       index      column
+      6'd6:  schedule = '{A_W10, B_RECIP, 1'b0, 1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  E10,       2'd0};
+      6'd7:  schedule = '{A_W20, B_RM0,   1'b0, 1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  E20,       2'd0};
+      6'd8:  schedule = '{A_W30, B_RM0,   1'b0, 1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  E30,       2'd0};
+      6'd9:  schedule = '{A_W10, B_L10,   1'b0, 1'b0, 1'b1, P_DIAG1,   1'b0, 1'b1, M_PIVOT,   3'd0,      2'd1};
+      6'd10: schedule = '{A_W20, B_L10,   1'b0, 1'b0, 1'b1, P_W21,     1'b0, 1'b1, M_UPDATE,  E21,       2'd0};
+      6'd11: schedule = '{A_W20, B_L10,   1'b0, 1'b1, 1'b1, P_W21,     1'b0, 1'b1, M_UPDATE,  E21,       2'd0};
+      6'd12: schedule = '{A_W30, B_L10,   1'b0, 1'b0, 1'b1, P_W31,     1'b0, 1'b1, M_UPDATE,  E31,       2'd0};
+      6'd13: schedule = '{A_W30, B_L10,   1'b0, 1'b1, 1'b1, P_W31,     1'b0, 1'b1, M_UPDATE,  E31,       2'd0};
+      6'd14: schedule = '{A_W20, B_L20,   1'b0, 1'b0, 1'b1, P_DIAG2,   1'b0, 1'b1, M_PARTIAL, S_DIAG2,   2'd0};
+      6'd15: schedule = '{A_W30, B_L30,   1'b0, 1'b0, 1'b1, P_DIAG3,   1'b0, 1'b1, M_PARTIAL, S_DIAG3,   2'd0};
+      6'd16: schedule = '{A_W21, B_RECIP, 1'b0, 1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  E21,       2'd1};
+      6'd17: schedule = '{A_W31, B_RM1,   1'b0, 1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  E31,       2'd1};
+      6'd18: schedule = '{A_W30, B_L20,   1'b0, 1'b0, 1'b1, P_W32,     1'b0, 1'b1, M_PARTIAL, S_PARTIAL, 2'd0};
+      6'd19: schedule = '{A_W21, B_L21,   1'b0, 1'b0, 1'b1, P_DIAG2,   1'b0, 1'b1, M_PIVOT,   3'd0,      2'd2};
+      6'd20: schedule = '{A_W30, B_L20,   1'b0, 1'b1, 1'b1, P_W32,     1'b0, 1'b1, M_PARTIAL, S_PARTIAL, 2'd0};
+      6'd21: schedule = '{A_W31, B_L21,   1'b0, 1'b0, 1'b1, P_PARTIAL, 1'b0, 1'b1, M_UPDATE,  E32,       2'd0};
+      6'd22: schedule = '{A_W31, B_L21,   1'b0, 1'b1, 1'b1, P_PARTIAL, 1'b0, 1'b1, M_UPDATE,  E32,       2'd0};
+      6'd23: schedule = '{A_W31, B_L31,   1'b0, 1'b0, 1'b1, P_DIAG3,   1'b0, 1'b1, M_PARTIAL, S_DIAG3,   2'd0};
+      6'd24: schedule = '{A_L21, B_L10,   1'b1, 1'b0, 1'b0, P_L20,     1'b1, 1'b0, M_INVERSE, E20,       2'd0};
+      6'd25: schedule = '{A_L21, B_L10,   1'b1, 1'b1, 1'b0, P_L20,     1'b1, 1'b0, M_INVERSE, E20,       2'd0};
+      6'd26: schedule = '{A_W32, B_RECIP, 1'b0, 1'b0, 1'b0, P_ZERO,    1'b0, 1'b0, M_FACTOR,  E32,       2'd2};
+      6'd27: schedule = '{A_L31, B_L10,   1'b1, 1'b0, 1'b0, P_L30,     1'b1, 1'b0, M_PARTIAL, S_PARTIAL, 2'd0};
+      6'd28: schedule = '{A_L31, B_L10,   1'b1, 1'b1, 1'b0, P_L30,     1'b1, 1'b0, M_PARTIAL, S_PARTIAL, 2'd0};
+      6'd29: schedule = '{A_W32, B_L32,   1'b0, 1'b0, 1'b1, P_DIAG3,   1'b0, 1'b1, M_PIVOT,   3'd0,      2'd3};
+      6'd30: schedule = '{A_L32, B_L21,   1'b1, 1'b0, 1'b0, P_L31,     1'b1, 1'b0, M_INVERSE, E31,       2'd0};
+      6'd31: schedule = '{A_L32, B_L21,   1'b1, 1'b1, 1'b0, P_L31,     1'b1, 1'b0, M_INVERSE, E31,       2'd0};
+      6'd32: schedule = '{A_L32, B_L20,   1'b0, 1'b0, 1'b0, P_PARTIAL, 1'b0, 1'b1, M_INVERSE, E30,       2'd0};
+      6'd33: schedule = '{A_L32, B_L20,   1'b0, 1'b1, 1'b0, P_PARTIAL, 1'b0, 1'b1, M_INVERSE, E30,       2'd0};
       default: schedule = IDLE;
     endcase
   endfunction
@@ -142,19 +149,14 @@ module csi_solver
   logic [14:0]        diag1;                      // Rn11
   logic signed [35:0] diag2;                      // Rn22 << 12, then its partial sum
   logic signed [35:0] diag3;
-  logic signed [15:0] off10_i, off10_q;           // W10 = Rn10
-  logic signed [15:0] off20_i, off20_q;
-  logic signed [15:0] off30_i, off30_q;
-  logic signed [17:0] off21_i, off21_q;           // Rn21, then W21
-  logic signed [17:0] off31_i, off31_q;
-  logic signed [17:0] off32_i, off32_q;
+  logic signed [15:0] w10_i, w10_q;               // Rn10
+  logic signed [15:0] w20_i, w20_q;
+  logic signed [15:0] w30_i, w30_q;
+  logic signed [17:0] update_i [3:5];             // Rn21, Rn31, Rn32, then W21, W31, W32
+  logic signed [17:0] update_q [3:5];
   logic signed [35:0] partial_i, partial_q;       // W32 and Linv30 partial sums
-  logic signed [15:0] lower10_i, lower10_q;       // L in Q12
-  logic signed [15:0] lower20_i, lower20_q;       // L20, then Linv20
-  logic signed [15:0] lower30_i, lower30_q;       // L30, then Linv30
-  logic signed [15:0] lower21_i, lower21_q;
-  logic signed [15:0] lower31_i, lower31_q;       // L31, then Linv31
-  logic signed [15:0] lower32_i, lower32_q;
+  logic signed [15:0] lower_i [6];                // L in Q12, L20, L30 and L31 then L^-1
+  logic signed [15:0] lower_q [6];
   logic [14:0]        pivot;
   logic [3:0]         floors;
   logic [4:0]         exponent;
@@ -165,7 +167,6 @@ module csi_solver
   logic [5:0] step;
   logic [5:0] step_next;
   logic       capture;
-  logic [2:0] capture_lane;
 
   always_comb begin
     if (take) begin
@@ -209,12 +210,17 @@ module csi_solver
   logic [8:0]  a_select;
   logic [8:0]  b_select;
   logic        b_limit;
-  logic        conjugate;
+  logic        swap;
   logic [10:0] preset_select;
+  logic        preset_imaginary;
   logic        negate_preset;
-  logic        negate_product;
-  logic [3:0]  result_target;
+  logic        negate_first;
+  logic        negate_second;
+  logic        second_in_sum;
+  logic [2:0]  result_mode;
+  logic [2:0]  result_index;
   logic [1:0]  result_column;
+  logic        result_imaginary;
   logic [4:0]  result_shift;
 
   always_ff @(posedge clk) begin
@@ -222,28 +228,39 @@ module csi_solver
       a_select <= 9'd0;
       b_select <= 9'd0;
       b_limit <= 1'b0;
-      conjugate <= 1'b0;
+      swap <= 1'b0;
       preset_select <= 11'd1;
+      preset_imaginary <= 1'b0;
       negate_preset <= 1'b0;
-      negate_product <= 1'b0;
-      result_target <= T_NONE;
+      negate_first <= 1'b0;
+      negate_second <= 1'b0;
+      second_in_sum <= 1'b0;
+      result_mode <= M_NONE;
+      result_index <= 3'd0;
       result_column <= 2'd0;
+      result_imaginary <= 1'b0;
       result_shift <= 5'd12;
     end else begin
       a_select <= 9'd1 << issue_next.a_source;
       b_select <= 9'd1 << issue_next.b_source;
       b_limit <= issue_next.b_limit;
-      conjugate <= sum_next.conjugate;
+      swap <= issue_next.imaginary;
       preset_select <= 11'd1 << sum_next.preset;
+      preset_imaginary <= sum_next.imaginary;
       negate_preset <= sum_next.negate_preset;
-      negate_product <= sum_next.negate_product;
-      result_target <= result_next.target;
+      negate_first <= sum_next.negate_product;
+      negate_second <= sum_next.negate_product ^ sum_next.conjugate ^ ~sum_next.imaginary;
+      second_in_sum <= sum_next.mode != M_FACTOR;
+      result_mode <= result_next.mode;
+      result_index <= result_next.index;
       result_column <= result_next.column;
+      result_imaginary <= result_next.imaginary;
       result_shift <= result_next.mode == M_FACTOR ? 5'(p[result_next.column]) + 5'd2 : 5'd12;
     end
   end
 
   // MATRIX ADDRESS
+  logic [2:0] capture_lane;
   logic [2:0] hypothesis;
   logic [3:0] subband;
 
@@ -256,7 +273,7 @@ module csi_solver
   end
 
   // LANE SELECT
-  // The lane holds its matrix through the step after the take, so the lane number is registered
+  // The lane holds its matrix through the cycle after the take, so the lane number is registered
   // first and the wide multiplexer gets a cycle of its own.
   logic [63:0]  lane_diag;
   logic [191:0] lane_off;
@@ -282,25 +299,25 @@ module csi_solver
   logic [35:0] a_word;
   logic [31:0] b_word;
 
-  assign a_sources[A_OFF10] = {18'(off10_i), 18'(off10_q)};
-  assign a_sources[A_OFF20] = {18'(off20_i), 18'(off20_q)};
-  assign a_sources[A_OFF30] = {18'(off30_i), 18'(off30_q)};
-  assign a_sources[A_OFF21] = {off21_i, off21_q};
-  assign a_sources[A_OFF31] = {off31_i, off31_q};
-  assign a_sources[A_OFF32] = {off32_i, off32_q};
-  assign a_sources[A_LOWER21] = {18'(lower21_i), 18'(lower21_q)};
-  assign a_sources[A_LOWER31] = {18'(lower31_i), 18'(lower31_q)};
-  assign a_sources[A_LOWER32] = {18'(lower32_i), 18'(lower32_q)};
+  assign a_sources[A_W10] = {18'(w10_i), 18'(w10_q)};
+  assign a_sources[A_W20] = {18'(w20_i), 18'(w20_q)};
+  assign a_sources[A_W30] = {18'(w30_i), 18'(w30_q)};
+  assign a_sources[A_W21] = {update_i[E21], update_q[E21]};
+  assign a_sources[A_W31] = {update_i[E31], update_q[E31]};
+  assign a_sources[A_W32] = {update_i[E32], update_q[E32]};
+  assign a_sources[A_L21] = {18'(lower_i[E21]), 18'(lower_q[E21])};
+  assign a_sources[A_L31] = {18'(lower_i[E31]), 18'(lower_q[E31])};
+  assign a_sources[A_L32] = {18'(lower_i[E32]), 18'(lower_q[E32])};
 
-  assign b_sources[B_RECIP] = {recip_mantissa, 16'd0};
-  assign b_sources[B_RM0] = {1'b0, rm[0], 16'd0};
-  assign b_sources[B_RM1] = {1'b0, rm[1], 16'd0};
-  assign b_sources[B_LOWER10] = {lower10_i, lower10_q};
-  assign b_sources[B_LOWER20] = {lower20_i, lower20_q};
-  assign b_sources[B_LOWER30] = {lower30_i, lower30_q};
-  assign b_sources[B_LOWER21] = {lower21_i, lower21_q};
-  assign b_sources[B_LOWER31] = {lower31_i, lower31_q};
-  assign b_sources[B_LOWER32] = {lower32_i, lower32_q};
+  assign b_sources[B_RECIP] = {recip_mantissa, recip_mantissa};
+  assign b_sources[B_RM0] = {1'b0, rm[0], 1'b0, rm[0]};
+  assign b_sources[B_RM1] = {1'b0, rm[1], 1'b0, rm[1]};
+  assign b_sources[B_L10] = {lower_i[E10], lower_q[E10]};
+  assign b_sources[B_L20] = {lower_i[E20], lower_q[E20]};
+  assign b_sources[B_L30] = {lower_i[E30], lower_q[E30]};
+  assign b_sources[B_L21] = {lower_i[E21], lower_q[E21]};
+  assign b_sources[B_L31] = {lower_i[E31], lower_q[E31]};
+  assign b_sources[B_L32] = {lower_i[E32], lower_q[E32]};
 
   always_comb begin
     a_word = 36'd0;
@@ -311,48 +328,42 @@ module csi_solver
     end
   end
 
-  logic signed [17:0] a_i, a_q;
+  logic signed [17:0] a_first, a_second;
   logic signed [15:0] b_i, b_q;
-  logic signed [15:0] b_select_i, b_select_q;
 
-  assign {a_i, a_q} = a_word;
-  assign {b_select_i, b_select_q} = b_word;
-  assign b_i = limit(b_select_i, b_limit);
-  assign b_q = limit(b_select_q, b_limit);
+  assign a_first = swap ? a_word[17:0] : a_word[35:18];
+  assign a_second = swap ? a_word[35:18] : a_word[17:0];
+  assign b_i = limit(b_word[31:16], b_limit);
+  assign b_q = limit(b_word[15:0], b_limit);
 
   // PRODUCTS
-  // Each 18x16 product is formed as two 18x8 halves, registered here and added in the next step.
-  logic signed [25:0] ii_low, ii_high;
-  logic signed [25:0] qq_low, qq_high;
-  logic signed [25:0] iq_low, iq_high;
-  logic signed [25:0] qi_low, qi_high;
+  // The first multiplier takes B's I part and the second its Q part. Each 18x16 product is formed
+  // as two 18x8 halves, registered here and added in the next step.
+  logic signed [25:0] first_low, first_high;
+  logic signed [25:0] second_low, second_high;
 
   always_ff @(posedge clk) begin
-    ii_low <= 26'(a_i * $signed({1'b0, b_i[7:0]}));
-    ii_high <= 26'(a_i * $signed(b_i[15:8]));
-    qq_low <= 26'(a_q * $signed({1'b0, b_q[7:0]}));
-    qq_high <= 26'(a_q * $signed(b_q[15:8]));
-    iq_low <= 26'(a_i * $signed({1'b0, b_q[7:0]}));
-    iq_high <= 26'(a_i * $signed(b_q[15:8]));
-    qi_low <= 26'(a_q * $signed({1'b0, b_i[7:0]}));
-    qi_high <= 26'(a_q * $signed(b_i[15:8]));
+    first_low <= 26'(a_first * $signed({1'b0, b_i[7:0]}));
+    first_high <= 26'(a_first * $signed(b_i[15:8]));
+    second_low <= 26'(a_second * $signed({1'b0, b_q[7:0]}));
+    second_high <= 26'(a_second * $signed(b_q[15:8]));
   end
 
   // PRESET
-  logic [71:0] preset_sources [11];
-  logic [71:0] preset_word;
-  logic signed [35:0] preset_i, preset_q;
+  logic [71:0]        preset_sources [11];
+  logic [71:0]        preset_word;
+  logic signed [35:0] preset;
 
   assign preset_sources[P_ZERO] = 72'd0;
   assign preset_sources[P_DIAG1] = {36'(diag1) << 12, 36'd0};
   assign preset_sources[P_DIAG2] = {diag2, 36'd0};
   assign preset_sources[P_DIAG3] = {diag3, 36'd0};
-  assign preset_sources[P_OFF21] = {shift12(off21_i), shift12(off21_q)};
-  assign preset_sources[P_OFF31] = {shift12(off31_i), shift12(off31_q)};
-  assign preset_sources[P_OFF32] = {shift12(off32_i), shift12(off32_q)};
-  assign preset_sources[P_LOWER20] = {shift12(18'(lower20_i)), shift12(18'(lower20_q))};
-  assign preset_sources[P_LOWER30] = {shift12(18'(lower30_i)), shift12(18'(lower30_q))};
-  assign preset_sources[P_LOWER31] = {shift12(18'(lower31_i)), shift12(18'(lower31_q))};
+  assign preset_sources[P_W21] = {shift12(update_i[E21]), shift12(update_q[E21])};
+  assign preset_sources[P_W31] = {shift12(update_i[E31]), shift12(update_q[E31])};
+  assign preset_sources[P_W32] = {shift12(update_i[E32]), shift12(update_q[E32])};
+  assign preset_sources[P_L20] = {shift12(18'(lower_i[E20])), shift12(18'(lower_q[E20]))};
+  assign preset_sources[P_L30] = {shift12(18'(lower_i[E30])), shift12(18'(lower_q[E30]))};
+  assign preset_sources[P_L31] = {shift12(18'(lower_i[E31])), shift12(18'(lower_q[E31]))};
   assign preset_sources[P_PARTIAL] = {partial_i, partial_q};
 
   always_comb begin
@@ -362,92 +373,107 @@ module csi_solver
     end
   end
 
-  assign {preset_i, preset_q} = preset_word;
+  assign preset = preset_imaginary ? preset_word[35:0] : preset_word[71:36];
 
   // SUM
   // A negated term enters as its complement, and the carries that complete the negations are
-  // gathered into one small constant, so that each sum is a single multi-operand addition.
-  logic               negate_ii, negate_qq, negate_qi, negate_iq;
-  logic signed [35:0] carry_i, carry_q;
+  // gathered into one small constant, so that the sum is a single multi-operand addition. For
+  // W rm the second product is the Q part and bypasses the sum.
+  logic signed [35:0] carry;
+  logic signed [35:0] accumulator;
+  logic signed [35:0] accumulator_q;
 
-  assign negate_ii = negate_product;
-  assign negate_qq = ~(conjugate ^ negate_product);
-  assign negate_qi = negate_product;
-  assign negate_iq = conjugate ^ negate_product;
-
-  assign carry_i = 36'(negate_preset) + 36'(negate_ii) * 36'sd257 + 36'(negate_qq) * 36'sd257;
-  assign carry_q = 36'(negate_preset) + 36'(negate_qi) * 36'sd257 + 36'(negate_iq) * 36'sd257;
-
-  logic signed [35:0] accumulator_i, accumulator_q;
+  assign carry = 36'(negate_preset) + 36'(negate_first) * 36'sd257 + 36'(second_in_sum & negate_second) * 36'sd257;
 
   always_ff @(posedge clk) begin
-    accumulator_i <= (preset_i ^ {36{negate_preset}})
-                     + (term(ii_high, negate_ii) <<< 8) + term(ii_low, negate_ii)
-                     + (term(qq_high, negate_qq) <<< 8) + term(qq_low, negate_qq)
-                     + carry_i;
-    accumulator_q <= (preset_q ^ {36{negate_preset}})
-                     + (term(qi_high, negate_qi) <<< 8) + term(qi_low, negate_qi)
-                     + (term(iq_high, negate_iq) <<< 8) + term(iq_low, negate_iq)
-                     + carry_q;
+    accumulator <= (preset ^ {36{negate_preset}})
+                   + (term(first_high, negate_first, 1'b1) <<< 8) + term(first_low, negate_first, 1'b1)
+                   + (term(second_high, negate_second, second_in_sum) <<< 8) + term(second_low, negate_second, second_in_sum)
+                   + carry;
+    accumulator_q <= (36'(second_high) <<< 8) + 36'(second_low);
   end
 
   // NARROWING
-  logic signed [35:0] rounded_i, rounded_q;
-
-  assign rounded_i = round_shift(accumulator_i, result_shift);
-  assign rounded_q = round_shift(accumulator_q, result_shift);
-
-  logic signed [15:0] narrow16_i, narrow16_q;
-  logic signed [17:0] narrow18_i, narrow18_q;
+  logic signed [35:0] rounded;
+  logic signed [35:0] rounded_q;
+  logic signed [15:0] narrow16;
+  logic signed [15:0] narrow16_q;
+  logic signed [17:0] narrow18;
   logic [14:0]        pivot_value;
   logic               pivot_floor;
 
-  assign narrow16_i = 16'(saturate(rounded_i, 5'd16));
+  assign rounded = round_shift(accumulator, result_shift);
+  assign rounded_q = round_shift(accumulator_q, result_shift);
+  assign narrow16 = 16'(saturate(rounded, 5'd16));
   assign narrow16_q = 16'(saturate(rounded_q, 5'd16));
-  assign narrow18_i = 18'(saturate(rounded_i, 5'd18));
-  assign narrow18_q = 18'(saturate(rounded_q, 5'd18));
-  assign pivot_floor = rounded_i < 36'sd1;
+  assign narrow18 = 18'(saturate(rounded, 5'd18));
+  assign pivot_floor = rounded < 36'sd1;
 
   always_comb begin
     if (pivot_floor) begin
       pivot_value = 15'd1;
-    end else if (rounded_i > 36'sd32767) begin
+    end else if (rounded > 36'sd32767) begin
       pivot_value = 15'd32767;
     end else begin
-      pivot_value = 15'(rounded_i);
+      pivot_value = 15'(rounded);
     end
   end
 
   // RESULT REGISTERS
+  // A complex result arrives in two steps, I first; W rm writes both parts at once.
+  logic write_i;
+  logic write_q;
+
+  assign write_i = !result_imaginary;
+  assign write_q = result_imaginary || result_mode == M_FACTOR;
+
   always_ff @(posedge clk) begin
     if (capture) begin
       diag1 <= lane_diag[30:16];
       diag2 <= 36'(lane_diag[46:32]) <<< 12;
       diag3 <= 36'(lane_diag[62:48]) <<< 12;
-      {off10_q, off10_i} <= lane_off[31:0];
-      {off20_q, off20_i} <= lane_off[63:32];
-      {off30_q, off30_i} <= lane_off[127:96];
-      off21_i <= 18'(signed'(lane_off[79:64]));
-      off21_q <= 18'(signed'(lane_off[95:80]));
-      off31_i <= 18'(signed'(lane_off[143:128]));
-      off31_q <= 18'(signed'(lane_off[159:144]));
-      off32_i <= 18'(signed'(lane_off[175:160]));
-      off32_q <= 18'(signed'(lane_off[191:176]));
+      {w10_q, w10_i} <= lane_off[31:0];
+      {w20_q, w20_i} <= lane_off[63:32];
+      {w30_q, w30_i} <= lane_off[127:96];
+      update_i[E21] <= 18'(signed'(lane_off[79:64]));
+      update_q[E21] <= 18'(signed'(lane_off[95:80]));
+      update_i[E31] <= 18'(signed'(lane_off[143:128]));
+      update_q[E31] <= 18'(signed'(lane_off[159:144]));
+      update_i[E32] <= 18'(signed'(lane_off[175:160]));
+      update_q[E32] <= 18'(signed'(lane_off[191:176]));
       exponent <= lane_exponent;
     end else begin
-      case (result_target)
-        T_LOWER10: {lower10_i, lower10_q} <= {narrow16_i, narrow16_q};
-        T_LOWER20: {lower20_i, lower20_q} <= {narrow16_i, narrow16_q};
-        T_LOWER30: {lower30_i, lower30_q} <= {narrow16_i, narrow16_q};
-        T_LOWER21: {lower21_i, lower21_q} <= {narrow16_i, narrow16_q};
-        T_LOWER31: {lower31_i, lower31_q} <= {narrow16_i, narrow16_q};
-        T_LOWER32: {lower32_i, lower32_q} <= {narrow16_i, narrow16_q};
-        T_OFF21: {off21_i, off21_q} <= {narrow18_i, narrow18_q};
-        T_OFF31: {off31_i, off31_q} <= {narrow18_i, narrow18_q};
-        T_OFF32: {off32_i, off32_q} <= {narrow18_i, narrow18_q};
-        T_DIAG2: diag2 <= accumulator_i;
-        T_DIAG3: diag3 <= accumulator_i;
-        T_PARTIAL: {partial_i, partial_q} <= {accumulator_i, accumulator_q};
+      case (result_mode)
+        M_FACTOR, M_INVERSE: begin
+          if (write_i) begin
+            lower_i[result_index] <= narrow16;
+          end
+          if (write_q) begin
+            lower_q[result_index] <= result_imaginary ? narrow16 : narrow16_q;
+          end
+        end
+        M_UPDATE: begin
+          if (write_i) begin
+            update_i[result_index] <= narrow18;
+          end
+          if (write_q) begin
+            update_q[result_index] <= narrow18;
+          end
+        end
+        M_PARTIAL: begin
+          case (result_index)
+            S_DIAG2: diag2 <= accumulator;
+            S_DIAG3: diag3 <= accumulator;
+            default: begin
+              if (write_i) begin
+                partial_i <= accumulator;
+              end
+              if (write_q) begin
+                partial_q <= accumulator;
+              end
+            end
+          endcase
+        end
         default: ;
       endcase
     end
@@ -459,7 +485,7 @@ module csi_solver
     if (capture) begin
       pivot <= lane_diag[14:0] == 15'd0 ? 15'd1 : lane_diag[14:0];
       floors <= {3'b000, lane_diag[14:0] == 15'd0};
-    end else if (result_target == T_PIVOT) begin
+    end else if (result_mode == M_PIVOT) begin
       pivot <= pivot_value;
       floors[result_column] <= pivot_floor;
     end
@@ -469,7 +495,7 @@ module csi_solver
     if (reset) begin
       recip_request <= 1'b0;
     end else begin
-      recip_request <= capture | (result_target == T_PIVOT);
+      recip_request <= capture || result_mode == M_PIVOT;
     end
   end
 
@@ -504,15 +530,9 @@ module csi_solver
   always_ff @(posedge clk) begin
     if (reset) begin
       ld_request <= 1'b0;
-    end else begin
-      ld_request <= step == LAST_STEP - 6'd2 || step == LAST_STEP - 6'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
       ld_row <= 1'b0;
     end else begin
+      ld_request <= step == LAST_STEP - 6'd2 || step == LAST_STEP - 6'd1;
       ld_row <= step == LAST_STEP - 6'd1;
     end
   end
@@ -524,12 +544,12 @@ module csi_solver
   logic [255:0] row1;
 
   assign row0 = {1'b0, rm[3], 1'b0, rm[2], 1'b0, rm[1], 1'b0, rm[0],
-                 negate_saturate(lower32_q), negate_saturate(lower32_i),
-                 lower31_q, lower31_i,
-                 lower30_q, lower30_i,
-                 negate_saturate(lower21_q), negate_saturate(lower21_i),
-                 lower20_q, lower20_i,
-                 negate_saturate(lower10_q), negate_saturate(lower10_i)};
+                 negate_saturate(lower_q[E32]), negate_saturate(lower_i[E32]),
+                 lower_q[E31], lower_i[E31],
+                 lower_q[E30], lower_i[E30],
+                 negate_saturate(lower_q[E21]), negate_saturate(lower_i[E21]),
+                 lower_q[E20], lower_i[E20],
+                 negate_saturate(lower_q[E10]), negate_saturate(lower_i[E10])};
   assign row1 = {228'd0, floors, 3'd0, exponent, p[3], p[2], p[1], p[0]};
   assign ld_data = ld_row ? row1 : row0;
 
@@ -550,8 +570,8 @@ module csi_solver
     shift12 = 36'(value) <<< 12;
   endfunction
 
-  function automatic logic signed [35:0] term(input logic signed [25:0] value, input logic negate);
-    term = 36'(value) ^ {36{negate}};
+  function automatic logic signed [35:0] term(input logic signed [25:0] value, input logic negate, input logic enable);
+    term = (36'(value) ^ {36{negate}}) & {36{enable}};
   endfunction
 
   // Round half away from zero: add half, less one for a negative value, then shift.
