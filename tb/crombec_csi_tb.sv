@@ -93,26 +93,33 @@ module crombec_csi_tb;
   int accept_edge [STIMULUS_DEPTH];
   int report_edge [EXPECTED_DEPTH];
 
-  // SEQUENCE CONTROL
-  logic       reset_drive        = 1'b0;
-  int         source_position    = 0;
-  int         source_end         = 0;
-  bit         source_busy        = 1'b0;
-  int         source_gap_percent = 0;
-  sink_mode_t sink_mode          = SINK_LOW;
-  int         sink_percent       = 100;
-  int         sink_hold_until    = 0;
-  int         stall_beat         = -1;
-  int         expect_next        = 0;
-  int         expect_end         = 0;
-  int         deadline_edge      = 0;
-  int         deadline_budget    = 0;
-  int unsigned random_state      = 32'h1;
+  // INPUT SOURCE
+  logic        reset_drive         = 1'b0;
+  int          source_position     = 0;
+  int          source_end          = 0;
+  bit          source_busy         = 1'b0;
+  bit          source_extra        = 1'b0;  // the beat on the bus is not from the case
+  int          source_gap_percent  = 0;
+  int          source_hold_until   = 0;
+  bit          pause_in_search     = 1'b0;
+  bit          scramble            = 1'b0;
+  int          reserved_beats      = 0;
+  int          configuration_waits = 0;     // cycles a configuration beat waited on the bus
+  int unsigned random_state        = 32'h1;
+
+  // REPORT SINK
+  sink_mode_t  sink_mode           = SINK_LOW;
+  int          sink_percent        = 100;
+  int          sink_hold_until     = 0;
+  int          stall_beat          = -1;
+  int          expect_next         = 0;
+  int          expect_end          = 0;
+  int          deadline_edge       = 0;
+  int          deadline_budget     = 0;
 
   // MONITOR STATE
   int   edge_count         = 0;
   int   progress_edge      = 0;
-  bit   reset_acted        = 1'b0;
   bit   released           = 1'b0;
   bit   in_reset           = 1'b0;
   int   reset_edges        = 0;
@@ -258,10 +265,24 @@ module crombec_csi_tb;
 
     // handshakes
     if (edge_s_valid && edge_s_ready) begin
-      accept_edge[source_position] = edge_count;
-      source_position++;
+      if (source_extra) begin
+        reserved_beats++;
+      end else begin
+        accept_edge[source_position] = edge_count;
+        if (pause_in_search) begin
+          for (int p = 0; p < occasion_count; p++) begin
+            if (last_beat[p] == source_position) begin
+              source_hold_until = edge_count + model_latency[p] * 3 / 4;
+            end
+          end
+        end
+        source_position++;
+      end
       source_busy = 1'b0;
       progress_edge = edge_count;
+    end
+    if (edge_s_valid && !edge_s_ready && !sampled_low && s_axis_tuser[11:10] == CONFIGURATION) begin
+      configuration_waits++;
     end
     if (released && edge_m_valid && edge_m_ready) begin
       take_report_beat();
@@ -283,7 +304,6 @@ module crombec_csi_tb;
         reset_edges = 0;
       end
       in_reset = 1'b1;
-      reset_acted = 1'b1;
       reset_edges++;
       release_watch = 1'b0;
       progress_edge = edge_count;
@@ -336,13 +356,44 @@ module crombec_csi_tb;
   endtask
 
   // DRIVERS
+  // Fills the fields that the beat's type leaves unread with random bits.
+  task automatic scramble_unread_fields();
+    case (s_axis_tuser[11:10])
+      CHANNEL: begin
+        s_axis_tuser[9] = 1'(next_random());
+        s_axis_tlast = 1'(next_random());
+      end
+      CONFIGURATION: begin
+        s_axis_tuser[9:0] = 10'(next_random());
+      end
+      HEADER: begin
+        s_axis_tuser[9:0] = 10'(next_random());
+        s_axis_tlast = 1'(next_random());
+        s_axis_tdata[127:16] = {16'(next_random()), next_random(), next_random(), next_random()};
+      end
+      default: ;
+    endcase
+  endtask
+
   task automatic drive_inputs();
     rst_n = reset_drive;
 
     // input stream
     if (!source_busy) begin
-      if (source_position < source_end && (source_gap_percent == 0 || next_random() % 100 >= source_gap_percent)) begin
-        {s_axis_tlast, s_axis_tuser, s_axis_tdata} = stimulus[source_position][140:0];
+      if (source_position < source_end && edge_count >= source_hold_until &&
+          (source_gap_percent == 0 || next_random() % 100 >= source_gap_percent)) begin
+        if (scramble && next_random() % 16 == 0) begin
+          s_axis_tdata = {next_random(), next_random(), next_random(), next_random()};
+          s_axis_tuser = {2'b11, 10'(next_random())};
+          s_axis_tlast = 1'(next_random());
+          source_extra = 1'b1;
+        end else begin
+          {s_axis_tlast, s_axis_tuser, s_axis_tdata} = stimulus[source_position][140:0];
+          if (scramble) begin
+            scramble_unread_fields();
+          end
+          source_extra = 1'b0;
+        end
         s_axis_tvalid = 1'b1;
         source_busy = 1'b1;
       end else begin
@@ -389,6 +440,7 @@ module crombec_csi_tb;
   // SEQUENCE STEPS
   task automatic source_stop();
     source_busy = 1'b0;
+    source_extra = 1'b0;
     source_end = source_position;
   endtask
 
@@ -421,6 +473,7 @@ module crombec_csi_tb;
     source_position = first;
     source_end = last;
     source_busy = 1'b0;
+    source_extra = 1'b0;
     expect_next = expect_first;
     expect_end = expect_last;
     deadline_budget = phase_budget(first, last, expect_first, expect_last);
@@ -455,12 +508,6 @@ module crombec_csi_tb;
         end
       end
     end
-  endtask
-
-  task automatic power_up(input int edges);
-    reset_drive = 1'b0;
-    repeat (edges) tick();
-    reset_drive = 1'b1;
   endtask
 
   // SCRATCH BEATS
@@ -513,8 +560,13 @@ module crombec_csi_tb;
   task automatic test_case_stream();
     case (test_name)
       "backpressure": begin
-        source_gap_percent = 30;
         sink_mode = SINK_RANDOM;
+        scramble = 1'b1;
+      end
+      // Each occasion's last beat holds the input back for three quarters of
+      // its latency, so the next packet lands in the search phase.
+      "config_during": begin
+        pause_in_search = 1'b1;
       end
       "stall": begin
         if (occasion_count < 1 || report_last[0] - report_first[0] < 3) begin
@@ -525,7 +577,18 @@ module crombec_csi_tb;
       default: ;
     endcase
 
-    run_phase(0, stimulus_count, 0, expected_count);
+    // The random run repeats the case from reset with sparser input each time.
+    if (test_name == "backpressure") begin
+      for (int pass = 0; pass < 4; pass++) begin
+        source_gap_percent = 15 * pass;
+        if (pass > 0) begin
+          apply_reset(MIN_RESET);
+        end
+        run_phase(0, stimulus_count, 0, expected_count);
+      end
+    end else begin
+      run_phase(0, stimulus_count, 0, expected_count);
+    end
     idle(TAIL_CYCLES);
     if (sink_mode == SINK_READY && stall_beat < 0) begin
       check_latencies(0, stimulus_count);
@@ -561,10 +624,13 @@ module crombec_csi_tb;
             end
           end
         end
-        $display("%0d configuration beats taken during processing", taken);
+        $display("%0d configuration beats taken during processing, %0d cycles of waiting", taken, configuration_waits);
         if (taken == 0) begin
           fail("no configuration beat was taken while an occasion was processed");
         end
+      end
+      "backpressure": begin
+        $display("%0d beats of reserved type taken", reserved_beats);
       end
       "stall": begin
         if (report_edge[stall_beat + 1] - report_edge[stall_beat] <= STALL_CYCLES) begin
@@ -632,7 +698,7 @@ module crombec_csi_tb;
 
     // early and late in processing, then an occasion with no configuration
     for (int late = 0; late <= 1; late++) begin
-      if (late) begin
+      if (late != 0) begin
         $display("reset late in processing");
       end else begin
         $display("reset early in processing");
@@ -642,12 +708,12 @@ module crombec_csi_tb;
       while (source_position < stimulus_last) begin
         tick();
       end
-      idle(late ? model_latency[0] - 150 : model_latency[0] / 3);
+      idle(late != 0 ? model_latency[0] - 150 : model_latency[0] / 3);
       if (expect_next >= expect_last) begin
         fail("the report ended before the reset meant to cut processing");
       end
       apply_reset(MIN_RESET);
-      if (!late) begin
+      if (late == 0) begin
         run_phase(bare_first, bare_last, bare_expect, bare_expect + 1);
       end
       run_phase(0, stimulus_last, 0, expect_last);
@@ -656,7 +722,7 @@ module crombec_csi_tb;
 
     // in a report, with a beat waiting and with beats flowing
     for (int held = 1; held >= 0; held--) begin
-      if (held) begin
+      if (held != 0) begin
         $display("reset in a report with a beat waiting");
       end else begin
         $display("reset in a report with beats flowing");
@@ -666,7 +732,7 @@ module crombec_csi_tb;
       while (expect_next < report_first[0] + 2) begin
         tick();
       end
-      if (held) begin
+      if (held != 0) begin
         sink_mode = SINK_LOW;
         idle(3);
       end
@@ -688,7 +754,7 @@ module crombec_csi_tb;
   task automatic test_reset_min();
     int gaps [4] = '{1, 2, 3, 5};
 
-    power_up(MIN_RESET);
+    apply_reset(MIN_RESET);
     start_phase(0, stimulus_count, 0, expected_count);
     idle(6);
     if (reset_length != MIN_RESET) begin
@@ -746,13 +812,13 @@ module crombec_csi_tb;
       end
       "reset_traffic": begin
         sink_mode = SINK_READY;
-        power_up(POWER_UP_RESET);
+        apply_reset(POWER_UP_RESET);
         test_reset_traffic();
       end
       "workload", "small", "backpressure", "config_during", "config_errors", "order_errors",
       "repeated", "noise_zero", "saturation", "stall": begin
         sink_mode = SINK_READY;
-        power_up(POWER_UP_RESET);
+        apply_reset(POWER_UP_RESET);
         test_case_stream();
       end
       default: fail({"unknown test ", test_name});
