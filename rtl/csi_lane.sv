@@ -452,12 +452,17 @@ module csi_lane
   assign vector_write_index = n_destination;
   assign vector_write_value = {short_q, short_i};
 
+  // Constant part-selects: Yosys turns a variable base into a negative shift.
   always_ff @(posedge clk) begin
-    if (n_valid && n_narrow == NARROW_DIAGONAL) begin
-      rn_diag[16*n_destination[1:0] +: 16] <= short_i;
+    for (int e = 0; e < 4; e++) begin
+      if (n_valid && n_narrow == NARROW_DIAGONAL && n_destination[1:0] == 2'(e)) begin
+        rn_diag[16*e +: 16] <= short_i;
+      end
     end
-    if (n_valid && n_narrow == NARROW_OFF) begin
-      rn_off[32*n_destination[2:0] +: 32] <= {short_q, short_i};
+    for (int e = 0; e < 6; e++) begin
+      if (n_valid && n_narrow == NARROW_OFF && n_destination[2:0] == 3'(e)) begin
+        rn_off[32*e +: 32] <= {short_q, short_i};
+      end
     end
   end
 
