@@ -12,11 +12,13 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
     __package__ = "model"
 
-from .descriptor import bank_image, precoder_word
-from .engine import PORTS, RX, SUBBANDS, beam_transform
+from .arith import bitlen, narrow, rshift_round
+from .descriptor import Bank, bank_image, precoder_word
+from .engine import PORTS, RX, SUBBANDS, beam_transform, expand, item_gram, subband_factors
 from .schedule import LANES_RANGE, report_latency
 from .stream import (CONFIG_ERROR, EARLY_HEADER, HEADER_ONLY, NO_CONFIG, ORDER_ERROR, Beat,
                      PortModel, channel_beat, configuration_beats, header_beat)
+from .tables import dft_weight
 
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
@@ -257,6 +259,72 @@ def full_scale_channel(beams, variant):
     return channel
 
 
+# M01 AT THE ROUNDING EDGE
+
+def edge_bank(rng):
+    # Beam 0 gives every port of polarization 0 the weight (511, 0).
+    beams = (0,) + tuple(sorted(rng.sample(range(1, 64), 3)))
+    amplitudes = [7] + [0] * 7
+    layer = precoder_word(amplitudes, [0] * 8)
+    opposite = precoder_word(amplitudes, [4] + [0] * 7)
+    candidate_lists = [([0] * 8, [0] * 8), ([0] * 8, [1] * 8)]
+    rank2_codebook = [(layer, layer), (layer, opposite)] + [(layer, layer)] * 6
+    return bank_image(2, 0, 0, 1, beams, 1 << 16, [[], []], candidate_lists, [layer] * 8, rank2_codebook)
+
+
+def preimage(function, target, guess):
+    for offset in range(8):
+        for value in (guess + offset, guess - offset):
+            if function(value) == target:
+                return value
+    raise AssertionError(f"no preimage of {target}")
+
+
+def edge_channel(rng, words):
+    coefficient = expand(Bank(tuple(words)).rank2_candidate(0, 0)[0], rank2_layer=True)[0][0]
+    weight = dft_weight(0, 0, beams_of(words))[0]
+
+    # With every pivot at 16384, z equals h while |h| <= 16384, so M00 and |M01| are the power
+    # of h. A power from 2^30 - 2^14 to 2^30 - 1 rounds to 2^15 at the shift k = 15.
+    target = (1 << 30) - 1
+    window = 1 << 14
+
+    channel = []
+    for sb in range(SUBBANDS):
+        while True:
+            components = [rng.randint(9000, 12000) for _ in range(2 * RX - 1)]
+            rest = target - sum(value * value for value in components)
+            last = math.isqrt(rest)
+            if last <= 16384 and rest - last * last < window:
+                break
+        components = [value * rng.choice((1, -1)) for value in components + [last]]
+
+        rows = []
+        for rx in range(RX):
+            parts = []
+            for value in components[2 * rx:2 * rx + 2]:
+                beam = preimage(lambda g: narrow(g * coefficient, 9, 16), value, round(value * 512 / coefficient))
+                total = preimage(lambda t: narrow(t * weight, 13, 16), beam, round(beam * 8192 / weight))
+                base, extra = divmod(total, 16)
+                parts.append([base + (port < extra) for port in range(16)])
+            rows.append(list(zip(*parts)) + [(0, 0)] * 16)
+        channel.append(rows)
+    return channel
+
+
+def check_edge(words, channel):
+    bank = Bank(tuple(words))
+    beam_domain = beam_transform(channel, bank.beams)
+    for hypothesis, sign in ((0, 1), (1, -1)):
+        factors = subband_factors(bank, beam_domain, hypothesis)
+        layers = [expand(word, rank2_layer=True) for word in bank.rank2_candidate(hypothesis, 0)]
+        for sb in range(SUBBANDS):
+            check(factors[sb].pivots == (16384,) * RX, "saturation: a pivot is not 16384")
+            _, _, m01 = item_gram(beam_domain[sb], factors[sb], *layers, cross=True)
+            k = max(0, bitlen(max(abs(m01[0]), abs(m01[1]))) - 15)
+            check(rshift_round(m01[0], k) == 32768 * sign, f"saturation: M01 {m01} of subband {sb}")
+
+
 @case
 def saturation(rng):
     def single_beam():
@@ -276,6 +344,11 @@ def saturation(rng):
                        if 32767 in value or -32768 in value)
         check(extremes > 0, "saturation: no beam-domain sample saturates")
         beats += configuration_beats(words) + occasion_beats(number, channel)
+
+    words = edge_bank(rng)
+    channel = edge_channel(rng, words)
+    check_edge(words, channel)
+    beats += configuration_beats(words) + occasion_beats(4, channel)
     return beats
 
 
