@@ -1,0 +1,125 @@
+DESIGN_TOP   := crombec_csi
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS      ?= 4
+FLOW_DIR     ?= build/flow
+SYNTH_DIR    := $(FLOW_DIR)/synth
+STAMP_DIR    := $(FLOW_DIR)/stamps
+LOG_DIR      := $(FLOW_DIR)/logs
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS       := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram_256x64
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+
+LIBERTY_DIR   := $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
+                 $(LIBERTY_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                 $(foreach macro,$(MACROS),$(LIBERTY_DIR)/$(macro).lib)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+export DESIGN_TOP PLATFORM_DIR THREADS FLOW_DIR SYNTH_DIR RTL_FILES MACROS
+export FLOW_SDC := constraints/func.sdc
+export SYNTH_SDC := constraints/func.sdc
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+export QT_QPA_PLATFORM := offscreen
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan pdn scan gplace place equiv check-constraints check-floorplan \
+        early flow-picture ci-flow clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# CONTENT STAMPS
+# A stage depends on the digest of its inputs, which changes only with their content.
+define content_stamp
+$(STAMP_DIR)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMP_DIR) $(LOG_DIR)
+	@sha256sum $(2) > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
+
+# SYNTHESIS
+$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl))
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/synth.sum
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(LOG_DIR)/synth.log)
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# FLOORPLAN
+$(eval $(call content_stamp,floorplan,$(SYNTH_DIR)/$(DESIGN_TOP).v $(FLOW_COMMON) flow/floorplan.tcl))
+$(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/1_floorplan.log)
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+# POWER GRID
+$(eval $(call content_stamp,pdn,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl))
+$(FLOW_DIR)/2_pdn.odb: $(STAMP_DIR)/pdn.sum
+	$(call run_layout,flow/pdn.tcl,$(LOG_DIR)/2_pdn.log)
+pdn: $(FLOW_DIR)/2_pdn.odb
+
+# SCAN SWAP
+$(eval $(call content_stamp,scan,$(FLOW_DIR)/2_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl))
+$(FLOW_DIR)/3_scan.odb: $(STAMP_DIR)/scan.sum
+	$(call run_layout,flow/scan_swap.tcl,$(LOG_DIR)/3_scan.log)
+scan: $(FLOW_DIR)/3_scan.odb
+
+# GLOBAL PLACEMENT
+$(eval $(call content_stamp,gplace,$(FLOW_DIR)/3_scan.odb $(FLOW_COMMON) flow/global_place.tcl))
+$(FLOW_DIR)/4_gplace.odb: $(STAMP_DIR)/gplace.sum
+	$(call run_layout,flow/global_place.tcl,$(LOG_DIR)/4_gplace.log)
+gplace: $(FLOW_DIR)/4_gplace.odb
+
+# SCAN STITCH AND PLACEMENT
+$(eval $(call content_stamp,place,$(FLOW_DIR)/4_gplace.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl))
+$(FLOW_DIR)/5_place.odb: $(STAMP_DIR)/place.sum
+	$(call run_layout,flow/place.tcl,$(LOG_DIR)/5_place.log)
+place: $(FLOW_DIR)/5_place.odb
+
+# NETLISTS
+$(eval $(call content_stamp,netlist,$(FLOW_DIR)/5_place.odb $(FLOW_COMMON) flow/export_netlist.tcl))
+$(FLOW_DIR)/5_place.v: $(STAMP_DIR)/netlist.sum
+	EXPORT_STAGE=5_place EXPORT_NETLIST=$@ EXPORT_EQUIV_NETLIST=$(FLOW_DIR)/5_place_equiv.v \
+	  $(call run_layout,flow/export_netlist.tcl,$(LOG_DIR)/5_place_netlist.log)
+
+# CHECKS
+check-constraints: $(FLOW_DIR)/5_place.odb
+	@for mode in func shift; do \
+	  CHECK_STAGE=5_place CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc \
+	    $(call run_layout,flow/check_constraints.tcl,$(LOG_DIR)/check_constraints_$$mode.log) || exit 1; \
+	  grep -h "^constraints:" $(LOG_DIR)/check_constraints_$$mode.log; \
+	done
+
+check-floorplan: $(FLOW_DIR)/5_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_place.def --settings flow/settings.tcl \
+	  --platform $(PLATFORM_DIR)
+
+$(FLOW_DIR)/equiv/pass: $(FLOW_DIR)/5_place.v
+	$(call check_equivalence,$(FLOW_DIR)/equiv,$(FLOW_DIR)/5_place_equiv.v)
+	touch $@
+equiv: $(FLOW_DIR)/equiv/pass
+
+early: $(FLOW_DIR)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def
+
+# PICTURE
+$(FLOW_DIR)/$(DESIGN_TOP)_placed.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
+	PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
+flow-picture: $(FLOW_DIR)/$(DESIGN_TOP)_placed.png
+
+# CI
+ci-flow: place check-constraints check-floorplan equiv early
+	python3 -m pytest -q tests/test_check_floorplan.py
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# MODEL, BENCH AND SIGN-OFF
+# ---------------------------------------------------------------------------
