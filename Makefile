@@ -123,3 +123,44 @@ FORCE:
 # ---------------------------------------------------------------------------
 # MODEL, BENCH AND SIGN-OFF
 # ---------------------------------------------------------------------------
+
+CHECKS_DIR := build/checks
+TEST_THREADS ?= 4
+
+.PHONY: model-test bench signoff-ci checks check-latency check-vt-mix check-reset-x \
+        check-scan-shift test-checks test signoff
+
+# MODEL
+model-test:
+	python3 -m pytest -q tests/test_model.py
+	python3 -m model.make_cases --check
+	python3 scripts/gen_tables.py --check
+	python3 scripts/gen_log_table.py | cmp - rtl/csi_sinr_log.sv
+
+# BENCH, COVERAGE AND MUTANTS
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(TEST_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-ci
+
+# PROJECT CHECKS
+check-latency:
+	python3 scripts/check_latency.py --build $(CHECKS_DIR)/latency --jobs $(TEST_THREADS)
+
+check-reset-x:
+	python3 scripts/check_reset_x.py --build $(CHECKS_DIR)/reset_x
+
+check-vt-mix: $(FLOW_DIR)/5_place.odb
+	python3 scripts/check_vt_mix.py $(FLOW_DIR)/5_place.def
+
+check-scan-shift: $(FLOW_DIR)/5_place.v
+	python3 scripts/check_scan_shift.py $(FLOW_DIR)/5_place.v --build $(CHECKS_DIR)/scan_shift \
+	  --platform $(PLATFORM_DIR) --jobs $(TEST_THREADS)
+
+checks: check-latency check-reset-x check-vt-mix check-scan-shift
+
+test-checks: $(FLOW_DIR)/5_place.v
+	python3 -m pytest -q tests/test_check_latency.py tests/test_check_vt_mix.py \
+	  tests/test_check_reset_x.py tests/test_check_scan_shift.py
+
+# CONTINUOUS INTEGRATION
+test: model-test signoff-ci ci-flow checks test-checks

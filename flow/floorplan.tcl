@@ -77,9 +77,8 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set margin [snap $settings(core_margin) $row_height]
 
 # The die keeps the aspect ratio, so the core is found from (a h - 2 m)(h - 2 m) = core area.
-if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
-  set core_width $::env(CORE_WIDTH)
-  set core_height $::env(CORE_HEIGHT)
+if {[llength $settings(core_size)] == 2} {
+  lassign $settings(core_size) core_width core_height
 } else {
   set aspect $settings(die_aspect)
   set linear [expr {2 * $margin * (1 + $aspect)}]

@@ -9,6 +9,7 @@ set settings(tie_cells)          {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
 
 # FLOORPLAN
 set settings(core_utilization)   0.54
+set settings(core_size)          {218.376 154.98}   ;# frozen outline, from the first synthesis at 54%; empty to size again
 set settings(die_aspect)         1.4    ;# width over height
 set settings(utilization_band)   {-0.02 0.10}  ;# placed against the target, taps and repair included
 set settings(core_margin)        2.16
