@@ -26,6 +26,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export QT_QPA_PLATFORM := offscreen
 
 include tools/tools.mk
+include flow/backend.mk
 
 .PHONY: all synth floorplan pdn scan gplace place equiv check-constraints check-floorplan \
         early flow-picture ci-flow clean-flow FORCE
@@ -164,3 +165,13 @@ test-checks: $(FLOW_DIR)/5_place.v
 
 # CONTINUOUS INTEGRATION
 test: model-test signoff-ci ci-flow checks test-checks
+
+# SIGN-OFF
+# The whole run reads the final layout; the project checks add what the command does not measure.
+SIGNOFF_THREADS ?= 10
+
+signoff: views check-latency check-reset-x check-clock
+	python3 scripts/check_vt_mix.py $(BACKEND_DIR)/9_final.def
+	python3 scripts/check_scan_shift.py $(BACKEND_FINAL)/$(DESIGN_TOP).v --build $(CHECKS_DIR)/scan_shift_final \
+	  --platform $(PLATFORM_DIR) --jobs $(TEST_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)

@@ -4,7 +4,8 @@ design = "design.json"
 # FILES
 [files]
 synth = "build/flow/synth/crombec_csi.v"
-def = "build/flow/5_place.def"
+def = "build/backend/9_final.def"
+gds = "build/backend/final/crombec_csi.gds"
 
 # MODES
 [[mode]]

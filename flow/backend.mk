@@ -1,0 +1,87 @@
+BACKEND_DIR     ?= build/backend
+BACKEND_LOGS    := $(BACKEND_DIR)/logs
+BACKEND_FINAL   := $(BACKEND_DIR)/final
+BACKEND_THREADS ?= 8
+VIEW_THREADS    ?= 2
+KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
+BACKEND_COMMON  := $(FLOW_COMMON) flow/backend.tcl
+CELL_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS        := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+HANDOFF         := $(addprefix $(BACKEND_FINAL)/$(DESIGN_TOP),.gds .lef .spef .v _SS.lib _FF.lib _func.sdc _shift.sdc \
+                     _routed.png)
+
+.PHONY: cts route eco final gds views check-clock
+
+# CLOCK TREE
+# The placed database is copied in, so that the back end's stages never write into the placement's folder.
+$(eval $(call content_stamp,cts,$(FLOW_DIR)/5_place.odb $(BACKEND_COMMON) flow/cts.tcl))
+$(BACKEND_DIR)/6_cts.odb: THREADS := $(BACKEND_THREADS)
+$(BACKEND_DIR)/6_cts.odb: $(STAMP_DIR)/cts.sum
+	@mkdir -p $(BACKEND_LOGS)
+	cp $(FLOW_DIR)/5_place.odb $(BACKEND_DIR)/5_place.odb
+	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/cts.tcl,$(BACKEND_LOGS)/6_cts.log)
+	@grep -h "^clock tree:\|^hold buffers:\|^scan_en tree:" $(BACKEND_LOGS)/6_cts.log
+cts: $(BACKEND_DIR)/6_cts.odb
+
+# ROUTING
+$(eval $(call content_stamp,route,$(BACKEND_DIR)/6_cts.odb $(BACKEND_COMMON) flow/route.tcl))
+$(BACKEND_DIR)/7_route.odb: THREADS := $(BACKEND_THREADS)
+$(BACKEND_DIR)/7_route.odb: $(STAMP_DIR)/route.sum
+	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/route.tcl,$(BACKEND_LOGS)/7_route.log)
+route: $(BACKEND_DIR)/7_route.odb
+
+# ECO
+$(eval $(call content_stamp,eco,$(BACKEND_DIR)/7_route.odb $(BACKEND_COMMON) flow/eco.tcl))
+$(BACKEND_DIR)/8_eco.odb: THREADS := $(BACKEND_THREADS)
+$(BACKEND_DIR)/8_eco.odb: $(STAMP_DIR)/eco.sum
+	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/eco.tcl,$(BACKEND_LOGS)/8_eco.log)
+eco: $(BACKEND_DIR)/8_eco.odb
+
+# FINAL DATABASE, ABSTRACT, PARASITICS AND NETLIST
+$(eval $(call content_stamp,final,$(BACKEND_DIR)/8_eco.odb $(BACKEND_COMMON) flow/finish.tcl flow/export_netlist.tcl))
+$(BACKEND_DIR)/9_final.odb: THREADS := $(BACKEND_THREADS)
+$(BACKEND_DIR)/9_final.odb: $(STAMP_DIR)/final.sum
+	@mkdir -p $(BACKEND_FINAL)
+	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/finish.tcl,$(BACKEND_LOGS)/9_final.log)
+	FLOW_DIR=$(BACKEND_DIR) EXPORT_STAGE=9_final EXPORT_NETLIST=$(BACKEND_FINAL)/$(DESIGN_TOP).v \
+	  EXPORT_EQUIV_NETLIST=$(BACKEND_FINAL)/$(DESIGN_TOP)_equiv.v \
+	  $(call run_layout,flow/export_netlist.tcl,$(BACKEND_LOGS)/9_final_netlist.log)
+	@grep -h "^progress:" $(BACKEND_LOGS)/9_final.log
+$(BACKEND_DIR)/9_final.def $(BACKEND_FINAL)/$(DESIGN_TOP).lef $(BACKEND_FINAL)/$(DESIGN_TOP).spef \
+  $(BACKEND_FINAL)/$(DESIGN_TOP).v: $(BACKEND_DIR)/9_final.odb
+final: $(BACKEND_DIR)/9_final.odb
+
+# GDS
+$(eval $(call content_stamp,gds,$(BACKEND_DIR)/9_final.def scripts/flow_gds.py))
+$(BACKEND_FINAL)/$(DESIGN_TOP).gds: $(STAMP_DIR)/gds.sum
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "KLAYOUT_PYTHON: no Python with the klayout module"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/flow_gds.py --def $(BACKEND_DIR)/9_final.def --top $(DESIGN_TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEFS)) \
+	  $(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef --black-box $(macro)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --out $@ > $(BACKEND_LOGS)/gds.log 2>&1 || { tail -n 5 $(BACKEND_LOGS)/gds.log; exit 1; }
+	@grep -h "^flow_gds:" $(BACKEND_LOGS)/gds.log
+gds: $(BACKEND_FINAL)/$(DESIGN_TOP).gds
+
+# TIMING VIEWS AND CONSTRAINTS
+# Each Liberty view and each mode's constraints come from a session of their own.
+$(eval $(call content_stamp,views,$(BACKEND_DIR)/9_final.odb $(BACKEND_COMMON) constraints/shift.sdc flow/views.tcl))
+$(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: THREADS := $(VIEW_THREADS)
+$(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: $(STAMP_DIR)/views.sum
+	VIEW_CORNER=$* FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_$*.log)
+$(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: THREADS := $(VIEW_THREADS)
+$(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: $(STAMP_DIR)/views.sum
+	VIEW_CORNER=SS VIEW_MODE=$* FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_$*.log)
+
+# PICTURE
+$(BACKEND_FINAL)/$(DESIGN_TOP)_routed.png: $(BACKEND_DIR)/9_final.def flow/picture_routed.tcl flow/settings.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/picture_routed.tcl \
+	  > $(BACKEND_LOGS)/picture.log 2>&1 || { tail -n 20 $(BACKEND_LOGS)/picture.log; exit 1; }
+
+views: $(HANDOFF)
+
+# CLOCK CHECK
+check-clock: $(BACKEND_DIR)/9_final.def $(BACKEND_FINAL)/$(DESIGN_TOP).spef
+	python3 scripts/check_clock.py --def $(BACKEND_DIR)/9_final.def --spef $(BACKEND_FINAL)/$(DESIGN_TOP).spef
