@@ -586,6 +586,75 @@ reset register, the enable registers and the deepest unreset pipeline
 (6 stages). The effects of reset at the ports are given in the interface
 document.
 
+Floorplan
+---------
+
+The outline is a rectangle of 222.70 x 159.30 um (1.398:1 west to east),
+with a core of 218.38 x 154.98 um. It was sized from the first synthesis at
+three lanes: 10,716 um\ :sup:`2` of cells (flops counted at the size of
+their scan twins) and 7,535 um\ :sup:`2` of macros at 54% utilization, and
+is now fixed in the flow's settings. Data flows west to east through the
+SRAMs, so the core is cut into five columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Width (um)
+     - Contents
+   * - ingest strip
+     - 14.04
+     - input registers and skid buffer, in a 1.62 um strip at the west
+       edge, and the pin face of ``u_pc0``
+   * - port-channel pair
+     - 33.44
+     - ``u_pc0`` (R0, pins west) and ``u_pc1`` (MY, pins east) back to back
+       and centred; ``u_hd`` (MY) above ``u_pc1``
+   * - lane bay
+     - 74.25
+     - sequencer, broadcast registers and the three lanes
+   * - macro column
+     - 33.44
+     - ``u_bd`` (R0) in the middle, ``u_ld0`` (R0) and ``u_ld2`` (MY) above
+       it, ``u_ld1`` (R0) and ``u_ld3`` (MY) below
+   * - east bay
+     - 63.21
+     - solver, reciprocal and SINR unit; the report's output registers in a
+       1.62 um strip at the east edge
+
+Every macro pin face (all fakeram pins are on one edge, in M4) has a soft
+blockage 4.32 um wide, which keeps the channel free for hold buffers and
+pin access. Macros carry a 0.54 um halo and stand 1.08 um apart when
+stacked. The ``s_axis_`` pins take the middle 60% of the west edge and the
+``m_axis_`` pins the middle 60% of the east edge, in M4. ``clk`` is at the
+middle of the north edge, ``rst_n`` at the middle of the south edge,
+``scan_en`` and ``scan_in`` spread along the north and ``scan_out`` along the
+south, in M5.
+
+The power grid has M1 and M2 rails on every row, M5 (0.12 um every 2.16 um)
+and M6 (0.288 um every 4.32 um) straps over cells and macros, and an M8 and
+M9 mesh of 1.6 um straps every 21.6 um, with the block's supply pins on M9.
+M6 and M8 both run east to west, so M7 carries 0.544 um straps every 21.6
+um that join them. Signals use M2 to M7 and never M8 or M9.
+
+Clock tree
+----------
+
+The tree is built from ``clk`` in LVT buffers (BUFx16f at the root, BUFx8 to
+BUFx16f below), with its wires estimated on M5, at most 60 ps of slew on
+register clock pins at SS and 30 ps of skew as the builder's target. The
+five clock gates (three lanes, the solver and the reciprocal) hang on the
+same tree, so gated and free branches are balanced together.
+
+The SRAM clock pins are taken off the tree before it is built and then hung
+on the register tree about 40 ps ahead of the mean register arrival (238
+ps at SS, so a target of 198 ps). The hold requirement of 50 ps at every
+SRAM input is then met by the early clock, with no hold buffer at an SRAM
+input, against a budget of 4,500. The early clock also launches every read
+40 ps sooner, which the path from the 218 ps read to the capture register
+beside the macro can use, while the macro's input paths lose the same 40 ps
+out of a full period.
+
 Unit interfaces
 ---------------
 

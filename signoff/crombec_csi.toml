@@ -39,3 +39,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser[9]"]
+reason = "reserved bit of the input stream's user field, which the interface defines as ignored"
