@@ -10,7 +10,7 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into
-``build/views/``:
+``build/backend/final/``:
 
 .. list-table::
    :header-rows: 1
@@ -18,18 +18,21 @@ Views
    * - View
      - File
    * - layout
-     - ``crombec_csi.gds`` (cells, macros' abstracts and wiring merged)
+     - ``crombec_csi.gds`` (standard cells merged, SRAM macros as
+       abstracts to be replaced by their own layout at the top)
    * - abstract
      - ``crombec_csi.lef``
    * - timing models
-     - ``crombec_csi_ss.lib`` and ``crombec_csi_ff.lib``, each written in
-       a session with one corner loaded
+     - ``crombec_csi_SS.lib`` and ``crombec_csi_FF.lib``, each written in
+       a session with one corner loaded, from constraints without the
+       driving cells
    * - netlist
      - ``crombec_csi.v`` (final, with scan)
    * - constraints
-     - ``crombec_csi.sdc`` (functional mode) and ``crombec_csi_shift.sdc``
+     - ``crombec_csi_func.sdc`` and ``crombec_csi_shift.sdc``
    * - parasitics
-     - ``crombec_csi_ss.spef`` and ``crombec_csi_ff.spef``
+     - ``crombec_csi.spef`` (the kit has one set of extraction rules, so one
+       file serves every corner)
 
 The SRAM Liberty views are typical-only. Timing through the macros carries
 a 10% derate, and every figure that rests on those views is an estimate.
@@ -94,9 +97,9 @@ the rest. Shift runs at 100 MHz.
 Latency and back-pressure
 -------------------------
 
-The report of the largest configuration leaves within 44,359 cycles of the
-occasion's last channel beat at four lanes (64,327 at three), with
-``m_axis_tready`` held high. Back-pressure on the report stream delays the
+The report of the largest configuration leaves 64,327 cycles after the
+occasion's last channel beat (65.4 us at 983.04 MHz), with
+``m_axis_tready`` held high. The block is built with three lanes. Back-pressure on the report stream delays the
 next hypothesis's search once the report unit holds one hypothesis, so a
 long stall lengthens the latency by the stall and never loses results.
 Configuration traffic never moves the schedule.

@@ -170,8 +170,9 @@ bank. The bank layout is given in the specification, Descriptor bank.
   a new packet reuses its configuration.
 * Configuration words wait in a write buffer and reach the descriptor memory
   in cycles that processing leaves free, so configuration traffic never
-  moves the schedule. ``s_axis_tready`` falls one cycle before the buffer
-  fills. A header is taken only once the buffer is empty, so a swap always
+  moves the schedule. The buffer holds four words (two beats). While it is
+  full the next configuration beat waits in the input skid buffer and
+  ``s_axis_tready`` falls, so no word is lost. A header is taken only once the buffer is empty, so a swap always
   sees the whole packet.
 
 A packet may arrive at any time, during processing included. It never

@@ -428,11 +428,36 @@ Numerical range
 ---------------
 
 The formats hold the SINR to within one code of a floating-point
-evaluation while the interference-to-noise ratio per Rx stays below about
-12 dB, and to within 4.4 codes at 22 dB. Beyond that the Q12 entries of L
-and L\ :sup:`-1` limit the cancellation of strong co-users (18 codes at
-27.5 dB, 66 codes at 32 dB). These figures come from the model, with
-floating-point L\ :sup:`-1` substituted to isolate the cause. Two more
+evaluation while the interference-to-noise ratio per Rx stays at or below
+about 12 dB. Beyond that the Q12 entries of L and L\ :sup:`-1` limit the
+cancellation of strong co-users. The model test
+``test_code_error_against_interference_to_noise_ratio`` measures 2,048
+codes at each ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - INR (dB)
+     - Largest error (codes)
+     - RMS error (codes)
+   * - 6
+     - 1
+     - 0.33
+   * - 12
+     - 1
+     - 0.33
+   * - 22
+     - 4
+     - 0.50
+   * - 27.5
+     - 13
+     - 1.27
+   * - 32
+     - 45
+     - 3.90
+
+The largest error at high ratios depends strongly on the draw, and the rare
+outliers of a few hundred codes come with a floored pivot. Two more
 limits follow from the formats:
 
 * When e + pmin < 17 the Gram entries are shifted left, so weak inputs

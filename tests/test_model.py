@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import engine, make_cases
 from model.arith import SEED, accumulate, narrow, recip, rshift_round, sat
-from model.descriptor import Bank, bank_image, precoder_word
+from model.descriptor import NOISE_WORD, Bank, bank_image, precoder_word
 from model.schedule import latency_breakdown, report_latency
 from model.stream import (CONFIG_ERROR, EARLY_HEADER, HEADER_ONLY, NO_CONFIG, ORDER_ERROR,
                           Beat, PortModel, channel_beat, configuration_beats, header_beat)
@@ -20,6 +20,7 @@ from model.tables import E, LOG, LOG2_STEP, N1, N2, QW, dft_weight
 
 RECIP_WORST_LSB = 1.13
 BEAMS = (0, 4, 8, 12)
+INR_POINTS_DB = (6, 12, 22, 27.5, 32)
 
 
 # HELPERS
@@ -98,6 +99,19 @@ def float_sinr(bank, channel):
                 sinr[(h, 2, position, 2 * sb)] = m[0, 0].real - cross / (1 + m[1, 1].real)
                 sinr[(h, 2, position, 2 * sb + 1)] = m[1, 1].real - cross / (1 + m[0, 0].real)
     return sinr
+
+
+def co_user_power(bank, channel):
+    """Co-user power per Rx antenna in floating point, summed over the co-users and averaged."""
+    beam_domain = engine.beam_transform(channel, bank.beams)
+    total = 0.0
+    for h in range(bank.hypotheses):
+        co_users = [np.array([complex(*c) for c in engine.expand(bank.co_user(h, k))]) / 512
+                    for k in range(bank.co_users)]
+        for sb in range(16):
+            g = np.array([[complex(*v) for v in row] for row in beam_domain[sb]])
+            total += sum(np.sum(np.abs(g @ c) ** 2) for c in co_users)
+    return total / (bank.hypotheses * 16 * 4)
 
 
 def header_flags(report):
@@ -311,6 +325,39 @@ def test_codes_match_floating_point_at_moderate_interference():
     assert len(errors) > 200
     assert np.abs(errors).max() <= 2.0
     assert np.sqrt(np.mean(errors ** 2)) <= 0.5
+
+
+def test_code_error_against_interference_to_noise_ratio():
+    rng = random.Random(31)
+    draws = []
+    for _ in range(8):
+        words = random_words(rng, 2, 3, 4, 2, sigma2=1)
+        channel = random_channel(rng, 3000)
+        draws.append((words, channel, co_user_power(Bank(tuple(words)), channel)))
+
+    rows = []
+    for inr in INR_POINTS_DB:
+        errors = []
+        for words, channel, power in draws:
+            scaled = list(words)
+            scaled[NOISE_WORD] = round(power / 10 ** (inr / 10))
+            bank = Bank(tuple(scaled))
+            results = engine.evaluate(bank, channel)
+            for (h, rank, position, index), sinr in float_sinr(bank, channel).items():
+                ideal = min(max(round(8 * 10 * math.log10(sinr)) + 160, 0), 511) if sinr > 0 else 0
+                errors.append(abs(results[h].candidate_codes[(rank, position)][index] - ideal))
+        errors = np.array(errors)
+        rows.append((inr, int(errors.max()), float(np.sqrt(np.mean(errors ** 2)))))
+
+    table = "\n".join([f"SINR code error against floating point, {len(errors)} codes per INR",
+                        "INR dB   max    rms"]
+                       + [f"{inr:6.1f} {largest:5d} {rms:6.2f}" for inr, largest, rms in rows])
+    print("\n" + table)
+    maxima = [row[1] for row in rows]
+    rms = [row[2] for row in rows]
+    assert maxima[0] <= 1 and maxima[1] <= 1, table
+    assert rms[1] < rms[2] < rms[3] < rms[4], table
+    assert maxima[1] < maxima[3] < maxima[4], table
 
 
 def test_interference_term():
