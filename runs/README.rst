@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (setup) and at FF
+and SS (hold), in picoseconds, from the flow's own reports unless the row
+says sign-off. ``signoff.csv`` holds the figures of the last recorded
+sign-off run. Area is the placed standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01, 4 lanes
+     - placement
+     - -8.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,514
+     - r01_lane_count.rst
+   * - 02a, 3 lanes, no pin-face blockages
+     - placement
+     - -13.8
+     - -196
+     - n/a
+     - n/a
+     - n/a
+     - 11,213
+     - r02_placement.rst
+   * - 02b, 3 lanes
+     - placement
+     - +10.1
+     - 0
+     - n/a
+     - 0.097 (placer)
+     - n/a
+     - 11,284
+     - r02_placement.rst
+   * - 03, clock tree and routing
+     - sign-off (SIGNOFF PASS)
+     - +37.0
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 11,600
+     - r03_route.rst
