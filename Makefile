@@ -26,7 +26,6 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export QT_QPA_PLATFORM := offscreen
 
 include tools/tools.mk
-include flow/backend.mk
 
 .PHONY: all synth floorplan pdn scan gplace place equiv check-constraints check-floorplan \
         early flow-picture ci-flow clean-flow FORCE
@@ -86,6 +85,9 @@ $(eval $(call content_stamp,netlist,$(FLOW_DIR)/5_place.odb $(FLOW_COMMON) flow/
 $(FLOW_DIR)/5_place.v: $(STAMP_DIR)/netlist.sum
 	EXPORT_STAGE=5_place EXPORT_NETLIST=$@ EXPORT_EQUIV_NETLIST=$(FLOW_DIR)/5_place_equiv.v \
 	  $(call run_layout,flow/export_netlist.tcl,$(LOG_DIR)/5_place_netlist.log)
+
+# BACK END
+include flow/backend.mk
 
 # CHECKS
 check-constraints: $(FLOW_DIR)/5_place.odb

@@ -257,7 +257,7 @@ lane computes, for k = 0 to K - 1 and rx = 0 to 3,
 
 ``u[k][rx] = narrow(sum over bp = 0..7 of G[sb][rx][bp] x c_k[bp], 9, 16)``
 
-as 32 groups of eight operations (k outer, rx inner, bp in each group), with
+as 4K groups of eight operations (k outer, rx inner, bp in each group), with
 the coefficient broadcast. It then forms the covariance, with K' = max(K, 1)
 operations per entry, in the order R00, R11, R22, R33, R10, R20, R21, R30,
 R31, R32, each entry summing over k = 0 to K - 1 in order:
