@@ -65,3 +65,8 @@ tool-versions:
 	@$(PNR) -version | head -n 1
 	@$(SIM) --version | head -n 1
 	@$(EQUIV) --version | head -n 1
+
+# FOUR-STATE SIMULATION
+# The reset check fills in {seed} for each random start.
+export SIM_FOURSTATE := $(SIM) sim --timescale 1ns/1ps --top $(DESIGN_TOP)_tb
+export SIM_RANDOM_START := --two-state=random:{seed} --two-state-module $(DESIGN_TOP)
