@@ -6,7 +6,10 @@ requirements and the plan, and a second set of cases was worked through
 later. Each row is a failing case that was shown step by step, with the fix
 that the specification now carries and the test or run that covers it. Rows
 N1 to N3 were found while the arithmetic and the schedule were fixed in the
-specification, and were reviewed the same way.
+specification, and were reviewed the same way. Every test and run named in
+the last column passes on the frozen RTL and the routed block of run 03.
+For DR12 that run needed no hold buffer at an SRAM input, and 4,456 on
+register paths.
 
 .. list-table::
    :header-rows: 1
