@@ -111,7 +111,8 @@ early: $(FLOW_DIR)/5_place.odb
 
 # PICTURE
 $(FLOW_DIR)/$(DESIGN_TOP)_placed.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
-	PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
+	PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE=$@ PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(LOG_DIR)/picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 flow-picture: $(FLOW_DIR)/$(DESIGN_TOP)_placed.png
 
 # CI

@@ -76,8 +76,8 @@ $(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: $(STAMP_DIR)/views.sum
 	VIEW_CORNER=SS VIEW_MODE=$* FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_$*.log)
 
 # PICTURE
-$(BACKEND_FINAL)/$(DESIGN_TOP)_routed.png: $(BACKEND_DIR)/9_final.def flow/picture_routed.tcl flow/settings.tcl
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/picture_routed.tcl \
+$(BACKEND_FINAL)/$(DESIGN_TOP)_routed.png: $(BACKEND_DIR)/9_final.def flow/picture.tcl flow/settings.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/picture.tcl \
 	  > $(BACKEND_LOGS)/picture.log 2>&1 || { tail -n 20 $(BACKEND_LOGS)/picture.log; exit 1; }
 
 views: $(HANDOFF)

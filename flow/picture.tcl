@@ -8,10 +8,12 @@ foreach vt $settings(cell_vts) {
 foreach macro $settings(macros) {
   read_lef $platform/lef/$macro.lef
 }
-read_def $::env(FLOW_DIR)/5_place.def
+read_def $::env(PICTURE_DEF)
 
-# The supply straps and pins would hide the cells, so this copy of the layout loses them before it is drawn.
-foreach net [[ord::get_db_block] getNets] {
+# The supply grid, its pins and the tap columns cover the whole block and would hide the rest, so this copy
+# of the layout loses them before it is drawn.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
@@ -23,4 +25,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.1 [file normalize $::env(PICTURE)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    odb::dbInst_destroy $inst
+  }
+}
+save_image -width $::env(PICTURE_WIDTH) -display_option {Instances/Physical/Fill\ cell false} [file normalize $::env(PICTURE)]
