@@ -13,9 +13,8 @@ multiply-accumulate lanes and eight SRAM macros.
 **Status: SIGNOFF PASS.** The whole sign-off run on the routed block passes
 (run 03, `runs/r03_route.rst`), and the project's own checks pass on the
 same layout. The layout and every figure below come from the RTL and flow
-of commit f00868c (the RTL is frozen at commit 417d9c9). `tb/pending` is
-empty, and `signoff/pending` holds one row of the project's own, on the
-planned size. MAKE_SIGNOFF_LINE
+of commit f00868c (the RTL is frozen at commit 417d9c9). `signoff/pending`
+holds one row of the project's own, on the planned size. MAKE_SIGNOFF_LINE
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
