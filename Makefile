@@ -171,10 +171,19 @@ test: model-test signoff-ci ci-flow checks test-checks
 
 # SIGN-OFF
 # The whole run reads the final layout; the project checks add what the command does not measure.
+# The run comes first, so that a failing check still leaves its report.
 SIGNOFF_THREADS ?= 10
 
-signoff: views check-latency check-reset-x check-clock
+.PHONY: signoff-run check-vt-final check-scan-final
+
+signoff-run: views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+
+check-vt-final: $(BACKEND_DIR)/9_final.odb
 	python3 scripts/check_vt_mix.py $(BACKEND_DIR)/9_final.def
+
+check-scan-final: $(BACKEND_DIR)/9_final.odb
 	python3 scripts/check_scan_shift.py $(BACKEND_FINAL)/$(DESIGN_TOP).v --build $(CHECKS_DIR)/scan_shift_final \
 	  --platform $(PLATFORM_DIR) --jobs $(TEST_THREADS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+
+signoff: signoff-run check-latency check-reset-x check-clock check-vt-final check-scan-final

@@ -18,7 +18,7 @@ HANDOFF         := $(addprefix $(BACKEND_FINAL)/$(DESIGN_TOP),.gds .lef .spef .v
 # CLOCK TREE
 # The placed database is copied in, so that the back end's stages never write into the placement's folder.
 $(eval $(call content_stamp,cts,$(FLOW_DIR)/5_place.odb $(BACKEND_COMMON) flow/cts.tcl))
-$(BACKEND_DIR)/6_cts.odb: THREADS := $(BACKEND_THREADS)
+$(BACKEND_DIR)/6_cts.odb: private THREADS := $(BACKEND_THREADS)
 $(BACKEND_DIR)/6_cts.odb: $(STAMP_DIR)/cts.sum
 	@mkdir -p $(BACKEND_LOGS)
 	cp $(FLOW_DIR)/5_place.odb $(BACKEND_DIR)/5_place.odb
@@ -28,21 +28,21 @@ cts: $(BACKEND_DIR)/6_cts.odb
 
 # ROUTING
 $(eval $(call content_stamp,route,$(BACKEND_DIR)/6_cts.odb $(BACKEND_COMMON) flow/route.tcl))
-$(BACKEND_DIR)/7_route.odb: THREADS := $(BACKEND_THREADS)
+$(BACKEND_DIR)/7_route.odb: private THREADS := $(BACKEND_THREADS)
 $(BACKEND_DIR)/7_route.odb: $(STAMP_DIR)/route.sum
 	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/route.tcl,$(BACKEND_LOGS)/7_route.log)
 route: $(BACKEND_DIR)/7_route.odb
 
 # ECO
 $(eval $(call content_stamp,eco,$(BACKEND_DIR)/7_route.odb $(BACKEND_COMMON) flow/eco.tcl))
-$(BACKEND_DIR)/8_eco.odb: THREADS := $(BACKEND_THREADS)
+$(BACKEND_DIR)/8_eco.odb: private THREADS := $(BACKEND_THREADS)
 $(BACKEND_DIR)/8_eco.odb: $(STAMP_DIR)/eco.sum
 	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/eco.tcl,$(BACKEND_LOGS)/8_eco.log)
 eco: $(BACKEND_DIR)/8_eco.odb
 
 # FINAL DATABASE, ABSTRACT, PARASITICS AND NETLIST
 $(eval $(call content_stamp,final,$(BACKEND_DIR)/8_eco.odb $(BACKEND_COMMON) flow/finish.tcl flow/export_netlist.tcl))
-$(BACKEND_DIR)/9_final.odb: THREADS := $(BACKEND_THREADS)
+$(BACKEND_DIR)/9_final.odb: private THREADS := $(BACKEND_THREADS)
 $(BACKEND_DIR)/9_final.odb: $(STAMP_DIR)/final.sum
 	@mkdir -p $(BACKEND_FINAL)
 	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/finish.tcl,$(BACKEND_LOGS)/9_final.log)
@@ -68,10 +68,10 @@ gds: $(BACKEND_FINAL)/$(DESIGN_TOP).gds
 # TIMING VIEWS AND CONSTRAINTS
 # Each Liberty view and each mode's constraints come from a session of their own.
 $(eval $(call content_stamp,views,$(BACKEND_DIR)/9_final.odb $(BACKEND_COMMON) constraints/shift.sdc flow/views.tcl))
-$(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: THREADS := $(VIEW_THREADS)
+$(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: private THREADS := $(VIEW_THREADS)
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: $(STAMP_DIR)/views.sum
 	VIEW_CORNER=$* FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_$*.log)
-$(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: THREADS := $(VIEW_THREADS)
+$(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: private THREADS := $(VIEW_THREADS)
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: $(STAMP_DIR)/views.sum
 	VIEW_CORNER=SS VIEW_MODE=$* FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_$*.log)
 

@@ -27,9 +27,13 @@ holds one row of the project's own, on the planned size. MAKE_SIGNOFF_LINE
 | Static IR drop per rail | <= 2% | 1.20% (8.4 mV) | run 03, sign-off |
 | Starting utilization | 54% | 55.7% placed, 56.9% routed | runs 02 and 03 |
 | Outline | rectangle, 1.4:1 | 222.70 x 159.30 um (1.398:1) | run 02 |
+| Lane accumulator paths | single-cycle, no exception | no multicycle, false path or delay bound in either mode's constraints | run 03, sign-off |
 | Signal layers | M1 to M7 | M2 to M7 used, power on M1, M2 and M5 to M9 | run 03, sign-off |
 | Scan | full scan, 8 chains | 13,819 flops, 8 chains of 1,727 to 1,728 | run 02, `scripts/check_scan_shift.py` |
 | Planned size | about 50,000 cells | 75,753 placed cells without taps and fill | runs 01 and 03 |
+
+The block is implemented flat, with no hardened partition, so flat timing
+across a hierarchy does not apply: the sign-off run times the whole netlist.
 
 ## Closed and open
 
