@@ -481,7 +481,9 @@ class Design:
         # other inputs of the scan flops matter only when their scan enable is low, and are tied low.
         flops = self.flops()
         kept = set(flops)
-        waiting = [source for target, source in self.aliases if target.startswith(f"{SCAN_OUT}[")]
+        # A scan output is driven by a cell (a port buffer) or through an assignment.
+        waiting = [f"{SCAN_OUT}[{bit}]" for bit in range(self.ports[SCAN_OUT][1])]
+        waiting += [source for target, source in self.aliases if target.startswith(f"{SCAN_OUT}[")]
         tied = {}
         for flop in flops:
             cell = self.cells[self.masters[flop]]

@@ -77,3 +77,29 @@ def test_missing_netlist_fails(tmp_path):
     result = run_check(tmp_path, tmp_path / "none.v")
     assert result.returncode == 1
     assert last_line(result) == "CHECK scan_shift FAIL no chains"
+
+
+def test_port_buffer_on_scan_output_is_simulated():
+    # After the back end a port buffer, not an assignment, drives each scan output; it must stay in the cone.
+    sys.path.insert(0, str(SCRIPT.parent))
+    import check_scan_shift as check
+
+    def pin(name, direction, function=None):
+        attributes = {"direction": direction, **({"function": function} if function else {})}
+        return {"type": "pin", "arguments": [name], "attributes": attributes}
+
+    flop = {"attributes": {}, "groups": [pin("CLK", "input"), pin("D", "input"), pin("SE", "input"),
+                                         pin("SI", "input"), pin("QN", "output", "IQN"),
+                                         {"type": "ff", "arguments": ["IQN", "IQNN"], "groups": [],
+                                          "attributes": {"clocked_on": "CLK",
+                                                         "next_state": "(!D * !SE) + (!D * !SI) + (SE * !SI)"}}]}
+    buffer = {"attributes": {}, "groups": [pin("A", "input"), pin("Y", "output", "A")]}
+    cells = {"FLOP": check.Cell("FLOP", flop), "BUF": check.Cell("BUF", buffer)}
+    ports = {"clk": ("input", 0), "scan_en": ("input", 0), "scan_in": ("input", 1), "scan_out": ("output", 1)}
+    instances = [("FLOP", "f", {"CLK": ["clk"], "D": ["1'b0"], "SE": ["scan_en"], "SI": ["scan_in[0]"],
+                                "QN": ["q"]}, "FLOP f ()"),
+                 ("BUF", "out", {"A": ["q"], "Y": ["scan_out[0]"]}, "BUF out ()")]
+    design = check.Design(ports, instances, [], cells, {})
+    assert design.trace(0) == (["f"], 1)
+    kept, _ = design.shift_cone()
+    assert kept == {"f", "out"}
