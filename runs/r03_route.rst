@@ -108,6 +108,19 @@ the ``workload`` run (36.8 mW of it the macros at the limits' figures),
 75,753 placed cells, utilization 56.9%, no router or DRC violation beyond
 the 71,097 stock markers that every ASAP7 block shows.
 
+The project's scan check first failed on the final netlist, with every
+chain's output stuck at its random start value::
+
+    FAIL: chain 2: 5 of 16 bits differ after 1728 cycles, it never returns
+
+The chains were intact: tracing them through the final netlist gave the
+same lengths as at placement. The port buffers that the clock-tree stage
+adds had replaced the assignments that drove ``scan_out``, and the check
+built its simulation only from those assignments, so the scan outputs had
+no driver. The check now starts its cone at the scan output nets, a test
+with a buffered scan output covers the case, and the final netlist passes
+(eight chains of 1,727 to 1,728 flops).
+
 Not checked by the command and covered by the project's scripts on the
 same layout: SLVT share 9.2% (``check_vt_mix``), scan shift through the
 eight chains of the final netlist (``check_scan_shift``), the latency at

@@ -13,8 +13,12 @@ multiply-accumulate lanes and eight SRAM macros.
 **Status: SIGNOFF PASS.** The whole sign-off run on the routed block passes
 (run 03, `runs/r03_route.rst`), and the project's own checks pass on the
 same layout. The layout and every figure below come from the RTL and flow
-of commit f00868c (the RTL is frozen at commit 417d9c9). `signoff/pending`
-holds one row of the project's own, on the planned size. MAKE_SIGNOFF_LINE
+of commit f00868c (the RTL is frozen at commit 417d9c9). A clean
+`make signoff` at commit ac1df42 rebuilt the block from the checkout to GDS
+in 22.8 minutes of wall time, reproduced every figure exactly and gave
+SIGNOFF PASS; its scan check passed once the check's own fault (run 03) was
+mended at commit ef02814. `signoff/pending` holds one row of the project's
+own, on the planned size.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
