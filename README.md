@@ -50,7 +50,6 @@ Closed:
   coverage at or above 90% of lines and branches and the mutant bars met.
 - Constraints by mode, synthesis, floorplan, power grid, scan, placement,
   clock tree, routing, ECO stage, GDS and hand-off views, driven by make.
-
 - Physical implementation to a signed-off GDS, with the hand-off views
   (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes).
 - RTL freeze at commit 417d9c9. From here an RTL change needs a reason
@@ -59,7 +58,8 @@ Closed:
 Open, and known weaknesses:
 - The locked limits give a planned size of 100,000 cells, while the
   requirements estimate about 50,000; the block measures 75,753. The limit
-  is kept as locked and the difference is listed in the review table (N3).
+  is kept as locked and the difference is listed in the review table (N3)
+  and in `signoff/pending`.
 - Accuracy falls at strong interference: at most one code of error up to
   12 dB interference-to-noise ratio, 4 codes at 22 dB and 45 at 32 dB
   (specification, Numerical range).
@@ -92,7 +92,7 @@ build folder `build/` may be a link to a cache folder.
 | `doc/` | specification, interface, integration notes, review table |
 | `model/` | reference model, latency and the case generator |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench, simulation models of the macros, pending rows |
+| `tb/` | testbench and the simulation models of the macros |
 | `tests/` | model and check tests, generated cases |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | layout scripts and settings by stage |
