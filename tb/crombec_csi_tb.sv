@@ -140,7 +140,7 @@ module crombec_csi_tb;
   logic        edge_m_last  = 1'b0;
   logic [66:0] settled      = '0;
 
-  // SMALL HELPERS
+  // UTILITY TASKS
   task automatic fail(input string message);
     $display("BENCH FAIL: %s (test %s, edge %0d)", message, test_name, edge_count);
     $fatal(1, "%s", message);

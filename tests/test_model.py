@@ -23,7 +23,7 @@ BEAMS = (0, 4, 8, 12)
 INR_POINTS_DB = (6, 12, 22, 27.5, 32)
 
 
-# HELPERS
+# SHARED SETUP
 
 def reference_round(value, shift):
     exact = Fraction(value, 1 << shift)
