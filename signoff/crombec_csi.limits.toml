@@ -66,3 +66,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 70000
+
+# OUTLINE AT RTL FREEZE: 222.70 x 159.30 um, sized at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35476
