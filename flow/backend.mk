@@ -10,8 +10,11 @@ CELL_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CELL_GDS        := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-HANDOFF         := $(addprefix $(BACKEND_FINAL)/$(DESIGN_TOP),.gds .lef .spef .v _SS.lib _FF.lib _func.sdc _shift.sdc \
-                     _routed.png)
+VIEW_MODES      := func shift
+VIEW_CORNERS    := SS FF
+TIMING_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib))
+HANDOFF         := $(addprefix $(BACKEND_FINAL)/$(DESIGN_TOP),.gds .lef .spef .v $(TIMING_MODELS) \
+                     $(VIEW_MODES:%=_%.sdc) _routed.png)
 
 .PHONY: cts route eco final gds views check-clock
 
@@ -66,14 +69,17 @@ $(BACKEND_FINAL)/$(DESIGN_TOP).gds: $(STAMP_DIR)/gds.sum
 gds: $(BACKEND_FINAL)/$(DESIGN_TOP).gds
 
 # TIMING VIEWS AND CONSTRAINTS
-# Each Liberty view and each mode's constraints come from a session of their own.
+# Each Liberty view (one mode at one corner, named MODE_CORNER) and each mode's constraints come
+# from a session of their own.
 $(eval $(call content_stamp,views,$(BACKEND_DIR)/9_final.odb $(BACKEND_COMMON) constraints/shift.sdc flow/views.tcl))
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: private THREADS := $(VIEW_THREADS)
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: $(STAMP_DIR)/views.sum
-	VIEW_CORNER=$* FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_$*.log)
+	VIEW=model VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) FLOW_DIR=$(BACKEND_DIR) \
+	  $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_$*.log)
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: private THREADS := $(VIEW_THREADS)
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: $(STAMP_DIR)/views.sum
-	VIEW_CORNER=SS VIEW_MODE=$* FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_$*.log)
+	VIEW=constraints VIEW_MODE=$* VIEW_CORNER=SS FLOW_DIR=$(BACKEND_DIR) \
+	  $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_$*.log)
 
 # PICTURE
 $(BACKEND_FINAL)/$(DESIGN_TOP)_routed.png: $(BACKEND_DIR)/9_final.def flow/picture.tcl flow/settings.tcl
@@ -85,3 +91,4 @@ views: $(HANDOFF)
 # CLOCK CHECK
 check-clock: $(BACKEND_DIR)/9_final.def $(BACKEND_FINAL)/$(DESIGN_TOP).spef
 	python3 scripts/check_clock.py --def $(BACKEND_DIR)/9_final.def --spef $(BACKEND_FINAL)/$(DESIGN_TOP).spef
+

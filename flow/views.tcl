@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] backend.tcl]
 
 # One corner a session: with several loaded, a model takes the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 read_corner_libraries [list [string tolower $corner] $corner]
 read_db $out_dir/9_final.odb
 set_wire_values
@@ -9,25 +10,32 @@ set_dont_use $settings(dont_use)
 set final_dir $out_dir/final
 set ::clock_tree_built 1
 
-if {[info exists ::env(VIEW_MODE)]} {
+if {$::env(VIEW) eq "constraints"} {
   # CONSTRAINTS OF A MODE
-  set mode $::env(VIEW_MODE)
   read_sdc constraints/$mode.sdc
   read_spef $final_dir/$top.spef
   write_sdc $final_dir/${top}_$mode.sdc
 } else {
   # TIMING MODEL
   # The clock port's driving cell would count into every arc of the model, so the model is
-  # timed from a copy of the functional constraints without driving cells.
-  set source [open $sdc_file]
+  # timed from a copy of the mode's constraints without driving cells.
+  set source [open constraints/$mode.sdc]
   set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\s}]
   close $source
-  set undriven $final_dir/[file rootname [file tail $sdc_file]]_undriven.sdc
-  set copy [open $undriven w]
+
+  # The shift model leaves scan_en free. Held at 1 it would be a constant with no arc, and the top
+  # could not time it into the block. Free, the model carries scan_en's own checks, and at every
+  # other port the worse of the scan and functional paths.
+  if {$mode eq "shift"} {
+    set lines [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis\s.*\mscan_en\M}]
+  }
+
+  set model_sdc $out_dir/${top}_${mode}_${corner}_model.sdc
+  set copy [open $model_sdc w]
   puts $copy [join $lines "\n"]
   close $copy
-  read_sdc $undriven
+  read_sdc $model_sdc
   set_propagated_clock [all_clocks]
   read_spef $final_dir/$top.spef
-  write_timing_model -library_name ${top}_$corner $final_dir/${top}_$corner.lib
+  write_timing_model -library_name ${top}_${mode}_$corner $final_dir/${top}_${mode}_$corner.lib
 }
