@@ -9,7 +9,48 @@ file mkdir $final_dir
 save_stage 9_final
 
 # ABSTRACT
-write_abstract_lef -bloat_occupied_layers $final_dir/$top.lef
+# The abstract blocks every layer in use over the whole block. M8 and M9 carry only the supply
+# grid, so the written file is blocked on M8 at the straps alone and keeps only the supply pins on
+# M9, and the top can route over the block between the straps.
+set abstract $final_dir/$top.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+set straps {}
+foreach net [[ord::get_db_block] getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        lappend straps [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+      }
+    }
+  }
+}
+
+set file [open $abstract]
+set lines [split [read -nonewline $file] "\n"]
+close $file
+set kept {}
+set obstruction 0
+set layer ""
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set obstruction 1
+  } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+    set obstruction 0
+  } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    if {$layer eq "M8" && [llength $straps]} {
+      lappend kept $line {*}$straps
+    }
+  }
+  if {!$obstruction || $layer ni {M8 M9}} {
+    lappend kept $line
+  }
+}
+set file [open $abstract w]
+puts $file [join $kept "\n"]
+close $file
 
 # PARASITICS
 # The kit has one set of extraction rules, so both corners read the same file.
