@@ -16,7 +16,7 @@ TIMING_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS)
 HANDOFF         := $(addprefix $(BACKEND_FINAL)/$(DESIGN_TOP),.gds .lef .spef .v $(TIMING_MODELS) \
                      $(VIEW_MODES:%=_%.sdc) _routed.png)
 
-.PHONY: cts route eco final gds views check-clock
+.PHONY: cts route eco final gds views check-clock check-views
 
 # CLOCK TREE
 # The placed database is copied in, so that the back end's stages never write into the placement's folder.
@@ -92,3 +92,7 @@ views: $(HANDOFF)
 check-clock: $(BACKEND_DIR)/9_final.def $(BACKEND_FINAL)/$(DESIGN_TOP).spef
 	python3 scripts/check_clock.py --def $(BACKEND_DIR)/9_final.def --spef $(BACKEND_FINAL)/$(DESIGN_TOP).spef
 
+# VIEW CHECK
+check-views: views
+	$(KLAYOUT_PYTHON) scripts/check_views.py --views $(BACKEND_FINAL) --top $(DESIGN_TOP) --def $(BACKEND_DIR)/9_final.def \
+	  --tech-lef $(firstword $(CELL_LEFS)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --liberty ,$(SYNTH_LIBERTY))
