@@ -48,13 +48,13 @@ def conj(a):
     return (a[0], -a[1])
 
 
-def accumulate(preset, operands):
+def accumulate(preset, operands, width=ACCUMULATOR_BITS):
     total_i, total_q = preset
     for a, b in operands:
         product_i = a[0] * b[0] - a[1] * b[1]
         product_q = a[0] * b[1] + a[1] * b[0]
-        total_i = sat(total_i + product_i, ACCUMULATOR_BITS)
-        total_q = sat(total_q + product_q, ACCUMULATOR_BITS)
+        total_i = sat(total_i + product_i, width)
+        total_q = sat(total_q + product_q, width)
     return (total_i, total_q)
 
 
@@ -67,10 +67,16 @@ def _round_ratio(numerator, denominator):
 SEED = tuple(_round_ratio(1 << 30, 32768 + 256 * i + 128) for i in range(128))
 
 
-def recip(value):
+def recip(value, bits=16):
     if value < 1:
         raise ValueError(f"recip of {value}")
     exponent = bitlen(value)
+
+    # Wider than built: the exact rounded reciprocal, for accuracy experiments only
+    if bits > 16:
+        mantissa = _round_ratio(1 << (exponent + bits - 2), value)
+        return min(mantissa, (1 << (bits - 1)) - 1), exponent
+
     x = rshift_round(value, exponent - 16)
     if x == 65536:
         x = 32768

@@ -1,6 +1,7 @@
 import math
 import random
 import sys
+from dataclasses import replace
 from fractions import Fraction
 from pathlib import Path
 
@@ -11,16 +12,16 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model import engine, make_cases
+from model.accuracy import (BEAMS, COMBINED_ROWS, INR_POINTS_DB, WIDE, Z_AND_RANGE, code_errors,
+                            float_sinr, random_channel, summary)
 from model.arith import SEED, accumulate, narrow, recip, rshift_round, sat
-from model.descriptor import NOISE_WORD, Bank, bank_image, precoder_word
+from model.descriptor import Bank, bank_image, precoder_word
 from model.schedule import latency_breakdown, report_latency
 from model.stream import (CONFIG_ERROR, EARLY_HEADER, HEADER_ONLY, NO_CONFIG, ORDER_ERROR,
                           Beat, PortModel, channel_beat, configuration_beats, header_beat)
 from model.tables import E, LOG, LOG2_STEP, N1, N2, QW, dft_weight
 
 RECIP_WORST_LSB = 1.13
-BEAMS = (0, 4, 8, 12)
-INR_POINTS_DB = (6, 12, 22, 27.5, 32)
 
 
 # SHARED SETUP
@@ -40,11 +41,6 @@ def simple_bank(hypotheses=1, co_users=0, n1=1, n2=0, sigma2=100000, co_user_wor
     candidate_lists = candidate_lists or [(list(range(8)), list(range(8)))] * hypotheses
     return bank_image(hypotheses, co_users, n1, n2, BEAMS, sigma2, co_user_words,
                       candidate_lists, rank1_codebook, rank2_codebook)
-
-
-def random_channel(rng, level):
-    return [[[(round(rng.gauss(0, level)), round(rng.gauss(0, level))) for _ in range(32)]
-             for _ in range(4)] for _ in range(16)]
 
 
 def random_words(rng, hypotheses, co_users, n1, n2, sigma2):
@@ -70,48 +66,6 @@ def isotropic_channel(gain):
             rows.append(row)
         channel.append(rows)
     return channel
-
-
-def float_sinr(bank, channel):
-    beam_domain = engine.beam_transform(channel, bank.beams)
-
-    def column(coefficients):
-        return np.array([complex(*c) for c in coefficients]) / 512
-
-    sinr = {}
-    for h in range(bank.hypotheses):
-        co_users = [column(engine.expand(bank.co_user(h, k))) for k in range(bank.co_users)]
-        for sb in range(16):
-            g = np.array([[complex(*v) for v in row] for row in beam_domain[sb]])
-            r = bank.sigma2 * np.eye(4, dtype=complex)
-            for c in co_users:
-                u = g @ c
-                r += np.outer(u, u.conj())
-            inverse = np.linalg.inv(r)
-            for position in range(bank.rank1_count):
-                own = g @ column(engine.expand(bank.rank1_candidate(h, position)))
-                sinr[(h, 1, position, sb)] = (own.conj() @ inverse @ own).real
-            for position in range(bank.rank2_count):
-                layers = bank.rank2_candidate(h, position)
-                own = np.stack([g @ column(engine.expand(w, rank2_layer=True)) for w in layers], 1)
-                m = own.conj().T @ inverse @ own
-                cross = abs(m[0, 1]) ** 2
-                sinr[(h, 2, position, 2 * sb)] = m[0, 0].real - cross / (1 + m[1, 1].real)
-                sinr[(h, 2, position, 2 * sb + 1)] = m[1, 1].real - cross / (1 + m[0, 0].real)
-    return sinr
-
-
-def co_user_power(bank, channel):
-    """Co-user power per Rx antenna in floating point, summed over the co-users and averaged."""
-    beam_domain = engine.beam_transform(channel, bank.beams)
-    total = 0.0
-    for h in range(bank.hypotheses):
-        co_users = [np.array([complex(*c) for c in engine.expand(bank.co_user(h, k))]) / 512
-                    for k in range(bank.co_users)]
-        for sb in range(16):
-            g = np.array([[complex(*v) for v in row] for row in beam_domain[sb]])
-            total += sum(np.sum(np.abs(g @ c) ** 2) for c in co_users)
-    return total / (bank.hypotheses * 16 * 4)
 
 
 def header_flags(report):
@@ -328,36 +282,28 @@ def test_codes_match_floating_point_at_moderate_interference():
 
 
 def test_code_error_against_interference_to_noise_ratio():
-    rng = random.Random(31)
-    draws = []
-    for _ in range(8):
-        words = random_words(rng, 2, 3, 4, 2, sigma2=1)
-        channel = random_channel(rng, 3000)
-        draws.append((words, channel, co_user_power(Bank(tuple(words)), channel)))
-
-    rows = []
-    for inr in INR_POINTS_DB:
-        errors = []
-        for words, channel, power in draws:
-            scaled = list(words)
-            scaled[NOISE_WORD] = round(power / 10 ** (inr / 10))
-            bank = Bank(tuple(scaled))
-            results = engine.evaluate(bank, channel)
-            for (h, rank, position, index), sinr in float_sinr(bank, channel).items():
-                ideal = min(max(round(8 * 10 * math.log10(sinr)) + 160, 0), 511) if sinr > 0 else 0
-                errors.append(abs(results[h].candidate_codes[(rank, position)][index] - ideal))
-        errors = np.array(errors)
-        rows.append((inr, int(errors.max()), float(np.sqrt(np.mean(errors ** 2)))))
-
-    table = "\n".join([f"SINR code error against floating point, {len(errors)} codes per INR",
+    rows = [(inr,) + summary(code_errors(inr)) for inr in INR_POINTS_DB]
+    table = "\n".join([f"SINR code error against floating point, {rows[0][3]} codes per INR",
                         "INR dB   max    rms"]
-                       + [f"{inr:6.1f} {largest:5d} {rms:6.2f}" for inr, largest, rms in rows])
+                       + [f"{inr:6.1f} {largest:5d} {rms:6.2f}" for inr, largest, rms, _ in rows])
     print("\n" + table)
     maxima = [row[1] for row in rows]
     rms = [row[2] for row in rows]
     assert maxima[0] <= 1 and maxima[1] <= 1, table
     assert rms[1] < rms[2] < rms[3] < rms[4], table
     assert maxima[1] < maxima[3] < maxima[4], table
+
+
+def test_widened_formats_remove_the_error_at_high_interference():
+    built = code_errors(32)
+    assert (code_errors(32, WIDE) == built).all()
+    assert summary(built)[0] >= 20
+    assert summary(code_errors(32, replace(WIDE, factor_bits=24)))[0] < summary(built)[0]
+    assert summary(code_errors(32, Z_AND_RANGE))[0] <= 12
+    assert summary(code_errors(32, COMBINED_ROWS[-1][1]))[0] <= 1
+
+    # L and L^-1 two bits narrower in range already miss the one-code bound at 12 dB
+    assert summary(code_errors(12, replace(engine.BUILT, factor_bits=14)))[0] > 1
 
 
 def test_interference_term():
