@@ -295,6 +295,12 @@ module csi_ingest (
   end
 
   // CHECKS
-  end_when_idle: assert property (@(posedge clk) disable iff (reset) occasion_end |-> !engine_busy);
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;  // checks wait for the first reset
+
+  always_ff @(posedge clk) reset_seen <= reset_seen || reset;
+
+  end_when_idle: assert property (@(posedge clk) disable iff (reset || !reset_seen) occasion_end |-> !engine_busy);
+`endif
 
 endmodule

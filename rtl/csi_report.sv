@@ -199,7 +199,13 @@ module csi_report (
   end
 
   // CHECKS
-  header_when_idle: assert property (@(posedge clk) disable iff (reset)
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;  // checks wait for the first reset
+
+  always_ff @(posedge clk) reset_seen <= reset_seen || reset;
+
+  header_when_idle: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     report_header_valid |-> !header_pending && !blocks_open && !block_held);
+`endif
 
 endmodule

@@ -159,7 +159,13 @@ module csi_search (
   end
 
   // CHECKS
-  no_code_at_finish: assert property (@(posedge clk) disable iff (reset) finish |-> !code_valid);
-  no_code_while_offered: assert property (@(posedge clk) disable iff (reset) block_valid |-> !code_valid && !item_end);
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;  // checks wait for the first reset
+
+  always_ff @(posedge clk) reset_seen <= reset_seen || reset;
+
+  no_code_at_finish: assert property (@(posedge clk) disable iff (reset || !reset_seen) finish |-> !code_valid);
+  no_code_while_offered: assert property (@(posedge clk) disable iff (reset || !reset_seen) block_valid |-> !code_valid && !item_end);
+`endif
 
 endmodule

@@ -1230,9 +1230,15 @@ module csi_sequencer
   end
 
   // CHECKS
-  bd_one_access: assert property (@(posedge clk) disable iff (reset) !(gather_write && s1_memory.bd_read));
-  ld_in_phase_d: assert property (@(posedge clk) disable iff (reset) s1_memory.ld_read |-> phase_d);
-  solver_done_in_phase_d: assert property (@(posedge clk) disable iff (reset) phase_d |-> !solver_busy);
-  take_outside_phase_d: assert property (@(posedge clk) disable iff (reset) solver_take |-> !phase_d);
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;  // checks wait for the first reset
+
+  always_ff @(posedge clk) reset_seen <= reset_seen || reset;
+
+  bd_one_access: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(gather_write && s1_memory.bd_read));
+  ld_in_phase_d: assert property (@(posedge clk) disable iff (reset || !reset_seen) s1_memory.ld_read |-> phase_d);
+  solver_done_in_phase_d: assert property (@(posedge clk) disable iff (reset || !reset_seen) phase_d |-> !solver_busy);
+  take_outside_phase_d: assert property (@(posedge clk) disable iff (reset || !reset_seen) solver_take |-> !phase_d);
+`endif
 
 endmodule

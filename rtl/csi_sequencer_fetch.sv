@@ -228,8 +228,14 @@ module csi_sequencer_fetch (
   assign read_coefficient = column_zero[read_column] ? 20'd0 : store[read_column][20*read_beam_port +: 20];
 
   // CHECKS
-  job_free: assert property (@(posedge clk) disable iff (reset)
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;  // checks wait for the first reset
+
+  always_ff @(posedge clk) reset_seen <= reset_seen || reset;
+
+  job_free: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     (fetch_parameters || fetch_cousers || fetch_list || fetch_candidate) |-> job_remaining == 2'd0);
-  expand_in_order: assert property (@(posedge clk) disable iff (reset) expand_done |-> pending_read != pending_write);
+  expand_in_order: assert property (@(posedge clk) disable iff (reset || !reset_seen) expand_done |-> pending_read != pending_write);
+`endif
 
 endmodule

@@ -444,8 +444,14 @@ module csi_sinr
   assign item_end   = slot_last[STAGES-1];
 
   // CHECKS
-  issue_free: assert property (@(posedge clk) disable iff (reset) result_valid |-> !issuing);
-  recip_in_phase: assert property (@(posedge clk) disable iff (reset) slot_use[1] && slot[1].rank2 |-> phase_d);
-  recip_answered: assert property (@(posedge clk) disable iff (reset) slot_use[5] && slot[5].rank2 |-> recip_valid);
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;  // checks wait for the first reset
+
+  always_ff @(posedge clk) reset_seen <= reset_seen || reset;
+
+  issue_free: assert property (@(posedge clk) disable iff (reset || !reset_seen) result_valid |-> !issuing);
+  recip_in_phase: assert property (@(posedge clk) disable iff (reset || !reset_seen) slot_use[1] && slot[1].rank2 |-> phase_d);
+  recip_answered: assert property (@(posedge clk) disable iff (reset || !reset_seen) slot_use[5] && slot[5].rank2 |-> recip_valid);
+`endif
 
 endmodule

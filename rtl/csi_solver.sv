@@ -554,12 +554,18 @@ module csi_solver
   assign ld_data = ld_row ? row1 : row0;
 
   // CHECKS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;  // checks wait for the first reset
+
+  always_ff @(posedge clk) reset_seen <= reset_seen || reset;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       take_when_idle: assert (!take || step == 6'd0);
       reciprocal_in_time: assert (!recip_return || (recip_valid && recip_mantissa[15] == 1'b0 && recip_exponent < 6'd16));
     end
   end
+`endif
 
   // FUNCTIONS
   function automatic logic signed [15:0] limit(input logic signed [15:0] value, input logic enable);

@@ -65,9 +65,6 @@ Open, and known weaknesses:
   (specification, Numerical range).
 - The plan's per-unit placement regions are not applied. The search and
   report units sit in the north-west rather than the east bay.
-- Design assertions in the sequencer, ingest and solver fire from a random
-  start state before reset has acted. They are checks only; the netlist is
-  unaffected and every run from reset passes.
 - SRAM timing rests on typical-only views with a 10% derate, so the figures
   through the macros are estimates.
 
