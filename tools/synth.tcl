@@ -37,6 +37,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# Logic is optimised across the units' borders, but every cell keeps its unit's path in its name,
+# so that the layout can group cells by unit.
+set_keep_hierarchy -all -across
 read_rtl -top $top {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
@@ -53,4 +56,4 @@ report_cell_usage > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 -group_path_count 20 > $out_dir/timing.rpt
 report_wns > $out_dir/wns.rpt
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
