@@ -50,7 +50,7 @@ def simulate(command, log):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset runs with no unknown control output after reset.")
-    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2])
+    parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 17)))
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "checks" / "reset_x")
     arguments = parser.parse_args()
 

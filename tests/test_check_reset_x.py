@@ -23,7 +23,7 @@ def run_check(folder, simulator, random_start="--start={seed}"):
         environment["SIM_FOURSTATE"] = simulator
     if random_start is not None:
         environment["SIM_RANDOM_START"] = random_start
-    return subprocess.run([sys.executable, str(SCRIPT), "--build", str(folder / "build")],
+    return subprocess.run([sys.executable, str(SCRIPT), "--build", str(folder / "build"), "--seeds", "1", "2"],
                           capture_output=True, text=True, env=environment, check=False)
 
 
