@@ -187,6 +187,24 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 record_progress cts_tree
 
+# SCAN ORDER
+source $flow_dir/scan_order.tcl
+estimate_parasitics -placement
+record_progress cts_order
+
+# PORT STRIPS
+# The strips held the port registers through placement. Hold buffers at the stream inputs join
+# their group and can overfill a strip of the least width, so legalisation may now use the rows beside it.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # TIMING REPAIR
 repair_timing -setup -setup_margin $settings(setup_margin)
 repair_timing -hold -hold_margin $settings(hold_margin)
