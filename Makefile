@@ -132,7 +132,7 @@ CHECKS_DIR := build/checks
 TEST_THREADS ?= 4
 
 .PHONY: model-test bench signoff-ci checks check-latency check-vt-mix check-reset-x \
-        check-scan-shift test-checks test signoff
+        check-scan-shift check-pin-table test-checks test signoff
 
 # MODEL
 model-test:
@@ -160,11 +160,14 @@ check-scan-shift: $(FLOW_DIR)/5_place.v
 	python3 scripts/check_scan_shift.py $(FLOW_DIR)/5_place.v --build $(CHECKS_DIR)/scan_shift \
 	  --platform $(PLATFORM_DIR) --jobs $(TEST_THREADS)
 
-checks: check-latency check-reset-x check-vt-mix check-scan-shift
+check-pin-table: $(FLOW_DIR)/5_place.odb
+	python3 scripts/gen_pin_table.py --def $(FLOW_DIR)/5_place.def --check
+
+checks: check-latency check-reset-x check-vt-mix check-scan-shift check-pin-table
 
 test-checks: $(FLOW_DIR)/5_place.v
 	python3 -m pytest -q tests/test_check_latency.py tests/test_check_vt_mix.py \
-	  tests/test_check_reset_x.py tests/test_check_scan_shift.py
+	  tests/test_check_reset_x.py tests/test_check_scan_shift.py tests/test_gen_pin_table.py
 
 # CONTINUOUS INTEGRATION
 test: model-test signoff-ci ci-flow checks test-checks
@@ -174,7 +177,7 @@ test: model-test signoff-ci ci-flow checks test-checks
 # The run comes first, so that a failing check still leaves its report.
 SIGNOFF_THREADS ?= 10
 
-.PHONY: signoff-run check-vt-final check-scan-final
+.PHONY: signoff-run check-vt-final check-scan-final test-final-checks
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
@@ -186,4 +189,9 @@ check-scan-final: $(BACKEND_DIR)/9_final.odb
 	python3 scripts/check_scan_shift.py $(BACKEND_FINAL)/$(DESIGN_TOP).v --build $(CHECKS_DIR)/scan_shift_final \
 	  --platform $(PLATFORM_DIR) --jobs $(TEST_THREADS)
 
-signoff: signoff-run check-latency check-reset-x check-clock check-vt-final check-scan-final
+# The checks of the final layout are also seen to fail on damaged copies of it.
+test-final-checks: views
+	BACKEND_DIR=$(BACKEND_DIR) python3 -m pytest -q tests/test_check_clock.py tests/test_check_views.py
+
+signoff: signoff-run check-latency check-reset-x check-clock check-views check-vt-final check-scan-final \
+         test-final-checks
