@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import contextlib
+import gzip
 import os
 import pathlib
 import re
@@ -27,11 +29,29 @@ read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# CLOCK GATE TEST PINS
+# The kit's clock gate has a rising CLK to GCLK arc only in its unconditional arc, which the timer drops
+# once a constant makes a conditional arc's condition true, as the shift mode's high test enable does.
+# The test pin is held low at the gates alone to keep every arc live; the edge through an open gate is the same.
+set gate_test_pins $::env(CHECK_GATE_TEST_PINS)
+set test_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $gate_test_pins $master]} {
+    foreach pin_name [dict get $gate_test_pins $master] {
+      lappend test_pins {*}[get_pins -quiet "[$inst getName]/$pin_name"]
+    }
+  }
+}
+if {[llength $test_pins] > 0} {
+  set_case_analysis 0 $test_pins
+}
 read_spef $::env(CHECK_SPEF)
 
 # UTILIZATION
 # Cells, taps and macros over the core; fill and decap are left out.
-set block [ord::get_db_block]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -78,18 +98,48 @@ foreach pin $tree_pins {
   puts "measure: slew [get_full_name $pin] $slew"
 }
 
-# REGISTER LEAVES
-set macros [dict create]
+# REGISTER AND SRAM CLOCK PINS
+# Taken from the layout's instances, so that a register the timer misses still counts: the register
+# clock pins of each cell's Liberty view, or its LEF clock pins where it has no view. Clock gates are
+# part of the tree and no register.
+set clock_pins [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set macros [$inst getName] 1
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {![dict exists $clock_pins $master_name]} {
+    set pin_names {}
+    set lib_cell [lindex [get_lib_cells -quiet "*/$master_name"] 0]
+    if {$lib_cell ne ""} {
+      foreach lib_pin [get_lib_pins -quiet -of_objects $lib_cell] {
+        if {[get_property $lib_pin is_register_clock]} {
+          lappend pin_names [get_property $lib_pin name]
+        }
+      }
+    } else {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} {
+          lappend pin_names [$mterm getName]
+        }
+      }
+    }
+    dict set clock_pins $master_name $pin_names
   }
-}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[dict exists $macros [get_full_name [get_cells -of_objects $pin]]]} {
-    puts "measure: macro [get_full_name $pin] [get_property $pin arrival_max_rise]"
-  } else {
-    puts "measure: leaf [get_full_name $pin] [get_property $pin arrival_max_rise]"
+
+  set kind [expr {[$master isBlock] ? "macro" : "leaf"}]
+  set pin_names [dict get $clock_pins $master_name]
+  if {$kind eq "macro" && [llength $pin_names] == 0} {
+    puts "measure: macro_without_clock [$inst getName] 0"
+  }
+  # An undriven clock pin has an arrival of zero and no clock, so only a pin that a clock reaches counts.
+  foreach pin_name $pin_names {
+    set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+    if {[llength $pin] != 1} {
+      puts "measure: $kind [$inst getName]/$pin_name none"
+    } elseif {[llength [get_property $pin clocks]] == 0} {
+      puts "measure: $kind [get_full_name $pin] none"
+    } else {
+      puts "measure: $kind [get_full_name $pin] [get_property $pin arrival_max_rise]"
+    }
   }
 }
 puts "measure: done"
@@ -108,6 +158,28 @@ def liberty_files(corner):
     files.append(folder / f"asap7sc7p5t_SEQ_LVT_{corner}_nldm_220123.lib")
     files += [folder / f"{macro}.lib" for macro in MACROS]
     return files
+
+
+def clock_gate_test_pins(files):
+    """Clock gate cells of the Liberty files and their test pins, as a Tcl dict."""
+    gates = {}
+    for path in files:
+        opener = gzip.open if path.suffix == ".gz" else open
+        with opener(path, "rt") as liberty:
+            text = liberty.read()
+        if "clock_gating_integrated_cell" not in text:
+            continue
+        cells = [(match.start(), match.group(1))
+                 for match in re.finditer(r'^\s*cell\s*\(\s*"?([^"\s)]+)"?\s*\)', text, re.M)]
+        for (start, name), (end, _) in zip(cells, cells[1:] + [(len(text), None)]):
+            body = text[start:end]
+            if "clock_gating_integrated_cell" not in body:
+                continue
+            pins = [(match.start(), match.group(1))
+                    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^"\s)]+)"?\s*\)', body, re.M)]
+            gates[name] = sorted({pin for (pin_start, pin), (pin_end, _) in zip(pins, pins[1:] + [(len(body), None)])
+                                  if re.search(r"clock_gate_test_pin\s*:\s*true", body[pin_start:pin_end])})
+    return " ".join(f"{name} {{{' '.join(pins)}}}" for name, pins in sorted(gates.items()))
 
 
 def lef_files():
@@ -134,10 +206,12 @@ def clock_slew_limit(sdc):
 def measure(arguments, mode, sdc, corner, folder):
     script = folder / "measure.tcl"
     script.write_text(MEASURE)
+    liberty = liberty_files(corner)
     environment = dict(os.environ, CHECK_CLOCK=arguments.clock, CHECK_DEF=str(arguments.def_file),
                        CHECK_SPEF=str(arguments.spef), CHECK_SDC=str(sdc),
                        CHECK_LEFS=" ".join(shlex.quote(str(path)) for path in lef_files()),
-                       CHECK_LIBERTY=" ".join(shlex.quote(str(path)) for path in liberty_files(corner)))
+                       CHECK_LIBERTY=" ".join(shlex.quote(str(path)) for path in liberty),
+                       CHECK_GATE_TEST_PINS=clock_gate_test_pins(liberty))
     log = folder / f"{mode}_{corner}.log"
     with open(log, "w") as output:
         result = subprocess.run([arguments.openroad, "-no_init", "-no_splash", "-exit", str(script)],
@@ -147,10 +221,10 @@ def measure(arguments, mode, sdc, corner, folder):
     if result.returncode != 0 or not lines or lines[-1] != "measure: done":
         tail = "; ".join(log.read_text().strip().splitlines()[-3:])
         raise RuntimeError(f"{mode} {corner}: openroad ended with {result.returncode}: {tail}")
-    figures = {"slew": {}, "leaf": {}, "macro": {}}
+    figures = {"slew": {}, "leaf": {}, "macro": {}, "macro_without_clock": {}}
     for line in lines[:-1]:
         words = line.split()
-        if words[1] == "utilization":
+        if words[1] == "utilization" and len(words) == 4:
             figures["utilization"] = float(words[2])
             figures["core_um2"] = float(words[3])
         elif words[1] in figures and len(words) == 4:
@@ -160,28 +234,44 @@ def measure(arguments, mode, sdc, corner, folder):
     return figures
 
 
+def unclocked(mode, corner, what, pins):
+    missing = sorted(pin for pin, value in pins.items() if value is None)
+    if not missing:
+        return []
+    names = ", ".join(missing[:10]) + (f" and {len(missing) - 10} more" if len(missing) > 10 else "")
+    return [f"{mode} {corner}: {len(missing)} of {len(pins)} {what} clock pins have no clock arrival: {names}"]
+
+
 def judge(mode, corner, figures, limit):
     problems = []
+    if not figures["leaf"]:
+        problems.append(f"{mode} {corner}: the layout has no register")
+    problems += unclocked(mode, corner, "register", figures["leaf"])
+    problems += unclocked(mode, corner, "SRAM", figures["macro"])
+    for name in sorted(figures["macro_without_clock"]):
+        problems.append(f"{mode} {corner}: SRAM {name} has no clock pin in its library views")
     arrivals = [value for value in figures["leaf"].values() if value is not None]
-    unclocked = sorted(pin for pin, value in figures["leaf"].items() if value is None)
+    macros = [value for value in figures["macro"].values() if value is not None]
+    sram_total = len(figures["macro"]) + len(figures["macro_without_clock"])
+    text = (f"{mode} {corner}: registers {len(arrivals)} of {len(figures['leaf'])} measured, "
+            f"SRAMs {len(macros)} of {sram_total}")
     if not arrivals:
-        return None, [f"{mode} {corner}: no register clock pin has an arrival"]
+        print(text)
+        return None, problems
     latest, earliest = max(arrivals), min(arrivals)
     mean = sum(arrivals) / len(arrivals)
-    summary = {"mean": mean, "skew": latest - earliest, "unclocked": unclocked}
-    text = (f"{mode} {corner}: {len(arrivals)} registers, insertion {earliest:.1f} to {latest:.1f} ps "
-            f"(mean {mean:.1f}), skew {latest - earliest:.1f} ps")
-    macros = [value for value in figures["macro"].values() if value is not None]
+    summary = {"mean": mean, "skew": latest - earliest}
+    text += (f", insertion {earliest:.1f} to {latest:.1f} ps (mean {mean:.1f}), skew {latest - earliest:.1f} ps")
     if macros:
         leads = [mean - value for value in macros]
-        text += f"; SRAM clock pins {min(leads):.1f} to {max(leads):.1f} ps ahead of the mean"
+        text += f", SRAM lead {min(leads):.1f} to {max(leads):.1f} ps on the mean"
     slews = {pin: value for pin, value in figures["slew"].items() if value is not None}
     if not slews:
         problems.append(f"{mode} {corner}: no slew read on the clock tree")
     else:
         worst = max(slews, key=slews.get)
         summary["slew"] = slews[worst]
-        text += f"; clock slew at most {slews[worst]:.1f} ps ({worst}, {len(slews)} pins)"
+        text += f", clock slew at most {slews[worst]:.1f} ps ({worst}, {len(slews)} pins)"
         if limit is not None:
             over = sorted((value, pin) for pin, value in slews.items() if value > limit)
             for value, pin in over[-20:]:
@@ -191,8 +281,6 @@ def judge(mode, corner, figures, limit):
     unread = sorted(pin for pin, value in figures["slew"].items() if value is None)
     if unread:
         problems.append(f"{mode} {corner}: no slew at {len(unread)} clock pins, such as {unread[0]}")
-    if unclocked:
-        text += f"; {len(unclocked)} registers unclocked"
     print(text)
     return summary, problems
 
@@ -208,6 +296,7 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
+    parser.add_argument("--logs", type=pathlib.Path, help="folder that keeps the sessions' logs; default a temporary one")
     arguments = parser.parse_args()
 
     modes = dict(entry.split("=", 1) for entry in arguments.sdc) if arguments.sdc else \
@@ -227,13 +316,15 @@ def main():
 
     results = {}
     if not problems:
-        with tempfile.TemporaryDirectory(prefix="check_clock_") as scratch:
+        keeper = contextlib.nullcontext(arguments.logs) if arguments.logs else \
+            tempfile.TemporaryDirectory(prefix="check_clock_")
+        with keeper as scratch:
             jobs = {}
             with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
                 for mode, sdc in modes.items():
                     for corner in corners:
                         folder = pathlib.Path(scratch) / f"{mode}_{corner}"
-                        folder.mkdir()
+                        folder.mkdir(parents=True, exist_ok=True)
                         jobs[(mode, corner)] = pool.submit(measure, arguments, mode, pathlib.Path(sdc).resolve(),
                                                            corner, folder)
             for (mode, corner), job in jobs.items():
@@ -251,12 +342,6 @@ def main():
     for mode, limit in limits.items():
         print(f"{mode}: clock slew limit {'none in the SDC' if limit is None else f'{limit:g} ps'}")
 
-    # A register that the timer leaves unclocked in one mode (a clock gate held open by case
-    # analysis passes no edge in OpenSTA) counts if some other mode clocks it.
-    if summaries:
-        unclocked = set.intersection(*(set(summary["unclocked"]) for summary in summaries.values()))
-        if unclocked:
-            problems.append(f"{len(unclocked)} registers unclocked in every mode, such as {sorted(unclocked)[0]}")
     if results:
         first = next(iter(results.values()))
         print(f"utilization {first['utilization']:.1f}% of a {first['core_um2']:.0f} um^2 core")
