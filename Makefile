@@ -28,7 +28,7 @@ export QT_QPA_PLATFORM := offscreen
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn scan gplace place equiv check-constraints check-floorplan \
-        early flow-picture ci-flow clean-flow FORCE
+        early flow-picture unit-map ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -115,6 +115,13 @@ $(FLOW_DIR)/$(DESIGN_TOP)_placed.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
 	  > $(LOG_DIR)/picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 flow-picture: $(FLOW_DIR)/$(DESIGN_TOP)_placed.png
 
+# UNIT MAP
+# The placed cells coloured by unit, and the size table by unit of the final layout.
+UNIT_MAP = python3 scripts/unit_map.py $(addprefix --lef ,$(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef))
+unit-map: $(FLOW_DIR)/5_place.odb $(BACKEND_DIR)/9_final.odb
+	$(UNIT_MAP) --def $(FLOW_DIR)/5_place.def --out $(FLOW_DIR)/$(DESIGN_TOP)_units.png
+	$(UNIT_MAP) --def $(BACKEND_DIR)/9_final.def --out $(BACKEND_FINAL)/$(DESIGN_TOP)_units.png --table
+
 # CI
 ci-flow: place check-constraints check-floorplan equiv early
 	python3 -m pytest -q tests/test_check_floorplan.py
@@ -176,11 +183,12 @@ test: model-test signoff-ci ci-flow checks test-checks
 # The whole run reads the final layout; the project checks add what the command does not measure.
 # The run comes first, so that a failing check still leaves its report.
 SIGNOFF_THREADS ?= 10
+SIGNOFF_FLAGS   ?=      # --record after a change that moves the recorded figures
 
 .PHONY: signoff-run check-vt-final check-scan-final test-final-checks
 
 signoff-run: views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 check-vt-final: $(BACKEND_DIR)/9_final.odb
 	python3 scripts/check_vt_mix.py $(BACKEND_DIR)/9_final.def

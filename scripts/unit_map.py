@@ -68,6 +68,8 @@ def unit_of(name, patterns):
 def added_kind(name, master, kind, scan_tree):
     if kind == "CORE_WELLTAP":
         return "taps"
+    if master.startswith("TIE"):
+        return "tie cells"
     if name in scan_tree:
         return "scan enable tree"
     for label, pattern in ADDED_KINDS:
@@ -244,7 +246,8 @@ def main():
         print()
         total = [0, 0.0]
         for unit in [unit for unit, *_ in UNITS] + ["scan enable tree", "clock tree", "hold buffers", "port buffers",
-                                                   "repair buffers and remapped logic", "taps", "other added"]:
+                                                   "repair buffers and remapped logic", "tie cells", "taps",
+                                                   "other added"]:
             if unit in sizes_by_kind:
                 count, area = sizes_by_kind[unit]
                 total[0] += count
