@@ -7,9 +7,8 @@ later. Each row is a failing case that was shown step by step, with the fix
 that the specification now carries and the test or run that covers it. Rows
 N1 to N3 were found while the arithmetic and the schedule were fixed in the
 specification, and were reviewed the same way. Every test and run named in
-the last column passes on the frozen RTL and the routed block of run 03.
-For DR12 that run needed no hold buffer at an SRAM input, and 4,456 on
-register paths.
+the last column passes on the frozen RTL and the routed block of run 04.
+For DR12 that run needed 7 hold buffers at SRAM inputs, and 1,557 in all.
 
 .. list-table::
    :header-rows: 1
@@ -166,9 +165,12 @@ register paths.
        with up to 100 cycles per matrix in flight.
      - bench ``workload`` at 3 lanes
    * - N3
-     - The locked limits give a planned size of 100,000 cells, while the
-       requirements estimate about 50,000.
+     - The requirements estimate about 50,000 placed cells, which is low:
+       at three lanes the block needs about 77,600 (73,200 without taps).
+       The locked cells entry of 100,000 is a ceiling at twice the estimate,
+       not a planned size.
      - low
-     - The limit is kept as locked and the difference is listed as an open
-       item. The design is sized from its own synthesis.
-     - trial synthesis record
+     - The specification's Size section derives the planned size from the
+       cells of each unit and of each kind that the back end adds. Nothing
+       is padded or cut.
+     - run 04, ``make unit-map``

@@ -12,8 +12,8 @@ candidate per rank and its per-subband SINR codes leave on the report
 stream.
 
 The block is one ASAP7 hard macro with one clock, ``clk``, at 983.04 MHz
-(period 1017.25 ps). It is implemented flat, with about 50,000 placed cells
-and eight SRAM macros. What is seen at the ports is specified in the
+(period 1017.25 ps). It is implemented flat, with about 77,600 placed cells
+(73,200 without taps, see Size) and eight SRAM macros. What is seen at the ports is specified in the
 interface document; this document covers the architecture, the arithmetic
 and the schedule, which the reference model in ``model/`` follows to the bit
 and to the cycle.
@@ -721,6 +721,81 @@ without reset are qualified by reset valid flags. The minimum reset length is
 reset register, the enable registers and the deepest unreset pipeline
 (6 stages). The effects of reset at the ports are given in the interface
 document.
+
+Size
+----
+
+The requirements estimate about 50,000 placed cells. At three lanes, the
+fewest that meet the latency bound, the block needs about 77,600, taps
+included. The table gives the cells of each unit in the final layout of run
+04, as ``make unit-map`` counts them with ``scripts/unit_map.py`` from the
+names that synthesis keeps. Areas are cell areas, without the SRAMs, fill
+and decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or kind
+     - Cells
+     - Area (um\ :sup:`2`)
+   * - ingest
+     - 1,750
+     - 323
+   * - sequencer with expansion
+     - 7,051
+     - 1,199
+   * - lane 0
+     - 11,818
+     - 1,903
+   * - lane 1
+     - 11,510
+     - 1,892
+   * - lane 2
+     - 11,570
+     - 1,882
+   * - solver
+     - 6,068
+     - 944
+   * - reciprocal
+     - 1,353
+     - 180
+   * - SINR and search
+     - 7,172
+     - 1,237
+   * - report
+     - 2,120
+     - 392
+   * - SRAM wrappers' read registers and top-level logic
+     - 6,115
+     - 713
+   * - scan enable tree
+     - 391
+     - 91
+   * - clock tree
+     - 365
+     - 91
+   * - hold buffers
+     - 1,557
+     - 133
+   * - port buffers
+     - 227
+     - 17
+   * - repair buffers, logic remapped by repair, tie cells
+     - 4,140
+     - 415
+   * - taps
+     - 4,407
+     - 129
+   * - total
+     - 77,614
+     - 11,542
+
+The units from synthesis account for 66,527 cells and the back end adds
+11,087 (14%), taps, repair and hold buffers first. Scan adds no cells, since
+every flop is swapped for its scan twin in place, but the scan enable needs
+a tree of 391 buffers. The lanes dominate: each holds 2,405 flops and a
+complex multiply-accumulate with its operand registers. Nothing is padded or
+cut to meet an estimate.
 
 Floorplan
 ---------
