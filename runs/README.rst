@@ -54,3 +54,21 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 11,600
      - r03_route.rst
+   * - 04a, unit fences and guides (three attempts)
+     - global route
+     - -81.1 placed to +7.7 routed
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - r04_placement_hold.rst
+   * - 04, scan chains by clock leaf
+     - sign-off (SIGNOFF PASS)
+     - +42.2
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,413
+     - r04_placement_hold.rst

@@ -68,4 +68,8 @@ flops keep their module names, and a flops-only region for the east-bay
 units cost about 300 ps, so the search and report units sit in the
 north-west rather than the east bay.
 
+Correction from run 04: coloured by unit, this placement has the search and
+report units in the north of the east bay, as the floorplan asks. The
+sentence above misread the flop positions.
+
 Figures: ``make ci-flow`` at commit 5cc6efe.
