@@ -528,7 +528,7 @@ class Design:
                 if pin not in tied.get(name, []):
                     nets.update(connected)
         for target, source in self.aliases:
-            lines.append(f"  assign {target} = {source};")
+            lines.append(f"  assign {target} = {source} ;")
             nets.add(source)
         declarations = [f"  {direction}{f' [{width - 1}:0]' if width else ''} {name};"
                         for name, (direction, width) in self.ports.items()]
