@@ -72,3 +72,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 11,413
      - r04_placement_hold.rst
+   * - release 1.0, clean rebuild at 032ec22
+     - sign-off, release bars (SIGNOFF PASS)
+     - +42.2
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,413
+     - release_1.0.rst

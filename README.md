@@ -1,5 +1,11 @@
 # Crombec-CSI
 
+**Release 1.0 is commit 032ec22, and it is signed off.** A clean
+`make signoff` of that commit, under the sign-off command's release bars,
+rebuilt the block from the RTL to GDS and every hand-off view in 29.6
+minutes and gave SIGNOFF PASS with every figure below unchanged, and the
+project's checks passed on the same layout (`runs/release_1.0.rst`).
+
 Crombec-CSI is the multi-user CSI hypothesis engine of the handset modem: for
 each CSI-RS occasion it projects the channel of 32 ports onto eight DFT
 beam-ports, rebuilds the co-scheduled users' channels for up to eight
@@ -13,7 +19,7 @@ multiply-accumulate lanes and eight SRAM macros.
 **Status: SIGNOFF PASS.** The whole sign-off run on the routed block passes
 (run 04, `runs/r04_placement_hold.rst`), and the project's own checks pass
 on the same layout. The layout and every figure below come from the RTL and
-flow of commit a88d10c. The RTL was frozen at commit 417d9c9; the one RTL
+flow of commit a88d10c, which release 1.0 reproduces exactly. The RTL was frozen at commit 417d9c9; the one RTL
 change since (d4f87d8) qualifies the design assertions by a reset flag, in
 simulation only, and leaves the netlist byte-identical. `signoff/pending`
 is empty.
@@ -105,8 +111,9 @@ build folder `build/` may be a link to a cache folder.
 |---|---|
 | `make test` | the test command: model tests, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence and the early sign-off, and the project checks |
 | `make place` | synthesis to the placed, scan-stitched database |
-| `make views` | clock tree, routing, ECO, final database, GDS and the hand-off views |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run and the project checks |
+| `make views` | clock tree, routing, ECO, final database, GDS and the hand-off views in `build/backend/final/` (see the integration notes) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run and the project checks, including the view check and the tests of the checks that read the final layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make unit-map` | the placed cells coloured by unit, and the size table by unit of the final layout |
 
 ## Layout of the repository
 
