@@ -19,10 +19,10 @@ multiply-accumulate lanes and eight SRAM macros.
 **Status: SIGNOFF PASS.** The whole sign-off run on the routed block passes
 (run 04, `runs/r04_placement_hold.rst`), and the project's own checks pass
 on the same layout. The layout and every figure below come from the RTL and
-flow of commit a88d10c, which release 1.0 reproduces exactly. The RTL was frozen at commit 417d9c9; the one RTL
-change since (d4f87d8) qualifies the design assertions by a reset flag, in
-simulation only, and leaves the netlist byte-identical. `signoff/pending`
-is empty.
+flow of commit a88d10c, which release 1.0 reproduces exactly. The RTL was
+frozen at commit 417d9c9; the one RTL change since (d4f87d8) qualifies the
+design assertions by a reset flag, in simulation only, and leaves the
+netlist byte-identical. `signoff/pending` is empty.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
