@@ -29,6 +29,7 @@ CHANNEL_LEVEL = 3000
 # Every widened row also takes a 64-bit lane accumulator, so that a wider operand never
 # saturates it. The second row shows that the wider accumulator alone changes nothing.
 WIDE = replace(BUILT, accumulator_bits=64)
+Z_ONLY = replace(WIDE, scaled_fraction=8)
 Z_AND_RANGE = replace(WIDE, scaled_fraction=8, factor_bits=24)
 AND_FRACTION = replace(Z_AND_RANGE, factor_fraction=20, factor_bits=32)
 AND_COVARIANCE = replace(AND_FRACTION, covariance_bits=24)
@@ -41,7 +42,7 @@ SINGLE_ROWS = (
     ("L and L^-1 range, Q12 in 24 bits", replace(WIDE, factor_bits=24)),
     ("pivot, 8 fraction bits", replace(WIDE, pivot_fraction=8)),
     ("reciprocal, 24 bits", replace(WIDE, reciprocal_bits=24)),
-    ("z, 8 fraction bits in 24 bits", replace(WIDE, scaled_fraction=8)),
+    ("z, 8 fraction bits in 24 bits", Z_ONLY),
 )
 
 # Each row adds one format to the row above
@@ -134,29 +135,48 @@ def banks(inr, seed=SEED):
         yield Bank(tuple(scaled)), channel
 
 
-def code_errors(inr, formats=BUILT, seed=SEED):
-    """Absolute code errors against floating point."""
+def flagged_errors(inr, formats=BUILT, seed=SEED):
+    """Absolute code errors against floating point, and the saturation flag of each code's hypothesis."""
     errors = []
+    flags = []
     for bank, channel in banks(inr, seed):
         results = evaluate(bank, channel, formats)
         for (h, rank, position, index), sinr in float_sinr(bank, channel).items():
             errors.append(abs(results[h].candidate_codes[(rank, position)][index] - ideal_code(sinr)))
-    return np.array(errors)
+            flags.append(results[h].saturated)
+    return np.array(errors), np.array(flags, dtype=bool)
+
+
+def code_errors(inr, formats=BUILT, seed=SEED):
+    return flagged_errors(inr, formats, seed)[0]
 
 
 def factor_counts(inr, seed=SEED):
-    """Built factors with a saturated L or L^-1 entry, with a floored pivot, and in all."""
-    largest = (1 << (BUILT.factor_bits - 1)) - 1
+    """Built factors that saturate an L or L^-1 narrowing, with a floored pivot, and in all."""
     saturated = floored = total = 0
     for bank, channel in banks(inr, seed):
         beam_domain = beam_transform(channel, bank.beams)
         for h in range(bank.hypotheses):
             for fac in subband_factors(bank, beam_domain, h):
-                entries = list(fac.lower.values()) + list(fac.linv.values())
-                saturated += max(abs(part) for entry in entries for part in entry) >= largest
+                saturated += fac.saturated
                 floored += any(fac.floors)
                 total += 1
     return saturated, floored, total
+
+
+# LARGE ERRORS BY FLAG
+
+LARGE_ERROR = 2
+
+
+def large_error_counts(inr, seed=SEED):
+    """Codes with an error above LARGE_ERROR in flagged and in unflagged hypotheses, and the
+    unflagged ones whose error falls to LARGE_ERROR or less when only z is widened."""
+    built, flagged = flagged_errors(inr, BUILT, seed)
+    widened, _ = flagged_errors(inr, Z_ONLY, seed)
+    large = built > LARGE_ERROR
+    unflagged = large & ~flagged
+    return int((large & flagged).sum()), int(unflagged.sum()), int((unflagged & (widened <= LARGE_ERROR)).sum())
 
 
 def summary(errors):
@@ -178,6 +198,18 @@ def error_table(jobs=2, seed=SEED):
         points = [_row_point(task) for task in tasks]
     width = len(INR_POINTS_DB)
     return [(ROWS[row][0], points[width * row:width * (row + 1)]) for row in range(len(ROWS))]
+
+
+def large_error_table(jobs=2, seed=SEED):
+    """(label, [count per INR point]) for flagged, unflagged, and unflagged from z."""
+    tasks = [(inr, seed) for inr in INR_POINTS_DB]
+    if jobs > 1:
+        with Pool(jobs) as pool:
+            points = pool.starmap(large_error_counts, tasks)
+    else:
+        points = [large_error_counts(*task) for task in tasks]
+    labels = ("in a flagged hypothesis", "in an unflagged hypothesis", "of these, from z")
+    return [(label, [point[n] for point in points]) for n, label in enumerate(labels)]
 
 
 # OUTPUT
@@ -203,6 +235,22 @@ def rst_table(table):
     return "\n".join(lines)
 
 
+def text_counts(table):
+    lines = [f"{f'codes with an error above {LARGE_ERROR}':38s}" + "".join(f"{inr:>13g}" for inr in INR_POINTS_DB)]
+    for label, counts in table:
+        lines.append(f"{label:38s}" + "".join(f"{count:13d}" for count in counts))
+    return "\n".join(lines)
+
+
+def rst_counts(table):
+    lines = [".. list-table::", "   :header-rows: 1", "", f"   * - Codes with an error above {LARGE_ERROR}"]
+    lines += [f"     - {inr:g} dB" for inr in INR_POINTS_DB]
+    for label, counts in table:
+        lines.append(f"   * - {label}")
+        lines += [f"     - {count}" for count in counts]
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model.accuracy",
                                      description="Largest and RMS SINR code error against floating "
@@ -210,7 +258,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, choices=(1, 2))
     parser.add_argument("--seed", type=int, default=SEED, help="seed of the draws")
     parser.add_argument("--rst", action="store_true", help="print the table as reStructuredText")
+    parser.add_argument("--large-errors", action="store_true",
+                        help=f"print only the codes with an error above {LARGE_ERROR}, by the saturation flag")
     args = parser.parse_args()
+
+    if args.large_errors:
+        counts = large_error_table(args.jobs, args.seed)
+        print(rst_counts(counts) if args.rst else text_counts(counts))
+        return
 
     table = error_table(args.jobs, args.seed)
     if args.rst:
@@ -221,8 +276,10 @@ def main():
     print(text_table(table))
     counts = [factor_counts(inr, args.seed) for inr in INR_POINTS_DB]
     print(f"\nbuilt factors of {counts[0][2]} per INR point")
-    print(f"{'with L or L^-1 saturated':38s}" + "".join(f"{count[0]:13d}" for count in counts))
+    print(f"{'with the saturation flag':38s}" + "".join(f"{count[0]:13d}" for count in counts))
     print(f"{'with a floored pivot':38s}" + "".join(f"{count[1]:13d}" for count in counts))
+    print()
+    print(text_counts(large_error_table(args.jobs, args.seed)))
 
 
 if __name__ == "__main__":

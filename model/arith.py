@@ -26,6 +26,11 @@ def narrow(value, shift, width):
     return sat(rshift_round(value, shift), width)
 
 
+def narrow_saturates(value, shift, width):
+    rounded = rshift_round(value, shift)
+    return sat(rounded, width) != rounded
+
+
 def narrow_complex(value, shift, width):
     return (narrow(value[0], shift, width), narrow(value[1], shift, width))
 

@@ -1,7 +1,7 @@
 from dataclasses import dataclass
 
 from .arith import (ACCUMULATOR_BITS, ZERO, accumulate, bitlen, conj, narrow, narrow_complex,
-                    recip, rshift_round)
+                    narrow_saturates, recip, rshift_round)
 from .tables import E, LOG, LOG2_STEP, N1, N2, PA, dft_weight
 from .descriptor import precoder_codes
 
@@ -130,6 +130,11 @@ class Factor:
     floors: tuple
     pivots: tuple
     lower: dict         # L in Q12, kept for inspection
+    saturations: frozenset  # ("L" or "Linv", i, j) of every narrowing that saturated
+
+    @property
+    def saturated(self):
+        return bool(self.saturations)
 
 
 def factor(cov, formats=BUILT):
@@ -145,6 +150,7 @@ def factor(cov, formats=BUILT):
     floors = [0] * RX
     rm = [0] * RX
     p = [0] * RX
+    saturations = set()
 
     for j in range(RX):
         total = rn[(j, j)] << fraction
@@ -171,8 +177,10 @@ def factor(cov, formats=BUILT):
                 total_q -= a[0] * b[1] + a[1] * b[0]
             w[(i, j)] = (narrow(total_i, fraction, formats.covariance_bits + 2),
                          narrow(total_q, fraction, formats.covariance_bits + 2))
-            lower[(i, j)] = (narrow(w[(i, j)][0] * rm[j], p[j] + lower_shift, width),
-                             narrow(w[(i, j)][1] * rm[j], p[j] + lower_shift, width))
+            products = (w[(i, j)][0] * rm[j], w[(i, j)][1] * rm[j])
+            lower[(i, j)] = tuple(narrow(part, p[j] + lower_shift, width) for part in products)
+            if any(narrow_saturates(part, p[j] + lower_shift, width) for part in products):
+                saturations.add(("L", i, j))
 
     linv = {}
     for i, j in LINV_ORDER:
@@ -185,7 +193,12 @@ def factor(cov, formats=BUILT):
             total_q -= a[0] * b[1] + a[1] * b[0]
         linv[(i, j)] = (narrow(total_i, fraction, width), narrow(total_q, fraction, width))
 
-    return Factor(linv, tuple(rm), tuple(p), cov.exponent, tuple(floors), tuple(pivots), lower)
+        # A subdiagonal L of exactly -2^15 saturates here as well, because its negation does not fit
+        if narrow_saturates(total_i, fraction, width) or narrow_saturates(total_q, fraction, width):
+            saturations.add(("Linv", i, j))
+
+    return Factor(linv, tuple(rm), tuple(p), cov.exponent, tuple(floors), tuple(pivots), lower,
+                  frozenset(saturations))
 
 
 # PHASE D
@@ -264,6 +277,7 @@ class Block:
 class HypothesisResult:
     hypothesis: int
     floored: bool
+    saturated: bool         # an L or L^-1 narrowing of a subband saturated
     blocks: tuple
     candidate_codes: dict   # (rank, position) -> codes, for inspection
 
@@ -327,7 +341,8 @@ def evaluate_hypothesis(bank, beam_domain, hypothesis, formats=BUILT):
     if n2:
         blocks.append(best_block(2, rank2))
     floored = any(any(f.floors) for f in factors)
-    return HypothesisResult(hypothesis, floored, tuple(blocks), codes)
+    saturated = any(f.saturated for f in factors)
+    return HypothesisResult(hypothesis, floored, saturated, tuple(blocks), codes)
 
 
 def evaluate(bank, channel, formats=BUILT):

@@ -14,13 +14,15 @@ if __package__ in (None, ""):
 
 from .arith import bitlen, narrow, rshift_round
 from .descriptor import Bank, bank_image, precoder_word
-from .engine import PORTS, RX, SUBBANDS, beam_transform, expand, item_gram, subband_factors
+from .engine import (PORTS, RX, SUBBANDS, beam_transform, covariance, expand, factor, item_gram,
+                     subband_factors)
 from .schedule import LANES_RANGE, report_latency
 from .stream import (CONFIG_ERROR, EARLY_HEADER, HEADER_ONLY, NO_CONFIG, ORDER_ERROR, Beat,
                      PortModel, channel_beat, configuration_beats, header_beat)
 from .tables import dft_weight
 
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
+CASE_FILES = ("stimulus.hex", "expected.hex", "expected_1.1.hex", "info.hex")
 
 
 # CONFIGURATIONS
@@ -352,6 +354,250 @@ def saturation(rng):
     return beats
 
 
+# SATURATION FLAG
+
+# Each co-user is one beam-port at full amplitude and phase 0, whose coefficient is (511, 0).
+# Beam 0 weights every port of a polarization with (511, 0) as well, so the sum of the 16 samples
+# of a polarization sets the projection u of a co-user on beam-port 0 or 4 exactly.
+FLAG_SIGMA2 = 1 << 16
+FLAG_SPREAD = 256       # clean projections, about one sigma per part
+FLAG_SCATTER = 1000     # opposite sample pairs, seen by beams 1 to 3 only
+FLAG_LANES = 3
+
+
+def full_beam_port(beam_port):
+    amplitudes = [0] * 8
+    amplitudes[beam_port] = 7
+    return precoder_word(amplitudes, [0] * 8)
+
+
+def flag_bank(rng, co_user_ports):
+    beams = [0] + sorted(rng.sample(range(1, 64), 3))
+    co_user_words = [[full_beam_port(bp) for bp in ports] for ports in co_user_ports]
+    candidate_lists = [([rng.randint(0, 7)] * 8, [rng.randint(0, 7)] * 8) for _ in co_user_ports]
+    rank1_codebook = [random_precoder(rng) for _ in range(8)]
+    rank2_codebook = [(random_precoder(rng), random_precoder(rng)) for _ in range(8)]
+    return bank_image(len(co_user_ports), len(co_user_ports[0]), 1, 1, beams, FLAG_SIGMA2,
+                      co_user_words, candidate_lists, rank1_codebook, rank2_codebook)
+
+
+def clean_projection(rng):
+    return [(round(rng.gauss(0, FLAG_SPREAD)), round(rng.gauss(0, FLAG_SPREAD))) for _ in range(RX)]
+
+
+def pair_projection(row, first, second):
+    """A co-user on Rx row - 1 and row only, so L[row][row - 1] is its one nonzero entry."""
+    u = [(0, 0)] * RX
+    u[row - 1] = first
+    u[row] = second
+    return u
+
+
+def part_value(part, value):
+    return (value, 0) if part == 0 else (0, value)
+
+
+def lower_projection(row, part):
+    # About +9 in Q12, so L saturates high and its negation fits in L^-1
+    return pair_projection(row, (2500, 0), part_value(part, 22500))
+
+
+def negation_projection(row, part):
+    """L[row][row - 1] of exactly -32768 in one part, found by trying ratios near -8."""
+    for first in range(2500, 2700):
+        second = -8 * (first + FLAG_SIGMA2 // first)
+        for offset in range(-4, 5):
+            u = pair_projection(row, (first, 0), part_value(part, second + offset))
+            fac = factor(covariance([u], FLAG_SIGMA2))
+            if (fac.saturations == {("Linv", row, row - 1)}
+                    and fac.lower[(row, row - 1)][part] == -32768 and not any(fac.floors)):
+                return u
+    raise AssertionError(f"saturation_flag: no L[{row}][{row - 1}] of -32768")
+
+
+def inverse_projections():
+    # L10 and L21 near +5 stay in range, and L^-1 20 near +25 saturates
+    return [(2500, 0), (12500, 0), (0, 0), (0, 0)], [(0, 0), (2500, 0), (12500, 0), (0, 0)]
+
+
+# An L^-1 sum of -32768.5 x 2^12, which rounds away from zero to -32769
+INVERSE_TIE = -65537 << 11
+
+
+def inverse_sum(fac, i, j):
+    """The sum of L^-1 [i][j] ahead of its narrowing, from the model's L and L^-1."""
+    total_i = -(fac.lower[(i, j)][0] << 12)
+    total_q = -(fac.lower[(i, j)][1] << 12)
+    for k in range(j + 1, i):
+        a = fac.lower[(i, k)]
+        b = fac.linv[(k, j)]
+        total_i -= a[0] * b[0] - a[1] * b[1]
+        total_q -= a[0] * b[1] + a[1] * b[0]
+    return total_i, total_q
+
+
+def with_part(sample, part, value):
+    return (value, sample[1]) if part == 0 else (sample[0], value)
+
+
+def tie_projections():
+    """Co-users whose L^-1 20 sums to exactly INVERSE_TIE in its I part.
+
+    L20 is zero, so the sum is Re(L21 L10). With L10 = (8192, 2048) that is 2048 (4 c - d) for
+    L21 = (c, d), and any L21 near -4 with d = 4 c + 65537 lands on the tie."""
+    first = [(2500, 0), (5052, 1263), (0, 0), (0, 0)]
+    second = [(0, 0), (2500, 0), (-10500, 0), (0, 0)]
+
+    def lower_by_value(vector, rx, part, entry, values):
+        # Each part of L10 and L21 follows one part of one co-user sample
+        start = vector[rx]
+        found = {}
+        for value in values:
+            vector[rx] = with_part(start, part, value)
+            found.setdefault(factor(covariance([first, second], FLAG_SIGMA2)).lower[entry][part], value)
+        vector[rx] = start
+        return found
+
+    for part, wanted in enumerate((8192, 2048)):
+        found = lower_by_value(first, 1, part, (1, 0), range(first[1][part] - 16, first[1][part] + 16))
+        check(wanted in found, f"saturation_flag: no L10 part of {wanted}")
+        first[1] = with_part(first[1], part, found[wanted])
+
+    by_i = lower_by_value(second, 2, 0, (2, 1), range(-10700, -10300))
+    by_q = lower_by_value(second, 2, 1, (2, 1), range(-100, 100))
+    for c in sorted(by_i, key=lambda c: abs(4 * c + 65537)):
+        if 4 * c + 65537 in by_q:
+            second[2] = (by_i[c], by_q[4 * c + 65537])
+            return first, second
+    raise AssertionError("saturation_flag: no L21 that gives the tie")
+
+
+def flag_channel(rng, projections):
+    """projections[sb][pol] is the target u of a co-user on beam-port 4 pol."""
+    channel = []
+    for sb in range(SUBBANDS):
+        rows = []
+        for rx in range(RX):
+            polarizations = []
+            for pol in range(2):
+                parts = []
+                for value in projections[sb][pol][rx]:
+                    beam = preimage(lambda g: narrow(g * 511, 9, 16), value, round(value * 512 / 511))
+                    total = preimage(lambda t: narrow(t * 511, 13, 16), beam, round(beam * 8192 / 511))
+                    base, extra = divmod(total, 16)
+                    samples = [base + (port < extra) for port in range(16)]
+                    for k in range(8):
+                        scatter = round(rng.gauss(0, FLAG_SCATTER))
+                        samples[2 * k] += scatter
+                        samples[2 * k + 1] -= scatter
+                    parts.append(samples)
+                polarizations += list(zip(*parts))
+            check(all(-32768 <= part <= 32767 for sample in polarizations for part in sample),
+                  "saturation_flag: a sample out of range")
+            rows.append(polarizations)
+        channel.append(rows)
+    return channel
+
+
+def lane_of(subband, lanes):
+    return (subband % 8) % lanes
+
+
+def flag_factors(words, channel):
+    bank = Bank(tuple(words))
+    beam_domain = beam_transform(channel, bank.beams)
+    return {(h, sb): fac for h in range(bank.hypotheses)
+            for sb, fac in enumerate(subband_factors(bank, beam_domain, h))}
+
+
+@case
+def saturation_flag(rng):
+    bank_x = flag_bank(rng, [[0], [4]])
+    bank_y = flag_bank(rng, [[0, 4], [1, 5]])
+
+    # Per occasion the bank and, per flagged hypothesis, its one flagged subband, the kind of
+    # saturation, the row of the L or L^-1 entry and its part (0 for I, 1 for Q). The L^-1
+    # entries are in column 0.
+    plan = (
+        (bank_x, {0: (0, "L", 1, 0)}),
+        (bank_x, {1: (15, "negation", 1, 1)}),
+        (bank_y, {0: (13, "inverse", 2, 0)}),
+        (bank_x, {0: (7, "L", 3, 1), 1: (10, "negation", 2, 0)}),
+        (bank_x, {0: (3, "negation", 3, 0), 1: (8, "negation", 1, 0)}),
+        (bank_x, {0: (5, "negation", 2, 1), 1: (12, "negation", 3, 1)}),
+        (bank_y, {0: (2, "tie", 2, 0)}),
+    )
+
+    beats = []
+    flags = []
+    kinds = set()
+    negations = set()
+    lanes = set()
+    active = None
+    for number, (words, flagged) in enumerate(plan, start=1):
+        # In bank X the co-user of hypothesis h is on polarization h
+        projections = [[clean_projection(rng) for _ in range(2)] for _ in range(SUBBANDS)]
+        expected = {}
+        for h, (sb, kind, row, part) in flagged.items():
+            if kind == "L":
+                projections[sb][h] = lower_projection(row, part)
+                expected[(h, sb)] = {("L", row, row - 1)}
+            elif kind == "negation":
+                projections[sb][h] = negation_projection(row, part)
+                expected[(h, sb)] = {("Linv", row, row - 1)}
+                negations.add((row, part))
+            else:
+                projections[sb] = list(inverse_projections() if kind == "inverse" else tie_projections())
+                expected[(h, sb)] = {("Linv", row, 0)}
+            kinds.add(kind)
+            lanes.add(lane_of(sb, FLAG_LANES))
+
+        channel = flag_channel(rng, projections)
+        factors = flag_factors(words, channel)
+        for key, fac in factors.items():
+            check(fac.saturations == expected.get(key, set()), f"saturation_flag: occasion {number}, "
+                  f"(hypothesis, subband) {key} saturates {set(fac.saturations)}")
+        check(not any(any(fac.floors) for fac in factors.values()),
+              f"saturation_flag: a floored pivot in occasion {number}")
+
+        # The part that saturates, and for the tie a sum that fits only when rounded toward zero
+        for h, (sb, kind, row, part) in flagged.items():
+            fac = factors[(h, sb)]
+            if kind in ("L", "negation"):
+                limit = 32767 if kind == "L" else -32768
+                found = fac.lower[(row, row - 1)]
+                check(found[part] == limit and found[1 - part] != limit,
+                      f"saturation_flag: occasion {number}, L{row}{row - 1} of hypothesis {h} is {found}")
+            elif kind == "tie":
+                total = inverse_sum(fac, row, 0)[part]
+                toward_zero = (total + 2048) >> 12
+                check(total == INVERSE_TIE and rshift_round(total, 12) == -32769 and toward_zero == -32768,
+                      f"saturation_flag: occasion {number}, L^-1 {row}0 sums to {total}")
+
+        if words is not active:
+            beats += configuration_beats(words)
+            active = words
+        beats += occasion_beats(number, channel)
+        flags.append([int(h in flagged) for h in range(Bank(tuple(words)).hypotheses)])
+
+    check(kinds == {"L", "inverse", "negation", "tie"}, f"saturation_flag: kinds {kinds}")
+    check(negations == {(row, part) for row in (1, 2, 3) for part in (0, 1)},
+          f"saturation_flag: negations at {sorted(negations)} only")
+    check(lanes == set(range(FLAG_LANES)), f"saturation_flag: flagged subbands on lanes {lanes} only")
+    check([1, 0] in flags and [0, 1] in flags, "saturation_flag: no flagged hypothesis beside a clean one")
+    check(any(flags[n][h] > flags[n + 1][h] for n in range(len(flags) - 1) for h in range(2)),
+          "saturation_flag: no flag that clears in the next occasion")
+
+    # Each hypothesis sends a rank-1 block of 5 beats and a rank-2 block of 9
+    flat = [flag for row in flags for flag in row]
+    for release, expected in (("1.0", [[0, 0]] * len(flat)), ("1.1", [[flag, flag] for flag in flat])):
+        reports = PortModel(release=release).run(beats)
+        headers = [[word >> 22 for word in report.words[1 + 14 * h:7 + 14 * h:5]]
+                   for report in reports for h in range(len(report.results))]
+        check(headers == expected, f"saturation_flag: release {release} block flags {headers}")
+    return beats
+
+
 @case
 def stall(rng):
     words = random_bank(rng, 4, 2, 2, 2, sigma2=80000)
@@ -370,12 +616,19 @@ def expected_line(word, last):
 
 def write_case(directory, beats):
     reports = PortModel().run(beats)
+    flagged = PortModel(release="1.1").run(beats)
     expected = []
+    expected_flagged = []
     info = [len(beats), 0, 0]
     processed = []
-    for report in reports:
+    for report, flagged_report in zip(reports, flagged, strict=True):
+        check(len(flagged_report.words) == len(report.words)
+              and all(b in (a, a | 1 << 22) for a, b in zip(report.words, flagged_report.words)),
+              f"{directory.name}: the releases differ beyond bit 22")
         for word, last in report.beats:
             expected.append(expected_line(word, last))
+        for word, last in flagged_report.beats:
+            expected_flagged.append(expected_line(word, last))
         if report.processed:
             bank = report.bank
             shape = (bank.hypotheses, bank.co_users, bank.rank1_count, bank.rank2_count)
@@ -388,6 +641,7 @@ def write_case(directory, beats):
     directory.mkdir(parents=True, exist_ok=True)
     (directory / "stimulus.hex").write_text("".join(stimulus_line(b) + "\n" for b in beats))
     (directory / "expected.hex").write_text("".join(line + "\n" for line in expected))
+    (directory / "expected_1.1.hex").write_text("".join(line + "\n" for line in expected_flagged))
     (directory / "info.hex").write_text("".join(f"{value:08x}\n" for value in info))
 
 
@@ -405,7 +659,7 @@ def compare(reference, names):
     with tempfile.TemporaryDirectory() as scratch:
         generate(Path(scratch), names)
         for name in names:
-            for file in ("stimulus.hex", "expected.hex", "info.hex"):
+            for file in CASE_FILES:
                 committed = reference / name / file
                 if not committed.exists() or not filecmp.cmp(Path(scratch) / name / file, committed, shallow=False):
                     stale.append(f"{name}/{file}")

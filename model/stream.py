@@ -11,6 +11,7 @@ HEADER = 2
 RESERVED = 3
 
 OCCASION_BEATS = SUBBANDS * PORTS
+RELEASES = ("1.0", "1.1")
 
 # HEADER BEAT FLAGS
 HEADER_ONLY = 1 << 32
@@ -68,9 +69,9 @@ def header_word(occasion, flags, bank=None):
     return word
 
 
-def block_words(hypothesis, block, floored):
+def block_words(hypothesis, block, floored, saturated=False):
     words = [(hypothesis & 7) | ((block.rank - 1) << 3) | (block.position << 4)
-             | (block.metric << 7) | (int(floored) << 21)]
+             | (block.metric << 7) | (int(floored) << 21) | (int(saturated) << 22)]
     codes = block.codes
     for start in range(0, len(codes), 4):
         word = 0
@@ -109,11 +110,14 @@ class Occasion:
 
 @dataclass
 class PortModel:
+    release: str = "1.0"    # release 1.0 reports bit 22 of a block header as zero
     banks: list = field(default_factory=lambda: [[0] * BANK_WORDS, [0] * BANK_WORDS])
     port_channel: list = field(default_factory=lambda: [[[(0, 0)] * RX for _ in range(PORTS)]
                                                         for _ in range(SUBBANDS)])
 
     def __post_init__(self):
+        if self.release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}, not {self.release}")
         self.reset()
 
     def reset(self):
@@ -174,9 +178,11 @@ class PortModel:
                    for sb in range(SUBBANDS)]
         results = evaluate(bank, channel)
         words = [header_word(occasion.number, self._take_config_error(), bank)]
+        saturation_flag = self.release != "1.0"
         for result in results:
             for block in result.blocks:
-                words.extend(block_words(result.hypothesis, block, result.floored))
+                words.extend(block_words(result.hypothesis, block, result.floored,
+                                         saturation_flag and result.saturated))
         return Report(occasion.number, words, index, bank, results)
 
     def _header(self, beat, index):

@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import engine, make_cases
 from model.accuracy import (BEAMS, COMBINED_ROWS, INR_POINTS_DB, WIDE, Z_AND_RANGE, code_errors,
-                            float_sinr, random_channel, summary)
+                            factor_counts, float_sinr, large_error_counts, random_channel, summary)
 from model.arith import SEED, accumulate, narrow, recip, rshift_round, sat
 from model.descriptor import Bank, bank_image, precoder_word
 from model.schedule import latency_breakdown, report_latency
@@ -557,6 +557,176 @@ def test_config_error_is_reported_once(setup):
     assert header_flags(reports[1]) == 0
 
 
+# SATURATION FLAG
+
+def flag_factor(*vectors):
+    return engine.factor(engine.covariance(list(vectors), make_cases.FLAG_SIGMA2))
+
+
+def flag_occasion(number, projections_by_subband, seed=1):
+    """Projections of co-users on beam-ports 0 and 4, keyed by (subband, polarization), clean elsewhere."""
+    rng = random.Random(seed)
+    projections = [[make_cases.clean_projection(rng) for _ in range(2)] for _ in range(16)]
+    for (sb, pol), u in projections_by_subband.items():
+        projections[sb][pol] = u
+    return occasion(number, make_cases.flag_channel(rng, projections))
+
+
+def block_header_indices(report):
+    bank = report.bank
+    sizes = ([5] if bank.rank1_count else []) + ([9] if bank.rank2_count else [])
+    indices = []
+    n = 1
+    while n < len(report.words):
+        for size in sizes:
+            indices.append(n)
+            n += size
+    return indices
+
+
+def block_headers(report):
+    return [report.words[n] for n in block_header_indices(report)]
+
+
+@pytest.fixture(scope="module")
+def flag_bank():
+    return make_cases.flag_bank(random.Random(5), [[0], [4]])
+
+
+@pytest.mark.parametrize("row,part", [(1, 0), (2, 1), (3, 0)])
+def test_saturated_lower_entry_sets_the_flag(row, part):
+    fac = flag_factor(make_cases.lower_projection(row, part))
+    assert fac.saturations == {("L", row, row - 1)}
+    assert fac.lower[(row, row - 1)][part] == 32767
+    assert fac.linv[(row, row - 1)][part] == -32767
+    assert fac.saturated and not any(fac.floors)
+
+
+def test_saturated_inverse_entry_sets_the_flag():
+    fac = flag_factor(*make_cases.inverse_projections())
+    assert fac.saturations == {("Linv", 2, 0)}
+    assert max(abs(part) for entry in fac.lower.values() for part in entry) < 32767
+    assert fac.linv[(2, 0)] == (32767, 0)
+
+
+@pytest.mark.parametrize("row,part", [(row, part) for row in (1, 2, 3) for part in (0, 1)])
+def test_subdiagonal_lower_of_minus_32768_sets_the_flag(row, part):
+    u = make_cases.negation_projection(row, part)
+    fac = flag_factor(u)
+    assert fac.lower[(row, row - 1)][part] == -32768
+    assert fac.linv[(row, row - 1)][part] == 32767
+    assert fac.saturations == {("Linv", row, row - 1)}
+
+    # A slightly smaller entry leaves the flag clear
+    smaller = list(u)
+    smaller[row] = tuple(value + (value < 0) * 16 for value in u[row])
+    fac = flag_factor(smaller)
+    assert fac.lower[(row, row - 1)][part] > -32768
+    assert not fac.saturated
+
+
+def test_inverse_tie_at_the_limit_sets_the_flag():
+    fac = flag_factor(*make_cases.tie_projections())
+    total = make_cases.inverse_sum(fac, 2, 0)
+    assert total[0] == -32768 * 4096 - 2048
+    assert fac.linv[(2, 0)][0] == -32768
+    assert fac.saturations == {("Linv", 2, 0)}
+    assert fac.lower[(2, 0)] == (0, 0) and not any(fac.floors)
+
+    # One LSB of the sum toward zero rounds to -32768 and fits
+    assert narrow(total[0] + 1, 12, 16) == rshift_round(total[0] + 1, 12) == -32768
+
+
+def test_lower_narrowing_has_no_tie_at_the_negative_limit():
+    # A tie needs W rm = -65537 2^(p + 1). 65537 is prime and rm < 65537, so W = -65537, the only
+    # negative multiple in 18 bits, and rm = 2^(p + 1), which no pivot gives.
+    for pivot in range(1, 32768):
+        rm, p = recip(pivot)
+        w, remainder = divmod(-65537 << (p + 1), rm)
+        assert remainder != 0 or not -(1 << 17) <= w < (1 << 17), pivot
+
+
+def test_lower_entry_below_the_range_saturates_twice():
+    fac = flag_factor(make_cases.pair_projection(2, (2500, 0), (-22500, 0)))
+    assert fac.lower[(2, 1)] == (-32768, 0)
+    assert fac.saturations == {("L", 2, 1), ("Linv", 2, 1)}
+
+
+def test_well_conditioned_draws_leave_the_flag_clear():
+    rng = random.Random(11)
+    for _ in range(50):
+        vectors = [[(round(rng.gauss(0, 3000)), round(rng.gauss(0, 3000))) for _ in range(4)] for _ in range(3)]
+        assert not engine.factor(engine.covariance(vectors, 4_000_000)).saturated
+
+    words = random_words(rng, 2, 3, 4, 4, sigma2=150_000)
+    results = engine.evaluate(Bank(tuple(words)), random_channel(rng, 3000))
+    assert not any(result.saturated for result in results)
+
+
+def test_floor_and_saturation_flags_are_independent(flag_bank):
+    floored = engine.factor(engine.covariance([], 0))
+    assert all(floored.floors) and not floored.saturated
+
+    words = simple_bank(hypotheses=1, co_users=0, n1=1, n2=1, sigma2=0)
+    beats = configuration_beats(words) + occasion(1, isotropic_channel(4000))
+    beats += configuration_beats(flag_bank) + flag_occasion(2, {(6, 0): make_cases.lower_projection(1, 0)})
+    first, second = PortModel(release="1.1").run(beats)
+
+    assert [(r.floored, r.saturated) for r in first.results] == [(True, False)]
+    assert [(r.floored, r.saturated) for r in second.results] == [(False, True), (False, False)]
+    assert [word >> 21 for word in block_headers(first)] == [1, 1]
+    assert [word >> 21 for word in block_headers(second)] == [2, 2, 0, 0]
+
+
+def test_release_switch(flag_bank):
+    beats = configuration_beats(flag_bank)
+    beats += flag_occasion(1, {(0, 1): make_cases.negation_projection(3, 1)})
+    beats += flag_occasion(2, {})
+    old = PortModel().run(beats)
+    new = PortModel(release="1.1").run(beats)
+    assert [[word >> 22 for word in block_headers(report)] for report in old] == [[0, 0, 0, 0], [0, 0, 0, 0]]
+    assert [[word >> 22 for word in block_headers(report)] for report in new] == [[0, 0, 1, 1], [0, 0, 0, 0]]
+    for a, b in zip(old, new):
+        headers = block_header_indices(b)
+        assert [x ^ y for x, y in zip(a.words, b.words)] == [word & (1 << 22) if n in headers else 0
+                                                             for n, word in enumerate(b.words)]
+    with pytest.raises(ValueError):
+        PortModel(release="1.2")
+
+
+def test_strong_candidate_saturates_the_gram_without_the_flag():
+    bank = Bank(tuple(simple_bank(n1=1, sigma2=100)))
+    channel = isotropic_channel(4000)
+    beam_domain = engine.beam_transform(channel, bank.beams)
+    fac = engine.subband_factors(bank, beam_domain, 0)[0]
+    column = engine.expand(bank.rank1_candidate(0, 0))
+    m00, _, _ = engine.item_gram(beam_domain[0], fac, column, [(0, 0)] * 8, cross=False)
+    assert m00[0] == (1 << 31) - 1
+
+    result = engine.evaluate(bank, channel)[0]
+    assert result.candidate_codes[(1, 0)] == (511,) * 16
+    assert not result.saturated and not result.floored
+
+
+def test_z_never_saturates():
+    # |y| <= 2^15 and rm < 2^15, and the shift is at least 15
+    fac = replace(engine.factor(engine.covariance([], 1)), rm=(32767,) * 4, p=(3, 3, 3, 3))
+    assert engine.scale_pivots([(-32768, 32767)] * 4, fac) == [(-32767, 32766)] * 4
+
+
+def test_flagged_factors_and_large_errors_against_interference():
+    assert factor_counts(12)[0] == 0
+    assert factor_counts(32)[0] > 0
+    flagged, unflagged, from_z = large_error_counts(32)
+    assert flagged > 0
+    assert 0 < from_z < unflagged
+
+
+def test_lanes_of_the_flagged_subbands():
+    assert [make_cases.lane_of(sb, 3) for sb in (0, 15, 13, 7, 10, 3, 8, 5, 12, 2)] == [0, 1, 2, 1, 2, 0, 0, 2, 1, 2]
+    assert [make_cases.lane_of(sb, 4) for sb in (0, 5, 6, 7, 8, 15)] == [0, 1, 2, 3, 0, 3]
+
+
 # CASES
 
 def test_cases_are_up_to_date():
@@ -579,3 +749,9 @@ def test_case_files_are_consistent():
             end, last = info[3 + 6 * n: 5 + 6 * n]
             assert (int(stimulus[end], 16) >> 138) & 3 == 0
             assert int(expected[last], 16) >> 64 == 1
+
+        # Release 1.1 can only set bit 22 where release 1.0 has it clear
+        flagged = (folder / "expected_1.1.hex").read_text().split()
+        assert len(flagged) == len(expected)
+        for old, new in zip(expected, flagged):
+            assert int(new, 16) in (int(old, 16), int(old, 16) | 1 << 22)
