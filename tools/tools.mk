@@ -23,7 +23,8 @@ endef
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
-# folder with its inputs one level below. Scan outputs leave both sides and scan_en is held low.
+# folder with its inputs one level below. A third argument names the build steps of an earlier
+# synthesis as further hints, for a netlist that an ECO made from that synthesis. Scan outputs leave both sides and scan_en is held low.
 # The reset is held for the specification's minimum length. Where the RTL leaves a value open
 # (x, undriven, full or parallel case), any value of the netlist passes there.
 EQUIV_LIBS = $(SYNTH_LIBERTY)
@@ -33,6 +34,7 @@ RESET_CYCLES ?= 8
 define check_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	$(if $(3),cp -r $(3) $(1)/in/stages_start)
 	cp $(2) $(1)/in/net.v
 	@$(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port 'scan_out' \
 	  -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
@@ -50,7 +52,7 @@ define check_equivalence
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: ['in/stages'$(if $(3),$(comma) 'in/stages_start')]"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
@@ -60,6 +62,12 @@ define check_equivalence
 endef
 
 # VERSIONS
+# check-tools stops at the first of the four that is not installed.
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool (see tools/README.rst)"; exit 1; }; \
+	done
+
 tool-versions:
 	@$(SYNTH) --version | head -n 1
 	@$(PNR) -version | head -n 1
