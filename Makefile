@@ -88,6 +88,7 @@ $(FLOW_DIR)/5_place.v: $(STAMP_DIR)/netlist.sum
 
 # BACK END
 include flow/backend.mk
+include eco/eco.mk
 
 # CHECKS
 check-constraints: $(FLOW_DIR)/5_place.odb
@@ -135,7 +136,8 @@ FORCE:
 # MODEL, BENCH AND SIGN-OFF
 # ---------------------------------------------------------------------------
 
-CHECKS_DIR := build/checks
+CHECKS_DIR   ?= build/checks
+CHECK_DESIGN ?= design.json
 TEST_THREADS ?= 4
 
 .PHONY: model-test bench signoff-ci checks check-latency check-vt-mix check-reset-x \
@@ -155,10 +157,10 @@ signoff-ci:
 
 # PROJECT CHECKS
 check-latency:
-	python3 scripts/check_latency.py --build $(CHECKS_DIR)/latency --jobs $(TEST_THREADS)
+	python3 scripts/check_latency.py --build $(CHECKS_DIR)/latency --jobs $(TEST_THREADS) --design $(CHECK_DESIGN)
 
 check-reset-x:
-	python3 scripts/check_reset_x.py --build $(CHECKS_DIR)/reset_x
+	python3 scripts/check_reset_x.py --build $(CHECKS_DIR)/reset_x --design $(CHECK_DESIGN)
 
 check-vt-mix: $(FLOW_DIR)/5_place.odb
 	python3 scripts/check_vt_mix.py $(FLOW_DIR)/5_place.def
@@ -185,7 +187,7 @@ test: model-test signoff-ci ci-flow checks test-checks
 SIGNOFF_THREADS ?= 10
 SIGNOFF_FLAGS   ?=      # --record after a change that moves the recorded figures
 
-.PHONY: signoff-run check-vt-final check-scan-final test-final-checks
+.PHONY: check-prerequisites signoff-run check-vt-final check-scan-final test-final-checks
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -201,5 +203,15 @@ check-scan-final: $(BACKEND_DIR)/9_final.odb
 test-final-checks: views
 	BACKEND_DIR=$(BACKEND_DIR) python3 -m pytest -q tests/test_check_clock.py tests/test_check_views.py
 
-signoff: signoff-run check-latency check-reset-x check-clock check-views check-vt-final check-scan-final \
-         test-final-checks
+# A whole sign-off runs for over an hour, so every command and Python module that one of its steps
+# uses is looked for first.
+check-prerequisites: check-tools
+	@for command in signoff verilator openroad; do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
+	@python3 -c "import pytest, numpy" || { echo "missing Python modules: python3 -m pip install pytest numpy"; exit 1; }
+	@test -n "$(KLAYOUT_PYTHON)" && $(KLAYOUT_PYTHON) -c "import klayout.db" \
+	  || { echo "missing: a Python with the klayout module, named by PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
+
+signoff: check-prerequisites signoff-run check-latency check-reset-x check-clock check-views check-vt-final \
+         check-scan-final test-final-checks eco-signoff

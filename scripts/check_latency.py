@@ -31,19 +31,19 @@ def latency_bound(config):
     raise ValueError(f"{config} has no latency goal with a max")
 
 
-def source_files():
-    design = json.loads((ROOT / "design.json").read_text())
+def source_files(design_file):
+    design = json.loads((ROOT / design_file).read_text())
     rtl = design["files"]
     package = [name for name in rtl if name.endswith("csi_pkg.sv")]
     if len(package) != 1:
-        raise ValueError("design.json lists no csi_pkg.sv")
+        raise ValueError(f"{design_file} lists no csi_pkg.sv")
     ordered = package + [name for name in rtl if name not in package]
     models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "models").glob("*.sv"))
     return ordered + models + design["bench"]["files"], design["bench"]["top"]
 
 
-def build(lanes, folder, jobs):
-    files, top = source_files()
+def build(lanes, folder, jobs, design_file):
+    files, top = source_files(design_file)
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal",
                "-j", str(jobs), "--top-module", top, "-Mdir", str(folder), "-o", "bench",
@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "checks" / "latency")
     parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff" / "crombec_csi.toml")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--design", default="design.json", help="design description, from the repository root")
     arguments = parser.parse_args()
 
     problems = []
@@ -119,7 +120,7 @@ def main():
 
         # BUILD AND RUN
         output = None
-        error = build(lanes, folder, arguments.jobs)
+        error = build(lanes, folder, arguments.jobs, arguments.design)
         if error is None:
             output, error = run(folder)
         if error is not None:

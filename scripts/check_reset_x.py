@@ -13,12 +13,12 @@ RUN_SECONDS = 600
 PLUSARGS = ["+test=reset_min", "+period_ns=1.01725"]
 
 
-def source_files():
-    design = json.loads((ROOT / "design.json").read_text())
+def source_files(design_file):
+    design = json.loads((ROOT / design_file).read_text())
     rtl = design["files"]
     package = [name for name in rtl if name.endswith("csi_pkg.sv")]
     if len(package) != 1:
-        raise ValueError("design.json lists no csi_pkg.sv")
+        raise ValueError(f"{design_file} lists no csi_pkg.sv")
     ordered = package + [name for name in rtl if name not in package]
     models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "models").glob("*.sv"))
     return ordered + models + design["bench"]["files"]
@@ -52,6 +52,7 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset runs with no unknown control output after reset.")
     parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 17)))
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "checks" / "reset_x")
+    parser.add_argument("--design", default="design.json", help="design description, from the repository root")
     arguments = parser.parse_args()
 
     # The simulator's command and its random-start options come from the tool settings. The
@@ -80,7 +81,7 @@ def main():
     arguments.build.mkdir(parents=True, exist_ok=True)
     passed = 0
     for index, (label, options, seed) in enumerate(runs):
-        command = shlex.split(simulator) + options + source_files() + PLUSARGS + [f"+seed={seed}"]
+        command = shlex.split(simulator) + options + source_files(arguments.design) + PLUSARGS + [f"+seed={seed}"]
         log = arguments.build / f"run{index}.log"
         found = simulate(command, log)
         print(f"{label}: {'FAIL' if found else 'PASS'} ({log})")

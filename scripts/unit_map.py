@@ -25,17 +25,19 @@ UNITS = (
     ("search", r"u_search\.", (170, 110, 40)),
     ("report", r"u_report\.", (128, 0, 0)),
     ("memory ports", r"u_(pc[0-9]|bd|hd|ld[0-9])\.", (128, 128, 0)),
-    ("top", r"(_[0-9]+_|reset\$.*|u_gate_[a-z]+)$", (90, 90, 90)),
+    ("top", r"(_[0-9]+_|eco_[0-9]+|reset\$.*|u_gate_[a-z]+)$", (90, 90, 90)),
 )
 ADDED = ("added", (200, 200, 200))
 # Cells that the back end adds, by the names that the layout steps give them.
 ADDED_KINDS = (
     ("clock tree", r"(clkbuf_|clkload|.*_clock_tap$)"),
-    ("hold buffers", r"hold[0-9]+$"),
+    ("hold buffers", r"(eco_)?hold[0-9]*$"),
     ("port buffers", r"(input_buffer|output)[0-9]+$"),
     ("repair buffers and remapped logic", r"(rebuffer|remap|split|wire|gain|max_cap|load_slew)[0-9]+"),
 )
 MACRO = (40, 40, 40)
+START = (215, 215, 215)     # cells of the start layout, where added cells are shown
+NEW = (220, 0, 0)
 BACKGROUND = (255, 255, 255)
 SKIPPED_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
 
@@ -178,6 +180,7 @@ def main():
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--table", action="store_true", help="also print cells and area by unit and by kind of added cell")
+    parser.add_argument("--start", help="DEF of an earlier layout: draw only the cells added since, by unit and kind")
     arguments = parser.parse_args()
 
     patterns = [(unit, re.compile(pattern), colour) for unit, pattern, colour in UNITS]
@@ -186,6 +189,10 @@ def main():
     sizes, types = read_sizes(arguments.lef)
     die, cells, text = read_def(arguments.def_file)
     scan_tree = scan_enable_tree(text, {name: master for name, master, *_ in cells})
+    start_names = None
+    added = {}
+    if arguments.start:
+        start_names = {name for name, *_ in read_def(arguments.start)[1]}
     scale = arguments.scale
     width, height = int(die[2] * scale) + 1, int(die[3] * scale) + 1
     legend_width = 200
@@ -218,6 +225,16 @@ def main():
             colour = colours[unit]
         left, right = int(x * scale), max(int((x + cell_width) * scale), int(x * scale) + 1)
         bottom, top = int(y * scale), max(int((y + cell_height) * scale), int(y * scale) + 1)
+        if start_names is not None and unit:
+            if name in start_names:
+                colour = START
+            else:
+                label = unit if unit != ADDED[0] else added_kind(name, master, kind, scan_tree)
+                kinds = added.setdefault(label, {})
+                function = re.sub(r"_ASAP7_75t_[A-Z]+$", "", master)
+                kinds[function] = kinds.get(function, 0) + 1
+                image[height - top - 2:height - bottom + 2, left - 2:right + 2] = NEW
+                continue
         image[height - top:height - bottom, left:right] = colour
         if unit:
             entry = figures.setdefault(unit, {"cells": 0, "area": 0.0, "x": [], "y": []})
@@ -227,11 +244,23 @@ def main():
             entry["y"].append(y + cell_height / 2)
 
     # LEGEND
-    for row, unit in enumerate([unit for unit, *_ in UNITS] + [ADDED[0]]):
+    legend = [(unit, colours[unit]) for unit, *_ in UNITS] + [ADDED]
+    if start_names is not None:
+        legend = [("start", START), ("added", NEW)]
+    for row, (unit, colour) in enumerate(legend):
         top = 10 + row * 24
-        image[top:top + 15, width + 10:width + 25] = colours[unit]
+        image[top:top + 15, width + 10:width + 25] = colour
         draw_text(image, unit, width + 32, top, 3)
     write_png(arguments.out, image)
+
+    if start_names is not None:
+        print(f"{'added cells':<36}{'cells':>8}  kinds")
+        for label in sorted(added):
+            kinds = added[label]
+            text = ", ".join(f"{function} {count}" for function, count in sorted(kinds.items()))
+            print(f"{label:<36}{sum(kinds.values()):>8}  {text}")
+        print(f"{'total':<36}{sum(sum(kinds.values()) for kinds in added.values()):>8}")
+        return 0
 
     print(f"{'unit':<14}{'cells':>8}{'area um2':>10}{'x mean':>8}{'y mean':>8}{'x 10-90%':>14}{'y 10-90%':>14}")
     for unit in [unit for unit, *_ in UNITS] + [ADDED[0]]:
