@@ -151,9 +151,11 @@ model-test:
 	python3 scripts/gen_log_table.py | cmp - rtl/csi_sinr_log.sv
 
 # BENCH, COVERAGE AND MUTANTS
-signoff-ci:
+# Release 1.1's bench runs as well; its coverage and mutants run in the whole sign-off.
+signoff-ci: eco-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(TEST_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-ci
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(TEST_THREADS) --only lock,design,bench --out build/signoff-ci-eco
 
 # PROJECT CHECKS
 check-latency:
@@ -176,7 +178,8 @@ checks: check-latency check-reset-x check-vt-mix check-scan-shift check-pin-tabl
 
 test-checks: $(FLOW_DIR)/5_place.v
 	python3 -m pytest -q tests/test_check_latency.py tests/test_check_vt_mix.py \
-	  tests/test_check_reset_x.py tests/test_check_scan_shift.py tests/test_gen_pin_table.py
+	  tests/test_check_reset_x.py tests/test_check_scan_shift.py tests/test_gen_pin_table.py \
+	  tests/test_compare_abstracts.py tests/test_eco_netlist.py
 
 # CONTINUOUS INTEGRATION
 test: model-test signoff-ci ci-flow checks test-checks

@@ -164,29 +164,38 @@ proc clear_fill {insts} {
   return $removed
 }
 
-set removed_fill [clear_fill $added]
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0} {
-    dict set status $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+proc legalize {movable} {
+  set free [dict create]
+  foreach inst $movable {
+    dict set free $inst 1
   }
+  set status [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $free $inst]} {
+      dict set status $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst previous} $status {
+    $inst setPlacementStatus $previous
+  }
+  check_placement
 }
-detailed_placement
-dict for {inst previous} $status {
-  $inst setPlacementStatus $previous
-}
-check_placement
+
+set removed_fill [clear_fill $added]
+legalize $added
 puts "functional ECO: [llength $added] cells placed, $removed_fill fill cells made way"
 
 # CLOCK, SCAN ENABLE AND SCAN CHAINS
-# A new register joins a clock leaf of its own clock among those of the 64 nearest registers of that
-# clock, the one that arrives last at the slow corner, because the new registers end long paths, and
-# no leaf takes more than two. It takes the scan enable net of the register that gave the leaf. It
-# then goes into a chain just ahead of one of the 32 nearest registers in chains that may grow, the
-# one whose leaf, and that of the register shifting into it, arrive closest to its own at both
-# corners, so that neither new shift hop needs much hold delay.
-# Arrivals are those of the start, read for every leaf before any new register loads one.
+# A new register joins a leaf of its own clock: a new leaf where its clock gate has three or more
+# new registers, else the existing leaf whose buffer is nearest, so that the leaf's wire and slew grow
+# little. No existing leaf takes more than one, and a leaf whose slew is already near the limit
+# takes none. The register takes the scan enable net of a register on the nearest leaf. It then
+# goes into a chain just ahead of one of the 32 nearest registers in chains that may grow, the one
+# whose leaf, and that of the register shifting into it, arrive closest to the nearest leaf at both
+# corners, so that neither new shift hop needs much hold delay. Arrivals and slews are those of the
+# start, read for every leaf before any new register loads one.
 proc rise_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
   if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -236,9 +245,11 @@ proc start_arrival {inst {corner slow}} {
   global arrivals
   set leaf [[$inst findITerm CLK] getNet]
   if {![dict exists $arrivals $leaf]} {
-    dict set arrivals $leaf [list [rise_arrival "[$inst getName]/CLK" slow] [rise_arrival "[$inst getName]/CLK" fast]]
+    set pin "[$inst getName]/CLK"
+    dict set arrivals $leaf [list [rise_arrival $pin slow] [rise_arrival $pin fast] \
+      [get_property [get_pins $pin] slew_max]]
   }
-  lindex [dict get $arrivals $leaf] [expr {$corner eq "fast"}]
+  lindex [dict get $arrivals $leaf] [dict get {slow 0 fast 1 slew 2} $corner]
 }
 
 set chain_of [dict create]
@@ -269,7 +280,7 @@ foreach entry $eco_clock_siblings {
   dict for {flop chain} $chain_of {
     lappend ranked_chain [list $flop [distance $here [center $flop]]]
   }
-  set siblings [lmap pair [lrange [lsort -integer -index 1 $ranked] 0 63] { lindex $pair 0 }]
+  set siblings [lmap pair [lsort -integer -index 1 $ranked] { lindex $pair 0 }]
   set flops [lmap pair [lsort -integer -index 1 $ranked_chain] { lindex $pair 0 }]
   dict set nearest $inst [list $siblings $flops]
   foreach sibling $siblings {
@@ -286,7 +297,79 @@ set total [expr [join $lengths +] + [llength $registers]]
 set final_short [expr {$total / [llength $lengths]}]
 set final_long [expr {$final_short + ($total % [llength $lengths] ? 1 : 0)}]
 set left [llength $registers]
+# New registers of one clock gate that are three or more get a leaf of their own: a clock buffer
+# among them, fed from the net above the leaf whose buffer is nearest, so that they arrive with the
+# leaves beside them and load no existing leaf, whose slews lie close to the limit in the solver.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set source [$driver getInst]
+    if {![regexp {^BUF} [[$source getMaster] getName]]} {
+      return [$source getName]
+    }
+    set net [[input_pin $source] getNet]
+  }
+}
+
+set groups [dict create]
+set sibling_names [dict create]
+foreach entry $eco_clock_siblings {
+  set inst [find_inst [lindex $entry 0]]
+  dict lappend groups [clock_source [find_inst [lindex $entry 1]]] $inst
+  dict set sibling_names $inst [lrange $entry 1 end]
+}
+set new_leaves [dict create]
+set clock_buffer_master [$db findMaster [lindex $settings(clock_buffers) 0]]
+dict for {source members} $groups {
+  if {[llength $members] < 3} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach inst $members {
+    lassign [center $inst] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  set point [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  set nearest_leaf ""
+  foreach name [dict get $sibling_names [lindex $members 0]] {
+    set leaf [[[find_inst $name] findITerm CLK] getNet]
+    set gap [distance $point [center [[$leaf getFirstOutput] getInst]]]
+    if {$nearest_leaf eq "" || $gap < $best} {
+      set nearest_leaf $leaf
+      set best $gap
+    }
+  }
+  set leaf_buffer [[$nearest_leaf getFirstOutput] getInst]
+  set feed $nearest_leaf
+  if {[regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+    set feed [[input_pin $leaf_buffer] getNet]
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer_master "eco_clock_buffer[dict size $new_leaves]"]
+  set net [odb::dbNet_create $block "eco_clock_net[dict size $new_leaves]"]
+  $net setSigType CLOCK
+  [input_pin $buffer] connect $feed
+  [output_pin $buffer] connect $net
+  dict set touched $feed 1
+  dict set touched $net 1
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  clear_fill [list $buffer]
+  legalize [list $buffer]
+  foreach inst $members {
+    dict set new_leaves $inst $net
+  }
+  puts "functional ECO: [llength $members] new registers of $source on [$buffer getName], fed from [$feed getName]"
+}
+
 set leaf_use [dict create]
+set leaf_slew_limit 70.0   ;# ps at SS, some 52 ps at TT against the limit of 60 ps there
 foreach entry $eco_clock_siblings {
   set inst [find_inst [lindex $entry 0]]
   set owed 0
@@ -304,27 +387,34 @@ foreach entry $eco_clock_siblings {
   }
 
   lassign [dict get $nearest $inst] siblings flops
+  set here [center $inst]
   set leaf_register ""
   foreach sibling $siblings {
     set leaf [[$sibling findITerm CLK] getNet]
-    if {[dict exists $leaf_use $leaf] && [dict get $leaf_use $leaf] >= 2} {
+    if {[dict exists $leaf_use $leaf] || [start_arrival $sibling slew] > $leaf_slew_limit} {
       continue
     }
-    set arrival [start_arrival $sibling]
-    if {$leaf_register eq "" || $arrival > $latest} {
+    set gap [distance $here [center [[$leaf getFirstOutput] getInst]]]
+    if {$leaf_register eq "" || $gap < $nearest_gap} {
       set leaf_register $sibling
-      set latest $arrival
+      set nearest_gap $gap
     }
   }
   if {$leaf_register eq ""} {
     error "functional ECO: no clock leaf left for [$inst getName]"
   }
-  dict incr leaf_use [[$leaf_register findITerm CLK] getNet]
-  foreach pin {CLK SE} {
-    set net [[$leaf_register findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    dict set touched $net 1
+  set latest [start_arrival $leaf_register]
+  set leaf [[$leaf_register findITerm CLK] getNet]
+  if {[dict exists $new_leaves $inst]} {
+    set leaf [dict get $new_leaves $inst]
+  } else {
+    dict incr leaf_use $leaf
   }
+  set scan_enable [[$leaf_register findITerm SE] getNet]
+  [$inst findITerm CLK] connect $leaf
+  [$inst findITerm SE] connect $scan_enable
+  dict set touched $leaf 1
+  dict set touched $scan_enable 1
 
   set next ""
   set count 0
@@ -442,15 +532,7 @@ for {set round 1} {$round <= 3 && [misses]} {incr round} {
     }
   }
   clear_fill [new_cells]
-  set status [dict create]
-  dict for {inst unused} $start_cells {
-    dict set status $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  dict for {inst previous} $status {
-    $inst setPlacementStatus $previous
-  }
+  legalize [new_cells]
   set nets {}
   foreach inst [new_cells] {
     foreach iterm [$inst getITerms] {

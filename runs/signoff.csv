@@ -13,3 +13,17 @@ crombec_csi,setup_slack_ns,0.042234
 crombec_csi,synth_cells,67642
 crombec_csi,timed_endpoints,57164
 crombec_csi,wire_length_um,594088
+crombec_csi-1.1,bench_cycles,64906
+crombec_csi-1.1,bench_report_latency_cycles,64327
+crombec_csi-1.1,cell_area_um2,11452.1
+crombec_csi-1.1,core_area_um2,33843.9
+crombec_csi-1.1,die_area_um2,35475.5
+crombec_csi-1.1,excepted_endpoints,0
+crombec_csi-1.1,exceptions,2
+crombec_csi-1.1,hold_slack_ns,0.010433
+crombec_csi-1.1,period_ns,1.01725
+crombec_csi-1.1,power_mw,64.698
+crombec_csi-1.1,setup_slack_ns,0.025493
+crombec_csi-1.1,synth_cells,68011
+crombec_csi-1.1,timed_endpoints,57204
+crombec_csi-1.1,wire_length_um,598086

@@ -30,7 +30,7 @@ UNITS = (
 ADDED = ("added", (200, 200, 200))
 # Cells that the back end adds, by the names that the layout steps give them.
 ADDED_KINDS = (
-    ("clock tree", r"(clkbuf_|clkload|.*_clock_tap$)"),
+    ("clock tree", r"(clkbuf_|clkload|eco_clock_buffer|.*_clock_tap$)"),
     ("hold buffers", r"(eco_)?hold[0-9]*$"),
     ("port buffers", r"(input_buffer|output)[0-9]+$"),
     ("repair buffers and remapped logic", r"(rebuffer|remap|split|wire|gain|max_cap|load_slew)[0-9]+"),

@@ -20,7 +20,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "an ECO adds cells into free sites of release 1.0's routed layout and moves no start cell"
 
 # TARGETS
-# The netlist patch holds 369 cells and the stage adds buffers only where hold needs them.
+# The netlist patch holds 369 cells. The stage adds a clock buffer for the solver's new registers and
+# hold buffers only where a new path needs them.
 [[goal]]
 figure = "cells_added"
 max = 400
