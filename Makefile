@@ -209,7 +209,7 @@ test-final-checks: views
 # A whole sign-off runs for over an hour, so every command and Python module that one of its steps
 # uses is looked for first.
 check-prerequisites: check-tools
-	@for command in signoff verilator openroad; do \
+	@for command in signoff verilator openroad yosys-abc; do \
 	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
 	done
 	@python3 -c "import pytest, numpy" || { echo "missing Python modules: python3 -m pip install pytest numpy"; exit 1; }
