@@ -9,6 +9,9 @@ N1 to N3 were found while the arithmetic and the schedule were fixed in the
 specification, and were reviewed the same way. Every test and run named in
 the last column passes on the frozen RTL and the routed block of run 04.
 For DR12 that run needed 7 hold buffers at SRAM inputs, and 1,557 in all.
+Rows E1 to E3 are the cases worked through for release 1.1, the saturation
+flag added as an ECO on release 1.0's routed database. Their tests and runs
+pass on the patched RTL and the layout of run 05.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +177,41 @@ For DR12 that run needed 7 hold buffers at SRAM inputs, and 1,557 in all.
        cells of each unit and of each kind that the back end adds. Nothing
        is padded or cut.
      - run 04, ``make unit-map``
+   * - E1
+     - One model and one set of expected reports cannot serve both
+       releases. Cases regenerated for release 1.1 set bit 22 where release
+       1.0 sends zero, so release 1.0's bench would fail on them, and kept as
+       they were, release 1.1's bench would fail on every flagged block.
+     - high
+     - The model takes the release as a switch. Each case folder holds
+       ``expected.hex`` for release 1.0, unchanged, and ``expected_1.1.hex``
+       beside it, and the bench patch of release 1.1 reads the second.
+     - ``python3 -m model.make_cases --check`` (both sets, and that they
+       differ only in bit 22); the sign-off bench of each release
+   * - E2
+     - A test that passes a wrong flag. Only two earlier cases saturate a
+       factor, both through L, and none reaches a saturating L^-1 or a
+       subdiagonal L of exactly -32768. A flag without the L^-1 check, or
+       without the check of any one subdiagonal part, passes all of them.
+     - high
+     - The directed case ``saturation_flag``, with each kind of saturation,
+       the negation at each of the six subdiagonal parts, both flag orders,
+       a flagged subband on each lane and a flag that must clear in the next
+       occasion, each confirmed by the model. The bench fails a case that
+       has no flagged or no clean block header.
+     - bench ``saturation`` of release 1.1; the sign-off's three planted
+       faults; hand mutants of the flag logic (4 of 5 caught, the fifth is
+       unreachable, run 05)
+   * - E3
+     - Equivalence after a functional change. The sign-off proves the ECO's
+       netlist against a synthesized netlist. A fresh synthesis of the
+       patched RTL rebuilds the multipliers of every unit, the lanes
+       included, although the change stays in the solver and the report,
+       and the proof leaves 145 of their registers undecided.
+     - high
+     - The change stays out of the lanes, the SINR unit, the search and the
+       ``u_ld`` word layout. The reference is release 1.0's synthesized
+       netlist with the ECO's netlist patch, and the project's equivalence
+       run proves the final netlist against the patched RTL.
+     - sign-off ``equiv`` and ``rtl`` of release 1.1; ``make eco-equiv``;
+       run 05 trial

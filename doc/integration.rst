@@ -7,6 +7,51 @@ SRAM macros inside. The channel estimator abuts its west edge and the UCI
 multiplexer its east edge. We give here what the modem top needs beyond the
 port list in the interface document.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one report bit to release 1.0: bit 22 of each block header
+beat says that a factor of the hypothesis saturated (interface, Report).
+Nothing else changes at the ports. The pins, the outline and the abstract
+are those of release 1.0, the codes, metrics and every other bit of the
+report stream are equal, and the latency and the port budgets are the same.
+A top that ignores bit 22 sees release 1.0.
+
+Release 1.1 is an ECO on release 1.0's routed database: 371 cells are added
+into free sites, no cell of release 1.0 is moved or removed, and the nets
+that changed are routed again (``runs/r05_saturation_eco.rst``). Its views
+come from that database, and ``make eco-views`` writes them into
+``build/eco/backend/final/`` with the same names as release 1.0's. The
+figures below are release 1.0's, and these are the ones that moved in
+release 1.1 (run 05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Source
+   * - clock insertion at the registers, SS (min, mean, max)
+     - 221.3, 238.3, 260.4 ps
+     - run 05, clock check, func
+   * - clock insertion at the registers, TT (min, mean, max)
+     - 164.5, 176.0, 190.5 ps
+     - run 05, clock check, func
+   * - clock insertion at the registers, FF (min, mean, max)
+     - 131.3, 141.7, 152.5 ps
+     - run 05, clock check, func
+   * - power at TT, ``workload`` run
+     - 64.70 mW
+     - run 05, sign-off
+   * - scan chains 0, 6 and 7
+     - 1,728 flops each, output in phase with the input
+     - run 05, scan check
+   * - scan chains 1 to 5
+     - 1,729 flops each, output inverted
+     - run 05, scan check
+
+The worst IR drop (1.19%), the latency and the pin table are those of release 1.0.
+
 Hand-off views
 --------------
 

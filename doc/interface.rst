@@ -234,8 +234,17 @@ after the occasion's last beat is reported with the next occasion.
      - its metric
    * - 21
      - a pivot of this hypothesis was floored
-   * - 63:22
+   * - 22
+     - a factor of this hypothesis saturated (release 1.1; zero in release 1.0)
+   * - 63:23
      - zero
+
+Bit 22 is set when an entry of L or L\ :sup:`-1` of the hypothesis saturated
+in any of its subbands, as the specification defines it (Phase C). The codes
+of that subband are then unreliable, and a scheduler should not rank the
+hypothesis on them. A clear bit does not bound the error (specification,
+Numerical range). Both block headers of a hypothesis carry the same bit, and
+it does not depend on earlier occasions. Release 1.0 sends zero.
 
 The code beats follow the block header: four codes per beat, code *n* of the
 beat in bits 16n+8:16n (bits 16n+15:16n+9 zero). A rank-1 block has four

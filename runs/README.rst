@@ -81,3 +81,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 11,413
      - release_1.0.rst
+   * - 05, release 1.1: saturation flag as an ECO on release 1.0's database
+     - sign-off (SIGNOFF PASS), 370 cells added
+     - +25.5
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,452
+     - r05_saturation_eco.rst
