@@ -63,7 +63,8 @@ netlist with the same netlist patch as the layout
 final netlist passes in under four minutes. The link to the RTL is proved by
 the project's equivalence run, the final netlist against the patched RTL,
 with the build steps of both syntheses as hints (``make eco-equiv``, under a
-minute; either set alone stayed open after 700 s, ``tools/README.rst``). The
+minute). The fresh synthesis's steps alone prove it too; release 1.0's alone
+left it open after 700 s (``tools/README.rst``). The
 sign-off's own comparison with the RTL leaves 1,020 of 42,471 points to
 random runs, as it did for release 1.0.
 
