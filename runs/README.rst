@@ -90,3 +90,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 11,452
      - r05_saturation_eco.rst
+   * - release 1.1, clean rebuild at 1c3ae12
+     - sign-off of both releases, release bars (SIGNOFF PASS)
+     - +25.5
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,452
+     - release_1.1.rst

@@ -1,10 +1,14 @@
 # Crombec-CSI
 
-**Release 1.0 is commit 032ec22, and it is signed off.** A clean
-`make signoff` of that commit, under the sign-off command's release bars,
-rebuilt the block from the RTL to GDS and every hand-off view in 29.6
-minutes and gave SIGNOFF PASS with every figure below unchanged, and the
-project's checks passed on the same layout (`runs/release_1.0.rst`).
+**Release 1.1 is commit 1c3ae12, and it is signed off.** It adds a
+saturation flag to the report, built as an ECO on release 1.0's routed
+database. A clean `make signoff` of that commit, under the sign-off
+command's release bars, rebuilt release 1.0 from the RTL to GDS, applied the
+ECO and gave SIGNOFF PASS for both releases in 54 minutes, and the
+project's checks passed on both layouts (`runs/release_1.1.rst`).
+
+**Release 1.0 is commit 032ec22** (`runs/release_1.0.rst`). `make` still
+rebuilds its database exactly, from `rtl/` and `tb/`.
 
 Crombec-CSI is the multi-user CSI hypothesis engine of the handset modem: for
 each CSI-RS occasion it projects the channel of 32 ports onto eight DFT
@@ -16,34 +20,43 @@ multiply-accumulate lanes and eight SRAM macros.
 
 ![Routed block](runs/crombec_csi_routed.png)
 
-**Status: SIGNOFF PASS.** The whole sign-off run on the routed block passes
-(run 04, `runs/r04_placement_hold.rst`), and the project's own checks pass
-on the same layout. The layout and every figure below come from the RTL and
-flow of commit a88d10c, which release 1.0 reproduces exactly. The RTL was
-frozen at commit 417d9c9; the one RTL change since (d4f87d8) qualifies the
-design assertions by a reset flag, in simulation only, and leaves the
-netlist byte-identical. `signoff/pending` is empty.
+## What release 1.1 changes
 
-| Target | Required | Measured | Run |
+Bit 22 of each block header beat is set when an entry of L or L^-1 of that
+hypothesis saturated in any subband, so that a scheduler does not rank the
+hypothesis on codes that are then wrong (specification, Phase C; interface,
+Report). Release 1.0 sends zero there. Codes, metrics, every other bit,
+timing, latency, pins and outline are unchanged (integration notes, Release
+1.1). The RTL and testbench changes are the patches `eco/rtl.patch` and
+`eco/tb.patch`, and the layout change is a scripted stage that adds 370
+cells into free sites of release 1.0's final database, moves and removes
+none, and routes 711 nets again (`runs/r05_saturation_eco.rst`).
+
+## Targets and results
+
+Release 1.1's figures come from run 05 (sign-off of the ECO at commit
+1c3ae12), release 1.0's from run 04.
+
+| Target | Required | Release 1.1, run 05 | Release 1.0, run 04 |
 |---|---|---|---|
-| Clock | 983.04 MHz (1017.25 ps) | met at 1017.25 ps | run 04, sign-off |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +42.2 ps (func), +6.64 ns (shift) | run 04, sign-off |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +29.4 ps at SS, +10.4 ps at FF | run 04, sign-off |
-| Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) | run 04, bench `workload` |
-| Report latency, 4 lanes (for reference) | equal to the model | 44,359 (model: 44,359) | `scripts/check_latency.py` |
-| SLVT share of cells | <= 35% | 8.4% of 73,207 | run 04, `scripts/check_vt_mix.py` |
-| Static IR drop per rail | <= 2% | 1.19% (8.3 mV) | run 04, sign-off |
-| Outline | at most 35,476 um2, 1.4:1 | 222.70 x 159.30 um, 35,475 um2 (1.398:1) | run 04, sign-off goal |
-| Starting utilization | 54% | 56.4% routed | run 04, sign-off |
-| Lane accumulator paths | single-cycle, no exception | no multicycle, false path or delay bound in either mode's constraints | run 04, sign-off |
-| Signal layers | M1 to M7 | M2 to M7 used, power on M1, M2 and M5 to M9 | run 04, sign-off |
-| Scan | full scan, 8 chains | 13,819 flops, 8 chains of 1,727 to 1,728 | run 04, `scripts/check_scan_shift.py` |
-| Planned size | derived by unit (specification, Size) | 77,614 placed cells, 73,207 without taps | run 04, `make unit-map` |
+| Clock | 983.04 MHz (1017.25 ps) | met | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +25.5 ps (func), +6.62 ns (shift) | +42.2 ps (func), +6.64 ns (shift) |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +29.4 ps at SS, +10.4 ps at FF | +29.4 ps at SS, +10.4 ps at FF |
+| Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) | 64,327 |
+| SLVT share of cells | <= 35% | 8.5% of 73,578 | 8.4% of 73,207 |
+| Static IR drop per rail | <= 2% | 1.19% (8.3 mV) | 1.19% (8.3 mV) |
+| Outline | at most 35,476 um2, 1.4:1 | 222.70 x 159.30 um, 35,475 um2 (1.398:1) | the same |
+| Starting utilization | 54% | 56.5% routed | 56.4% routed |
+| Lane accumulator paths | single-cycle, no exception | no multicycle, false path or delay bound | the same |
+| Signal layers | M1 to M7 | M2 to M7 used, power on M1, M2 and M5 to M9 | the same |
+| Scan | full scan, 8 chains | 13,829 flops, 8 chains of 1,728 to 1,729 | 13,819 flops, 1,727 to 1,728 |
+| ECO (release 1.1's own targets) | pins, outline and placement of release 1.0 kept; at most 400 cells added | kept; 370 added, 0 moved or removed | n/a |
+| Planned size | derived by unit (specification, Size) | 77,984 placed cells, 73,577 without taps | 77,614, 73,207 |
 
-Other figures of run 04: power 64.7 mW in the `workload` run at TT (36.9 mW
-of it the SRAMs, an estimate), 1,557 hold buffers (4,456 in run 03), clock
-insertion 221 to 259 ps at SS with 38 ps of skew in both modes, 594 mm of
-wire, no router or DRC violation beyond the stock markers.
+Other figures of run 05: power 64.70 mW in the `workload` run at TT (64.69
+in run 04; 36.9 mW of it the SRAMs, an estimate), clock insertion 221 to
+260 ps at SS with 39 ps of skew, 598 mm of wire (594), no router or DRC
+violation beyond the stock markers.
 
 The block is implemented flat, with no hardened partition, so flat timing
 across a hierarchy does not apply: the sign-off run times the whole netlist.
@@ -74,6 +87,14 @@ Closed:
   at SS, TT and FF.
 - RTL freeze at commit 417d9c9. From here an RTL change needs a reason
   from a report, a review finding or a failing test.
+- Release 1.1, the saturation flag, as an ECO on release 1.0's routed
+  database: a model with a release switch and both sets of expected
+  reports, the directed case `saturation_flag` with each kind of
+  saturation, both flag orders and every lane, three planted faults caught
+  by the bench, its own sign-off configuration with a frozen table against
+  release 1.0's layout, and the final netlist proved against the patched RTL
+  by the project's equivalence run (`make eco-equiv`). The abstract is
+  release 1.0's (`scripts/compare_abstracts.py`).
 
 Open, and known weaknesses:
 - Accuracy falls at strong interference: at most one code of error up to
@@ -82,6 +103,18 @@ Open, and known weaknesses:
   scaled to the smallest pivot, rounds away the co-user terms
   (specification, Numerical range). With every format widened, one seed of
   the experiment still keeps 4 codes at 32 dB from a narrowing not found.
+- Release 1.1's flag marks only part of the large errors. Of the codes off
+  by more than 2 in the accuracy experiment, 5 of 73 at 27.5 dB and 90 of
+  576 at 32 dB lie in a flagged hypothesis. The rest are unflagged, and of
+  these 41 and 203 come from `z` rounding, which the flag does not cover; a
+  clear flag bounds nothing above about 22 dB (specification, Numerical
+  range).
+- The sign-off proves release 1.1's final netlist against release 1.0's
+  synthesized netlist with the ECO's netlist patch, not against a fresh
+  synthesis of the patched RTL: that comparison leaves 145 registers of the
+  multipliers undecided, because synthesis rebuilds every unit for a change
+  in one (`runs/r05_saturation_eco.rst`). One cell of release 1.0,
+  `u_report._3424_`, drives nothing since the ECO and stays.
 - Placement along the data flow: three attempts with unit fences and guides
   lost wire length or timing, so the present placement stays, with 27% of
   the lane cells outside the lane bay. The broadcast of the SRAM read buses
@@ -96,7 +129,7 @@ Open, and known weaknesses:
   model.
 - The sign-off's comparison of the synthesized netlist with the RTL rests
   on 64 random runs of 20,000 cycles for 1,013 of the 13,819 registers (the
-  lanes' partial products). The full proofs are the project's equivalence
+  lanes' partial products; 1,020 compare points in release 1.1). The full proofs are the project's equivalence
   run of the placed netlist against the RTL (`make equiv`, in CI) and the
   sign-off's proof of the final netlist against the synthesized one.
 
@@ -104,15 +137,20 @@ Open, and known weaknesses:
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, Verilator,
-OpenROAD, KLayout with its Python module, and Python 3 with pytest. The
-build folder `build/` may be a link to a cache folder.
+OpenROAD, yosys-abc, KLayout with its Python module (named by `PYTHON_EXE`
+or `KLAYOUT_PYTHON`), and Python 3 with pytest and numpy
+(`python3 -m pip install pytest numpy`). `make check-prerequisites` stops at
+the first that is missing, and `make signoff` runs it first. The build
+folder `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence and the early sign-off, and the project checks |
+| `make test` | the test command: model tests, the sign-off command's lock, design, bench, coverage and mutant checks and release 1.1's bench, the flow through placement with its checks, equivalence and the early sign-off, and the project checks |
 | `make place` | synthesis to the placed, scan-stitched database |
 | `make views` | clock tree, routing, ECO, final database, GDS and the hand-off views in `build/backend/final/` (see the integration notes) |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run and the project checks, including the view check and the tests of the checks that read the final layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | release 1.0 from a clean checkout to GDS, its whole sign-off run and the project checks, then release 1.1's ECO, views, sign-off run and project checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco-views` | release 1.1: the patched sources, the fresh synthesis, the netlist patch, the ECO stage on release 1.0's final database and the hand-off views in `build/eco/backend/final/` |
+| `make eco-picture` | release 1.1's layout with the added cells marked, and their table by unit and kind |
 | `make unit-map` | the placed cells coloured by unit, and the size table by unit of the final layout |
 
 ## Layout of the repository
@@ -121,7 +159,8 @@ build folder `build/` may be a link to a cache folder.
 |---|---|
 | `doc/` | specification, interface, integration notes, review table |
 | `model/` | reference model, latency and the case generator |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.0) |
+| `eco/` | release 1.1: RTL and testbench patches, design description, make rules |
 | `tb/` | testbench and the simulation models of the macros |
 | `tests/` | model and check tests, generated cases |
 | `constraints/` | SDC of the functional and shift modes |
