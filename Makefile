@@ -88,7 +88,6 @@ $(FLOW_DIR)/5_place.v: $(STAMP_DIR)/netlist.sum
 
 # BACK END
 include flow/backend.mk
-include eco/eco.mk
 
 # CHECKS
 check-constraints: $(FLOW_DIR)/5_place.odb
@@ -151,11 +150,9 @@ model-test:
 	python3 scripts/gen_log_table.py | cmp - rtl/csi_sinr_log.sv
 
 # BENCH, COVERAGE AND MUTANTS
-# Release 1.1's bench runs as well; its coverage and mutants run in the whole sign-off.
-signoff-ci: eco-sources
+signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(TEST_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-ci
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(TEST_THREADS) --only lock,design,bench --out build/signoff-ci-eco
 
 # PROJECT CHECKS
 check-latency:
@@ -217,4 +214,4 @@ check-prerequisites: check-tools
 	  || { echo "missing: a Python with the klayout module, named by PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
 
 signoff: check-prerequisites signoff-run check-latency check-reset-x check-clock check-views check-vt-final \
-         check-scan-final test-final-checks eco-signoff
+         check-scan-final test-final-checks

@@ -20,8 +20,8 @@ A top that ignores bit 22 sees release 1.0.
 Release 1.1 is an ECO on release 1.0's routed database: 371 cells are added
 into free sites, no cell of release 1.0 is moved or removed, and the nets
 that changed are routed again (``runs/r05_saturation_eco.rst``). Its views
-come from that database, and ``make eco-views`` writes them into
-``build/eco/backend/final/`` with the same names as release 1.0's. The
+came from that database (``make eco-views`` at commit 1c3ae12), with the
+same names as release 1.0's. The
 figures below are release 1.0's, and these are the ones that moved in
 release 1.1 (run 05):
 

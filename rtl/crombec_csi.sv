@@ -320,6 +320,8 @@ module crombec_csi
     .gated_clk   (recip_clk)
   );
 
+  logic [7:0] saturated;
+
   csi_solver u_solver (
     .clk             (solver_clk),
     .reset           (reset),
@@ -339,7 +341,8 @@ module crombec_csi
     .recip_valid     (recip_valid),
     .recip_mantissa  (recip_mantissa),
     .recip_exponent  (recip_exponent),
-    .solver_busy     (solver_busy)
+    .solver_busy     (solver_busy),
+    .saturated       (saturated)
   );
 
   // The solver uses the reciprocal in phases B and C, the SINR unit in phase D.
@@ -451,6 +454,7 @@ module crombec_csi
     .block_ready          (block_ready),
     .block_hypothesis     (block_hypothesis),
     .block_floor          (block_floor),
+    .saturated            (saturated),
     .block_rank1_position (block_rank1_position),
     .block_rank1_metric   (block_rank1_metric),
     .block_rank1_codes    (block_rank1_codes),

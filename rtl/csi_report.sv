@@ -13,6 +13,7 @@ module csi_report (
   output logic              block_ready,
   input  logic [2:0]        block_hypothesis,
   input  logic              block_floor,
+  input  logic [7:0]        saturated,         // per hypothesis, from the solver
   input  logic [2:0]        block_rank1_position,
   input  logic [13:0]       block_rank1_metric,
   input  logic [16*9-1:0]   block_rank1_codes,
@@ -56,6 +57,7 @@ module csi_report (
   logic [3:0]       beat_index;
   logic [2:0]       held_hypothesis;
   logic             held_floor;
+  logic             held_saturated;
   logic [2:0]       held_rank1_position;
   logic [13:0]      held_rank1_metric;
   logic [15:0][8:0] held_rank1_code;
@@ -71,6 +73,7 @@ module csi_report (
     if (block_take) begin
       held_hypothesis     <= block_hypothesis;
       held_floor          <= block_floor;
+      held_saturated      <= saturated[block_hypothesis];
       held_rank1_position <= block_rank1_position;
       held_rank1_metric   <= block_rank1_metric;
       held_rank1_code     <= block_rank1_codes;
@@ -101,8 +104,8 @@ module csi_report (
 
   always_comb begin
     case (beat_index)
-      RANK1_HEADER: block_beat = {42'd0, held_floor, held_rank1_metric, held_rank1_position, 1'b0, held_hypothesis};
-      RANK2_HEADER: block_beat = {42'd0, held_floor, held_rank2_metric, held_rank2_position, 1'b1, held_hypothesis};
+      RANK1_HEADER: block_beat = {41'd0, held_saturated, held_floor, held_rank1_metric, held_rank1_position, 1'b0, held_hypothesis};
+      RANK2_HEADER: block_beat = {41'd0, held_saturated, held_floor, held_rank2_metric, held_rank2_position, 1'b1, held_hypothesis};
       default:      block_beat = {7'd0, beat_code[3], 7'd0, beat_code[2], 7'd0, beat_code[1], 7'd0, beat_code[0]};
     endcase
   end

@@ -40,6 +40,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# FAULTS
+# The saturation flag of release 1.1, each fault caught by the bench.
+[[fault]]
+patch = "tests/faults/flag_held_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flag_no_inverse.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flag_not_cleared.patch"
+fails = "bench"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

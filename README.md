@@ -7,8 +7,21 @@ command's release bars, rebuilt release 1.0 from the RTL to GDS, applied the
 ECO and gave SIGNOFF PASS for both releases in 54 minutes, and the
 project's checks passed on both layouts (`runs/release_1.1.rst`).
 
-**Release 1.0 is commit 032ec22** (`runs/release_1.0.rst`). `make` still
-rebuilds its database exactly, from `rtl/` and `tb/`.
+**Release 1.0 is commit 032ec22** (`runs/release_1.0.rst`).
+
+**Work toward release 2.0, a power recovery respin, is under way.** Release
+1.1's RTL and testbench changes are now folded into `rtl/` and `tb/`, so
+`make` builds release 1.1's function from the RTL through a fresh synthesis
+and layout; that layout is not yet signed off, and the figures below are
+still those of the releases' own runs.
+
+Each release rebuilds from its own commit: `git checkout 1c3ae12` (or
+`032ec22`), then `make signoff SIGNOFF_FLAGS=--release` in a clean checkout.
+At 1c3ae12 that rebuilds release 1.0 and then applies release 1.1's ECO.
+The sign-off's lock check compares the checkout with the locked files of
+today, which since release 1.1 include release 1.1's testbench: at those
+commits it therefore fails on `tb/`, which the releases kept unpatched, and
+every other check is as recorded.
 
 Crombec-CSI is the multi-user CSI hypothesis engine of the handset modem: for
 each CSI-RS occasion it projects the channel of 32 ports onto eight DFT
@@ -27,8 +40,9 @@ hypothesis saturated in any subband, so that a scheduler does not rank the
 hypothesis on codes that are then wrong (specification, Phase C; interface,
 Report). Release 1.0 sends zero there. Codes, metrics, every other bit,
 timing, latency, pins and outline are unchanged (integration notes, Release
-1.1). The RTL and testbench changes are the patches `eco/rtl.patch` and
-`eco/tb.patch`, and the layout change is a scripted stage that adds 370
+1.1). The RTL and testbench changes were the patches `eco/rtl.patch` and
+`eco/tb.patch` of commit 1c3ae12, now folded into `rtl/` and `tb/`, and
+the layout change is a scripted stage that adds 370
 cells into free sites of release 1.0's final database, moves and removes
 none, and routes 711 nets again (`runs/r05_saturation_eco.rst`).
 
@@ -93,7 +107,7 @@ Closed:
   saturation, both flag orders and every lane, three planted faults caught
   by the bench, its own sign-off configuration with a frozen table against
   release 1.0's layout, and the final netlist proved against the patched RTL
-  by the project's equivalence run (`make eco-equiv`). The abstract is
+  by the project's equivalence run (`make eco-equiv` at commit 1c3ae12). The abstract is
   release 1.0's (`scripts/compare_abstracts.py`).
 
 Open, and known weaknesses:
@@ -145,12 +159,10 @@ folder `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the sign-off command's lock, design, bench, coverage and mutant checks and release 1.1's bench, the flow through placement with its checks, equivalence and the early sign-off, and the project checks |
+| `make test` | the test command: model tests, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence and the early sign-off, and the project checks |
 | `make place` | synthesis to the placed, scan-stitched database |
 | `make views` | clock tree, routing, ECO, final database, GDS and the hand-off views in `build/backend/final/` (see the integration notes) |
-| `make signoff` | release 1.0 from a clean checkout to GDS, its whole sign-off run and the project checks, then release 1.1's ECO, views, sign-off run and project checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make eco-views` | release 1.1: the patched sources, the fresh synthesis, the netlist patch, the ECO stage on release 1.0's final database and the hand-off views in `build/eco/backend/final/` |
-| `make eco-picture` | release 1.1's layout with the added cells marked, and their table by unit and kind |
+| `make signoff` | from a clean checkout to GDS, the whole sign-off run and the project checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make unit-map` | the placed cells coloured by unit, and the size table by unit of the final layout |
 
 ## Layout of the repository
@@ -159,8 +171,7 @@ folder `build/` may be a link to a cache folder.
 |---|---|
 | `doc/` | specification, interface, integration notes, review table |
 | `model/` | reference model, latency and the case generator |
-| `rtl/` | SystemVerilog, one module per file (release 1.0) |
-| `eco/` | release 1.1: RTL and testbench patches, design description, make rules |
+| `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and the simulation models of the macros |
 | `tests/` | model and check tests, generated cases |
 | `constraints/` | SDC of the functional and shift modes |
