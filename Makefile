@@ -176,7 +176,7 @@ checks: check-latency check-reset-x check-vt-mix check-scan-shift check-pin-tabl
 test-checks: $(FLOW_DIR)/5_place.v
 	python3 -m pytest -q tests/test_check_latency.py tests/test_check_vt_mix.py \
 	  tests/test_check_reset_x.py tests/test_check_scan_shift.py tests/test_gen_pin_table.py \
-	  tests/test_compare_abstracts.py tests/test_eco_netlist.py
+	  tests/test_compare_abstracts.py tests/test_eco_netlist.py tests/test_power_table.py
 
 # CONTINUOUS INTEGRATION
 test: model-test signoff-ci ci-flow checks test-checks
@@ -187,7 +187,7 @@ test: model-test signoff-ci ci-flow checks test-checks
 SIGNOFF_THREADS ?= 10
 SIGNOFF_FLAGS   ?=      # --record after a change that moves the recorded figures
 
-.PHONY: check-prerequisites signoff-run check-vt-final check-scan-final test-final-checks
+.PHONY: check-prerequisites signoff-run check-vt-final check-scan-final test-final-checks power-table check-abstract
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -198,6 +198,18 @@ check-vt-final: $(BACKEND_DIR)/9_final.odb
 check-scan-final: $(BACKEND_DIR)/9_final.odb
 	python3 scripts/check_scan_shift.py $(BACKEND_FINAL)/$(DESIGN_TOP).v --build $(CHECKS_DIR)/scan_shift_final \
 	  --platform $(PLATFORM_DIR) --jobs $(TEST_THREADS)
+
+# POWER TABLE
+# Power by unit and kind, from the instance table of the last whole sign-off run.
+POWER_RUN   ?= build/signoff/$(DESIGN_TOP)
+POWER_TABLE ?= $(BACKEND_FINAL)/$(DESIGN_TOP)_power.rst
+power-table:
+	python3 scripts/power_table.py --run $(POWER_RUN) --out $(POWER_TABLE) --source "$(POWER_RUN)"
+
+# ABSTRACT
+# Release 2.0 keeps release 1.1's outline and pins.
+check-abstract: $(BACKEND_FINAL)/$(DESIGN_TOP).lef
+	python3 scripts/compare_abstracts.py signoff/reference/$(DESIGN_TOP)_1.1.lef $(BACKEND_FINAL)/$(DESIGN_TOP).lef
 
 # The checks of the final layout are also seen to fail on damaged copies of it.
 test-final-checks: views
@@ -213,5 +225,5 @@ check-prerequisites: check-tools
 	@test -n "$(KLAYOUT_PYTHON)" && $(KLAYOUT_PYTHON) -c "import klayout.db" \
 	  || { echo "missing: a Python with the klayout module, named by PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
 
-signoff: check-prerequisites signoff-run check-latency check-reset-x check-clock check-views check-vt-final \
-         check-scan-final test-final-checks
+signoff: check-prerequisites signoff-run power-table check-latency check-reset-x check-clock check-views \
+         check-vt-final check-scan-final test-final-checks check-abstract

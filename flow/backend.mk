@@ -20,13 +20,20 @@ HANDOFF         := $(addprefix $(BACKEND_FINAL)/$(DESIGN_TOP),.gds .lef .spef .v
 
 # CLOCK TREE
 # The placed database is copied in, so that the back end's stages never write into the placement's folder.
-$(eval $(call content_stamp,cts,$(FLOW_DIR)/5_place.odb $(BACKEND_COMMON) flow/cts.tcl))
+# The stages that repair timing in the functional mode are followed by shift mode's hold repair, in a
+# session of its own with that mode's constraints.
+SHIFT_HOLD = FLOW_DIR=$(BACKEND_DIR) FLOW_SDC=constraints/shift.sdc SHIFT_STAGE=$(1) \
+  $(call run_layout,flow/shift_hold.tcl,$(BACKEND_LOGS)/$(1)_shift.log)
+$(eval $(call content_stamp,cts,$(FLOW_DIR)/5_place.odb $(BACKEND_COMMON) constraints/shift.sdc flow/cts.tcl \
+  flow/shift_hold.tcl))
 $(BACKEND_DIR)/6_cts.odb: private THREADS := $(BACKEND_THREADS)
 $(BACKEND_DIR)/6_cts.odb: $(STAMP_DIR)/cts.sum
 	@mkdir -p $(BACKEND_LOGS)
 	cp $(FLOW_DIR)/5_place.odb $(BACKEND_DIR)/5_place.odb
 	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/cts.tcl,$(BACKEND_LOGS)/6_cts.log)
 	@grep -h "^clock tree:\|^hold buffers:\|^scan_en tree:" $(BACKEND_LOGS)/6_cts.log
+	$(call SHIFT_HOLD,6_cts)
+	@grep -h "^progress:\|^hold buffers:" $(BACKEND_LOGS)/6_cts_shift.log
 cts: $(BACKEND_DIR)/6_cts.odb
 
 # ROUTING
@@ -37,10 +44,13 @@ $(BACKEND_DIR)/7_route.odb: $(STAMP_DIR)/route.sum
 route: $(BACKEND_DIR)/7_route.odb
 
 # ECO
-$(eval $(call content_stamp,eco,$(BACKEND_DIR)/7_route.odb $(BACKEND_COMMON) flow/eco.tcl))
+$(eval $(call content_stamp,eco,$(BACKEND_DIR)/7_route.odb $(BACKEND_COMMON) constraints/shift.sdc flow/eco.tcl \
+  flow/shift_hold.tcl))
 $(BACKEND_DIR)/8_eco.odb: private THREADS := $(BACKEND_THREADS)
 $(BACKEND_DIR)/8_eco.odb: $(STAMP_DIR)/eco.sum
 	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/eco.tcl,$(BACKEND_LOGS)/8_eco.log)
+	$(call SHIFT_HOLD,8_eco)
+	@grep -h "^progress:\|^hold buffers:" $(BACKEND_LOGS)/8_eco_shift.log
 eco: $(BACKEND_DIR)/8_eco.odb
 
 # FINAL DATABASE, ABSTRACT, PARASITICS AND NETLIST

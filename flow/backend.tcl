@@ -17,6 +17,7 @@ set settings(clock_max_skew)     30
 set settings(sram_clock_lead)    40     ;# SRAM clock pins ahead of the mean register arrival, ps at SS
 set settings(sram_clock_buffers) {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set settings(sram_clock_candidates) 6   ;# nearest tree nets tried for each SRAM
+set settings(sram_gate_delay)    85     ;# clock to gated clock of an SRAM's gate, ps at SS
 set settings(setup_margin)       10
 set settings(hold_margin)        5
 set settings(hold_buffer_budget) 4500
@@ -160,6 +161,19 @@ proc report_hold_buffers {} {
     }
   }
   puts "hold buffers: $total in all, [dict size $chains] at SRAM inputs, budget $settings(hold_buffer_budget)"
+}
+
+# TIMING REPAIR ON THE ROUTED DESIGN
+# Each round sizes and buffers, places the new cells, routes the nets that changed and extracts
+# again; a round that loses is taken back. The fill makes way for it and comes back after.
+proc repair_routed {report_dir extraction} {
+  global settings
+  remove_fillers
+  repair_routed_timing -setup_margin $settings(setup_margin) -hold_margin $settings(hold_margin) \
+    -extract_args $extraction -route_args [list -output_drc $report_dir/drc_rounds.rpt]
+  filler_placement $settings(eco_fill_cells)
+  global_connect
+  check_placement
 }
 
 # One line a stage in progress.txt: time, stage, setup WNS and TNS at SS, hold WNS at FF and SS,

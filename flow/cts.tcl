@@ -24,13 +24,23 @@ proc pin_position {iterm} {
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked far ahead of the
-# registers, so their clock pins are taken off before it runs and joined to the register tree after.
+# registers, so their clock inputs are taken off before it runs and joined to the register tree
+# after. Each SRAM's clock comes through a gate of its own beside the pin, and the tap feeds the
+# gate's clock input, so that the gate keeps stopping the macro's clock.
 set sram_clock_pins {}
+set sram_tap_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set tap_pin [[$driver getInst] findITerm CLK]
+    } else {
+      set tap_pin $iterm
+    }
     lappend sram_clock_pins $iterm
-    $iterm disconnect
+    lappend sram_tap_pins $tap_pin
+    $tap_pin disconnect
   }
 }
 
@@ -108,27 +118,33 @@ foreach inst $tree_cells {
 
 set tap_master [[ord::get_db] findMaster [lindex $settings(sram_clock_buffers) end]]
 set sram_taps {}
-foreach iterm $sram_clock_pins {
+foreach iterm $sram_clock_pins tap_pin $sram_tap_pins {
   set macro [$iterm getInst]
   set name [string map {. _} [$macro getName]]
   set buffer [odb::dbInst_create $block $tap_master ${name}_clock_tap]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [output_pin $buffer] connect $net
-  $iterm connect $net
-  lassign [pin_position $iterm] x y
-  set box [$macro getBBox]
+  $tap_pin connect $net
+  lassign [pin_position $tap_pin] x y
   set dbu [$block getDbUnitsPerMicron]
-  set side [expr {$x < ([$box xMin] + [$box xMax]) / (2.0 * $dbu) ? -2.0 : 2.0}]
+  if {$tap_pin eq $iterm} {
+    set box [$macro getBBox]
+    set side [expr {$x < ([$box xMin] + [$box xMax]) / (2.0 * $dbu) ? -2.0 : 2.0}]
+    set gate_delay 0
+  } else {
+    set side 1.0
+    set gate_delay $settings(sram_gate_delay)
+  }
   $buffer setLocation [expr {round(($x + $side) * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
 
-  # Candidates are the nearest tree nets that arrive early enough for a buffer to follow; the
-  # buffer's size then sets the time within a level.
+  # Candidates are the nearest tree nets that arrive early enough for a buffer, and the gate where
+  # there is one, to follow; the buffer's size then sets the time within a level.
   set nearest [dict create]
   foreach tap $taps {
     lassign $tap tap_net arrival position
-    if {$arrival < $target - 100 || $arrival > $target - 20} {
+    if {$arrival < $target - $gate_delay - 100 || $arrival > $target - $gate_delay - 20} {
       continue
     }
     set distance [expr {abs([lindex $position 0] - $x) + abs([lindex $position 1] - $y)}]
@@ -247,4 +263,4 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_stage 6_cts
 record_progress cts
-save_stage 6_cts
+save_stage 6_cts_func

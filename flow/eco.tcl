@@ -10,17 +10,10 @@ extract_parasitics -for_timing {*}$extraction
 record_progress eco_start 0 [router_violations $out_dir/reports/7_route/drc.rpt]
 
 # TIMING REPAIR ON THE ROUTED DESIGN
-# Each round sizes and buffers, places the new cells, routes the nets that changed and extracts
-# again; a round that loses is taken back. The fill makes way for it and comes back after.
 set misses [expr {[worst_slack max slow] < 0 || [worst_slack min fast] < $settings(eco_hold_floor) \
   || [worst_slack min slow] < $settings(eco_hold_floor)}]
 if {$misses} {
-  remove_fillers
-  repair_routed_timing -setup_margin $settings(setup_margin) -hold_margin $settings(hold_margin) \
-    -extract_args $extraction -route_args [list -output_drc $report_dir/drc_rounds.rpt]
-  filler_placement $settings(eco_fill_cells)
-  global_connect
-  check_placement
+  repair_routed $report_dir $extraction
 }
 
 # ROUTER VIOLATIONS
@@ -31,7 +24,7 @@ if {[router_violations $report_dir/drc.rpt] > 0} {
 }
 set violations [router_violations $report_dir/drc.rpt]
 check_antennas -report_file $report_dir/antenna.rpt
-save_stage 8_eco
+save_stage 8_eco_func
 
 extract_parasitics -for_timing {*}$extraction
 report_stage 8_eco

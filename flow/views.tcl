@@ -23,13 +23,6 @@ if {$::env(VIEW) eq "constraints"} {
   set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\s}]
   close $source
 
-  # The shift model leaves scan_en free. Held at 1 it would be a constant with no arc, and the top
-  # could not time it into the block. Free, the model carries scan_en's own checks, and at every
-  # other port the worse of the scan and functional paths.
-  if {$mode eq "shift"} {
-    set lines [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis\s.*\mscan_en\M}]
-  }
-
   set model_sdc $out_dir/${top}_${mode}_${corner}_model.sdc
   set copy [open $model_sdc w]
   puts $copy [join $lines "\n"]

@@ -7,6 +7,17 @@ synth = "build/flow/synth/crombec_csi.v"
 def = "build/backend/9_final.def"
 gds = "build/backend/final/crombec_csi.gds"
 
+# POWER
+# Release 2.0's own targets, in the workload run at TT with the per-macro figures of the limits.
+[[goal]]
+figure = "power_mw"
+max = 40
+
+[[goal]]
+figure = "sequential_clock_power_mw"
+value = "sequential_power_mw + clock_power_mw"
+max = 16
+
 # MODES
 [[mode]]
 name = "func"
