@@ -55,6 +55,7 @@ module crombec_csi
 
   csi_ingest u_ingest (
     .clk                (clk),
+    .test_enable        (scan_en),
     .rst_n              (rst_n),
     .reset              (reset),
     .s_axis_tdata       (s_axis_tdata),
@@ -149,6 +150,7 @@ module crombec_csi
 
   csi_sequencer u_sequencer (
     .clk                  (clk),
+    .test_enable          (scan_en),
     .reset                (reset),
     .occasion_end         (occasion_end),
     .occasion_number      (occasion_number),
@@ -227,6 +229,7 @@ module crombec_csi
 
   csi_expand u_expand (
     .clk           (clk),
+    .test_enable   (scan_en),
     .reset         (reset),
     .request       (expand_request),
     .rank2         (expand_rank2),
@@ -258,6 +261,9 @@ module crombec_csi
       .LANE (l)
     ) u_lane (
       .clk             (lane_clk),
+      .free_clk        (clk),
+      .run             (lane_gate_enable[l]),
+      .test_enable     (scan_en),
       .reset           (reset),
       .op_valid        (op_valid[l]),
       .op_position     (op_position),
@@ -382,6 +388,7 @@ module crombec_csi
 
   csi_sinr u_sinr (
     .clk                 (clk),
+    .test_enable         (scan_en),
     .reset               (reset),
     .result_valid        (result_valid),
     .result_rank2        (result_rank2),
@@ -418,6 +425,7 @@ module crombec_csi
 
   csi_search u_search (
     .clk                  (clk),
+    .test_enable          (scan_en),
     .reset                (reset),
     .code_valid           (code_valid),
     .code                 (code),
@@ -446,6 +454,7 @@ module crombec_csi
 
   csi_report u_report (
     .clk                  (clk),
+    .test_enable          (scan_en),
     .rst_n                (rst_n),
     .reset                (reset),
     .report_header_valid  (report_header_valid),
@@ -475,6 +484,7 @@ module crombec_csi
     .WIDTH (128)
   ) u_pc0 (
     .clk        (clk),
+    .test_enable (scan_en),
     .request    (pc_write_even || pc0_read),
     .write      (pc_write_even),
     .address    (pc_write_even ? pc_write_address : pc0_address),
@@ -487,6 +497,7 @@ module crombec_csi
     .WIDTH (128)
   ) u_pc1 (
     .clk        (clk),
+    .test_enable (scan_en),
     .request    (pc_write_odd || pc1_read),
     .write      (pc_write_odd),
     .address    (pc_write_odd ? pc_write_address : pc1_address),
@@ -500,6 +511,7 @@ module crombec_csi
     .WIDTH (256)
   ) u_bd (
     .clk        (clk),
+    .test_enable (scan_en),
     .request    (bd_request),
     .write      (bd_write),
     .address    (bd_address),
@@ -513,6 +525,7 @@ module crombec_csi
     .WIDTH (64)
   ) u_hd (
     .clk        (clk),
+    .test_enable (scan_en),
     .request    (hd_request),
     .write      (hd_write),
     .address    (hd_address),
@@ -535,6 +548,7 @@ module crombec_csi
     .WIDTH (64)
   ) u_ld0 (
     .clk        (clk),
+    .test_enable (scan_en),
     .request    (ld_request),
     .write      (ld_write),
     .address    (ld_address),
@@ -547,6 +561,7 @@ module crombec_csi
     .WIDTH (64)
   ) u_ld1 (
     .clk        (clk),
+    .test_enable (scan_en),
     .request    (ld_request),
     .write      (ld_write),
     .address    (ld_address),
@@ -559,6 +574,7 @@ module crombec_csi
     .WIDTH (64)
   ) u_ld2 (
     .clk        (clk),
+    .test_enable (scan_en),
     .request    (ld_request),
     .write      (ld_write),
     .address    (ld_address),
@@ -571,6 +587,7 @@ module crombec_csi
     .WIDTH (64)
   ) u_ld3 (
     .clk        (clk),
+    .test_enable (scan_en),
     .request    (ld_request),
     .write      (ld_write),
     .address    (ld_address),

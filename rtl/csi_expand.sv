@@ -1,6 +1,7 @@
 // Expansion of a precoder word into eight unit-power 10-bit complex coefficients.
 module csi_expand (
   input  logic         clk,
+  input  logic         test_enable,     // scan_en
   input  logic         reset,
   input  logic         request,
   input  logic         rank2,           // scale for one layer of a rank-2 candidate
@@ -47,6 +48,7 @@ module csi_expand (
   logic [14:0] scale_value;
   logic [1:0]  scaled_shift;
   logic [47:0] scaled_codes;
+  logic        scale_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -56,10 +58,20 @@ module csi_expand (
     end
   end
 
-  always_ff @(posedge clk) begin
-    scale_value <= scale(rank2, scale_index);
-    scaled_shift <= scale_shift;
-    scaled_codes <= precoder_word[47:0];
+  // The stages below load only for a request, a few times per item
+  csi_clock_gate u_gate_scale (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (test_enable),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    if (request) begin
+      scale_value <= scale(rank2, scale_index);
+      scaled_shift <= scale_shift;
+      scaled_codes <= precoder_word[47:0];
+    end
   end
 
   // LEVEL MAGNITUDES
@@ -83,6 +95,7 @@ module csi_expand (
   logic        level_valid;
   logic [9:0]  level_magnitudes [8];
   logic [47:0] level_codes;
+  logic        level_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -92,9 +105,18 @@ module csi_expand (
     end
   end
 
-  always_ff @(posedge clk) begin
-    level_magnitudes <= level_value;
-    level_codes <= scaled_codes;
+  csi_clock_gate u_gate_level (
+    .clk         (clk),
+    .enable      (scaled_valid),
+    .test_enable (test_enable),
+    .gated_clk   (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
+    if (scaled_valid) begin
+      level_magnitudes <= level_value;
+      level_codes <= scaled_codes;
+    end
   end
 
   // COEFFICIENTS
@@ -123,7 +145,16 @@ module csi_expand (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic output_clk;
+
+  csi_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (level_valid),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (level_valid) begin
       coefficients <= coefficient_value;
     end

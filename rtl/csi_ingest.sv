@@ -1,6 +1,7 @@
 // West stream input: beat decode, occasion state and descriptor writes.
 module csi_ingest (
   input  logic         clk,
+  input  logic         test_enable,          // scan_en
   input  logic         rst_n,
   input  logic         reset,
 
@@ -91,6 +92,19 @@ module csi_ingest (
     end
   end
 
+  // UNIT CLOCK GATE
+  // The occasion, packet and bank state move only with a beat in the input register, and the
+  // pulses and buffer it leaves behind. The input register and skid buffer stay on the free clock.
+  logic unit_clk;
+  logic buffer_empty;
+
+  csi_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (reset || beat_valid || occasion_end || !buffer_empty || config_error),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
   // BEAT DECODE
   // Channel beats and headers wait while the engine is busy, and also in the
   // cycle of occasion_end, before the sequencer has raised engine_busy.
@@ -98,7 +112,6 @@ module csi_ingest (
   logic [3:0] beat_subband;
   logic [4:0] beat_port;
   logic       hold_stream;
-  logic       buffer_empty;
   logic       buffer_room;
   logic       channel_done;
   logic       header_done;
@@ -142,7 +155,7 @@ module csi_ingest (
   assign pc_address    = {beat_subband[3:1], beat_port};
   assign pc_data       = beat_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       occasion_open <= 1'b0;
       beat_count    <= 9'd0;
@@ -162,7 +175,7 @@ module csi_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (header_done) begin
       open_number <= beat_data[15:0];
     end
@@ -171,7 +184,7 @@ module csi_ingest (
   // OCCASION END
   // An early header ends the open occasion with the state from before its
   // own bank swap, then opens the next one.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       occasion_end <= 1'b0;
       order_error  <= 1'b0;
@@ -191,7 +204,7 @@ module csi_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (occasion_full || (header_done && occasion_open)) begin
       occasion_number <= open_number;
     end
@@ -212,7 +225,7 @@ module csi_ingest (
   assign packet_bad_end  = config_done & beat_last & (packet_index != 6'd31);
   assign buffer_push     = config_done & ~packet_index[5];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       packet_open  <= 1'b0;
       packet_beats <= 6'd0;
@@ -224,7 +237,7 @@ module csi_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       config_error <= 1'b0;
     end else begin
@@ -233,7 +246,7 @@ module csi_ingest (
   end
 
   // BANKS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       pending     <= 1'b0;
       bank_valid  <= 1'b0;
@@ -259,6 +272,7 @@ module csi_ingest (
   logic         buffer_pop;
   logic [127:0] buffer_data [2];
   logic [5:0]   buffer_row [2];   // bank and beat index
+  logic         buffer_clk;
 
   assign buffer_empty     = buffer_count == 2'd0;
   assign buffer_room      = buffer_count != 2'd2;
@@ -267,7 +281,7 @@ module csi_ingest (
   assign hd_write_data    = buffer_half ? buffer_data[buffer_read_slot][127:64] : buffer_data[buffer_read_slot][63:0];
   assign buffer_pop       = hd_write_request & hd_write_grant & buffer_half;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       buffer_count      <= 2'd0;
       buffer_write_slot <= 1'b0;
@@ -287,7 +301,15 @@ module csi_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Loaded twice per configuration packet
+  csi_clock_gate u_gate_buffer (
+    .clk         (clk),
+    .enable      (buffer_push),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (buffer_push) begin
       buffer_data[buffer_write_slot] <= beat_data;
       buffer_row[buffer_write_slot]  <= {~active_bank, packet_index[4:0]};

@@ -5,6 +5,9 @@ module csi_lane
   parameter int LANE = 0
 ) (
   input  logic                    clk,              // gated lane clock
+  input  logic                    free_clk,         // for the register gates
+  input  logic                    run,              // the lane clock's gate enable
+  input  logic                    test_enable,      // scan_en
   input  logic                    reset,
 
   // OPERATION, ISSUE CYCLE
@@ -52,6 +55,17 @@ module csi_lane
   logic         vector_write;
   logic [4:0]   vector_write_index;
   logic [31:0]  vector_write_value;
+  logic         vector_clk;
+
+  // The entries are written a few times per item but sat on the lane clock, so they get their
+  // own gate on the free clock. Each register gate also needs run, so that it passes exactly
+  // the lane clock's edges on which its group loads.
+  csi_clock_gate u_gate_vector (
+    .clk         (free_clk),
+    .enable      (run && vector_write),
+    .test_enable (test_enable),
+    .gated_clk   (vector_clk)
+  );
 
   for (genvar n = 0; n < 32; n++) begin : g_vector
     if (n == VECTOR_Y || n == VECTOR_Y + 4) begin : g_absent
@@ -59,7 +73,7 @@ module csi_lane
     end else begin : g_entry
       logic [31:0] value;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge vector_clk) begin
         if (vector_write && vector_write_index == 5'(n)) begin
           value <= vector_write_value;
         end
@@ -83,6 +97,15 @@ module csi_lane
   logic [3:0]   factor_floor;
   logic [3:0]   factor_pmin;
   logic [3:0]   load_pmin;
+  logic         factor_clk;
+
+  // Loaded once per item
+  csi_clock_gate u_gate_factor (
+    .clk         (free_clk),
+    .enable      (run && ld_load),
+    .test_enable (test_enable),
+    .gated_clk   (factor_clk)
+  );
 
   always_comb begin
     load_pmin = ld_data[3:0];
@@ -93,7 +116,7 @@ module csi_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge factor_clk) begin
     if (ld_load && !ld_row) begin
       factor_row <= ld_data;
     end
@@ -335,6 +358,8 @@ module csi_lane
   logic [33:0]  raw_diag [4];
   logic [33:0]  diag_union;
   logic [5:0]   diag_bits;
+  logic         rn_write;
+  logic         rn_clk;
 
   assign diag_union = raw_diag[0] | raw_diag[1] | raw_diag[2] | acc_i[33:0];
 
@@ -347,7 +372,7 @@ module csi_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rn_clk) begin
     if (a_valid && a_narrow == NARROW_RAW) begin
       raw_diag[a_destination[1:0]] <= acc_i[33:0];
       if (a_destination[1:0] == 2'd3) begin
@@ -452,8 +477,18 @@ module csi_lane
   assign vector_write_index = n_destination;
   assign vector_write_value = {short_q, short_i};
 
+  // Raw diagonal and Rn outputs, written once per item
+  assign rn_write = (a_valid && a_narrow == NARROW_RAW) || (n_valid && (n_narrow == NARROW_DIAGONAL || n_narrow == NARROW_OFF));
+
+  csi_clock_gate u_gate_rn (
+    .clk         (free_clk),
+    .enable      (run && rn_write),
+    .test_enable (test_enable),
+    .gated_clk   (rn_clk)
+  );
+
   // Constant part-selects: Yosys turns a variable base into a negative shift.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rn_clk) begin
     for (int e = 0; e < 4; e++) begin
       if (n_valid && n_narrow == NARROW_DIAGONAL && n_destination[1:0] == 2'(e)) begin
         rn_diag[16*e +: 16] <= short_i;
@@ -466,8 +501,18 @@ module csi_lane
     end
   end
 
+  // Gram outputs, written once per item
+  logic gram_clk;
+
+  csi_clock_gate u_gate_gram (
+    .clk         (free_clk),
+    .enable      (run && n_valid && n_narrow == NARROW_GRAM),
+    .test_enable (test_enable),
+    .gated_clk   (gram_clk)
+  );
+
   // M01 is cleared with M00, so a rank-1 item, which has no M01 operations, presents zero.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gram_clk) begin
     if (n_valid && n_narrow == NARROW_GRAM && n_destination[1:0] == GRAM_M00) begin
       gram_m00 <= long_i;
       gram_m01 <= '0;

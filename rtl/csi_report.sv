@@ -1,6 +1,7 @@
 // Report packet assembly and the east stream output stage.
 module csi_report (
   input  logic              clk,
+  input  logic              test_enable,       // scan_en
   input  logic              rst_n,
   input  logic              reset,
 
@@ -42,8 +43,21 @@ module csi_report (
   logic        rank2_present;
   logic [2:0]  last_hypothesis;
   logic        blocks_open;      // header sent, blocks to follow
+  logic        block_held;
+  logic        block_take;
+  logic        unit_clk;
 
-  always_ff @(posedge clk) begin
+  // UNIT CLOCK GATE
+  // The header and packet state move only with a header, a held beat or a block hand-off. The
+  // output stage stays on the free clock to take m_axis_tready in any cycle.
+  csi_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (reset || report_header_valid || header_pending || block_held || block_take),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (report_header_valid) begin
       header_beat     <= report_header;
       rank1_present   <= report_header[24:21] != 4'd0;
@@ -53,7 +67,6 @@ module csi_report (
   end
 
   // BLOCK BUFFER
-  logic             block_held;
   logic [3:0]       beat_index;
   logic [2:0]       held_hypothesis;
   logic             held_floor;
@@ -64,12 +77,20 @@ module csi_report (
   logic [2:0]       held_rank2_position;
   logic [13:0]      held_rank2_metric;
   logic [31:0][8:0] held_rank2_code;
-  logic             block_take;
+  logic             block_clk;
 
   assign block_ready = blocks_open & ~block_held;
   assign block_take  = block_valid & block_ready;
 
-  always_ff @(posedge clk) begin
+  // Loaded once per block
+  csi_clock_gate u_gate_block (
+    .clk         (clk),
+    .enable      (block_take),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (block_take) begin
       held_hypothesis     <= block_hypothesis;
       held_floor          <= block_floor;
@@ -128,7 +149,7 @@ module csi_report (
   assign source_last  = header_pending ? header_beat[32] : (block_final && held_hypothesis == last_hypothesis);
   assign push         = source_valid & source_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       header_pending <= 1'b0;
       blocks_open    <= 1'b0;

@@ -1,6 +1,7 @@
 // Best candidate per rank of a hypothesis, by the sum of its SINR codes.
 module csi_search (
   input  logic              clk,
+  input  logic              test_enable,          // scan_en
   input  logic              reset,
 
   // CODES FROM THE SINR UNIT
@@ -36,15 +37,26 @@ module csi_search (
   // two members 2i and 2i+1 of a rank-1 pair.
   logic [31:0][8:0] current_code;
   logic [12:0]      metric_column [2];
+  logic             finish;
+  logic             unit_clk;
+  logic             handoff;
 
-  always_ff @(posedge clk) begin
+  // UNIT CLOCK GATE
+  // Clocked from the first code until the block has been handed off
+  csi_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (reset || code_valid || item_end || finish || handoff || search_handoff_done),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (code_valid) begin
       current_code[{code_subband, code_column}] <= code;
     end
   end
 
   // ITEM FINISH
-  logic       finish;
   logic       finish_rank2;
   logic [2:0] finish_hypothesis;
   logic [2:0] finish_candidate;
@@ -53,7 +65,7 @@ module csi_search (
   logic       finish_last_item;
   logic       candidate_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       finish <= 1'b0;
     end else begin
@@ -61,7 +73,7 @@ module csi_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (item_end) begin
       finish_rank2        <= item_rank2;
       finish_hypothesis   <= item_hypothesis;
@@ -75,7 +87,7 @@ module csi_search (
   assign candidate_done = finish & finish_last_round;
 
   // METRICS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset || candidate_done) begin
       metric_column[0] <= 13'd0;
       metric_column[1] <= 13'd0;
@@ -104,12 +116,33 @@ module csi_search (
   assign winner_column  = second_wins;
 
   // BEST RESULTS
-  always_ff @(posedge clk) begin
+  // Each rank's best is loaded at most once per candidate, so it has its own gate on the free clock
+  logic rank1_clk;
+  logic rank2_clk;
+
+  csi_clock_gate u_gate_rank1 (
+    .clk         (clk),
+    .enable      (candidate_done && !finish_rank2),
+    .test_enable (test_enable),
+    .gated_clk   (rank1_clk)
+  );
+
+  csi_clock_gate u_gate_rank2 (
+    .clk         (clk),
+    .enable      (candidate_done && finish_rank2),
+    .test_enable (test_enable),
+    .gated_clk   (rank2_clk)
+  );
+
+  always_ff @(posedge rank2_clk) begin
     if (candidate_done && finish_rank2 && rank2_wins) begin
       block_rank2_metric   <= rank2_metric;
       block_rank2_position <= finish_candidate;
       block_rank2_codes    <= current_code;
     end
+  end
+
+  always_ff @(posedge rank1_clk) begin
     if (candidate_done && !finish_rank2 && (first_wins || second_wins)) begin
       block_rank1_metric   <= second_wins ? {1'b0, metric_column[1]} : {1'b0, metric_column[0]};
       block_rank1_position <= {finish_candidate[1:0], winner_column};
@@ -117,17 +150,18 @@ module csi_search (
         block_rank1_codes[s*9 +: 9] <= current_code[{4'(s), winner_column}];
       end
     end
+  end
+
+  always_ff @(posedge unit_clk) begin
     if (finish && finish_last_item) begin
       block_hypothesis <= finish_hypothesis;
     end
   end
 
   // HAND-OFF
-  logic handoff;
-
   assign handoff = block_valid & block_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       best_rank1_valid    <= 1'b0;
       best_rank2_valid    <= 1'b0;

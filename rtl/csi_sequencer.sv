@@ -3,6 +3,7 @@ module csi_sequencer
   import csi_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         test_enable,  // scan_en
   input  logic                         reset,
 
   // INGEST
@@ -207,6 +208,7 @@ module csi_sequencer
   logic [2:0]   pair_last;            // rank-1 pairs minus one
   logic [7:0]   slot_last;            // T_slot minus one
   logic [7:0]   covariance_start;     // T_slot - 10 K' - 4
+  logic         schedule_clk;
 
   logic          parameters_valid;
   logic [63:0]   parameter_word;
@@ -234,7 +236,15 @@ module csi_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Loaded once per occasion
+  csi_clock_gate u_gate_schedule (
+    .clk         (clk),
+    .enable      (parameters_valid),
+    .test_enable (test_enable),
+    .gated_clk   (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
     if (parameters_valid) begin
       hypothesis_last <= parameter_word[2:0];
       couser_count <= word_cousers;
@@ -685,6 +695,7 @@ module csi_sequencer
 
   csi_sequencer_fetch u_fetch (
     .clk                 (clk),
+    .test_enable         (test_enable),
     .reset               (reset),
     .active_bank         (bank_select),
     .fetch_parameters    (fetch_parameters),
@@ -1155,7 +1166,17 @@ module csi_sequencer
 
   assign result_valid = result_delay[RESULT_DELAY-1];
 
-  always_ff @(posedge clk) begin
+  // Loaded once per item
+  logic result_clk;
+
+  csi_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (s3_event.result),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (s3_event.result) begin
       result_rank2 <= s3_event.rank2;
       result_candidate <= s3_event.candidate;

@@ -1,6 +1,7 @@
 // Descriptor reads on the u_hd port, coefficient expansion requests and the coefficient store.
 module csi_sequencer_fetch (
   input  logic          clk,
+  input  logic          test_enable,          // scan_en
   input  logic          reset,
 
   // REQUESTS FROM THE SEQUENCER
@@ -157,11 +158,20 @@ module csi_sequencer_fetch (
 
   // DESCRIPTOR FIELDS
   logic [63:0]  parameter_held;
+  logic         descriptor_clk;
 
   assign parameters_valid = read_tag[1] == TAG_PARAMETERS;
   assign parameter_word = parameters_valid ? hd_read_data : parameter_held;
 
-  always_ff @(posedge clk) begin
+  // Loaded a few times per occasion
+  csi_clock_gate u_gate_descriptor (
+    .clk         (clk),
+    .enable      (read_tag[1] == TAG_PARAMETERS || read_tag[1] == TAG_NOISE || read_tag[1] == TAG_LIST),
+    .test_enable (test_enable),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     if (read_tag[1] == TAG_PARAMETERS) begin
       parameter_held <= hd_read_data;
     end
@@ -207,8 +217,17 @@ module csi_sequencer_fetch (
   // A rank-1 pair without a second candidate reads zeros from its second column.
   logic [159:0] store [4];
   logic         column_zero [4];
+  logic         store_clk;
 
-  always_ff @(posedge clk) begin
+  // Loaded once per expansion
+  csi_clock_gate u_gate_store (
+    .clk         (clk),
+    .enable      (expand_done),
+    .test_enable (test_enable),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (expand_done) begin
       store[pending_column[pending_read]] <= expand_coefficients;
     end

@@ -3,6 +3,7 @@ module csi_sinr
   import csi_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  test_enable,        // scan_en
   input  logic                  reset,
 
   // ITEM FROM THE SEQUENCER
@@ -53,11 +54,13 @@ module csi_sinr
     logic [2:0] lane;
   } slot_t;
 
+  logic unit_clk;
+
   // ITEM CAPTURE
   logic [3:0]       subband_base;
   logic [LANES-1:0] lane_active;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (result_valid) begin
       item_rank2        <= result_rank2;
       item_hypothesis   <= result_hypothesis;
@@ -80,7 +83,7 @@ module csi_sinr
   logic       issue_use;
   logic       issue_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       issuing      <= 1'b0;
       issue_lane   <= 3'd0;
@@ -119,7 +122,21 @@ module csi_sinr
   logic [STAGES-1:0] slot_last;
   slot_t             slot [STAGES];
 
-  always_ff @(posedge clk) begin
+  // UNIT CLOCK GATE
+  // The unit is clocked only from the result tag until its last slot has left. Every data stage
+  // is read only with its own slot_use bit, so it may hold while the gate is closed.
+  logic unit_active;
+
+  assign unit_active = reset || result_valid || issuing || (|slot_use) || (|slot_last);
+
+  csi_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_active),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       slot_use  <= '0;
       slot_last <= '0;
@@ -129,7 +146,7 @@ module csi_sinr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     slot[0] <= '{rank2: item_rank2, column: issue_column, lane: issue_lane};
     for (int s = 1; s < STAGES; s++) begin
       slot[s] <= slot[s-1];
@@ -159,7 +176,7 @@ module csi_sinr
   logic [31:0] cross_i;
   logic [31:0] cross_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     other_diagonal <= issue_column ? lane_m00 : lane_m11;
     cross_i        <= lane_m01[31:0];
     cross_q        <= lane_m01[63:32];
@@ -175,7 +192,7 @@ module csi_sinr
 
   assign denominator_sum = {other_diagonal[31], other_diagonal} + 33'd65536;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!denominator_sum[32] && denominator_sum[31]) begin
       denominator <= 32'h7fff_ffff;
     end else begin
@@ -208,7 +225,7 @@ module csi_sinr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     scale_shift[2]      <= cross_length;
     cross_abs_i[2]      <= cross_abs_i[1];
     cross_abs_q[2]      <= cross_abs_q[1];
@@ -226,7 +243,7 @@ module csi_sinr
   assign shifted_i = {cross_abs_i[2], 1'b0} >> scale_shift[2];
   assign shifted_q = {cross_abs_q[2], 1'b0} >> scale_shift[2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     scaled_i            <= shifted_i[15:0];
     scaled_q            <= shifted_q[15:0];
     scale_shift[3]      <= scale_shift[2];
@@ -245,7 +262,7 @@ module csi_sinr
   assign rounded_i = ({1'b0, scaled_i} + 17'd1) >> 1;
   assign rounded_q = ({1'b0, scaled_q} + 17'd1) >> 1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!cross_negative_i[3] && rounded_i[15]) begin
       narrow_i <= 16'd32767;
     end else begin
@@ -265,7 +282,7 @@ module csi_sinr
   logic [23:0] square_q_high;
   logic [23:0] square_q_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     square_i_high  <= narrow_i * narrow_i[15:8];
     square_i_low   <= narrow_i * narrow_i[7:0];
     square_q_high  <= narrow_q * narrow_q[15:8];
@@ -281,7 +298,7 @@ module csi_sinr
   logic [14:0] recip_m;
   logic [5:0]  recip_p;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     power <= {square_i_high, 8'd0} + {8'd0, square_i_low} + {square_q_high, 8'd0} + {8'd0, square_q_low};
     if (slot_use[5] && slot[5].rank2 && recip_valid) begin
       recip_m <= recip_mantissa[14:0];
@@ -300,7 +317,7 @@ module csi_sinr
   logic [38:0] product_high;
   logic [5:0]  product_shift [7:8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     product_low      <= power * recip_m[7:0];
     product_high     <= power * recip_m[14:8];
     product_shift[7] <= recip_p + 6'd17 - {scale_shift[6], 1'b0};
@@ -309,7 +326,7 @@ module csi_sinr
   // STAGE 8: PRODUCT
   logic [45:0] product;  // below 2^46, as P <= 2^31 and rm < 2^15
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     product          <= 46'({7'd0, product_low} + {product_high, 8'd0});
     product_shift[8] <= product_shift[7];
   end
@@ -321,7 +338,7 @@ module csi_sinr
 
   assign shifted_product = {product, 4'd0} >> product_shift[8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     truncated_low  <= shifted_product[32:0];
     truncated_high <= |shifted_product[49:33];
   end
@@ -348,7 +365,7 @@ module csi_sinr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (truncated_high || (&truncated_low)) begin
       interference <= 32'hffff_ffff;
     end else begin
@@ -364,7 +381,7 @@ module csi_sinr
 
   assign sinr_full = {{2{signal[31]}}, signal} - {2'b00, interference};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     sinr_positive[11] <= !sinr_full[33] && (|sinr_full[32:0]);
     sinr[11]          <= sinr_full[30:0];
   end
@@ -382,7 +399,7 @@ module csi_sinr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     sinr_length[12]   <= sinr_length_comb;
     sinr[12]          <= sinr[11];
     sinr_positive[12] <= sinr_positive[11];
@@ -411,7 +428,7 @@ module csi_sinr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     fraction_log      <= fraction_log_comb;
     sinr_length[13]   <= sinr_length[12];
     sinr_positive[13] <= sinr_positive[12];
@@ -427,7 +444,7 @@ module csi_sinr
   assign code_offset = (sinr_length[13] <= 5'd16) ? 20'd63718 : 20'd63717;
   assign code_sum    = 20'(sinr_length[13]) * 20'd6165 + 20'(fraction_log) - code_offset;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!sinr_positive[13] || code_sum[19]) begin
       code <= 9'd0;
     end else if (code_sum[18:17] != 2'b00) begin

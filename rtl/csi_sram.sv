@@ -4,6 +4,7 @@ module csi_sram #(
   parameter int WIDTH = 128
 ) (
   input  logic                     clk,
+  input  logic                     test_enable,  // scan_en
   input  logic                     request,      // read or write this cycle
   input  logic                     write,
   input  logic [$clog2(DEPTH)-1:0] address,
@@ -13,12 +14,24 @@ module csi_sram #(
 
   logic [WIDTH-1:0] macro_data;
   logic             read_pending;
+  logic             macro_clk;
+  logic             read_clk;
+
+  // MACRO CLOCK GATE
+  // The macro's clock pin draws its energy on every edge, even with ce_in low, so its clock
+  // is stopped outside the cycles of a request.
+  csi_clock_gate u_gate_macro (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
 
   // MACRO
   generate
     if (DEPTH == 256 && WIDTH == 128) begin : g_pc
       fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (request),
         .we_in   (write),
         .addr_in (address),
@@ -27,7 +40,7 @@ module csi_sram #(
       );
     end else if (DEPTH == 64 && WIDTH == 256) begin : g_bd
       fakeram7_64x256 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (request),
         .we_in   (write),
         .addr_in (address),
@@ -36,7 +49,7 @@ module csi_sram #(
       );
     end else if (DEPTH == 128 && WIDTH == 64) begin : g_hd
       fakeram7_128x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (request),
         .we_in   (write),
         .addr_in (address),
@@ -45,7 +58,7 @@ module csi_sram #(
       );
     end else begin : g_ld
       fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (request),
         .we_in   (write),
         .addr_in (address),
@@ -62,7 +75,15 @@ module csi_sram #(
     read_pending <= request & ~write;
   end
 
-  always_ff @(posedge clk) begin
+  // Loaded only in the cycle after a read.
+  csi_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_pending) begin
       read_data <= macro_data;
     end

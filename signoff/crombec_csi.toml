@@ -65,6 +65,19 @@ fails = "bench"
 patch = "tests/faults/flag_not_cleared.patch"
 fails = "bench"
 
+# The clock gates of release 2.0, each caught by the bench.
+[[fault]]
+patch = "tests/faults/sram_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/group_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/unit_gate_closed.patch"
+fails = "bench"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
