@@ -63,7 +63,7 @@ $(FLOW_DIR)/2_pdn.odb: $(STAMP_DIR)/pdn.sum
 pdn: $(FLOW_DIR)/2_pdn.odb
 
 # SCAN SWAP
-$(eval $(call content_stamp,scan,$(FLOW_DIR)/2_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl))
+$(eval $(call content_stamp,scan,$(FLOW_DIR)/2_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl flow/spare_cells.tcl))
 $(FLOW_DIR)/3_scan.odb: $(STAMP_DIR)/scan.sum
 	$(call run_layout,flow/scan_swap.tcl,$(LOG_DIR)/3_scan.log)
 scan: $(FLOW_DIR)/3_scan.odb

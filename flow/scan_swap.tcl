@@ -51,5 +51,8 @@ if {$left > 0 || $swapped == 0} {
   error "scan swap incomplete"
 }
 
+# SPARE CELLS
+source $flow_dir/spare_cells.tcl
+
 global_connect
 save_stage 3_scan

@@ -39,6 +39,15 @@ set settings(m8_m9_cut_pitch)    0.114
 set settings(m8_rc)              {8.4e-3 0}   ;# resistance capacitance per um
 set settings(m9_rc)              {8.9e-3 0}
 
+# SPARE CELLS
+set settings(spare_pitch)        25.0   ;# grid of groups, both ways
+set settings(spare_reach)        6.0    ;# from its grid point, or the group is left out
+set settings(spare_group)        {
+  tie0 TIELOx1_ASAP7_75t_L  inv0 INVx1_ASAP7_75t_L  inv1 INVx1_ASAP7_75t_L  buf BUFx2_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L  nor2 NOR2x1_ASAP7_75t_L  flop SDFHx1_ASAP7_75t_L
+  tie1 TIELOx1_ASAP7_75t_L  aoi22 AOI22x1_ASAP7_75t_L  oai22 OAI22x1_ASAP7_75t_L  xor2 XOR2x1_ASAP7_75t_L
+}
+
 # PLACEMENT
 set settings(place_density)      0.62
 set settings(place_seed)         1
