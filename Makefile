@@ -28,7 +28,7 @@ export QT_QPA_PLATFORM := offscreen
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn scan gplace place equiv check-constraints check-floorplan \
-        early flow-picture unit-map ci-flow clean-flow FORCE
+        early flow-picture unit-map gates-picture ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -121,6 +121,10 @@ UNIT_MAP = python3 scripts/unit_map.py $(addprefix --lef ,$(CELL_LEFS) $(foreach
 unit-map: $(FLOW_DIR)/5_place.odb $(BACKEND_DIR)/9_final.odb
 	$(UNIT_MAP) --def $(FLOW_DIR)/5_place.def --out $(FLOW_DIR)/$(DESIGN_TOP)_units.png
 	$(UNIT_MAP) --def $(BACKEND_DIR)/9_final.def --out $(BACKEND_FINAL)/$(DESIGN_TOP)_units.png --table
+
+# The final layout with the clock gates and the spare cells marked.
+gates-picture: $(BACKEND_DIR)/9_final.odb
+	$(UNIT_MAP) --def $(BACKEND_DIR)/9_final.def --mark --out $(BACKEND_FINAL)/$(DESIGN_TOP)_marked.png > /dev/null
 
 # CI
 ci-flow: place check-constraints check-floorplan equiv early

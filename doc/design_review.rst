@@ -11,7 +11,9 @@ the last column passes on the frozen RTL and the routed block of run 04.
 For DR12 that run needed 7 hold buffers at SRAM inputs, and 1,557 in all.
 Rows E1 to E3 are the cases worked through for release 1.1, the saturation
 flag added as an ECO on release 1.0's routed database. Their tests and runs
-pass on the patched RTL and the layout of run 05.
+pass on the patched RTL and the layout of run 05. Rows P1 to P5 are the
+cases worked through for release 2.0, the power recovery respin, and their
+tests and runs are those of run 06.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +217,59 @@ pass on the patched RTL and the layout of run 05.
        run proves the final netlist against the patched RTL.
      - sign-off ``equiv`` and ``rtl`` of release 1.1; ``make eco-equiv``;
        run 05 trial
+   * - P1
+     - A gated port stage. With the ingest or the report behind a unit gate,
+       a beat offered after an idle stretch arrives while the gate is still
+       closed and is lost, and ``s_axis_tready`` keeps its value through
+       reset because no edge reaches its register.
+     - high
+     - The port stages stay on the free clock: ``s_axis_tready``, the
+       ingest's skid and beat registers, and the report's output, skid and
+       done registers. Only the buffers and state behind them are gated, and
+       each unit gate opens on reset.
+     - bench ``backpressure``, ``order_errors``, ``reset_traffic`` and
+       ``reset_min`` on the RTL and both netlists (sign-off ``bench`` and
+       ``gatesim``); ``make check-reset-x``
+   * - P2
+     - A spare flop with tied inputs. Tied as a whole, its scan input cuts
+       the chain that runs through it; left off the tree, it fails the
+       clock check and the scan check.
+     - medium
+     - Only the spare flop's D is tied. Its clock pin is on ``clk``, so it is
+       a sink of the tree, its scan enable is ``scan_en``, and the stitching
+       takes it like any other flop.
+     - ``make check-scan-final`` (shift through the final netlist);
+       ``make check-clock``; sign-off ``clocks`` and ``structure``
+   * - P3
+     - The early SRAM tap against the SRAM gates. The tree stage rewired
+       each macro's clock pin to a buffer of its own ahead of every gate,
+       which would bypass a gate in the SRAM wrapper, or, tapping ahead of
+       the gate, leave the pin late by the gate's delay and lose the hold
+       margin at the SRAM inputs.
+     - high
+     - The tree stage takes the gate's clock input off the tree, not the
+       macro pin, and feeds it from a tree point chosen for the arrival at
+       the macro pin through the gate.
+     - sign-off ``equiv`` and ``rtl`` (a bypassed gate changes the macro's
+       enable); the tree stage's log of each macro pin's lead; hold buffers
+       at SRAM inputs (run 06)
+   * - P4
+     - Release 1.1's patches folded into ``rtl/`` and ``tb/`` and still
+       applied by make. ``patch`` fails on the second application, and
+       both CI and ``make signoff`` stop.
+     - high
+     - The patches, their design description, their configuration and
+       their make rules are removed with the fold. The ECO stage and the
+       netlist patch script stay for the next ECO, and the saturation faults
+       now patch ``rtl/`` in the main configuration.
+     - CI at the fold; sign-off ``lock`` and ``faults``
+   * - P5
+     - The newly timed ``scan_en``. Shift mode now times ``scan_en`` into
+       every scan enable and clock-gate test enable, and the flow's repair
+       reads only the functional constraints, which hold ``scan_en`` low,
+       so its hold paths at FF reach sign-off unrepaired.
+     - high
+     - Shift mode's hold is repaired in a session of its own with the
+       shift constraints after the tree and after the routed ECO.
+     - sign-off ``slack`` in shift mode at SS and FF; the tree and ECO
+       stages' shift logs (run 06)

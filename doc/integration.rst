@@ -7,6 +7,46 @@ SRAM macros inside. The channel estimator abuts its west edge and the UCI
 multiplexer its east edge. We give here what the modem top needs beyond the
 port list in the interface document.
 
+Release 2.0
+-----------
+
+Release 2.0 has release 1.1's function, ports, pins, outline, latency and
+port budgets, and its abstract equals release 1.1's. What the top sees
+differently is the clock insertion, which the block's 48 clock gates
+raise, the power, and ``scan_en``, which the shift models now time (Port
+budgets). These figures moved (run 06); the rest are as below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Source
+   * - clock insertion at the registers, SS (min, mean, max)
+     - 313.2, 338.5, 357.9 ps
+     - run 06, clock check
+   * - clock insertion at the registers, TT (min, mean, max)
+     - 226.7, 244.1, 258.7 ps
+     - run 06, clock check
+   * - clock insertion at the registers, FF (min, mean, max)
+     - 178.5, 193.0, 205.0 ps
+     - run 06, clock check
+   * - power at TT, ``workload`` run
+     - 33.19 mW (19.10 of it the SRAMs)
+     - run 06, sign-off
+   * - worst static IR drop
+     - 0.48%
+     - run 06, sign-off
+   * - scan chains 0 and 1
+     - 1,735 flops each, output inverted
+     - run 06, scan check
+   * - scan chains 2 to 7
+     - 1,734 flops each, output in phase with the input
+     - run 06, scan check
+
+The chains hold 45 spare flops besides the design's 13,829, so a scan
+pattern set must be generated for this netlist.
+
 Release 1.1
 -----------
 
@@ -95,9 +135,11 @@ must allow for.
 Each model is written in a session with one corner loaded, from a copy of
 the mode's constraints without ``set_driving_cell``, so that the top's own
 driver is not counted twice. The functional models are timed with
-``scan_en`` held low, so ``scan_en`` has no arcs in them. The shift models
-drop the case analysis on ``scan_en``: it gets setup and hold arcs of its
-own, and every other port gets the worse of its scan and functional arcs.
+``scan_en`` held low, so ``scan_en`` has no arcs in them. In the shift
+mode ``scan_en`` is timed like any other input, so the shift models give it
+setup and hold arcs of its own, and every other port gets the worse of its
+scan and functional arcs. The block's shift constraints and its shift
+models agree, since both come from the same file unchanged.
 ``s_axis_tuser[9]`` is reserved and its port buffer drives nothing, so it
 has arcs in no model.
 
@@ -423,7 +465,7 @@ registers together with its own registers sees the same budgets.
    * - ``scan_en``
      - in
      - held low
-     - from the shift models
+     - 3,000 (30% of the shift period)
 
 The minimum delays are 0 in both modes, so an input must stay stable until
 the edge reaches the block's registers, and an output does not change
@@ -431,6 +473,14 @@ before it. Every output comes straight from a register and every input goes
 into a register through little logic. No combinational path crosses the
 block. The block's constraints assume a BUFx4 (LVT) driver and a 4 fF load
 on every port.
+
+The top must drive ``scan_en`` from its test controller as a signal
+launched by the shift clock: it must be low and static in functional
+operation and in capture cycles, and in shift mode it may change from 0 ps
+to 3,000 ps after the clock edge at the block's port. Inside the block it
+drives every scan flop's scan enable and every clock gate's test enable
+through a buffer tree, whose setup, hold, slew and load the block's own
+sign-off times at SS and FF in the shift mode.
 
 Reset
 -----

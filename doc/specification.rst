@@ -774,13 +774,103 @@ can cause this wait, and only it moves the schedule.
 Clocks, gating and reset
 ------------------------
 
-``clk`` is the only clock. Each lane, the solver and the reciprocal have a
-clock gate (``csi_clock_gate`` around the kit's ICGx2 cell), whose enable is
+``clk`` is the only clock. Every clock gate is ``csi_clock_gate`` around
+the kit's ICGx2 cell, fed from the free-running clock, so no gate stands
+behind another. The gates' test enable is ``scan_en``. An ICG samples its
+enable while the clock is low, so a gate passes the edge that ends the cycle
+in which its enable is high, and a group's gate enable is the group's own
+load enable of that cycle. Reset forces every gate of a unit with reset
+flops on, so the synchronous reset reaches every gated flop.
+
+Each lane, the solver and the reciprocal have a unit gate, whose enable is
 a register set one cycle before the unit's first active cycle and cleared
 after its pipeline has drained. The reciprocal's gate is enabled while either
-the solver or the SINR unit is active. The gates' test enable is
-``scan_en``. Reset forces every gate on, so the synchronous reset reaches
-every gated flop.
+the solver or the SINR unit is active.
+
+Release 2.0 adds gates where the power of release 1.1 went (run records,
+power table of run 05). The SRAM macros draw their clock pin's energy on
+every edge, whether ``ce_in`` is high or not, about 2.6 mW each, and most
+of the other register power was spent on flops that held their value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 14 36
+
+   * - Gate
+     - Unit
+     - Flops
+     - Enable
+   * - ``u_gate_macro`` in each ``csi_sram`` (8)
+     - SRAM wrapper
+     - the macro's clock pin
+     - ``request``
+   * - ``u_gate_read`` in each ``csi_sram`` (8)
+     - SRAM wrapper
+     - 64 to 256 (``read_data``)
+     - ``read_pending`` (a register)
+   * - ``u_gate_vector``, each lane
+     - lane
+     - 960
+     - lane running and a vector entry written
+   * - ``u_gate_factor``, each lane
+     - lane
+     - 285
+     - lane running and ``ld_load``
+   * - ``u_gate_rn``, each lane
+     - lane
+     - 397
+     - lane running and a raw diagonal or Rn result written
+   * - ``u_gate_gram``, each lane
+     - lane
+     - 132
+     - lane running and a Gram result written
+   * - ``u_gate_schedule``, ``u_gate_result``
+     - sequencer
+     - 34, 14
+     - occasion parameters read; a result event
+   * - ``u_gate_descriptor``, ``u_gate_store``
+     - sequencer fetch
+     - 144, 640
+     - descriptor words read; ``expand_done``
+   * - ``u_gate_scale``, ``u_gate_level``, ``u_gate_output``
+     - expansion
+     - 65, 128, 160
+     - each stage's valid
+   * - ``u_gate_unit``
+     - SINR unit
+     - about 951
+     - reset, or any result, issue or slot in flight
+   * - ``u_gate_unit``, ``u_gate_rank1``, ``u_gate_rank2``
+     - search
+     - 334, 161, 305
+     - reset, or a code, item end, finish or hand-off; a candidate done
+       for rank 1 or rank 2
+   * - ``u_gate_unit``, ``u_gate_block``
+     - report
+     - 76, 471
+     - reset, or a header or block in flight; ``block_take``
+   * - ``u_gate_unit``, ``u_gate_buffer``
+     - ingest
+     - 63, 268
+     - reset, or a beat, an occasion end, a buffered word or an error;
+       ``buffer_push``
+
+The port stages stay on the free clock: ``s_axis_tready`` and the ingest's
+skid and beat registers, and the report's output and skid registers, take a
+transfer in any cycle and fall at the first edge of reset. The unit gates
+of the SINR unit, the search, the report and the ingest decode their enable
+in the same cycle from the unit's own registers, and the SRAM gates take
+the request from the request logic, so their paths into the gate are timed
+against a gate clock about 125 ps early.
+
+``scan_en`` drives the scan enable of every flop and the test enable of
+every gate through a buffer tree. The functional mode holds it at 0. The
+shift mode times it from its port with an input delay of up to 3,000 ps
+(30% of the 10 ns shift period) and a minimum of 0, so its tree is checked
+for setup, hold, slew and load at SS and FF. The flow repairs shift mode's
+hold in a session of its own after the tree and after the routed ECO,
+because the timer holds one mode at a time. The integration notes give what
+the top must drive on ``scan_en``.
 
 ``rst_n`` is synchronous and active low. It is registered once, and the
 registered reset drives every control flop. Datapath pipeline registers
@@ -916,18 +1006,64 @@ M9 mesh of 1.6 um straps every 21.6 um, with the block's supply pins on M9.
 M6 and M8 both run east to west, so M7 carries 0.544 um straps every 21.6
 um that join them. Signals use M2 to M7 and never M8 or M9.
 
+Spare cells
+-----------
+
+For later metal-only fixes the block carries 45 groups of spare cells on a
+grid of about 25 um over the standard-cell area, 495 cells in all (0.72%).
+A grid point over a macro, its halo, a pin-face channel or a port strip is
+moved to the nearest free gap within 6 um, or left out. Each group lies in
+one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Connections
+   * - two TIELOx1
+     - drive every logic input of the group and the flop's D
+   * - two INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1
+     - inputs tied low, outputs open
+   * - SDFHx1
+     - clock on ``clk``, scan enable on ``scan_en``, scan input and output
+       in a chain, D tied low
+
+The cells are named ``spare_<column>_<row>_<cell>`` and placed and fixed
+after the scan swap, before global placement. The tie nets and the logic
+spares are marked dont_touch, so that placement repair leaves one tie per
+group rather than one per pin. The spare flops are sinks of the tree and
+are stitched and ordered like every other flop. None of them is hidden
+from a check, and in run 06 each check took them as follows:
+
+- scan: the chains hold 13,874 flops (13,829 of the design and 45 spare),
+  and the shift check of the final netlist passes through them;
+- structure: no constant output, unread input or undriven net is reported
+  for them (the open outputs drive no net, and each tie drives the group's
+  inputs);
+- equivalence and the RTL comparison: they pass with the spare flops in the
+  final netlist, since a flop that holds 0 and drives only a scan input
+  reaches no compared output with ``scan_en`` at 0;
+- utilization and placement: they count in the placed cells and the cell
+  area like any cell.
+
 Clock tree
 ----------
 
 The tree is built from ``clk`` in LVT buffers (BUFx16f at the root, BUFx8 to
 BUFx16f below), with its wires estimated on M5, at most 60 ps of slew on
 register clock pins at SS and 30 ps of skew as the builder's target. The
-five clock gates (three lanes, the solver and the reciprocal) hang on the
-same tree, so gated and free branches are balanced together.
+48 clock gates hang on the same tree, so gated and free branches are
+balanced together. Their delay raised the insertion at SS from 222 ps in
+release 1.1 to 317 ps in run 06, with 41 ps of skew.
 
-The SRAM clock pins are taken off the tree before it is built and then hung
-on the register tree about 40 ps ahead of the mean register arrival (238
-ps at SS, so a target of 198 ps). The hold requirement of 50 ps at every
+The SRAM clock gates' clock inputs are taken off the tree before it is
+built and then hung on the register tree at the point that brings the macro
+pin, through the gate, nearest to 40 ps ahead of the mean register arrival
+(242.5 ps at SS in run 06, so a target of 202.5 ps). The tree stage's
+estimate then read the pins as between 0.5 ps late and 31.8 ps early, but
+on the routed layout of run 06 they lead the registers by 110 to 138 ps at
+SS, because the gated register branches grew by some 96 ps after the tree
+stage and the pins, fed from the root, did not. The hold requirement of 50 ps at every
 SRAM input is then met by the early clock, with no hold buffer at an SRAM
 input, against a budget of 4,500. The early clock also launches every read
 40 ps sooner, which the path from the 218 ps read to the capture register

@@ -99,3 +99,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 11,452
      - release_1.1.rst
+   * - 06, release 2.0: clock gates, spare cells, ``scan_en`` timed
+     - sign-off (SIGNOFF PASS, recorded)
+     - +42.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 11,469
+     - r06_power_gating.rst

@@ -1,18 +1,19 @@
 name,figure,value
 crombec_csi,bench_cycles,64906
 crombec_csi,bench_report_latency_cycles,64327
-crombec_csi,cell_area_um2,11413.2
+crombec_csi,cell_area_um2,11468.6
 crombec_csi,core_area_um2,33843.9
 crombec_csi,die_area_um2,35475.5
 crombec_csi,excepted_endpoints,0
-crombec_csi,exceptions,2
-crombec_csi,hold_slack_ns,0.010433
+crombec_csi,exceptions,1
+crombec_csi,hold_slack_ns,0.00896
 crombec_csi,period_ns,1.01725
-crombec_csi,power_mw,64.6876
-crombec_csi,setup_slack_ns,0.042234
-crombec_csi,synth_cells,67642
-crombec_csi,timed_endpoints,57164
-crombec_csi,wire_length_um,594088
+crombec_csi,power_mw,33.1879
+crombec_csi,sequential_clock_power_mw,8.89205
+crombec_csi,setup_slack_ns,0.042155
+crombec_csi,synth_cells,67859
+crombec_csi,timed_endpoints,71302
+crombec_csi,wire_length_um,637125
 crombec_csi-1.1,bench_cycles,64906
 crombec_csi-1.1,bench_report_latency_cycles,64327
 crombec_csi-1.1,cell_area_um2,11452.1

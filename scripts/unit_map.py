@@ -38,6 +38,8 @@ ADDED_KINDS = (
 MACRO = (40, 40, 40)
 START = (215, 215, 215)     # cells of the start layout, where added cells are shown
 NEW = (220, 0, 0)
+GATE = (220, 0, 0)
+SPARE = (0, 90, 220)
 BACKGROUND = (255, 255, 255)
 SKIPPED_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
 
@@ -47,6 +49,7 @@ GLYPHS = {
     "c": ("000", "011", "100", "100", "011"), "d": ("001", "011", "101", "101", "011"),
     "e": ("010", "101", "111", "100", "011"), "g": ("011", "101", "011", "001", "110"),
     "h": ("100", "110", "101", "101", "101"), "i": ("010", "000", "010", "010", "010"),
+    "k": ("100", "101", "110", "101", "101"),
     "l": ("010", "010", "010", "010", "010"), "m": ("000", "110", "111", "101", "101"),
     "n": ("000", "110", "101", "101", "101"), "o": ("000", "010", "101", "101", "010"),
     "p": ("000", "110", "101", "110", "100"), "q": ("000", "011", "101", "011", "001"),
@@ -181,6 +184,7 @@ def main():
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--table", action="store_true", help="also print cells and area by unit and by kind of added cell")
     parser.add_argument("--start", help="DEF of an earlier layout: draw only the cells added since, by unit and kind")
+    parser.add_argument("--mark", action="store_true", help="draw the clock gates and the spare cells over the others")
     arguments = parser.parse_args()
 
     patterns = [(unit, re.compile(pattern), colour) for unit, pattern, colour in UNITS]
@@ -204,6 +208,7 @@ def main():
         return 1
     figures = {}
     sizes_by_kind = {}
+    marks = []
     for name, master, x, y, orient in cells:
         kind = types.get(master, "")
         if kind not in ("CORE_SPACER",) and not kind.startswith("BLOCK"):
@@ -225,6 +230,12 @@ def main():
             colour = colours[unit]
         left, right = int(x * scale), max(int((x + cell_width) * scale), int(x * scale) + 1)
         bottom, top = int(y * scale), max(int((y + cell_height) * scale), int(y * scale) + 1)
+        if arguments.mark and unit:
+            marked = GATE if master.startswith("ICG") else SPARE if name.startswith("spare_") else None
+            if marked is None:
+                colour = START
+            else:
+                marks.append((marked, left, right, bottom, top))
         if start_names is not None and unit:
             if name in start_names:
                 colour = START
@@ -243,10 +254,15 @@ def main():
             entry["x"].append(x + cell_width / 2)
             entry["y"].append(y + cell_height / 2)
 
+    for colour, left, right, bottom, top in marks:
+        image[height - top - 2:height - bottom + 2, left - 2:right + 2] = colour
+
     # LEGEND
     legend = [(unit, colours[unit]) for unit, *_ in UNITS] + [ADDED]
     if start_names is not None:
         legend = [("start", START), ("added", NEW)]
+    if arguments.mark:
+        legend = [("cells", START), ("clock gates", GATE), ("spare cells", SPARE)]
     for row, (unit, colour) in enumerate(legend):
         top = 10 + row * 24
         image[top:top + 15, width + 10:width + 25] = colour

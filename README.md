@@ -1,27 +1,23 @@
 # Crombec-CSI
 
-**Release 1.1 is commit 1c3ae12, and it is signed off.** It adds a
-saturation flag to the report, built as an ECO on release 1.0's routed
-database. A clean `make signoff` of that commit, under the sign-off
-command's release bars, rebuilt release 1.0 from the RTL to GDS, applied the
-ECO and gave SIGNOFF PASS for both releases in 54 minutes, and the
-project's checks passed on both layouts (`runs/release_1.1.rst`).
+**Release 2.0 (candidate) is the layout of run 06**, a power recovery
+respin of release 1.1: the same function at 33.2 mW in place of 64.7 mW,
+with 45 groups of spare cells for later metal-only fixes and `scan_en`
+timed in the block's own sign-off. Its whole sign-off run gave SIGNOFF
+PASS and recorded its figures, and the project's checks passed
+(`runs/r06_power_gating.rst`). Its clean rebuild under the release bars is
+not yet recorded.
 
-**Release 1.0 is commit 032ec22** (`runs/release_1.0.rst`).
-
-**Work toward release 2.0, a power recovery respin, is under way.** Release
-1.1's RTL and testbench changes are now folded into `rtl/` and `tb/`, so
-`make` builds release 1.1's function from the RTL through a fresh synthesis
-and layout; that layout is not yet signed off, and the figures below are
-still those of the releases' own runs.
-
-Each release rebuilds from its own commit: `git checkout 1c3ae12` (or
-`032ec22`), then `make signoff SIGNOFF_FLAGS=--release` in a clean checkout.
-At 1c3ae12 that rebuilds release 1.0 and then applies release 1.1's ECO.
-The sign-off's lock check compares the checkout with the locked files of
-today, which since release 1.1 include release 1.1's testbench: at those
-commits it therefore fails on `tb/`, which the releases kept unpatched, and
-every other check is as recorded.
+**Release 1.1 is commit 1c3ae12** (`runs/release_1.1.rst`), the saturation
+flag as an ECO on release 1.0's routed database. **Release 1.0 is commit
+032ec22** (`runs/release_1.0.rst`). Each rebuilds from its own commit:
+`git checkout 1c3ae12` (or `032ec22`), then
+`make signoff SIGNOFF_FLAGS=--release` in a clean checkout; at 1c3ae12 that
+rebuilds release 1.0 and then applies release 1.1's ECO. The sign-off's
+lock check compares the checkout with the locked files of today, which
+since release 1.1 include release 1.1's testbench, so at those commits it
+fails on `tb/`, which the releases kept unpatched, and every other check is
+as recorded.
 
 Crombec-CSI is the multi-user CSI hypothesis engine of the handset modem: for
 each CSI-RS occasion it projects the channel of 32 ports onto eight DFT
@@ -33,44 +29,51 @@ multiply-accumulate lanes and eight SRAM macros.
 
 ![Routed block](runs/crombec_csi_routed.png)
 
-## What release 1.1 changes
+## What release 2.0 changes
 
-Bit 22 of each block header beat is set when an entry of L or L^-1 of that
-hypothesis saturated in any subband, so that a scheduler does not rank the
-hypothesis on codes that are then wrong (specification, Phase C; interface,
-Report). Release 1.0 sends zero there. Codes, metrics, every other bit,
-timing, latency, pins and outline are unchanged (integration notes, Release
-1.1). The RTL and testbench changes were the patches `eco/rtl.patch` and
-`eco/tb.patch` of commit 1c3ae12, now folded into `rtl/` and `tb/`, and
-the layout change is a scripted stage that adds 370
-cells into free sites of release 1.0's final database, moves and removes
-none, and routes 711 nets again (`runs/r05_saturation_eco.rst`).
+Release 2.0 keeps release 1.1's function, ports, pins, outline, latency and
+port budgets. Release 1.1's RTL and testbench patches are folded into
+`rtl/` and `tb/`, and the block is synthesized and laid out afresh:
+
+- Clock gates where the power went (`runs/power/`, made by
+  `scripts/power_table.py`): a gate in front of each SRAM macro, opened by
+  its request, and of each read capture; gates for register groups that
+  hold values for many cycles; unit gates for the SINR unit, the search,
+  the report and the ingest (specification, Clocks, gating and reset). 48
+  gates in all, against 5.
+- 45 groups of spare cells on a 25 um grid, each with inverters, NAND2,
+  NOR2, AOI22, OAI22, XOR2, a buffer and a scan flop in the chains
+  (specification, Spare cells).
+- `scan_en` is timed in the shift mode, and the flow repairs that mode's
+  hold (integration notes, Port budgets).
 
 ## Targets and results
 
-Release 1.1's figures come from run 05 (sign-off of the ECO at commit
-1c3ae12), release 1.0's from run 04.
+Release 2.0's figures come from run 06 (its whole sign-off run), release
+1.1's from run 05.
 
-| Target | Required | Release 1.1, run 05 | Release 1.0, run 04 |
+| Target | Required | Release 2.0, run 06 | Release 1.1, run 05 |
 |---|---|---|---|
 | Clock | 983.04 MHz (1017.25 ps) | met | met |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +25.5 ps (func), +6.62 ns (shift) | +42.2 ps (func), +6.64 ns (shift) |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +29.4 ps at SS, +10.4 ps at FF | +29.4 ps at SS, +10.4 ps at FF |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +42.2 ps (func), +5.49 ns (shift) | +25.5 ps (func), +6.62 ns (shift) |
+| Hold at SS and FF, 8 ps uncertainty, both modes | WNS >= 0 | +29.0 ps at SS, +9.0 ps at FF | +29.4 ps at SS, +10.4 ps at FF |
+| Power, `workload` run at TT (release 2.0's target) | <= 40 mW | 33.19 mW | 64.70 mW |
+| Sequential plus clock-tree power (release 2.0's target) | <= 16 mW | 8.89 mW | 22.57 mW |
 | Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) | 64,327 |
-| SLVT share of cells | <= 35% | 8.5% of 73,578 | 8.4% of 73,207 |
-| Static IR drop per rail | <= 2% | 1.19% (8.3 mV) | 1.19% (8.3 mV) |
-| Outline | at most 35,476 um2, 1.4:1 | 222.70 x 159.30 um, 35,475 um2 (1.398:1) | the same |
-| Starting utilization | 54% | 56.5% routed | 56.4% routed |
+| SLVT share of cells | <= 35% | 8.8% of 73,964 | 8.5% of 73,578 |
+| Static IR drop per rail | <= 2% | 0.48% | 1.19% (8.3 mV) |
+| Outline and pins | release 1.1's | 222.70 x 159.30 um, abstract equal to release 1.1's | 35,475 um2 (1.398:1) |
+| Starting utilization | 54% | 56.5% routed | 56.5% routed |
 | Lane accumulator paths | single-cycle, no exception | no multicycle, false path or delay bound | the same |
 | Signal layers | M1 to M7 | M2 to M7 used, power on M1, M2 and M5 to M9 | the same |
-| Scan | full scan, 8 chains | 13,829 flops, 8 chains of 1,728 to 1,729 | 13,819 flops, 1,727 to 1,728 |
-| ECO (release 1.1's own targets) | pins, outline and placement of release 1.0 kept; at most 400 cells added | kept; 370 added, 0 moved or removed | n/a |
-| Planned size | derived by unit (specification, Size) | 77,984 placed cells, 73,577 without taps | 77,614, 73,207 |
+| Scan | full scan, 8 chains | 13,874 flops (45 spare), 8 chains of 1,734 to 1,735 | 13,829 flops, 1,728 to 1,729 |
+| Planned size | derived by unit (specification, Size) | 73,964 placed cells | 73,577 |
 
-Other figures of run 05: power 64.70 mW in the `workload` run at TT (64.69
-in run 04; 36.9 mW of it the SRAMs, an estimate), clock insertion 221 to
-260 ps at SS with 39 ps of skew, 598 mm of wire (594), no router or DRC
-violation beyond the stock markers.
+Other figures of run 06: the SRAMs draw 19.1 mW (14.5 of it the
+specification's fixed per-macro figures, an estimate), clock insertion 317
+ps at SS with 41 ps of skew (222 and 33 in release 1.1), 637 mm of wire
+(598), 1,183 hold buffers, no router or DRC violation beyond the stock
+markers.
 
 The block is implemented flat, with no hardened partition, so flat timing
 across a hierarchy does not apply: the sign-off run times the whole netlist.
@@ -101,6 +104,14 @@ Closed:
   at SS, TT and FF.
 - RTL freeze at commit 417d9c9. From here an RTL change needs a reason
   from a report, a review finding or a failing test.
+- Release 2.0's power recovery in run 06: 33.19 mW against the target of
+  40, sequential plus clock-tree power 8.89 mW against 16, with the power
+  tables of release 1.1 and run 06 in `runs/power/`. Three planted faults
+  of the gates (an SRAM gate held closed, a register gate opened a cycle
+  late, a unit gate that stays closed) are each caught by the bench.
+- Spare cells in the chains and in every check, and `scan_en` timed and
+  repaired in the shift mode. Review rows P1 to P5 in
+  `doc/design_review.rst`.
 - Release 1.1, the saturation flag, as an ECO on release 1.0's routed
   database: a model with a release switch and both sets of expected
   reports, the directed case `saturation_flag` with each kind of
@@ -111,6 +122,18 @@ Closed:
   release 1.0's (`scripts/compare_abstracts.py`).
 
 Open, and known weaknesses:
+- Release 2.0's clean rebuild under the release bars is not yet done.
+- The SRAM clock pins lead the registers by 110 to 138 ps at SS on the
+  routed layout, against the intended 40 ps: the tree stage aims on its
+  own estimate, in which the gated register branches read some 96 ps short
+  of the routed ones. Setup into the SRAMs is met and no hold buffer was
+  needed at an SRAM input (`runs/r06_power_gating.rst`).
+- The unit gates of the SINR unit, the search, the report and the ingest
+  decode their enables in the same cycle, and the SRAM gates take the
+  request from the request logic, rather than from registers set a cycle
+  ahead. Their setup is met, with less room.
+- Branch coverage (90.2%) and the mutant score (86.7%) are close to their
+  bars of 90% and 85%.
 - Accuracy falls at strong interference: at most one code of error up to
   12 dB interference-to-noise ratio, 4 codes at 22 dB and 45 at 32 dB. L
   and L^-1 saturate at Q12 in 16 bits on ill-conditioned subbands, and `z`,
@@ -164,6 +187,9 @@ folder `build/` may be a link to a cache folder.
 | `make views` | clock tree, routing, ECO, final database, GDS and the hand-off views in `build/backend/final/` (see the integration notes) |
 | `make signoff` | from a clean checkout to GDS, the whole sign-off run and the project checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make unit-map` | the placed cells coloured by unit, and the size table by unit of the final layout |
+| `make gates-picture` | the final layout with the clock gates and the spare cells marked |
+| `make power-table` | the power by unit and kind from the last whole sign-off run (also part of `make signoff`) |
+| `make check-abstract` | the abstract compared with release 1.1's (`signoff/reference/`; also part of `make signoff`) |
 
 ## Layout of the repository
 
