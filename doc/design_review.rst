@@ -215,8 +215,8 @@ tests and runs are those of run 06.
        ``u_ld`` word layout. The reference is release 1.0's synthesized
        netlist with the ECO's netlist patch, and the project's equivalence
        run proves the final netlist against the patched RTL.
-     - sign-off ``equiv`` and ``rtl`` of release 1.1; ``make eco-equiv``;
-       run 05 trial
+     - sign-off ``equiv`` and ``rtl`` of release 1.1; ``make eco-equiv``
+       at commit 1c3ae12; run 05 trial
    * - P1
      - A gated port stage. With the ingest or the report behind a unit gate,
        a beat offered after an idle stretch arrives while the gate is still

@@ -108,3 +108,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 11,469
      - r06_power_gating.rst
+   * - release 2.0, clean rebuild at a9bedd5
+     - sign-off, release bars (SIGNOFF PASS)
+     - +42.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 11,469
+     - release_2.0.rst

@@ -1,12 +1,13 @@
 # Crombec-CSI
 
-**Release 2.0 (candidate) is the layout of run 06**, a power recovery
-respin of release 1.1: the same function at 33.2 mW in place of 64.7 mW,
-with 45 groups of spare cells for later metal-only fixes and `scan_en`
-timed in the block's own sign-off. Its whole sign-off run gave SIGNOFF
-PASS and recorded its figures, and the project's checks passed
-(`runs/r06_power_gating.rst`). Its clean rebuild under the release bars is
-not yet recorded.
+**Release 2.0 is commit a9bedd5, and it is signed off.** It is a power
+recovery respin of release 1.1: the same function at 33.2 mW in place of
+64.7 mW, with 45 groups of spare cells for later metal-only fixes and
+`scan_en` timed in the block's own sign-off. A clean `make signoff` of that
+commit, under the sign-off command's release bars, rebuilt the block from
+the RTL to GDS and gave SIGNOFF PASS in 33 minutes, and the project's checks
+passed on the same layout (`runs/release_2.0.rst`, run 06 in
+`runs/r06_power_gating.rst`).
 
 **Release 1.1 is commit 1c3ae12** (`runs/release_1.1.rst`), the saturation
 flag as an ECO on release 1.0's routed database. **Release 1.0 is commit
@@ -49,7 +50,7 @@ port budgets. Release 1.1's RTL and testbench patches are folded into
 
 ## Targets and results
 
-Release 2.0's figures come from run 06 (its whole sign-off run), release
+Release 2.0's figures come from run 06 (its whole sign-off run, commit a9bedd5), release
 1.1's from run 05.
 
 | Target | Required | Release 2.0, run 06 | Release 1.1, run 05 |
@@ -122,7 +123,6 @@ Closed:
   release 1.0's (`scripts/compare_abstracts.py`).
 
 Open, and known weaknesses:
-- Release 2.0's clean rebuild under the release bars is not yet done.
 - The SRAM clock pins lead the registers by 110 to 138 ps at SS on the
   routed layout, against the intended 40 ps: the tree stage aims on its
   own estimate, in which the gated register branches read some 96 ps short
