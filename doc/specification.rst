@@ -1062,8 +1062,8 @@ pin, through the gate, nearest to 40 ps ahead of the mean register arrival
 (242.5 ps at SS in run 06, so a target of 202.5 ps). The tree stage's
 estimate then read the pins as between 0.5 ps late and 31.8 ps early, but
 on the routed layout of run 06 they lead the registers by 110 to 138 ps at
-SS, because the gated register branches grew by some 96 ps after the tree
-stage and the pins, fed from the root, did not. The hold requirement of 50 ps at every
+SS, since the tree stage's mean register arrival is 96 ps below the routed
+one, for a reason not found. The hold requirement of 50 ps at every
 SRAM input is then met by the early clock, with no hold buffer at an SRAM
 input, against a budget of 4,500. The early clock also launches every read
 40 ps sooner, which the path from the 218 ps read to the capture register

@@ -49,10 +49,10 @@ By the tree stage's own estimate the aim is missed the other way: every
 SRAM is fed from the root net itself, and the buffer, the wire to the
 macro's pin face and the gate (estimated at 85 ps) bring the pins to
 between 0.5 ps late and 31.8 ps early. On the routed layout the clock check
-reads it differently. The registers' insertion grew from the tree stage's
-242.5 ps to a mean of 338.5 ps at SS, and the SRAM pins, fed from the root,
-grew far less, so they lead the mean register arrival by 109.7 to 137.7 ps
-at SS (88 to 111 ps at TT, 77 to 97 ps at FF):
+reads it differently. The mean register insertion is 338.5 ps at SS, 96 ps
+above the 242.5 ps that the tree stage measured for its target, and the
+SRAM pins lead that mean by 109.7 to 137.7 ps at SS (88 to 111 ps at TT, 77
+to 97 ps at FF):
 
 ::
 
@@ -61,10 +61,11 @@ at SS (88 to 111 ps at TT, 77 to 97 ps at FF):
 
 No hold buffer was needed at an SRAM input, and setup into the SRAMs is met
 within the block's worst slack of +42.2 ps, but the pins are far earlier
-than the intended 40 ps. The tree stage judges the lead before repair and
-routing, where the gated branches still read some 96 ps short. Aiming on a
-routed estimate, or a larger gate cell with the tap on a later tree net,
-would be the next step.
+than the intended 40 ps. The tree stage's own latency report, taken later
+in the same stage, already shows registers up to 371 ps, so its measure of
+the mean for the target does not follow the gated branches; why was not
+found. Reading the target from the same report as the check, or a larger
+gate cell with the tap on a later tree net, would be the next step.
 
 Scan enable
 -----------
@@ -171,8 +172,9 @@ Not checked or weak
 -------------------
 
 - The SRAM clock pins lead the registers by 110 to 138 ps at SS on the
-  routed layout, against the intended 40 ps, because the tree stage's
-  estimate of the gated branches reads some 96 ps short of the routed one.
+  routed layout, against the intended 40 ps. The tree stage's mean register
+  arrival, on which it aims, is 96 ps below the routed mean, for a reason
+  not found.
 - Four unit gates (SINR unit, search, report, ingest) decode their enables
   in the same cycle, and the SRAM gates take the request from the request
   logic. Their setup is met in this run, but with less room than a

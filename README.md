@@ -124,9 +124,9 @@ Closed:
 
 Open, and known weaknesses:
 - The SRAM clock pins lead the registers by 110 to 138 ps at SS on the
-  routed layout, against the intended 40 ps: the tree stage aims on its
-  own estimate, in which the gated register branches read some 96 ps short
-  of the routed ones. Setup into the SRAMs is met and no hold buffer was
+  routed layout, against the intended 40 ps: the tree stage aims on a mean
+  register arrival 96 ps below the routed one, for a reason not found.
+  Setup into the SRAMs is met and no hold buffer was
   needed at an SRAM input (`runs/r06_power_gating.rst`).
 - The unit gates of the SINR unit, the search, the report and the ingest
   decode their enables in the same cycle, and the SRAM gates take the
