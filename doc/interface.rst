@@ -121,8 +121,14 @@ A channel beat holds one port on four Rx antennas for one subband: Rx *r*
 has I in ``tdata[32r+15:32r]`` and Q in ``tdata[32r+31:32r+16]``, both
 16-bit two's complement. A configuration beat holds two 64-bit descriptor
 words, the even one in ``tdata[63:0]``. A header holds the 16-bit occasion
-number in ``tdata[15:0]``. ``tlast`` is read on configuration beats only. A
-beat of reserved type is accepted and discarded.
+number in ``tdata[15:0]``. ``tlast`` is read on configuration beats only.
+
+A beat of reserved type is accepted and discarded, whatever its ``tdata``,
+``tlast`` and ``tuser[9:0]``. It is not counted, does not end a
+configuration packet or an occasion, and is not held while an occasion is
+processed, although it waits behind a channel beat or header that is.
+Release 2.1 reports it in bit 37 of the next report header (see Report),
+since such a beat means that the channel estimator is misconfigured.
 
 Occasions
 ---------
@@ -211,13 +217,38 @@ set on the last beat of the packet.
      - configuration error since the previous report
    * - 36
      - no valid configuration
-   * - 63:37
+   * - 37
+     - reserved-type beat since the previous report (release 2.1; zero
+       before)
+   * - 63:38
      - zero
 
-In a header-only report bits 28:16 are zero. Bit 35 reports every packet
-that ended badly before the occasion ended, a packet cut by the header that
-ends the occasion included, and is then cleared. A packet that ends badly
-after the occasion's last beat is reported with the next occasion.
+In a header-only report bits 28:16 are zero.
+
+Bits 35 and 37 follow the order of beats on the input stream. An occasion
+ends at its ending beat, which is its 512th channel beat or the header that
+ends it early, and each flag covers the beats from the previous occasion's
+ending beat (or from reset) up to this one:
+
+* Bit 35 is set when a configuration packet ended badly before the ending
+  beat. A packet cut short by the ending beat itself is included. A packet
+  whose last beat comes after the ending beat, even right after it, is
+  reported with the next occasion.
+* Bit 37 is set when a beat of reserved type was accepted after the
+  previous occasion's ending beat and before this one. A beat that waits in
+  the input behind a held header counts after that header, so it belongs to
+  the occasion that the header opens.
+
+Header-only reports carry both bits. Each packet and beat is reported once,
+and reset clears both flags. The flags of a report that reset cuts off, or
+that never starts, are not carried into a later report.
+
+Releases 1.0 to 2.0 break the rule for bit 35 in one case. For a processed
+occasion they sample the flag again three cycles after its end is decoded
+and clear it there, so a packet that ends badly within those three cycles
+is reported with the earlier occasion and missing from the next report.
+With beats back to back these are the packets whose last beat comes 1 to 3
+beats after the 512th beat. Release 2.1 fixes this.
 
 .. list-table:: Block header beat
    :header-rows: 1
@@ -273,7 +304,8 @@ first rising edge at which ``rst_n`` is sampled low.
   the block then accepts beats as after power-up.
 * Reset returns the block to no open occasion, no configuration packet in
   progress, no pending or valid descriptor bank (so a configuration is needed
-  before the next occasion is processed), active bank 0, and no error flags.
+  before the next occasion is processed), active bank 0, and no error or
+  reserved-beat flags.
   Memory contents are not cleared.
 * ``rst_n`` must be low for at least 8 consecutive rising edges.
 

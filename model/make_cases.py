@@ -17,12 +17,14 @@ from .descriptor import Bank, bank_image, precoder_word
 from .engine import (PORTS, RX, SUBBANDS, beam_transform, covariance, expand, factor, item_gram,
                      subband_factors)
 from .schedule import LANES_RANGE, report_latency
-from .stream import (CONFIG_ERROR, EARLY_HEADER, HEADER_ONLY, NO_CONFIG, ORDER_ERROR, Beat,
-                     PortModel, channel_beat, configuration_beats, header_beat)
+from .stream import (CONFIG_ERROR, EARLY_HEADER, HEADER_ONLY, IDLE, NO_CONFIG, ORDER_ERROR, RELEASES,
+                     RESERVED_SEEN, RESET, Beat, Event, PortModel, channel_beat, configuration_beats,
+                     header_beat, reserved_beat)
 from .tables import dft_weight
 
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
-CASE_FILES = ("stimulus.hex", "expected.hex", "expected_1.1.hex", "info.hex")
+EXPECTED_FILES = {"1.0": "expected.hex", "1.1": "expected_1.1.hex", "2.1": "expected_2.1.hex"}
+CASE_FILES = ("stimulus.hex", *EXPECTED_FILES.values(), "info.hex", "ends.hex", "events.hex")
 
 
 # CONFIGURATIONS
@@ -110,7 +112,7 @@ def check(condition, message):
 
 
 def header_flags(report):
-    return report.words[0] & (0x1F << 32)
+    return report.words[0] & (0x3F << 32)
 
 
 @case
@@ -598,6 +600,213 @@ def saturation_flag(rng):
     return beats
 
 
+# BIT 35 WINDOW AND RESERVED BEATS
+
+WINDOW_OFFSETS = range(1, 7)     # beats after the beat that ends an occasion
+
+
+def reserved(rng, count=1):
+    # Random data, tlast and tuser[9:0], all of which must be ignored
+    return [reserved_beat(rng.getrandbits(128), rng.getrandbits(10), rng.getrandbits(1)) for _ in range(count)]
+
+
+def bad_packet(words):
+    return configuration_beats(words, length=1)
+
+
+def small_bank(rng):
+    return random_bank(rng, 1, 1, 1, 0, sigma2=80000)
+
+
+def occasion_source(rng, words):
+    beams = beams_of(words)
+    return lambda number: occasion_beats(number, path_channel(rng, beams, 3000))
+
+
+def check_plan(name, reports, plan):
+    found = [(report.occasion, header_flags(report)) for report in reports]
+    check(found == plan, f"{name}: reports {[(number, hex(flags)) for number, flags in found]}")
+
+
+def check_offsets(name, reports, distances):
+    """distances holds (report, stimulus index, offset) for beats placed after a report's ending beat."""
+    for n, index, offset in distances:
+        check(index - reports[n].end_index == offset,
+              f"{name}: beat {index} is {index - reports[n].end_index} beats after occasion "
+              f"{reports[n].occasion}, not {offset}")
+
+
+def report_beats(beats, events=()):
+    return sum(len(report.words) for report in PortModel().run(beats, events))
+
+
+@case
+def bit35_window(rng):
+    words = small_bank(rng)
+    occasion = occasion_source(rng, words)
+    beats = configuration_beats(words)
+
+    # A packet that ends just ahead of the 512th beat belongs to that occasion
+    body = occasion(1)
+    beats += body[:-1] + bad_packet(words) + body[-1:]
+    plan = [(1, CONFIG_ERROR)]
+
+    # The packet's tlast at each offset after a clean occasion, with reserved beats in between,
+    # which are never held. Release 2.0 reports offsets 1 to 3 with the earlier occasion.
+    distances = []
+    number = 2
+    for offset in WINDOW_OFFSETS:
+        beats += occasion(number) + reserved(rng, offset - 1) + bad_packet(words)
+        distances.append((len(plan), len(beats) - 1, offset))
+        beats += occasion(number + 1)
+        plan += [(number, 0), (number + 1, CONFIG_ERROR | (RESERVED_SEEN if offset > 1 else 0))]
+        number += 2
+
+    reports = PortModel(release="2.1").run(beats)
+    check_plan("bit35_window", reports, plan)
+    check_offsets("bit35_window", reports, distances)
+    return beats
+
+
+@case
+def reserved_beats(rng):
+    words = small_bank(rng)
+    occasion = occasion_source(rng, words)
+
+    # since reset, before an occasion with no configuration
+    beats = reserved(rng) + occasion(1)
+    plan = [(1, HEADER_ONLY | NO_CONFIG | RESERVED_SEEN)]
+
+    # a packet with no reserved beat between occasions
+    beats += configuration_beats(words) + occasion(2)
+    plan.append((2, 0))
+
+    # before a header, among the beats, and just ahead of the 512th beat
+    beats += reserved(rng, 2) + occasion(3)
+    body = occasion(4)
+    beats += body[:300] + reserved(rng) + body[300:]
+    beats += occasion(5)
+    body = occasion(6)
+    beats += body[:-1] + reserved(rng) + body[-1:]
+    plan += [(3, RESERVED_SEEN), (4, RESERVED_SEEN), (5, 0), (6, RESERVED_SEEN)]
+
+    # At each offset after a clean occasion's 512th beat, behind the first beats of a complete
+    # packet. Two beats fit the empty write buffer, so offsets 1 to 3 are also the cycles after
+    # the 512th beat.
+    distances = []
+    number = 7
+    for offset in WINDOW_OFFSETS:
+        packet = configuration_beats(words)
+        beats += occasion(number) + packet[:offset - 1]
+        distances.append((len(plan), len(beats), offset))
+        beats += reserved(rng) + packet[offset - 1:] + [header_beat(number + 1)]
+        plan += [(number, 0), (number + 1, HEADER_ONLY | EARLY_HEADER | RESERVED_SEEN)]
+        number += 2
+
+    # in the skid buffer behind a header that waits for the report
+    beats += occasion(19) + [header_beat(20)] + reserved(rng) + occasion(20)[1:]
+    plan += [(19, 0), (20, RESERVED_SEEN)]
+
+    # at each offset after an early header
+    number = 21
+    for offset in WINDOW_OFFSETS:
+        packet = configuration_beats(words)
+        first = occasion(number)
+        second = occasion(number + 1)
+        beats += first[:4] + second[:1] + packet[:offset - 1]
+        distances.append((len(plan), len(beats), offset))
+        beats += reserved(rng) + packet[offset - 1:] + second[1:5]
+        plan += [(number, HEADER_ONLY | EARLY_HEADER), (number + 1, HEADER_ONLY | EARLY_HEADER | RESERVED_SEEN)]
+        number += 2
+
+    # order errors, with and without a reserved beat
+    body = occasion(33)
+    body[11], body[12] = body[12], body[11]
+    beats += body[:100] + reserved(rng) + body[100:]
+    body = occasion(34)
+    body[21], body[22] = body[22], body[21]
+    beats += body
+    plan += [(33, HEADER_ONLY | ORDER_ERROR | RESERVED_SEEN), (34, HEADER_ONLY | ORDER_ERROR)]
+
+    # A bad packet beside reserved beats, after a 512th beat and among an occasion's beats. The
+    # packet ends past the window of release 2.0, so that only bit35_window fails there.
+    beats += occasion(35) + reserved(rng, 3) + bad_packet(words)
+    distances.append((len(plan), len(beats) - 1, 4))
+    beats += reserved(rng) + occasion(36)
+    body = occasion(37)
+    beats += body[:400] + reserved(rng) + bad_packet(words) + reserved(rng) + body[400:] + occasion(38)
+    plan += [(35, 0), (36, CONFIG_ERROR | RESERVED_SEEN), (37, CONFIG_ERROR | RESERVED_SEEN), (38, 0)]
+
+    reports = PortModel(release="2.1").run(beats)
+    check_plan("reserved_beats", reports, plan)
+    check_offsets("reserved_beats", reports, distances)
+    return beats
+
+
+@case
+def reserved_stall(rng):
+    words = random_bank(rng, 2, 1, 1, 1, sigma2=80000)
+    occasion = occasion_source(rng, words)
+    beats = configuration_beats(words) + occasion(1)
+
+    # The bench stalls the report after its second beat, and the reserved beats wait for that
+    events = [Event(IDLE, 2, len(beats))]
+    beats += reserved(rng, 4) + occasion(2) + occasion(3)
+
+    reports = PortModel(release="2.1").run(beats, events)
+    check_plan("reserved_stall", reports, [(1, 0), (2, RESERVED_SEEN), (3, 0)])
+    check(len(reports[0].words) > 3, "reserved_stall: the stalled report has no block")
+    return beats, events
+
+
+@case
+def reserved_idle(rng):
+    words = small_bank(rng)
+    occasion = occasion_source(rng, words)
+    body = occasion(1)
+    beats = configuration_beats(words) + body[:257] + reserved(rng) + body[257:]
+
+    # The source stays idle until the report of [1] has left
+    events = [Event(IDLE, report_beats(beats), len(beats))]
+    beats += occasion(2)
+    body = occasion(3)
+    beats += body[:-1] + reserved(rng) + body[-1:]
+
+    reports = PortModel(release="2.1").run(beats, events)
+    check_plan("reserved_idle", reports, [(1, RESERVED_SEEN), (2, 0), (3, RESERVED_SEEN)])
+    return beats, events
+
+
+@case
+def reserved_reset(rng):
+    words = small_bank(rng)
+    occasion = occasion_source(rng, words)
+
+    # reset in an occasion with a reserved beat among its beats
+    body = occasion(1)
+    beats = configuration_beats(words) + body[:200] + reserved(rng) + body[200:300]
+    events = [Event(RESET, 0, len(beats) - 1)]
+    beats += configuration_beats(words) + occasion(2)
+    sent = report_beats(beats, events)
+
+    # Reset during processing, with the next header held and a reserved beat behind it. The
+    # report of [3] never starts.
+    beats += occasion(3) + [header_beat(4)] + reserved(rng)
+    events.append(Event(RESET, sent, len(beats) - 1))
+    beats += configuration_beats(words) + occasion(5)
+
+    reports = PortModel(release="2.1").run(beats, events)
+    check_plan("reserved_reset", reports, [(2, 0), (5, 0)])
+    unreset = PortModel(release="2.1").run(beats, events[:1])
+    check([(report.occasion, report.processed) for report in unreset[1:3]] == [(3, True), (4, False)],
+          "reserved_reset: occasion 3 is not processed without the second reset")
+    for n, event in enumerate(events):
+        model = PortModel(release="2.1")
+        model.run(beats[:event.index + 1], events[:n])
+        check(model.reserved_seen, f"reserved_reset: no reserved beat is pending at the reset after {event.index}")
+    return beats, events
+
+
 @case
 def stall(rng):
     words = random_bank(rng, 4, 2, 2, 2, sigma2=80000)
@@ -614,35 +823,66 @@ def expected_line(word, last):
     return f"{(last << 64) | word:017x}"
 
 
-def write_case(directory, beats):
-    reports = PortModel().run(beats)
-    flagged = PortModel(release="1.1").run(beats)
-    expected = []
-    expected_flagged = []
-    info = [len(beats), 0, 0]
+def event_line(event):
+    return f"{event.kind:01x}{event.count:07x}{event.index:08x}"
+
+
+# Flags that each release adds to release 1.0's reports, in the header and in the other words
+RELEASE_FLAGS = {"1.1": (0, 1 << 22), "2.1": (1 << 37, 1 << 22)}
+
+
+def check_releases(name, reports):
+    for release, (header_flag, word_flag) in RELEASE_FLAGS.items():
+        check(len(reports[release]) == len(reports["1.0"]), f"{name}: release {release} sends other reports")
+        for old, new in zip(reports["1.0"], reports[release]):
+            flags = [header_flag] + [word_flag] * (len(old.words) - 1)
+            check(len(new.words) == len(old.words)
+                  and all(b in (a, a | flag) for a, b, flag in zip(old.words, new.words, flags)),
+                  f"{name}: release {release} differs beyond its flags in the report of {old.occasion}")
+
+
+def check_events(name, beats, events, reports):
+    indices = [event.index for event in events]
+    check(indices == sorted(indices) and all(0 <= index < len(beats) for index in indices),
+          f"{name}: events out of order or range")
+    for event in events:
+        if event.kind == IDLE:
+            ready = sum(len(r.words) for r in reports if r.end_index < event.index)
+            check(event.count <= ready, f"{name}: the idle before beat {event.index} waits for {event.count} "
+                  f"report beats, and only {ready} can have left")
+
+
+def write_case(directory, beats, events=()):
+    reports = {release: PortModel(release=release).run(beats, events) for release in RELEASES}
+    check_releases(directory.name, reports)
+    check_events(directory.name, beats, events, reports["1.0"])
+
+    expected = {release: [] for release in RELEASES}
+    for release in RELEASES:
+        for report in reports[release]:
+            expected[release] += [expected_line(word, last) for word, last in report.beats]
+
+    info = [len(beats), len(expected["1.0"]), 0]
     processed = []
-    for report, flagged_report in zip(reports, flagged, strict=True):
-        check(len(flagged_report.words) == len(report.words)
-              and all(b in (a, a | 1 << 22) for a, b in zip(report.words, flagged_report.words)),
-              f"{directory.name}: the releases differ beyond bit 22")
-        for word, last in report.beats:
-            expected.append(expected_line(word, last))
-        for word, last in flagged_report.beats:
-            expected_flagged.append(expected_line(word, last))
+    last = -1
+    for report in reports["1.0"]:
+        last += len(report.words)
         if report.processed:
             bank = report.bank
             shape = (bank.hypotheses, bank.co_users, bank.rank1_count, bank.rank2_count)
-            processed += [report.end_index, len(expected) - 1]
+            processed += [report.end_index, last]
             processed += [report_latency(*shape, lanes) for lanes in LANES_RANGE]
-    info[1] = len(expected)
     info[2] = len(processed) // 6
     info += processed
 
     directory.mkdir(parents=True, exist_ok=True)
     (directory / "stimulus.hex").write_text("".join(stimulus_line(b) + "\n" for b in beats))
-    (directory / "expected.hex").write_text("".join(line + "\n" for line in expected))
-    (directory / "expected_1.1.hex").write_text("".join(line + "\n" for line in expected_flagged))
+    for release, file in EXPECTED_FILES.items():
+        (directory / file).write_text("".join(line + "\n" for line in expected[release]))
     (directory / "info.hex").write_text("".join(f"{value:08x}\n" for value in info))
+    (directory / "ends.hex").write_text("".join(f"{report.end_index:08x}\n" for report in reports["1.0"]))
+    if events:
+        (directory / "events.hex").write_text("".join(event_line(event) + "\n" for event in events))
 
 
 def seed_of(name):
@@ -651,7 +891,9 @@ def seed_of(name):
 
 def generate(out, names):
     for name in names:
-        write_case(out / name, CASES[name](random.Random(seed_of(name))))
+        stimulus = CASES[name](random.Random(seed_of(name)))
+        beats, events = stimulus if isinstance(stimulus, tuple) else (stimulus, ())
+        write_case(out / name, beats, events)
 
 
 def compare(reference, names):
@@ -660,8 +902,10 @@ def compare(reference, names):
         generate(Path(scratch), names)
         for name in names:
             for file in CASE_FILES:
+                written = Path(scratch) / name / file
                 committed = reference / name / file
-                if not committed.exists() or not filecmp.cmp(Path(scratch) / name / file, committed, shallow=False):
+                if written.exists() != committed.exists() or (
+                        written.exists() and not filecmp.cmp(written, committed, shallow=False)):
                     stale.append(f"{name}/{file}")
     return stale
 

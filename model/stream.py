@@ -1,4 +1,5 @@
 from dataclasses import dataclass, field
+from itertools import accumulate
 from typing import NamedTuple
 
 from .arith import signed
@@ -11,7 +12,7 @@ HEADER = 2
 RESERVED = 3
 
 OCCASION_BEATS = SUBBANDS * PORTS
-RELEASES = ("1.0", "1.1")
+RELEASES = ("1.0", "1.1", "2.1")
 
 # HEADER BEAT FLAGS
 HEADER_ONLY = 1 << 32
@@ -19,6 +20,11 @@ ORDER_ERROR = 1 << 33
 EARLY_HEADER = 1 << 34
 CONFIG_ERROR = 1 << 35
 NO_CONFIG = 1 << 36
+RESERVED_SEEN = 1 << 37
+
+# EVENT KINDS
+RESET = 1
+IDLE = 2
 
 
 class Beat(NamedTuple):
@@ -29,6 +35,16 @@ class Beat(NamedTuple):
     @property
     def type(self):
         return (self.tuser >> 10) & 3
+
+
+class Event(NamedTuple):
+    kind: int
+    count: int              # report beats received before the event
+    index: int              # stimulus beat that the event follows (reset) or precedes (idle)
+
+
+def reserved_beat(tdata, tuser=0, tlast=0):
+    return Beat((RESERVED << 10) | (tuser & 0x3FF), tdata, tlast)
 
 
 def channel_beat(subband, port, samples):
@@ -110,7 +126,7 @@ class Occasion:
 
 @dataclass
 class PortModel:
-    release: str = "1.0"    # release 1.0 reports bit 22 of a block header as zero
+    release: str = "1.0"    # block header bit 22 from release 1.1 on, header bit 37 from release 2.1
     banks: list = field(default_factory=lambda: [[0] * BANK_WORDS, [0] * BANK_WORDS])
     port_channel: list = field(default_factory=lambda: [[[(0, 0)] * RX for _ in range(PORTS)]
                                                         for _ in range(SUBBANDS)])
@@ -126,6 +142,7 @@ class PortModel:
         self.valid = False
         self.packet_length = None       # beats of the packet in progress, None outside a packet
         self.config_error = False
+        self.reserved_seen = False
         self.occasion = None
 
     # CONFIGURATION
@@ -154,15 +171,19 @@ class PortModel:
 
     # OCCASIONS
 
-    def _take_config_error(self):
-        flag = CONFIG_ERROR if self.config_error else 0
+    # The beat that ends an occasion takes both flags, so they follow stream order
+    def _take_flags(self):
+        flags = CONFIG_ERROR if self.config_error else 0
+        if self.reserved_seen and self.release == "2.1":
+            flags |= RESERVED_SEEN
         self.config_error = False
-        return flag
+        self.reserved_seen = False
+        return flags
 
     def _header_only(self, occasion, flags, index):
         if not occasion.valid:
             flags |= NO_CONFIG
-        flags |= HEADER_ONLY | self._take_config_error()
+        flags |= HEADER_ONLY | self._take_flags()
         return Report(occasion.number, [header_word(occasion.number, flags)], index)
 
     def _finish(self, index):
@@ -177,7 +198,7 @@ class PortModel:
         channel = [[[self.port_channel[sb][port][rx] for port in range(PORTS)] for rx in range(RX)]
                    for sb in range(SUBBANDS)]
         results = evaluate(bank, channel)
-        words = [header_word(occasion.number, self._take_config_error(), bank)]
+        words = [header_word(occasion.number, self._take_flags(), bank)]
         saturation_flag = self.release != "1.0"
         for result in results:
             for block in result.blocks:
@@ -225,13 +246,33 @@ class PortModel:
             return self._header(beat, index)
         if kind == CHANNEL:
             return self._channel(beat, index)
+        self.reserved_seen = True
         return []
 
-    def run(self, beats):
+    def run(self, beats, events=()):
+        """Reports in the order they are sent. A reset event drops every report after its count."""
+        resets = {}
+        for event in events:
+            if event.kind == RESET:
+                resets.setdefault(event.index, []).append(event.count)
+            elif event.kind != IDLE:
+                raise ValueError(f"unknown event kind {event.kind}")
+
         reports = []
         for index, beat in enumerate(beats):
             reports.extend(self.push(beat, index))
+            for count in resets.get(index, []):
+                reports = reports[:sent_reports(reports, count)]
+                self.reset()
         return reports
+
+
+def sent_reports(reports, count):
+    """How many reports make up the first count report beats, which must end a report."""
+    ends = [0] + list(accumulate(len(report.words) for report in reports))
+    if count not in ends:
+        raise ValueError(f"{count} report beats do not end a report")
+    return ends.index(count)
 
 
 def report_stream(reports):

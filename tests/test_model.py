@@ -17,8 +17,9 @@ from model.accuracy import (BEAMS, COMBINED_ROWS, INR_POINTS_DB, WIDE, Z_AND_RAN
 from model.arith import SEED, accumulate, narrow, recip, rshift_round, sat
 from model.descriptor import Bank, bank_image, precoder_word
 from model.schedule import latency_breakdown, report_latency
-from model.stream import (CONFIG_ERROR, EARLY_HEADER, HEADER_ONLY, NO_CONFIG, ORDER_ERROR,
-                          Beat, PortModel, channel_beat, configuration_beats, header_beat)
+from model.stream import (CONFIG_ERROR, EARLY_HEADER, HEADER_ONLY, IDLE, NO_CONFIG, ORDER_ERROR, RELEASES,
+                          RESERVED_SEEN, RESET, Beat, Event, PortModel, channel_beat, configuration_beats,
+                          header_beat, reserved_beat)
 from model.tables import E, LOG, LOG2_STEP, N1, N2, QW, dft_weight
 
 RECIP_WORST_LSB = 1.13
@@ -69,7 +70,7 @@ def isotropic_channel(gain):
 
 
 def header_flags(report):
-    return report.words[0] & (0x1F << 32)
+    return report.words[0] & (0x3F << 32)
 
 
 # OPERATIONS
@@ -727,6 +728,120 @@ def test_lanes_of_the_flagged_subbands():
     assert [make_cases.lane_of(sb, 4) for sb in (0, 5, 6, 7, 8, 15)] == [0, 1, 2, 3, 0, 3]
 
 
+# RESERVED BEATS AND EVENTS
+
+def reserved(count=1):
+    return [reserved_beat(0x5A5A << (16 * n), tuser=n, tlast=n & 1) for n in range(count)]
+
+
+def reserved_flags(reports):
+    return [bool(report.words[0] & RESERVED_SEEN) for report in reports]
+
+
+def test_reserved_flag_follows_stream_order(setup):
+    words, _, channel = setup
+    third = occasion(3, channel)
+    beats = reserved() + configuration_beats(words) + occasion(1, channel) + occasion(2, channel)
+    beats += third[:100] + reserved() + third[100:] + reserved(2) + occasion(4, channel)
+    fifth = occasion(5, channel)
+    beats += fifth[:-1] + reserved() + fifth[-1:] + occasion(6, channel)
+    reports = PortModel(release="2.1").run(beats)
+    assert [report.occasion for report in reports] == [1, 2, 3, 4, 5, 6]
+    assert all(report.processed for report in reports)
+    assert reserved_flags(reports) == [True, False, True, True, True, False]
+
+    # Earlier releases send the same reports with bit 37 clear
+    for release in ("1.0", "1.1"):
+        old = PortModel(release=release).run(beats)
+        assert [report.words for report in old] == [[report.words[0] & ~RESERVED_SEEN] + report.words[1:]
+                                                     for report in reports]
+
+
+def test_reserved_flag_in_header_only_reports(setup):
+    words, _, channel = setup
+    swapped = occasion(2, channel)
+    swapped[5], swapped[6] = swapped[6], swapped[5]
+    beats = reserved() + occasion(1, channel) + configuration_beats(words)
+    beats += swapped[:50] + reserved() + swapped[50:]
+    beats += occasion(3, channel)[:20] + reserved() + [header_beat(4)] + reserved(3) + [header_beat(5)]
+    beats += occasion(6, channel)
+    reports = PortModel(release="2.1").run(beats)
+    assert [(report.occasion, header_flags(report)) for report in reports] == [
+        (1, HEADER_ONLY | NO_CONFIG | RESERVED_SEEN),
+        (2, HEADER_ONLY | ORDER_ERROR | RESERVED_SEEN),
+        (3, HEADER_ONLY | EARLY_HEADER | RESERVED_SEEN),
+        (4, HEADER_ONLY | EARLY_HEADER | RESERVED_SEEN),
+        (5, HEADER_ONLY | EARLY_HEADER),
+        (6, 0),
+    ]
+
+
+def test_configuration_beats_leave_the_reserved_flag_clear(setup):
+    words, other, channel = setup
+    beats = configuration_beats(words) + occasion(1, channel) + configuration_beats(other)
+    beats += configuration_beats(words, length=5) + configuration_beats(other) + occasion(2, channel)
+    reports = PortModel(release="2.1").run(beats)
+    assert [header_flags(report) for report in reports] == [0, CONFIG_ERROR]
+
+
+def test_config_error_follows_stream_order_in_every_release(setup):
+    words, _, channel = setup
+    first = occasion(1, channel)
+    bad = configuration_beats(words, length=1)
+    beats = configuration_beats(words) + first[:-1] + bad + first[-1:]
+    beats += bad + occasion(2, channel) + occasion(3, channel)
+    for release in RELEASES:
+        reports = PortModel(release=release).run(beats)
+        assert [header_flags(report) & CONFIG_ERROR for report in reports] == [CONFIG_ERROR, CONFIG_ERROR, 0]
+
+
+def test_reset_event_drops_flags_and_unsent_reports(setup):
+    words, _, channel = setup
+    beats = configuration_beats(words) + occasion(1, channel)[:100] + reserved()
+    beats += configuration_beats(words, length=3)
+    events = [Event(RESET, 0, len(beats) - 1)]
+    first_after_reset = len(beats)
+    beats += configuration_beats(words) + occasion(2, channel)
+    alone = PortModel(release="2.1").run(beats[first_after_reset:])
+    beats += occasion(3, channel) + [header_beat(4)] + reserved()
+    events.append(Event(RESET, len(alone[0].words), len(beats) - 1))
+    beats += occasion(5, channel)
+
+    reports = PortModel(release="2.1").run(beats, events)
+    assert [report.occasion for report in reports] == [2, 5]
+    assert reports[0].words == alone[0].words
+    assert header_flags(reports[0]) == 0
+    assert reports[1].words == [5 | HEADER_ONLY | NO_CONFIG]
+
+    # Without the resets both flags reach a report
+    unreset = PortModel(release="2.1").run(beats)
+    assert header_flags(unreset[0]) == HEADER_ONLY | EARLY_HEADER | CONFIG_ERROR | RESERVED_SEEN
+
+
+def test_reset_event_count_must_end_a_report(setup):
+    words, _, channel = setup
+    beats = configuration_beats(words) + occasion(1, channel) + reserved()
+    report_length = len(PortModel().run(beats)[0].words)
+    for count in (0, report_length):
+        assert len(PortModel().run(beats, [Event(RESET, count, len(beats) - 1)])) == int(count > 0)
+    for count in (1, report_length - 1, report_length + 1):
+        with pytest.raises(ValueError):
+            PortModel().run(beats, [Event(RESET, count, len(beats) - 1)])
+
+
+def test_idle_event_changes_no_report(setup):
+    words, _, channel = setup
+    third = occasion(3, channel)
+    beats = configuration_beats(words) + occasion(1, channel) + reserved() + occasion(2, channel)
+    beats += third[:-1] + reserved() + third[-1:]
+    plain = PortModel(release="2.1").run(beats)
+    idle = PortModel(release="2.1").run(beats, [Event(IDLE, len(plain[0].words), 545)])
+    assert [report.words for report in idle] == [report.words for report in plain]
+    assert reserved_flags(idle) == [False, True, True]
+    with pytest.raises(ValueError):
+        PortModel().run(beats, [Event(3, 0, 0)])
+
+
 # CASES
 
 def test_cases_are_up_to_date():
@@ -750,8 +865,26 @@ def test_case_files_are_consistent():
             assert (int(stimulus[end], 16) >> 138) & 3 == 0
             assert int(expected[last], 16) >> 64 == 1
 
-        # Release 1.1 can only set bit 22 where release 1.0 has it clear
+        # Release 1.1 can only set bit 22 where release 1.0 has it clear, and release 2.1 can
+        # also set bit 37 of a report header
         flagged = (folder / "expected_1.1.hex").read_text().split()
-        assert len(flagged) == len(expected)
-        for old, new in zip(expected, flagged):
+        reserved = (folder / "expected_2.1.hex").read_text().split()
+        assert len(flagged) == len(reserved) == len(expected)
+        headers = [n == 0 or int(expected[n - 1], 16) >> 64 == 1 for n in range(len(expected))]
+        for old, new, newest, header in zip(expected, flagged, reserved, headers):
             assert int(new, 16) in (int(old, 16), int(old, 16) | 1 << 22)
+            assert int(newest, 16) in ((int(new, 16), int(new, 16) | 1 << 37) if header else (int(new, 16),))
+
+        # One ending beat per report, a channel beat or a header, in stream order
+        ends = [int(line, 16) for line in (folder / "ends.hex").read_text().split()]
+        assert len(ends) == sum(headers)
+        assert ends == sorted(set(ends)) and ends[-1] < len(stimulus)
+        assert all((int(stimulus[end], 16) >> 138) & 3 in (0, 2) for end in ends)
+        assert {info[3 + 6 * n] for n in range(info[2])} <= set(ends)
+
+        events = folder / "events.hex"
+        if events.exists():
+            lines = events.read_text().split()
+            assert lines and all(len(line) == 16 and line[0] in "12" for line in lines)
+            indices = [int(line[8:], 16) for line in lines]
+            assert indices == sorted(indices) and indices[-1] < len(stimulus)
