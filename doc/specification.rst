@@ -771,6 +771,60 @@ handing it over and before starting the next hypothesis. Results are never
 overwritten before they are sent. Only back-pressure on ``m_axis_tready``
 can cause this wait, and only it moves the schedule.
 
+Report header flags
+-------------------
+
+The sequencer loads the report header when it sees ``occasion_end`` while
+idle. This is the sampling event. ``occasion_end`` is registered, so it is
+high in the cycle after the occasion's ending beat (its 512th channel beat or
+the header that ends it early) has left the ingest's beat register. Two
+flags collect events between reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock
+     - Set by
+     - Header bit
+   * - ``config_error``
+     - ingest
+     - ``u_gate_unit``
+     - a configuration packet that ends with the wrong length or is cut
+       short
+     - 35
+   * - ``reserved_seen``
+     - sequencer
+     - ``clk``
+     - ``reserved_beat``, a beat of reserved type taken from the beat
+       register
+     - 37
+
+Both flags are cleared by reset. At the sampling event each is copied into
+``report_header`` and cleared in the same cycle, and an event in that cycle
+sets it again for the next report. The ingest decodes the end of a packet and
+a reserved beat in the beat register, at the same stage as the ending beat,
+and beats leave that register in stream order. So an event ahead of the
+ending beat is in the flag by the sampling event, and one behind it is not.
+A packet cut short by the ending beat itself is decoded with that beat and
+is included. This gives the rule of the interface document, Report.
+
+A reserved beat is never held. It leaves the beat register in the cycle in
+which it arrives there, so ``reserved_beat`` is high for exactly one cycle
+per accepted beat. ``reserved_seen`` is on the free-running clock beside
+``report_header``, so no gate enable has to cover it. Header-only reports
+are loaded at the same event and carry both bits.
+
+Release 2.1 adds bit 37, and earlier releases send it as zero. Releases 1.0
+to 2.0 also sampled bit 35 a second time for a clean occasion, and cleared
+``config_error`` there, at ``header_pending && parameters_valid``, three
+cycles after the sampling event. A packet that ended badly in those three
+cycles was reported with the earlier occasion and missing from the next
+report. Release 2.1 samples and clears bit 35 only at the sampling event.
+Both changes are made as a metal-only ECO on release 2.0's layout, with the
+spare cells (see Spare cells).
+
 Clocks, gating and reset
 ------------------------
 
