@@ -89,6 +89,9 @@ $(FLOW_DIR)/5_place.v: $(STAMP_DIR)/netlist.sum
 # BACK END
 include flow/backend.mk
 
+# RELEASE 2.1
+include eco/eco.mk
+
 # CHECKS
 check-constraints: $(FLOW_DIR)/5_place.odb
 	@for mode in func shift; do \
@@ -154,9 +157,11 @@ model-test:
 	python3 scripts/gen_log_table.py | cmp - rtl/csi_sinr_log.sv
 
 # BENCH, COVERAGE AND MUTANTS
-signoff-ci:
+# Release 2.1's bench runs as well; its coverage and mutants run in the whole sign-off.
+signoff-ci: eco-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(TEST_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-ci
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(TEST_THREADS) --only lock,design,bench --out build/signoff-ci-eco
 
 # PROJECT CHECKS
 check-latency:
@@ -180,7 +185,8 @@ checks: check-latency check-reset-x check-vt-mix check-scan-shift check-pin-tabl
 test-checks: $(FLOW_DIR)/5_place.v
 	python3 -m pytest -q tests/test_check_latency.py tests/test_check_vt_mix.py \
 	  tests/test_check_reset_x.py tests/test_check_scan_shift.py tests/test_gen_pin_table.py \
-	  tests/test_compare_abstracts.py tests/test_eco_netlist.py tests/test_power_table.py
+	  tests/test_compare_abstracts.py tests/test_eco_netlist.py tests/test_power_table.py \
+	  tests/test_eco_route.py
 
 # CONTINUOUS INTEGRATION
 test: model-test signoff-ci ci-flow checks test-checks
@@ -230,4 +236,4 @@ check-prerequisites: check-tools
 	  || { echo "missing: a Python with the klayout module, named by PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
 
 signoff: check-prerequisites signoff-run power-table check-latency check-reset-x check-clock check-views \
-         check-vt-final check-scan-final test-final-checks check-abstract
+         check-vt-final check-scan-final test-final-checks check-abstract eco-signoff
