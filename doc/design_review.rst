@@ -13,7 +13,10 @@ Rows E1 to E3 are the cases worked through for release 1.1, the saturation
 flag added as an ECO on release 1.0's routed database. Their tests and runs
 pass on the patched RTL and the layout of run 05. Rows P1 to P5 are the
 cases worked through for release 2.0, the power recovery respin, and their
-tests and runs are those of run 06.
+tests and runs are those of run 06. Rows M1 to M7 are the cases worked
+through for release 2.1, the reserved-beat flag and the bit 35 window made
+as a metal-only ECO on release 2.0's layout, and their tests and runs are
+those of run 07.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +276,75 @@ tests and runs are those of run 06.
        shift constraints after the tree and after the routed ECO.
      - sign-off ``slack`` in shift mode at SS and FF; the tree and ECO
        stages' shift logs (run 06)
+   * - M1
+     - The bit 35 window. For a clean occasion the sequencer sampled bit 35
+       again, and cleared the error flag, at ``header_pending &&
+       parameters_valid``, three cycles after ``occasion_end``. A bad
+       configuration packet ending in those cycles went into the earlier
+       report and was missing from the next, against the interface and the
+       model, which count by stream order. A reserved-beat flag cleared at
+       the same event would have the same window.
+     - high
+     - Both bits are sampled and cleared only at ``occasion_end`` with the
+       sequencer idle. The directed case was written first and fails on
+       release 2.0's RTL.
+     - bench ``bit35_window`` (fails on release 2.0, passes on 2.1); the
+       planted fault ``bit35_old_event``
+   * - M2
+     - The backpressure run slips reserved beats into the stream that the
+       model never sees, so with bit 37 nearly every report of that run
+       differs from the expected files on correct RTL.
+     - high
+     - The bench counts its slipped beats per report by stream order, from
+       the ending beat of each occasion that the generator writes
+       (``ends.hex``), and expects bit 37 where the count is not zero.
+     - bench ``backpressure`` of release 2.1, on the RTL and in the
+       gate-level runs
+   * - M3
+     - A reroute of every net that gains a pin deletes the wiring that some
+       tapped nets and spare scan-out nets carry on M6 and M7, and the frozen
+       layers fail.
+     - high
+     - Only the new branches are routed, on M1 to M5, in a scratch design in
+       which every nearby net is fixed, and are spliced into the layout; no
+       other wire moves. A pin move whose trimmed wiring would lie above M5
+       is refused by the netlist step (two moves were refused in run 07).
+     - sign-off ``frozen`` of release 2.1 (base layers, clock tree, M6 to
+       M9 and their vias), run straight after the ECO route
+       (``make eco-frozen``)
+   * - M4
+     - Mapping the header bits onto new spare flops leaves
+       ``report_header[37]`` and ``header_beat[37]`` with their old next
+       state under their RTL names, and equivalence fails on them.
+     - high
+     - Only the flag is a new register. The D of ``report_header[37]`` is
+       rewired; the report stage and the output path stay.
+     - sign-off ``equiv`` and ``rtl`` of release 2.1; the per-cone proofs of
+       the netlist step
+   * - M5
+     - A new register on its RTL clock joined to a neighbour's leaf moves a
+       sink of the tree, and a flag on the ingest's gated clock would miss
+       its clear when the ingest is idle after a 512th beat.
+     - medium
+     - The flag is on the free-running clock in the RTL, and the ECO
+       connects only the spare flop's D and a new load on its output.
+     - sign-off ``frozen`` (clock tree); bench ``reserved_idle``
+   * - M6
+     - Copying the fresh synthesis's cells (OA21, AO32, AND5 and others in
+       bit 35's cone), adding cells, clearing fill and inserting hold
+       buffers each fail cells added, base layers or the clock tree.
+     - medium
+     - A mapping step onto the spare types only, with existing gates
+       rewired where that serves, each cone proved by ABC's ``cec``; a
+       layout stage that only reconnects pins.
+     - sign-off goals (cells added and moved zero) and ``frozen``
+       base layers; ``build/eco/map/spare_map.log``
+   * - M7
+     - A flag that survives reset is caught by no listed test, since no run
+       takes a reserved beat and then a reset before the flag is reported.
+     - medium
+     - A case with a reserved beat among an occasion's beats, a reset of
+       minimum length and a clean occasion that must show bit 37 clear, and
+       one with a reserved beat waiting in the skid buffer at reset.
+     - bench ``reserved_reset``; the planted fault
+       ``reserved_flag_survives_reset``

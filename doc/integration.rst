@@ -7,6 +7,26 @@ SRAM macros inside. The channel estimator abuts its west edge and the UCI
 multiplexer its east edge. We give here what the modem top needs beyond the
 port list in the interface document.
 
+Release 2.1
+-----------
+
+Release 2.1 adds header bit 37 of the report, "reserved-type beat since the
+previous report", and moves the sampling of bit 35 to the occasion's end, so
+that a bad configuration packet that ends just after an occasion's last beat
+is reported with the next occasion (interface, Report). A top that ignores
+bit 37 sees release 2.0, but for that bit 35 case. Nothing else changes at
+the ports: block headers, code beats, ``s_axis_tready``, the schedule, the
+latency and the port budgets are release 2.0's.
+
+Release 2.1 is a metal-only ECO on release 2.0's layout: the same cells in
+the same places, the same clock tree, pins and outline, and the same wiring
+on M6 to M9. Its abstract equals release 2.0's, and its figures are release
+2.0's within the rounding of the table below (run 07): the same clock
+insertion and skew, 33.19 mW, 0.48% of IR drop. One spare flop now holds
+the flag, so the chains hold 44 spare flops and 13,830 functional ones, in
+the same order. The GDS, the netlist, the SPEF and the timing views differ
+from release 2.0's only by the 43 rewired nets.
+
 Release 2.0
 -----------
 

@@ -117,3 +117,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 11,469
      - release_2.0.rst
+   * - 07, release 2.1: reserved-beat flag and bit 35 window, metal-only ECO
+     - sign-off (SIGNOFF PASS, recorded)
+     - +42.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 11,469
+     - r07_reserved_flag_eco.rst

@@ -28,3 +28,18 @@ crombec_csi-1.1,setup_slack_ns,0.025493
 crombec_csi-1.1,synth_cells,68011
 crombec_csi-1.1,timed_endpoints,57204
 crombec_csi-1.1,wire_length_um,598086
+crombec_csi-2.1,bench_cycles,64906
+crombec_csi-2.1,bench_report_latency_cycles,64327
+crombec_csi-2.1,cell_area_um2,11468.6
+crombec_csi-2.1,core_area_um2,33843.9
+crombec_csi-2.1,die_area_um2,35475.5
+crombec_csi-2.1,excepted_endpoints,0
+crombec_csi-2.1,exceptions,1
+crombec_csi-2.1,hold_slack_ns,0.00896
+crombec_csi-2.1,period_ns,1.01725
+crombec_csi-2.1,power_mw,33.188
+crombec_csi-2.1,sequential_clock_power_mw,8.89217
+crombec_csi-2.1,setup_slack_ns,0.042155
+crombec_csi-2.1,synth_cells,67880
+crombec_csi-2.1,timed_endpoints,71304
+crombec_csi-2.1,wire_length_um,638185

@@ -1,13 +1,22 @@
 # Crombec-CSI
 
+**Release 2.1 adds header bit 37, "reserved-type beat since the previous
+report", and fixes the bit 35 window, as a metal-only ECO on release 2.0's
+routed layout.** No cell is added, moved or resized: one spare flop holds
+the flag, 20 spare gates and three rewired pins of existing gates make the
+changed logic, and 43 nets got new branches on M1 to M5 while every other
+wire stayed. Its whole sign-off run gave SIGNOFF PASS, with the frozen
+comparison against release 2.0's layout passing, and the project's checks
+passed on its layout, except the project's equivalence run, which ends open
+(run 07, `runs/r07_reserved_flag_eco.rst`).
+
 **Release 2.0 is commit a9bedd5, and it is signed off.** It is a power
 recovery respin of release 1.1: the same function at 33.2 mW in place of
 64.7 mW, with 45 groups of spare cells for later metal-only fixes and
-`scan_en` timed in the block's own sign-off. A clean `make signoff` of that
-commit, under the sign-off command's release bars, rebuilt the block from
-the RTL to GDS and gave SIGNOFF PASS in 33 minutes, and the project's checks
-passed on the same layout (`runs/release_2.0.rst`, run 06 in
-`runs/r06_power_gating.rst`).
+`scan_en` timed in the block's own sign-off (`runs/release_2.0.rst`, run 06
+in `runs/r06_power_gating.rst`). The present commit still rebuilds it:
+`make signoff` signs off release 2.0 from `rtl/` and `tb/` and then applies
+and signs off release 2.1's ECO.
 
 **Release 1.1 is commit 1c3ae12** (`runs/release_1.1.rst`), the saturation
 flag as an ECO on release 1.0's routed database. **Release 1.0 is commit
@@ -30,6 +39,19 @@ multiply-accumulate lanes and eight SRAM macros.
 
 ![Routed block](runs/crombec_csi_routed.png)
 
+## What release 2.1 changes
+
+- Header bit 37 is set when a beat of reserved type was accepted after the
+  beat that ended the previous occasion, or since reset, and before the beat
+  that ends this occasion; header-only reports carry it (interface, Report).
+- Bit 35 is sampled and cleared only at the occasion's end. Releases 1.0 to
+  2.0 sampled it again three cycles later for a processed occasion, so a bad
+  configuration packet ending 1 to 3 beats after the 512th beat went into the
+  wrong report.
+- The change is `eco/rtl.patch` and `eco/tb.patch`, applied by make to
+  copies; `rtl/` and `tb/` stay release 2.0's. The model has a release
+  switch for 2.1, and five directed cases cover both bits.
+
 ## What release 2.0 changes
 
 Release 2.0 keeps release 1.1's function, ports, pins, outline, latency and
@@ -50,25 +72,27 @@ port budgets. Release 1.1's RTL and testbench patches are folded into
 
 ## Targets and results
 
-Release 2.0's figures come from run 06 (its whole sign-off run, commit a9bedd5), release
-1.1's from run 05.
+Release 2.1's figures come from run 07 (its whole sign-off run), release
+2.0's from run 06 (commit a9bedd5), release 1.1's from run 05.
 
-| Target | Required | Release 2.0, run 06 | Release 1.1, run 05 |
-|---|---|---|---|
-| Clock | 983.04 MHz (1017.25 ps) | met | met |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +42.2 ps (func), +5.49 ns (shift) | +25.5 ps (func), +6.62 ns (shift) |
-| Hold at SS and FF, 8 ps uncertainty, both modes | WNS >= 0 | +29.0 ps at SS, +9.0 ps at FF | +29.4 ps at SS, +10.4 ps at FF |
-| Power, `workload` run at TT (release 2.0's target) | <= 40 mW | 33.19 mW | 64.70 mW |
-| Sequential plus clock-tree power (release 2.0's target) | <= 16 mW | 8.89 mW | 22.57 mW |
-| Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) | 64,327 |
-| SLVT share of cells | <= 35% | 8.8% of 73,964 | 8.5% of 73,578 |
-| Static IR drop per rail | <= 2% | 0.48% | 1.19% (8.3 mV) |
-| Outline and pins | release 1.1's | 222.70 x 159.30 um, abstract equal to release 1.1's | 35,475 um2 (1.398:1) |
-| Starting utilization | 54% | 56.5% routed | 56.5% routed |
-| Lane accumulator paths | single-cycle, no exception | no multicycle, false path or delay bound | the same |
-| Signal layers | M1 to M7 | M2 to M7 used, power on M1, M2 and M5 to M9 | the same |
-| Scan | full scan, 8 chains | 13,874 flops (45 spare), 8 chains of 1,734 to 1,735 | 13,829 flops, 1,728 to 1,729 |
-| Planned size | derived by unit (specification, Size) | 73,964 placed cells | 73,577 |
+| Target | Required | Release 2.1, run 07 | Release 2.0, run 06 | Release 1.1, run 05 |
+|---|---|---|---|---|
+| Clock | 983.04 MHz (1017.25 ps) | met | met | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +42.2 ps (func), +5.49 ns (shift) | +42.2 ps (func), +5.49 ns (shift) | +25.5 ps (func), +6.62 ns (shift) |
+| Hold at SS and FF, 8 ps uncertainty, both modes | WNS >= 0 | +29.0 ps at SS, +9.0 ps at FF | +29.0 ps at SS, +9.0 ps at FF | +29.4 ps at SS, +10.4 ps at FF |
+| Power, `workload` run at TT (release 2.0's target) | <= 40 mW | 33.19 mW | 33.19 mW | 64.70 mW |
+| Sequential plus clock-tree power (release 2.0's target) | <= 16 mW | 8.89 mW | 8.89 mW | 22.57 mW |
+| Cells added and moved by the ECO (release 2.1's target) | 0 | 0 and 0 | n/a | n/a |
+| Frozen against release 2.0: base layers, clock tree, pins, outline, M6 to M9 | unchanged | unchanged (14 of 14) | n/a | n/a |
+| Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) | 64,327 | 64,327 |
+| SLVT share of cells | <= 35% | 8.8% of 73,964 | 8.8% of 73,964 | 8.5% of 73,578 |
+| Static IR drop per rail | <= 2% | 0.48% | 0.48% | 1.19% (8.3 mV) |
+| Outline and pins | release 2.0's for 2.1 | abstract equal to release 2.0's | 222.70 x 159.30 um, abstract equal to release 1.1's | 35,475 um2 (1.398:1) |
+| Starting utilization | 54% | 56.5% routed | 56.5% routed | 56.5% routed |
+| Lane accumulator paths | single-cycle, no exception | the same | no multicycle, false path or delay bound | the same |
+| Signal layers | M1 to M7 | the same; the ECO's wires on M1 to M5 | M2 to M7 used, power on M1, M2 and M5 to M9 | the same |
+| Scan | full scan, 8 chains | 13,874 flops (44 spare), chains as release 2.0 | 13,874 flops (45 spare), 8 chains of 1,734 to 1,735 | 13,829 flops, 1,728 to 1,729 |
+| Planned size | derived by unit (specification, Size) | 73,964 placed cells | 73,964 placed cells | 73,577 |
 
 Other figures of run 06: the SRAMs draw 19.1 mW (14.5 of it the
 specification's fixed per-macro figures, an estimate), clock insertion 317
@@ -122,18 +146,41 @@ Closed:
   by the project's equivalence run (`make eco-equiv` at commit 1c3ae12). The abstract is
   release 1.0's (`scripts/compare_abstracts.py`).
 
+- Release 2.1 as a metal-only ECO (run 07): the directed case of the bit
+  35 window failing on release 2.0's RTL, the reserved-beat cases, five
+  planted faults caught by the bench, the mapping onto spare cells with
+  each changed cone proved by ABC's `cec`, branches routed on M1 to M5 with
+  every other wire held, the frozen comparison right after the ECO route,
+  and release 2.1's whole sign-off. Review rows M1 to M7 in
+  `doc/design_review.rst`.
+
 Open, and known weaknesses:
+- The project's equivalence run of release 2.1's final netlist against the
+  patched RTL (`make eco-equiv`) ends open at its 900 s budget, with either
+  synthesis's build steps as hints (`signoff/pending`, `tools/README.rst`).
+  The sign-off's `equiv` (against release 2.0's synthesized netlist with
+  the ECO's netlist patch) and `rtl` (against the patched RTL, 1,032 points
+  on random cycles) pass, and each changed cone is proved in the mapping
+  step. Release 2.1 is therefore not fully signed off by the project's own
+  scripts.
+- Release 2.1's clear of `config_error` takes 13 spare gates where moving
+  one input of an existing gate would serve, because that input's net runs
+  on M6 and the ECO keeps M6 as it is.
 - The SRAM clock pins lead the registers by 110 to 138 ps at SS on the
-  routed layout, against the intended 40 ps: the tree stage aims on a mean
-  register arrival 96 ps below the routed one, for a reason not found.
-  Setup into the SRAMs is met and no hold buffer was
-  needed at an SRAM input (`runs/r06_power_gating.rst`).
+  routed layout, against the intended 40 ps. Cause: the tree stage measures
+  the mean register arrival before it connects the SRAM taps, and the taps
+  land on the clock port's own net, whose wire slows the root buffer and
+  every register by 88 ps; the mean is never measured again (run 07 record,
+  The SRAM clock lead of release 2.0). The fix for a later respin: no tap on
+  the port net, the mean measured again after the taps, late against late.
+  Setup into the SRAMs is met and no hold buffer was needed at an SRAM
+  input.
 - The unit gates of the SINR unit, the search, the report and the ingest
   decode their enables in the same cycle, and the SRAM gates take the
   request from the request logic, rather than from registers set a cycle
   ahead. Their setup is met, with less room.
-- Branch coverage (90.2%) and the mutant score (86.7%) are close to their
-  bars of 90% and 85%.
+- Branch coverage (90.2%) and the mutant score (86.7% in release 2.0,
+  90.0% in release 2.1) are close to their bars of 90% and 85%.
 - Accuracy falls at strong interference: at most one code of error up to
   12 dB interference-to-noise ratio, 4 codes at 22 dB and 45 at 32 dB. L
   and L^-1 saturate at Q12 in 16 bits on ill-conditioned subbands, and `z`,
@@ -190,6 +237,10 @@ folder `build/` may be a link to a cache folder.
 | `make gates-picture` | the final layout with the clock gates and the spare cells marked |
 | `make power-table` | the power by unit and kind from the last whole sign-off run (also part of `make signoff`) |
 | `make check-abstract` | the abstract compared with release 1.1's (`signoff/reference/`; also part of `make signoff`) |
+| `make eco-layout` | release 2.1: patched sources, synthesis, spare mapping and the ECO's layout stage in `build/eco/` |
+| `make eco-frozen` | release 2.1's frozen comparison against release 2.0's layout, right after the ECO route |
+| `make eco-signoff` | release 2.1's views, whole sign-off run, project checks and equivalence run (also part of `make signoff`) |
+| `make eco-picture` | the ECO's new branches over the placed cells |
 
 ## Layout of the repository
 
@@ -199,6 +250,7 @@ folder `build/` may be a link to a cache folder.
 | `model/` | reference model, latency and the case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and the simulation models of the macros |
+| `eco/` | release 2.1's RTL and bench patches, its design description and make rules |
 | `tests/` | model and check tests, generated cases |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | layout scripts and settings by stage |
