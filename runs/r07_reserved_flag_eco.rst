@@ -66,7 +66,7 @@ with two inputs moved to existing nets of the sampling event. The clear of
 ``config_error`` needed its whole cone on spares (13 gates): the one-pin
 rewire of the old AO32 that would serve moves a pin off ``_08227_``, whose
 wiring runs on M6, and was refused. The table of spares used and left is
-``build/eco/map/spares.rst``; in short:
+``runs/r07_spares.rst``; in short:
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +87,8 @@ wiring runs on M6, and was refused. The table of spares used and left is
      - 4 INV, 3 NAND2, 4 NOR2, AOI22, OAI22
      - 0_4, 0_5, 2_4, 2_5, 3_4
 
-Left for later ECOs: 44 flops, 82 inverters, 45 buffers, 41 NAND2, 39 NOR2,
-43 AOI22, 42 OAI22 and 45 XOR2.
+Left for later ECOs: 44 flops, 84 inverters, 45 buffers, 41 NAND2, 39 NOR2,
+43 AOI22, 43 OAI22 and 45 XOR2 (``runs/r07_spares.rst``, written by the mapping step).
 
 Routed branches
 ---------------
