@@ -126,3 +126,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 11,469
      - r07_reserved_flag_eco.rst
+   * - release 2.1, clean rebuild at 7ee4e99
+     - sign-off, release bars (SIGNOFF PASS, both releases)
+     - +42.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 11,469
+     - release_2.1.rst

@@ -259,11 +259,12 @@ What failed or was not checked
 ------------------------------
 
 - The project's equivalence run of the final netlist against the patched
-  RTL (``make eco-equiv``) ended open at its 900 s budget in four trials:
+  RTL (``make eco-equiv``) ended open at its 900 s budget in five trials:
   with the fresh synthesis's build steps as hints, with release 2.0's, with
   the fresh ones and the flag's spare flop given the RTL register's name in
-  the checker's copy, and with both sets, which the checker refuses as a
-  guide since both name the same middle netlists (``tools/README.rst``). It
+  the checker's copy, with both sets, which the checker refuses as a guide
+  since both name the same middle netlists, and with both sets under
+  distinct names (``tools/README.rst``). It
   stands in ``signoff/pending``. What stands instead: the sign-off's
   ``equiv`` proves the final netlist against release 2.0's synthesized
   netlist with the netlist patch (6 of 6 items), the sign-off's ``rtl``

@@ -5,10 +5,14 @@ report", and fixes the bit 35 window, as a metal-only ECO on release 2.0's
 routed layout.** No cell is added, moved or resized: one spare flop holds
 the flag, 20 spare gates and three rewired pins of existing gates make the
 changed logic, and 43 nets got new branches on M1 to M5 while every other
-wire stayed. Its whole sign-off run gave SIGNOFF PASS, with the frozen
-comparison against release 2.0's layout passing, and the project's checks
-passed on its layout, except the project's equivalence run, which ends open
-(run 07, `runs/r07_reserved_flag_eco.rst`).
+wire stayed. **Release 2.1 is commit 7ee4e99.** A clean `make signoff` of
+that commit under the sign-off command's release bars gave SIGNOFF PASS for
+release 2.0 and for release 2.1, with the frozen comparison against release
+2.0's layout passing, and the project's checks passed on both layouts,
+except the project's equivalence run of release 2.1's final netlist, which
+ends open (`runs/release_2.1.rst`, run 07 in
+`runs/r07_reserved_flag_eco.rst`). Release 2.1 is signed off by the
+sign-off command, not yet by all of the project's own scripts.
 
 **Release 2.0 is commit a9bedd5, and it is signed off.** It is a power
 recovery respin of release 1.1: the same function at 33.2 mW in place of
