@@ -89,9 +89,6 @@ $(FLOW_DIR)/5_place.v: $(STAMP_DIR)/netlist.sum
 # BACK END
 include flow/backend.mk
 
-# RELEASE 2.1
-include eco/eco.mk
-
 # CHECKS
 check-constraints: $(FLOW_DIR)/5_place.odb
 	@for mode in func shift; do \
@@ -157,11 +154,9 @@ model-test:
 	python3 scripts/gen_log_table.py | cmp - rtl/csi_sinr_log.sv
 
 # BENCH, COVERAGE AND MUTANTS
-# Release 2.1's bench runs as well; its coverage and mutants run in the whole sign-off.
-signoff-ci: eco-sources
+signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(TEST_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-ci
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(TEST_THREADS) --only lock,design,bench --out build/signoff-ci-eco
 
 # PROJECT CHECKS
 check-latency:
@@ -217,7 +212,7 @@ power-table:
 	python3 scripts/power_table.py --run $(POWER_RUN) --out $(POWER_TABLE) --source "$(POWER_RUN)"
 
 # ABSTRACT
-# Release 2.0 keeps release 1.1's outline and pins.
+# The outline and pins stay release 1.1's.
 check-abstract: $(BACKEND_FINAL)/$(DESIGN_TOP).lef
 	python3 scripts/compare_abstracts.py signoff/reference/$(DESIGN_TOP)_1.1.lef $(BACKEND_FINAL)/$(DESIGN_TOP).lef
 
@@ -236,4 +231,4 @@ check-prerequisites: check-tools
 	  || { echo "missing: a Python with the klayout module, named by PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
 
 signoff: check-prerequisites signoff-run power-table check-latency check-reset-x check-clock check-views \
-         check-vt-final check-scan-final test-final-checks check-abstract eco-signoff
+         check-vt-final check-scan-final test-final-checks check-abstract

@@ -45,14 +45,14 @@
       "+test=small",
       "+test=backpressure +seed=1",
       "+test=config_during",
-      "+test=config_errors",
-      "+test=order_errors",
-      "+test=repeated",
-      "+test=noise_zero",
+      "+test=config_errors,bit35_window",
+      "+test=order_errors,reserved_beats",
+      "+test=repeated,noise_zero",
       "+test=saturation",
-      "+test=stall",
+      "+test=stall,reserved_stall",
       "+test=reset_traffic",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=reserved_idle,reserved_reset"
     ]
   },
   "spec": "doc/specification.rst",

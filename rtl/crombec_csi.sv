@@ -52,6 +52,7 @@ module crombec_csi
   logic         active_bank;
   logic         config_error;
   logic         config_error_clear;
+  logic         reserved_beat;
 
   csi_ingest u_ingest (
     .clk                (clk),
@@ -79,7 +80,8 @@ module crombec_csi
     .no_config          (no_config),
     .active_bank        (active_bank),
     .config_error       (config_error),
-    .config_error_clear (config_error_clear)
+    .config_error_clear (config_error_clear),
+    .reserved_beat      (reserved_beat)
   );
 
   // SEQUENCER
@@ -160,6 +162,7 @@ module crombec_csi
     .active_bank          (active_bank),
     .config_error         (config_error),
     .config_error_clear   (config_error_clear),
+    .reserved_beat        (reserved_beat),
     .engine_busy          (engine_busy),
     .hd_write_request     (hd_write_request),
     .hd_write_address     (hd_write_address),

@@ -33,12 +33,14 @@ module csi_ingest (
   output logic         no_config,
   output logic         active_bank,
   output logic         config_error,
-  input  logic         config_error_clear
+  input  logic         config_error_clear,
+  output logic         reserved_beat
 );
 
   localparam logic [1:0] TYPE_CHANNEL = 2'd0;
   localparam logic [1:0] TYPE_CONFIG  = 2'd1;
   localparam logic [1:0] TYPE_HEADER  = 2'd2;
+  localparam logic [1:0] TYPE_RESERVED = 2'd3;
 
   // INPUT REGISTER AND SKID BUFFER
   logic         beat_valid;
@@ -134,6 +136,7 @@ module csi_ingest (
   assign channel_done = beat_done & (beat_type == TYPE_CHANNEL);
   assign header_done  = beat_done & (beat_type == TYPE_HEADER);
   assign config_done  = beat_done & (beat_type == TYPE_CONFIG);
+  assign reserved_beat = beat_done & (beat_type == TYPE_RESERVED);
 
   // OCCASION
   logic        occasion_open;

@@ -15,6 +15,7 @@ module csi_sequencer
   input  logic                         active_bank,
   input  logic                         config_error,
   output logic                         config_error_clear,
+  input  logic                         reserved_beat,
   output logic                         engine_busy,
   input  logic                         hd_write_request,
   input  logic [6:0]                   hd_write_address,
@@ -519,9 +520,19 @@ module csi_sequencer
     end
   end
 
-  // The flag is sampled and cleared in one cycle, so an error raised in that cycle goes to the next
-  // report.
-  assign config_error_clear = (occasion_end && state == S_IDLE && !start_clean) || (header_pending && parameters_valid);
+  // The flags are sampled and cleared in one cycle, so an error or a reserved beat raised in that
+  // cycle goes to the next report.
+  logic reserved_seen;  // reserved beat since the last report
+
+  assign config_error_clear = occasion_end && state == S_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved_seen <= 1'b0;
+    end else begin
+      reserved_seen <= (reserved_seen & ~(occasion_end && state == S_IDLE)) | reserved_beat;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (occasion_end && state == S_IDLE) begin
@@ -532,8 +543,8 @@ module csi_sequencer
       report_header[34] <= early_header;
       report_header[35] <= config_error;
       report_header[36] <= no_config;
+      report_header[37] <= reserved_seen;
     end else if (header_pending && parameters_valid) begin
-      report_header[35] <= config_error;
       if (abort) begin
         report_header[32] <= 1'b1;
       end else begin

@@ -78,6 +78,27 @@ fails = "bench"
 patch = "tests/faults/unit_gate_closed.patch"
 fails = "bench"
 
+# The reserved-beat flag and the bit 35 window of release 2.1, each caught by the bench.
+[[fault]]
+patch = "tests/faults/reserved_flag_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reserved_flag_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reserved_flag_config_beat.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reserved_flag_survives_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bit35_old_event.patch"
+fails = "bench"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -1,81 +1,0 @@
-{
-  "top": "crombec_csi",
-  "files": [
-    "build/eco/src/rtl/csi_pkg.sv",
-    "build/eco/src/rtl/csi_sram.sv",
-    "build/eco/src/rtl/csi_clock_gate.sv",
-    "build/eco/src/rtl/csi_ingest.sv",
-    "build/eco/src/rtl/csi_sequencer_fetch.sv",
-    "build/eco/src/rtl/csi_sequencer.sv",
-    "build/eco/src/rtl/csi_expand.sv",
-    "build/eco/src/rtl/csi_lane.sv",
-    "build/eco/src/rtl/csi_solver.sv",
-    "build/eco/src/rtl/csi_recip.sv",
-    "build/eco/src/rtl/csi_sinr_log.sv",
-    "build/eco/src/rtl/csi_sinr.sv",
-    "build/eco/src/rtl/csi_search.sv",
-    "build/eco/src/rtl/csi_report.sv",
-    "build/eco/src/rtl/crombec_csi.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.01725,
-      "target_ns": 1.01725
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "crombec_csi_tb",
-    "files": [
-      "build/eco/src/tb/crombec_csi_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=small",
-      "+test=backpressure +seed=1",
-      "+test=config_during",
-      "+test=config_errors,bit35_window",
-      "+test=order_errors,reserved_beats",
-      "+test=repeated,noise_zero",
-      "+test=saturation",
-      "+test=stall,reserved_stall",
-      "+test=reset_traffic",
-      "+test=reset_min",
-      "+test=reserved_idle,reserved_reset"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram7_64x256",
-    "fakeram7_128x64",
-    "fakeram_256x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_report_latency_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

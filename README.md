@@ -18,9 +18,9 @@ sign-off command, not yet by all of the project's own scripts.
 recovery respin of release 1.1: the same function at 33.2 mW in place of
 64.7 mW, with 45 groups of spare cells for later metal-only fixes and
 `scan_en` timed in the block's own sign-off (`runs/release_2.0.rst`, run 06
-in `runs/r06_power_gating.rst`). The present commit still rebuilds it:
-`make signoff` signs off release 2.0 from `rtl/` and `tb/` and then applies
-and signs off release 2.1's ECO.
+in `runs/r06_power_gating.rst`). It rebuilds from its own commit, as
+does release 2.1; from the present commit on, `rtl/` and `tb/` hold
+release 2.1's function.
 
 **Release 1.1 is commit 1c3ae12** (`runs/release_1.1.rst`), the saturation
 flag as an ECO on release 1.0's routed database. **Release 1.0 is commit
@@ -52,9 +52,12 @@ multiply-accumulate lanes and eight SRAM macros.
   2.0 sampled it again three cycles later for a processed occasion, so a bad
   configuration packet ending 1 to 3 beats after the 512th beat went into the
   wrong report.
-- The change is `eco/rtl.patch` and `eco/tb.patch`, applied by make to
-  copies; `rtl/` and `tb/` stay release 2.0's. The model has a release
-  switch for 2.1, and five directed cases cover both bits.
+- At commit 7ee4e99 the change was kept as RTL and bench patches that make
+  applied to copies. They are now folded into `rtl/` and `tb/`, the five
+  planted faults of release 2.1 are in the main sign-off configuration,
+  and the spare-mapping and branch-routing scripts stay for the next
+  metal-only ECO. The model has a release switch for 2.1, and five
+  directed cases cover both bits.
 
 ## What release 2.0 changes
 
@@ -160,7 +163,7 @@ Closed:
 
 Open, and known weaknesses:
 - The project's equivalence run of release 2.1's final netlist against the
-  patched RTL (`make eco-equiv`) ends open at its 900 s budget, with either
+  patched RTL (`make eco-equiv` at commit 7ee4e99) ends open at its 900 s budget, with either
   synthesis's build steps as hints (`signoff/pending`, `tools/README.rst`).
   The sign-off's `equiv` (against release 2.0's synthesized netlist with
   the ECO's netlist patch) and `rtl` (against the patched RTL, 1,032 points
@@ -241,10 +244,6 @@ folder `build/` may be a link to a cache folder.
 | `make gates-picture` | the final layout with the clock gates and the spare cells marked |
 | `make power-table` | the power by unit and kind from the last whole sign-off run (also part of `make signoff`) |
 | `make check-abstract` | the abstract compared with release 1.1's (`signoff/reference/`; also part of `make signoff`) |
-| `make eco-layout` | release 2.1: patched sources, synthesis, spare mapping and the ECO's layout stage in `build/eco/` |
-| `make eco-frozen` | release 2.1's frozen comparison against release 2.0's layout, right after the ECO route |
-| `make eco-signoff` | release 2.1's views, whole sign-off run, project checks and equivalence run (also part of `make signoff`) |
-| `make eco-picture` | the ECO's new branches over the placed cells |
 
 ## Layout of the repository
 
@@ -254,7 +253,6 @@ folder `build/` may be a link to a cache folder.
 | `model/` | reference model, latency and the case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and the simulation models of the macros |
-| `eco/` | release 2.1's RTL and bench patches, its design description and make rules |
 | `tests/` | model and check tests, generated cases |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | layout scripts and settings by stage |
