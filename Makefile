@@ -9,6 +9,7 @@ LOG_DIR      := $(FLOW_DIR)/logs
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS       := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram_256x64
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SPEED_CONFIG   := signoff/$(DESIGN_TOP)_1228.toml
 
 LIBERTY_DIR   := $(PLATFORM_DIR)/lib/NLDM
 SYNTH_LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
@@ -28,7 +29,7 @@ export QT_QPA_PLATFORM := offscreen
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn scan gplace place equiv check-constraints check-floorplan \
-        early flow-picture unit-map gates-picture ci-flow clean-flow FORCE
+        early path-classes flow-picture unit-map gates-picture ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -106,8 +107,19 @@ $(FLOW_DIR)/equiv/pass: $(FLOW_DIR)/5_place.v
 	touch $@
 equiv: $(FLOW_DIR)/equiv/pass
 
+# Both clocks: the specification's limits at 983.04 MHz and the speed grade at 1228.8 MHz.
 early: $(FLOW_DIR)/5_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out build/early
+	signoff run $(SPEED_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out build/early-1228
+
+# PATH CLASSES
+# Endpoints within PATH_MARGIN ps of failing at placement, grouped by start and end unit.
+PATH_MARGIN ?= 40.7
+path-classes: $(FLOW_DIR)/5_place.odb
+	PATH_STAGE=5_place PATH_REPORT=$(FLOW_DIR)/reports/5_place/paths.txt PATH_MARGIN=$(PATH_MARGIN) \
+	  $(call run_layout,flow/path_report.tcl,$(LOG_DIR)/path_report.log)
+	python3 scripts/path_classes.py $(FLOW_DIR)/reports/5_place/paths.txt --period 813.8 --by unit
+	python3 scripts/path_classes.py $(FLOW_DIR)/reports/5_place/paths.txt --period 813.8 --by group --top 30
 
 # PICTURE
 $(FLOW_DIR)/$(DESIGN_TOP)_placed.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl

@@ -1,7 +1,14 @@
 # Times in ps, capacitances in fF.
 
 # CLOCK
-create_clock -name clk -period 1017.25 [get_ports clk]
+# 1228.8 MHz gives 813.802 ps, rounded down so that the clock is never slower. The sign-off at
+# 983.04 MHz times the same layout with CLOCK_PERIOD set to 1017.25.
+if {[info exists ::env(CLOCK_PERIOD)]} {
+  set clock_period $::env(CLOCK_PERIOD)
+} else {
+  set clock_period 813.80
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -38,8 +45,28 @@ set_input_delay {*}$outside -max 410 [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # RESET AND SCAN PORTS
+set half_period [expr {$clock_period / 2}]
 set other_inputs [get_ports {rst_n scan_in[*]}]
-set_input_delay {*}$outside -max 508.625 $other_inputs
+set_input_delay {*}$outside -max $half_period $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
-set_output_delay {*}$outside -max 508.625 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $half_period [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# PLANNED CLOCK OFFSETS
+# Until the tree is built, the SRAM clock pins take the 40 ps lead that the tree will give them,
+# and the SRAM gates' clock pins that lead plus the gate's delay (85 ps at SS on release 2.0's
+# tree), so that placement judges the SRAM paths and the gates' enables as they will be built.
+# The propagated tree replaces these figures.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set sram_lead 40
+  set sram_gate_delay 85
+  set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+  set_clock_latency -$sram_lead [get_pins -of_objects $srams -filter "name == clk"]
+  set sram_gates {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    if {[string match *u_gate_macro* [get_full_name $gate]]} {
+      lappend sram_gates $gate
+    }
+  }
+  set_clock_latency -[expr {$sram_lead + $sram_gate_delay}] [get_pins -of_objects $sram_gates -filter "name == CLK"]
+}

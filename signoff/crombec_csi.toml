@@ -19,9 +19,11 @@ value = "sequential_power_mw + clock_power_mw"
 max = 16
 
 # MODES
+# The layout is built for 1228.8 MHz; this configuration times it at the specification's 983.04 MHz.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD = "1017.25" }
 
 [[mode]]
 name = "shift"

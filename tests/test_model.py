@@ -1,3 +1,4 @@
+import hashlib
 import math
 import random
 import sys
@@ -16,7 +17,7 @@ from model.accuracy import (BEAMS, COMBINED_ROWS, INR_POINTS_DB, WIDE, Z_AND_RAN
                             factor_counts, float_sinr, large_error_counts, random_channel, summary)
 from model.arith import SEED, accumulate, narrow, recip, rshift_round, sat
 from model.descriptor import Bank, bank_image, precoder_word
-from model.schedule import latency_breakdown, report_latency
+from model.schedule import LARGEST, latency_breakdown, report_latency
 from model.stream import (CONFIG_ERROR, EARLY_HEADER, HEADER_ONLY, IDLE, NO_CONFIG, ORDER_ERROR, RELEASES,
                           RESERVED_SEEN, RESET, Beat, Event, PortModel, channel_beat, configuration_beats,
                           header_beat, reserved_beat)
@@ -399,25 +400,92 @@ def test_scaled_covariance_gives_the_same_codes(scale):
 # SCHEDULE
 
 def test_latency_of_the_largest_configuration():
-    assert report_latency(8, 3, 8, 8, 3) == 64327
-    assert report_latency(8, 3, 8, 8, 4) == 44359
+    assert report_latency(8, 3, 8, 8, 3, release="2.1") == 64327
+    assert report_latency(8, 3, 8, 8, 4, release="2.1") == 44359
     assert report_latency(8, 3, 8, 8, 5) > report_latency(8, 3, 8, 8, 4)
     assert report_latency(8, 3, 8, 8, 6) > report_latency(8, 3, 8, 8, 5)
     assert report_latency(8, 3, 8, 8, 3) < 70000
 
 
 def test_latency_rows_of_the_schedule_table():
-    three = latency_breakdown(8, 3, 8, 8, 3)
-    four = latency_breakdown(8, 3, 8, 8, 4)
+    three = latency_breakdown(8, 3, 8, 8, 3, release="2.1")
+    four = latency_breakdown(8, 3, 8, 8, 4, release="2.1")
     assert (three.start, three.phase_a, three.handoff, three.phases_bc, three.drain, three.phase_d,
             three.last_block) == (4, 2816, 16, 6240, 148, 55088, 15)
     assert (four.start, four.phase_a, four.handoff, four.phases_bc, four.drain, four.phase_d,
             four.last_block) == (4, 2048, 16, 5120, 228, 36928, 15)
 
 
+def test_release_3_0_latency_within_the_bound():
+    assert report_latency(**LARGEST, lanes=3) <= 70000
+    assert report_latency(**LARGEST, lanes=3) >= report_latency(**LARGEST, lanes=3, release="2.1")
+    with pytest.raises(ValueError):
+        report_latency(**LARGEST, lanes=3, release="2.0")
+
+
+# SHA-256 of the expected report files of release 2.1 (commit 7ee4e99). Release 3.0 changes the
+# schedule alone, so these stay byte-equal.
+RELEASE_2_1_EXPECTED = {
+    "backpressure/expected.hex": "79cc104fc86f14f78dd91ce55cd6cfe5ee3df3f7c0530257eb5c9020a319ce39",
+    "backpressure/expected_1.1.hex": "79cc104fc86f14f78dd91ce55cd6cfe5ee3df3f7c0530257eb5c9020a319ce39",
+    "backpressure/expected_2.1.hex": "79cc104fc86f14f78dd91ce55cd6cfe5ee3df3f7c0530257eb5c9020a319ce39",
+    "bit35_window/expected.hex": "713474edf7c61e1707e3a284d01ce4dfb87c875266c6cef22503110eb8c2a5ca",
+    "bit35_window/expected_1.1.hex": "713474edf7c61e1707e3a284d01ce4dfb87c875266c6cef22503110eb8c2a5ca",
+    "bit35_window/expected_2.1.hex": "73f72b25ff46b73c4f790535040759678e2d51cc9e8f438189c49dfc401f007f",
+    "config_during/expected.hex": "347a87d5a4cbd3214839be1feecefb35e110d3aec4086a82ca86247eb9026315",
+    "config_during/expected_1.1.hex": "347a87d5a4cbd3214839be1feecefb35e110d3aec4086a82ca86247eb9026315",
+    "config_during/expected_2.1.hex": "347a87d5a4cbd3214839be1feecefb35e110d3aec4086a82ca86247eb9026315",
+    "config_errors/expected.hex": "995ee351f63b92a2cc8a00c677282fdc6241b43b13c510ae5e8b8418e8e5a31b",
+    "config_errors/expected_1.1.hex": "995ee351f63b92a2cc8a00c677282fdc6241b43b13c510ae5e8b8418e8e5a31b",
+    "config_errors/expected_2.1.hex": "995ee351f63b92a2cc8a00c677282fdc6241b43b13c510ae5e8b8418e8e5a31b",
+    "noise_zero/expected.hex": "bab798dc163ffae7e4850dce17cf28527c8236eb0ef3c9410aa0e7ea0e9516ee",
+    "noise_zero/expected_1.1.hex": "db7e0db0358d5cb0ef334deca4cbc9da7e41de533f1ff7ece4828fef5e9fd038",
+    "noise_zero/expected_2.1.hex": "db7e0db0358d5cb0ef334deca4cbc9da7e41de533f1ff7ece4828fef5e9fd038",
+    "order_errors/expected.hex": "d8a8f05f509b56eb8fe94cf0c5b425f438cb90638285a5230f1d90f14a54cee8",
+    "order_errors/expected_1.1.hex": "d8a8f05f509b56eb8fe94cf0c5b425f438cb90638285a5230f1d90f14a54cee8",
+    "order_errors/expected_2.1.hex": "d8a8f05f509b56eb8fe94cf0c5b425f438cb90638285a5230f1d90f14a54cee8",
+    "repeated/expected.hex": "1bbe28cd2a959769085bf6d2fd675614c09c8a4a3e45666143ae69e8ebb08733",
+    "repeated/expected_1.1.hex": "1bbe28cd2a959769085bf6d2fd675614c09c8a4a3e45666143ae69e8ebb08733",
+    "repeated/expected_2.1.hex": "1bbe28cd2a959769085bf6d2fd675614c09c8a4a3e45666143ae69e8ebb08733",
+    "reserved_beats/expected.hex": "cef22938a717391f28c8e654004719c393c6e9ceff3526b38c67e882300e8a87",
+    "reserved_beats/expected_1.1.hex": "cef22938a717391f28c8e654004719c393c6e9ceff3526b38c67e882300e8a87",
+    "reserved_beats/expected_2.1.hex": "7100e703ea1b4d704e41d55b98760473856912774d784a87da4d9b480e8eba91",
+    "reserved_idle/expected.hex": "b3296eb81cfda278912092c557ab8537096a949ba03221dd6f635686487ac03f",
+    "reserved_idle/expected_1.1.hex": "b3296eb81cfda278912092c557ab8537096a949ba03221dd6f635686487ac03f",
+    "reserved_idle/expected_2.1.hex": "cae641404c1405b76585bbe6d9601ced3cea3f97cdbb520a6330fda1ade94dcb",
+    "reserved_reset/expected.hex": "3585f1185805ed0a9ef725515bdd1650ae61722eaf6dd0038d7cb701528994c7",
+    "reserved_reset/expected_1.1.hex": "3585f1185805ed0a9ef725515bdd1650ae61722eaf6dd0038d7cb701528994c7",
+    "reserved_reset/expected_2.1.hex": "3585f1185805ed0a9ef725515bdd1650ae61722eaf6dd0038d7cb701528994c7",
+    "reserved_stall/expected.hex": "6583d6b2bb9957ba0bffd6bdcbba7859103418d2595acba5f47265b607e4dafd",
+    "reserved_stall/expected_1.1.hex": "6583d6b2bb9957ba0bffd6bdcbba7859103418d2595acba5f47265b607e4dafd",
+    "reserved_stall/expected_2.1.hex": "f85300acb371ed17445539d56c7c3e2ccfc0620811039df9d5475d69e2ea3d21",
+    "saturation/expected.hex": "7fb1c04991798da6dde472a953be7f5addcac1ff726885b5dc4589028b437b4f",
+    "saturation/expected_1.1.hex": "54f7a2fdc37ae24ee1b3438870b3c54be594b8e38ede15ae5d933009d449e193",
+    "saturation/expected_2.1.hex": "54f7a2fdc37ae24ee1b3438870b3c54be594b8e38ede15ae5d933009d449e193",
+    "saturation_flag/expected.hex": "1424c291bd05939c38c74a8136268567eaf130660f47fbbfddd92129d375b34b",
+    "saturation_flag/expected_1.1.hex": "9013df5ad287a53801d6824e27253da8e5d7445426cb17c24d2573827496cab8",
+    "saturation_flag/expected_2.1.hex": "9013df5ad287a53801d6824e27253da8e5d7445426cb17c24d2573827496cab8",
+    "small/expected.hex": "79adeb222c0e3f45849d02fc691b5134fc227066bf46bab29d0823cd3ddf200b",
+    "small/expected_1.1.hex": "79adeb222c0e3f45849d02fc691b5134fc227066bf46bab29d0823cd3ddf200b",
+    "small/expected_2.1.hex": "79adeb222c0e3f45849d02fc691b5134fc227066bf46bab29d0823cd3ddf200b",
+    "stall/expected.hex": "cae5e4a501e6bad19748b1357d1e6b765747f1599a2b18bcb4e77a29d3110165",
+    "stall/expected_1.1.hex": "cae5e4a501e6bad19748b1357d1e6b765747f1599a2b18bcb4e77a29d3110165",
+    "stall/expected_2.1.hex": "cae5e4a501e6bad19748b1357d1e6b765747f1599a2b18bcb4e77a29d3110165",
+    "workload/expected.hex": "6a69de6013399d0fea8a5582d3020a66f77329a6e1045698ffe252bef1b53ddc",
+    "workload/expected_1.1.hex": "6a69de6013399d0fea8a5582d3020a66f77329a6e1045698ffe252bef1b53ddc",
+    "workload/expected_2.1.hex": "6a69de6013399d0fea8a5582d3020a66f77329a6e1045698ffe252bef1b53ddc",
+}
+
+
+def test_expected_reports_equal_release_2_1():
+    found = {str(path.relative_to(ROOT / "tests" / "cases")): hashlib.sha256(path.read_bytes()).hexdigest()
+             for path in (ROOT / "tests" / "cases").glob("*/expected*.hex")}
+    assert found == RELEASE_2_1_EXPECTED
+
+
 def test_latency_of_small_configurations():
-    assert report_latency(1, 0, 1, 0, 4) == 4 + 2048 + 16 + 1 * 4 * 160 + 228 + (16 + 4 * 92 + 16 + 32 + 8) + 6
-    assert report_latency(2, 1, 0, 3, 3) == 4 + 2816 + 16 + 2 * 6 * 120 + 148 + 2 * (16 + 6 * 288 + 16 + 32 + 6) + 10
+    assert report_latency(1, 0, 1, 0, 4, release="2.1") == 4 + 2048 + 16 + 1 * 4 * 160 + 228 + (16 + 4 * 92 + 16 + 32 + 8) + 6
+    assert report_latency(2, 1, 0, 3, 3, release="2.1") == 4 + 2816 + 16 + 2 * 6 * 120 + 148 + 2 * (16 + 6 * 288 + 16 + 32 + 6) + 10
     assert report_latency(1, 0, 9, 15, 4) == report_latency(1, 0, 8, 8, 4)
     with pytest.raises(ValueError):
         report_latency(1, 0, 0, 0, 4)
