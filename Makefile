@@ -156,7 +156,7 @@ CHECK_DESIGN ?= design.json
 TEST_THREADS ?= 4
 
 .PHONY: model-test bench signoff-ci checks check-latency check-vt-mix check-reset-x \
-        check-scan-shift check-pin-table test-checks test signoff
+        check-scan-shift check-pin-table check-gate-enables test-checks test signoff
 
 # MODEL
 model-test:
@@ -184,16 +184,19 @@ check-scan-shift: $(FLOW_DIR)/5_place.v
 	python3 scripts/check_scan_shift.py $(FLOW_DIR)/5_place.v --build $(CHECKS_DIR)/scan_shift \
 	  --platform $(PLATFORM_DIR) --jobs $(TEST_THREADS)
 
+check-gate-enables: $(FLOW_DIR)/5_place.v
+	python3 scripts/check_gate_enables.py $(FLOW_DIR)/5_place.v
+
 check-pin-table: $(FLOW_DIR)/5_place.odb
 	python3 scripts/gen_pin_table.py --def $(FLOW_DIR)/5_place.def --check
 
-checks: check-latency check-reset-x check-vt-mix check-scan-shift check-pin-table
+checks: check-latency check-reset-x check-vt-mix check-scan-shift check-pin-table check-gate-enables
 
 test-checks: $(FLOW_DIR)/5_place.v
 	python3 -m pytest -q tests/test_check_latency.py tests/test_check_vt_mix.py \
 	  tests/test_check_reset_x.py tests/test_check_scan_shift.py tests/test_gen_pin_table.py \
 	  tests/test_compare_abstracts.py tests/test_eco_netlist.py tests/test_power_table.py \
-	  tests/test_eco_route.py
+	  tests/test_eco_route.py tests/test_check_gate_enables.py
 
 # CONTINUOUS INTEGRATION
 test: model-test signoff-ci ci-flow checks test-checks
