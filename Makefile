@@ -107,10 +107,15 @@ $(FLOW_DIR)/equiv/pass: $(FLOW_DIR)/5_place.v
 	touch $@
 equiv: $(FLOW_DIR)/equiv/pass
 
-# Both clocks: the specification's limits at 983.04 MHz and the speed grade at 1228.8 MHz.
+# Both clocks, side by side: the specification's limits at 983.04 MHz and the speed grade at
+# 1228.8 MHz. Each run's output stays in its own folder, and both must pass.
 early: $(FLOW_DIR)/5_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out build/early
-	signoff run $(SPEED_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out build/early-1228
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out build/early \
+	  > build/early.log 2>&1 & limits=$$!; \
+	signoff run $(SPEED_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out build/early-1228 \
+	  > build/early-1228.log 2>&1; speed=$$?; \
+	wait $$limits; limits=$$?; cat build/early.log build/early-1228.log; \
+	test $$limits -eq 0 -a $$speed -eq 0
 
 # PATH CLASSES
 # Endpoints within PATH_MARGIN ps of failing at placement, grouped by start and end unit.

@@ -1074,10 +1074,12 @@ one row:
 
    * - Cells
      - Connections
-   * - two TIELOx1
-     - drive every logic input of the group and the flop's D
+   * - TIELOx1 and TIEHIx1
+     - the TIELO drives the inputs of the inverters, the buffer, NAND2,
+       NOR2 and the flop's D, the TIEHI those of AOI22, OAI22 and XOR2, so
+       that a metal fix can take either constant from its group
    * - two INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1
-     - inputs tied low, outputs open
+     - inputs tied, outputs open
    * - SDFHx1
      - clock on ``clk``, scan enable on ``scan_en``, scan input and output
        in a chain, D tied low

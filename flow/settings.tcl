@@ -45,7 +45,7 @@ set settings(spare_reach)        6.0    ;# from its grid point, or the group is 
 set settings(spare_group)        {
   tie0 TIELOx1_ASAP7_75t_L  inv0 INVx1_ASAP7_75t_L  inv1 INVx1_ASAP7_75t_L  buf BUFx2_ASAP7_75t_L
   nand2 NAND2x1_ASAP7_75t_L  nor2 NOR2x1_ASAP7_75t_L  flop SDFHx1_ASAP7_75t_L
-  tie1 TIELOx1_ASAP7_75t_L  aoi22 AOI22x1_ASAP7_75t_L  oai22 OAI22x1_ASAP7_75t_L  xor2 XOR2x1_ASAP7_75t_L
+  tie1 TIEHIx1_ASAP7_75t_L  aoi22 AOI22x1_ASAP7_75t_L  oai22 OAI22x1_ASAP7_75t_L  xor2 XOR2x1_ASAP7_75t_L
 }
 
 # PLACEMENT

@@ -119,7 +119,8 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
     set start $x
 
     # PLACE AND TIE
-    # Each tie cell drives every logic input of the cells after it, up to the next tie cell.
+    # Each tie cell drives every logic input of the cells after it, up to the next tie cell, so a
+    # group holds both constants for a later metal fix.
     # Repair would give every tied pin a tie cell of its own and may size or drop an unloaded
     # gate, so the tie nets and all cells but the flop are dont_touch. The flop stays open,
     # because the stitch and the clock tree reconnect its pins.
@@ -136,7 +137,8 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
       incr x [$master getWidth]
       incr cells
       if {[string match TIE* [$master getName]]} {
-        set tie_net [odb::dbNet_create $block "${prefix}_low[llength $tie_nets]"]
+        set level [expr {[string match TIEHI* [$master getName]] ? "high" : "low"}]
+        set tie_net [odb::dbNet_create $block "${prefix}_$level"]
         lappend tie_nets $tie_net
         foreach iterm [$inst getITerms] {
           if {[$iterm isOutputSignal]} {
