@@ -52,17 +52,19 @@ module csi_lane
 
   // LOCAL VECTORS
   logic [31:0]  vector_entry [32];
-  logic         vector_write;
   logic [4:0]   vector_write_index;
   logic [31:0]  vector_write_value;
   logic         vector_clk;
 
   // The entries are written a few times per item but sat on the lane clock, so they get their
-  // own gate on the free clock. Each register gate also needs run, so that it passes exactly
-  // the lane clock's edges on which its group loads.
+  // own gate on the free clock. Each register gate is enabled by a load flag that the lane
+  // pipeline sets a cycle ahead. The lane clock stops only after the pipeline has drained, so
+  // a flag is never high while run is low.
+  logic vector_load;
+
   csi_clock_gate u_gate_vector (
     .clk         (free_clk),
-    .enable      (run && vector_write),
+    .enable      (vector_load),
     .test_enable (test_enable),
     .gated_clk   (vector_clk)
   );
@@ -74,7 +76,7 @@ module csi_lane
       logic [31:0] value;
 
       always_ff @(posedge vector_clk) begin
-        if (vector_write && vector_write_index == 5'(n)) begin
+        if (vector_load && vector_write_index == 5'(n)) begin
           value <= vector_write_value;
         end
       end
@@ -99,10 +101,11 @@ module csi_lane
   logic [3:0]   load_pmin;
   logic         factor_clk;
 
-  // Loaded once per item
+  // Loaded once per item. ld_load is a sequencer register, and the sequencer runs the lane in
+  // every cycle of ld_load.
   csi_clock_gate u_gate_factor (
     .clk         (free_clk),
-    .enable      (run && ld_load),
+    .enable      (ld_load),
     .test_enable (test_enable),
     .gated_clk   (factor_clk)
   );
@@ -352,13 +355,29 @@ module csi_lane
     a_shift <= next_shift;
   end
 
+  // GROUP LOAD FLAGS
+  // Each is high in the cycle in which its group loads, one cycle after the stage that decides it.
+  logic rn_load;
+  logic gram_load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vector_load <= 1'b0;
+      rn_load <= 1'b0;
+      gram_load <= 1'b0;
+    end else begin
+      vector_load <= a_valid && a_narrow <= NARROW_SCALE;
+      rn_load <= (p_valid && p_last && p_narrow == NARROW_RAW) || (a_valid && (a_narrow == NARROW_DIAGONAL || a_narrow == NARROW_OFF));
+      gram_load <= a_valid && a_narrow == NARROW_GRAM;
+    end
+  end
+
   // RAW DIAGONAL AND EXPONENT
   // R33 is still in the accumulator when its capture cycle forms the exponent, which is then
   // ready for the four diagonal narrowings that follow.
   logic [33:0]  raw_diag [4];
   logic [33:0]  diag_union;
   logic [5:0]   diag_bits;
-  logic         rn_write;
   logic         rn_clk;
 
   assign diag_union = raw_diag[0] | raw_diag[1] | raw_diag[2] | acc_i[33:0];
@@ -473,16 +492,13 @@ module csi_lane
   end
 
   // RESULT WRITE
-  assign vector_write = n_valid && n_narrow <= NARROW_SCALE;
   assign vector_write_index = n_destination;
   assign vector_write_value = {short_q, short_i};
 
   // Raw diagonal and Rn outputs, written once per item
-  assign rn_write = (a_valid && a_narrow == NARROW_RAW) || (n_valid && (n_narrow == NARROW_DIAGONAL || n_narrow == NARROW_OFF));
-
   csi_clock_gate u_gate_rn (
     .clk         (free_clk),
-    .enable      (run && rn_write),
+    .enable      (rn_load),
     .test_enable (test_enable),
     .gated_clk   (rn_clk)
   );
@@ -506,7 +522,7 @@ module csi_lane
 
   csi_clock_gate u_gate_gram (
     .clk         (free_clk),
-    .enable      (run && n_valid && n_narrow == NARROW_GRAM),
+    .enable      (gram_load),
     .test_enable (test_enable),
     .gated_clk   (gram_clk)
   );
@@ -525,5 +541,15 @@ module csi_lane
       gram_m01 <= {long_q, long_i};
     end
   end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;  // checks wait for the first reset
+
+  always_ff @(posedge free_clk) reset_seen <= reset_seen || reset;
+
+  factor_in_run: assert property (@(posedge free_clk) disable iff (reset || !reset_seen) ld_load |-> run);
+  loads_in_run: assert property (@(posedge free_clk) disable iff (reset || !reset_seen) !run |-> !vector_load && !rn_load && !gram_load);
+`endif
 
 endmodule
