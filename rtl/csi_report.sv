@@ -10,7 +10,7 @@ module csi_report (
   input  logic [63:0]       report_header,
 
   // RESULTS FROM THE SEARCH
-  input  logic              block_valid,
+  input  logic              block_valid,       // the block is offered in the next cycle
   output logic              block_ready,
   input  logic [2:0]        block_hypothesis,
   input  logic              block_floor,
@@ -37,27 +37,31 @@ module csi_report (
   localparam logic [3:0] RANK2_LAST   = 4'd13;
 
   // REPORT HEADER
+  // report_header_valid is a sequencer register, so it enables the header gate itself.
   logic        header_pending;
+  logic        header_pending_next;
   logic [63:0] header_beat;
   logic        rank1_present;
   logic        rank2_present;
   logic [2:0]  last_hypothesis;
   logic        blocks_open;      // header sent, blocks to follow
+  logic        blocks_open_next;
   logic        block_held;
+  logic        block_held_next;
   logic        block_take;
+  logic        block_take_next;
+  logic        header_clk;
   logic        unit_clk;
+  logic        unit_open;
 
-  // UNIT CLOCK GATE
-  // The header and packet state move only with a header, a held beat or a block hand-off. The
-  // output stage stays on the free clock to take m_axis_tready in any cycle.
-  csi_clock_gate u_gate_unit (
+  csi_clock_gate u_gate_header (
     .clk         (clk),
-    .enable      (reset || report_header_valid || header_pending || block_held || block_take),
+    .enable      (report_header_valid),
     .test_enable (test_enable),
-    .gated_clk   (unit_clk)
+    .gated_clk   (header_clk)
   );
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge header_clk) begin
     if (report_header_valid) begin
       header_beat     <= report_header;
       rank1_present   <= report_header[24:21] != 4'd0;
@@ -80,7 +84,6 @@ module csi_report (
   logic             block_clk;
 
   assign block_ready = blocks_open & ~block_held;
-  assign block_take  = block_valid & block_ready;
 
   // Loaded once per block
   csi_clock_gate u_gate_block (
@@ -149,31 +152,66 @@ module csi_report (
   assign source_last  = header_pending ? header_beat[32] : (block_final && held_hypothesis == last_hypothesis);
   assign push         = source_valid & source_ready;
 
-  always_ff @(posedge unit_clk) begin
+  // PACKET STATE
+  // The next state is formed here, so that the gate enables below can be registered from it.
+  always_comb begin
+    header_pending_next = header_pending;
+    blocks_open_next    = blocks_open;
+    block_held_next     = block_held;
+    if (report_header_valid) begin
+      header_pending_next = 1'b1;
+    end else if (push && header_pending) begin
+      header_pending_next = 1'b0;
+      blocks_open_next    = ~header_beat[32];
+    end
+    if (block_take) begin
+      block_held_next = 1'b1;
+    end else if (push && !header_pending && block_final) begin
+      block_held_next = 1'b0;
+      if (held_hypothesis == last_hypothesis) begin
+        blocks_open_next = 1'b0;
+      end
+    end
     if (reset) begin
-      header_pending <= 1'b0;
-      blocks_open    <= 1'b0;
-      block_held     <= 1'b0;
-      beat_index     <= RANK1_HEADER;
-    end else begin
-      if (report_header_valid) begin
-        header_pending <= 1'b1;
-      end else if (push && header_pending) begin
-        header_pending <= 1'b0;
-        blocks_open    <= ~header_beat[32];
-      end
-      if (block_take) begin
-        block_held <= 1'b1;
-        beat_index <= rank1_present ? RANK1_HEADER : RANK2_HEADER;
-      end else if (push && !header_pending) begin
-        beat_index <= beat_index + 4'd1;
-        if (block_final) begin
-          block_held <= 1'b0;
-          if (held_hypothesis == last_hypothesis) begin
-            blocks_open <= 1'b0;
-          end
-        end
-      end
+      header_pending_next = 1'b0;
+      blocks_open_next    = 1'b0;
+      block_held_next     = 1'b0;
+    end
+  end
+
+  assign block_take_next = block_valid && blocks_open_next && !block_held_next;
+
+  // The header flag moves on report_header_valid, which is not known a cycle ahead, so it stays
+  // on the free clock. block_take is the registered hand-off.
+  always_ff @(posedge clk) begin
+    header_pending <= header_pending_next;
+    block_take     <= block_take_next;
+  end
+
+  // UNIT CLOCK GATE
+  // The packet state moves only with a pending header, a held block or a block hand-off. The
+  // output stage stays on the free clock to take m_axis_tready in any cycle. Reset sets the
+  // enable, so the gate is open from the second cycle of a reset.
+  always_ff @(posedge clk) begin
+    unit_open <= reset || header_pending_next || block_held_next || block_take_next;
+  end
+
+  csi_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_open),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    blocks_open <= blocks_open_next;
+    block_held  <= block_held_next;
+    if (reset) begin
+      beat_index <= RANK1_HEADER;
+    end else if (block_take) begin
+      beat_index <= rank1_present ? RANK1_HEADER : RANK2_HEADER;
+    end else if (push && !header_pending) begin
+      beat_index <= beat_index + 4'd1;
     end
   end
 

@@ -5,12 +5,12 @@ module csi_search (
   input  logic              reset,
 
   // CODES FROM THE SINR UNIT
-  input  logic              code_valid,
+  input  logic              code_valid,           // a cycle ahead of the code
   input  logic [8:0]        code,
   input  logic [3:0]        code_subband,
   input  logic              code_column,
   input  logic              code_floor,
-  input  logic              item_end,
+  input  logic              item_end,             // a cycle ahead of the item's last code
   input  logic              item_rank2,
   input  logic [2:0]        item_hypothesis,
   input  logic [2:0]        item_candidate,
@@ -19,7 +19,7 @@ module csi_search (
   input  logic              item_last_item,
 
   // RESULTS TO THE REPORT
-  output logic              block_valid,
+  output logic              block_valid,          // the block is offered in the next cycle
   input  logic              block_ready,
   output logic [2:0]        block_hypothesis,
   output logic              block_floor,
@@ -32,6 +32,22 @@ module csi_search (
   output logic              search_handoff_done
 );
 
+  // CODE TAGS
+  // code_valid and item_end arrive a cycle ahead of the code and are registered here, so that
+  // the unit gate's enable is known a cycle ahead.
+  logic code_taken;
+  logic item_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      code_taken <= 1'b0;
+      item_done  <= 1'b0;
+    end else begin
+      code_taken <= code_valid;
+      item_done  <= item_end;
+    end
+  end
+
   // CURRENT CANDIDATE
   // Codes are kept by (subband, column): the two layers at rank 2, or the
   // two members 2i and 2i+1 of a rank-1 pair.
@@ -39,25 +55,33 @@ module csi_search (
   logic [12:0]      metric_column [2];
   logic             finish;
   logic             unit_clk;
+  logic             offered;
+  logic             offered_next;
   logic             handoff;
+  logic             unit_open;
 
   // UNIT CLOCK GATE
-  // Clocked from the first code until the block has been handed off
+  // Clocked from the first code until the block has been handed off. The report takes a block
+  // when it is ready, which is not known a cycle ahead, so the unit is clocked for the whole
+  // time that a block is offered.
+  always_ff @(posedge clk) begin
+    unit_open <= reset || code_valid || item_end || item_done || offered_next || handoff;
+  end
+
   csi_clock_gate u_gate_unit (
     .clk         (clk),
-    .enable      (reset || code_valid || item_end || finish || handoff || search_handoff_done),
+    .enable      (unit_open),
     .test_enable (test_enable),
     .gated_clk   (unit_clk)
   );
 
   always_ff @(posedge unit_clk) begin
-    if (code_valid) begin
+    if (code_taken) begin
       current_code[{code_subband, code_column}] <= code;
     end
   end
 
   // ITEM FINISH
-  logic       finish_rank2;
   logic [2:0] finish_hypothesis;
   logic [2:0] finish_candidate;
   logic       finish_second_valid;
@@ -69,13 +93,12 @@ module csi_search (
     if (reset) begin
       finish <= 1'b0;
     end else begin
-      finish <= item_end;
+      finish <= item_done;
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (item_end) begin
-      finish_rank2        <= item_rank2;
+    if (item_done) begin
       finish_hypothesis   <= item_hypothesis;
       finish_candidate    <= item_candidate;
       finish_second_valid <= item_second_valid;
@@ -91,7 +114,7 @@ module csi_search (
     if (reset || candidate_done) begin
       metric_column[0] <= 13'd0;
       metric_column[1] <= 13'd0;
-    end else if (code_valid) begin
+    end else if (code_taken) begin
       metric_column[code_column] <= metric_column[code_column] + 13'(code);
     end
   end
@@ -116,26 +139,39 @@ module csi_search (
   assign winner_column  = second_wins;
 
   // BEST RESULTS
-  // Each rank's best is loaded at most once per candidate, so it has its own gate on the free clock
+  // Each rank's best is loaded at most once per candidate, so it has its own gate on the free
+  // clock, enabled from a flag set with finish.
+  logic rank1_done;
+  logic rank2_done;
   logic rank1_clk;
   logic rank2_clk;
 
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      rank1_done <= 1'b0;
+      rank2_done <= 1'b0;
+    end else begin
+      rank1_done <= item_done && item_last_round && !item_rank2;
+      rank2_done <= item_done && item_last_round && item_rank2;
+    end
+  end
+
   csi_clock_gate u_gate_rank1 (
     .clk         (clk),
-    .enable      (candidate_done && !finish_rank2),
+    .enable      (rank1_done),
     .test_enable (test_enable),
     .gated_clk   (rank1_clk)
   );
 
   csi_clock_gate u_gate_rank2 (
     .clk         (clk),
-    .enable      (candidate_done && finish_rank2),
+    .enable      (rank2_done),
     .test_enable (test_enable),
     .gated_clk   (rank2_clk)
   );
 
   always_ff @(posedge rank2_clk) begin
-    if (candidate_done && finish_rank2 && rank2_wins) begin
+    if (rank2_done && rank2_wins) begin
       block_rank2_metric   <= rank2_metric;
       block_rank2_position <= finish_candidate;
       block_rank2_codes    <= current_code;
@@ -143,7 +179,7 @@ module csi_search (
   end
 
   always_ff @(posedge rank1_clk) begin
-    if (candidate_done && !finish_rank2 && (first_wins || second_wins)) begin
+    if (rank1_done && (first_wins || second_wins)) begin
       block_rank1_metric   <= second_wins ? {1'b0, metric_column[1]} : {1'b0, metric_column[0]};
       block_rank1_position <= {finish_candidate[1:0], winner_column};
       for (int s = 0; s < 16; s++) begin
@@ -159,14 +195,17 @@ module csi_search (
   end
 
   // HAND-OFF
-  assign handoff = block_valid & block_ready;
+  // The report sees the offer a cycle ahead on block_valid, so that its own gate enables are
+  // registers too.
+  assign handoff      = offered & block_ready;
+  assign offered_next = !reset && !handoff && (offered || (finish && finish_last_item));
+  assign block_valid  = offered_next;
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       best_rank1_valid    <= 1'b0;
       best_rank2_valid    <= 1'b0;
       block_floor         <= 1'b0;
-      block_valid         <= 1'b0;
       search_handoff_done <= 1'b0;
     end else begin
       search_handoff_done <= handoff;
@@ -174,22 +213,22 @@ module csi_search (
         best_rank1_valid <= 1'b0;
         best_rank2_valid <= 1'b0;
         block_floor      <= 1'b0;
-        block_valid      <= 1'b0;
       end else begin
-        if (candidate_done && finish_rank2) begin
+        if (rank2_done) begin
           best_rank2_valid <= 1'b1;
         end
-        if (candidate_done && !finish_rank2) begin
+        if (rank1_done) begin
           best_rank1_valid <= 1'b1;
         end
-        if (code_valid && code_floor) begin
+        if (code_taken && code_floor) begin
           block_floor <= 1'b1;
-        end
-        if (finish && finish_last_item) begin
-          block_valid <= 1'b1;
         end
       end
     end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    offered <= offered_next;
   end
 
   // CHECKS
@@ -198,8 +237,10 @@ module csi_search (
 
   always_ff @(posedge clk) reset_seen <= reset_seen || reset;
 
-  no_code_at_finish: assert property (@(posedge clk) disable iff (reset || !reset_seen) finish |-> !code_valid);
-  no_code_while_offered: assert property (@(posedge clk) disable iff (reset || !reset_seen) block_valid |-> !code_valid && !item_end);
+  no_code_at_finish: assert property (@(posedge clk) disable iff (reset || !reset_seen) finish |-> !code_taken);
+  no_code_while_offered: assert property (@(posedge clk) disable iff (reset || !reset_seen) offered |-> !code_taken && !item_done);
+  done_at_finish: assert property (@(posedge clk) disable iff (reset || !reset_seen) rank1_done || rank2_done |-> candidate_done);
+  finish_done: assert property (@(posedge clk) disable iff (reset || !reset_seen) candidate_done |-> rank1_done || rank2_done);
 `endif
 
 endmodule

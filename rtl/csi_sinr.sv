@@ -57,10 +57,19 @@ module csi_sinr
   logic unit_clk;
 
   // ITEM CAPTURE
+  // result_valid is a sequencer register, so it enables the capture gate itself.
   logic [3:0]       subband_base;
   logic [LANES-1:0] lane_active;
+  logic             item_clk;
 
-  always_ff @(posedge unit_clk) begin
+  csi_clock_gate u_gate_item (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (test_enable),
+    .gated_clk   (item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
     if (result_valid) begin
       item_rank2        <= result_rank2;
       item_hypothesis   <= result_hypothesis;
@@ -75,15 +84,20 @@ module csi_sinr
 
   // SLOT ISSUE
   // Every item takes 2 x LANES slots, used or not, so its last code leaves
-  // at a fixed cycle after result_valid.
+  // at a fixed cycle after result_valid. The counter starts on result_valid,
+  // which no register of this unit sees a cycle ahead, so it runs on the free
+  // clock.
   logic       issuing;
+  logic       issuing_next;
   logic [2:0] issue_lane;
   logic       issue_column;
   logic       issue_active;
   logic       issue_use;
   logic       issue_last;
 
-  always_ff @(posedge unit_clk) begin
+  assign issuing_next = !reset && (result_valid || (issuing && !issue_last));
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       issuing      <= 1'b0;
       issue_lane   <= 3'd0;
@@ -93,10 +107,10 @@ module csi_sinr
       issue_lane   <= 3'd0;
       issue_column <= 1'b0;
     end else if (issuing) begin
+      issuing      <= issuing_next;
       issue_column <= ~issue_column;
       if (issue_column) begin
         if (issue_lane == 3'(LANES - 1)) begin
-          issuing    <= 1'b0;
           issue_lane <= 3'd0;
         end else begin
           issue_lane <= issue_lane + 3'd1;
@@ -118,20 +132,26 @@ module csi_sinr
   assign issue_last = issuing & issue_column & (issue_lane == 3'(LANES - 1));
 
   // SLOT CONTROL PIPELINE
-  logic [STAGES-1:0] slot_use;
-  logic [STAGES-1:0] slot_last;
-  slot_t             slot [STAGES];
+  // The control bits stop at stage 13. code_valid and item_end leave from there, one cycle
+  // ahead of the code, so that the search can register them and enable its gates from them.
+  logic [STAGES-2:0] slot_use;
+  logic [STAGES-2:0] slot_last;
+  slot_t             slot [STAGES-1];
 
   // UNIT CLOCK GATE
-  // The unit is clocked only from the result tag until its last slot has left. Every data stage
-  // is read only with its own slot_use bit, so it may hold while the gate is closed.
-  logic unit_active;
+  // The unit is clocked from the first issue slot until its last slot has reached stage 13.
+  // Every data stage is read only with its own slot_use bit, so it may hold while the gate is
+  // closed. The enable is registered from the next cycle's issue and slot state, and reset sets
+  // it, so the gate is open from the second cycle of a reset.
+  logic unit_open;
 
-  assign unit_active = reset || result_valid || issuing || (|slot_use) || (|slot_last);
+  always_ff @(posedge clk) begin
+    unit_open <= reset || issuing_next || issue_use || issue_last || (|slot_use[STAGES-3:0]) || (|slot_last[STAGES-3:0]);
+  end
 
   csi_clock_gate u_gate_unit (
     .clk         (clk),
-    .enable      (unit_active),
+    .enable      (unit_open),
     .test_enable (test_enable),
     .gated_clk   (unit_clk)
   );
@@ -141,14 +161,14 @@ module csi_sinr
       slot_use  <= '0;
       slot_last <= '0;
     end else begin
-      slot_use  <= {slot_use[STAGES-2:0], issue_use};
-      slot_last <= {slot_last[STAGES-2:0], issue_last};
+      slot_use  <= {slot_use[STAGES-3:0], issue_use};
+      slot_last <= {slot_last[STAGES-3:0], issue_last};
     end
   end
 
   always_ff @(posedge unit_clk) begin
     slot[0] <= '{rank2: item_rank2, column: issue_column, lane: issue_lane};
-    for (int s = 1; s < STAGES; s++) begin
+    for (int s = 1; s < STAGES - 1; s++) begin
       slot[s] <= slot[s-1];
     end
   end
@@ -457,8 +477,8 @@ module csi_sinr
     code_floor   <= slot_floor;
   end
 
-  assign code_valid = slot_use[STAGES-1];
-  assign item_end   = slot_last[STAGES-1];
+  assign code_valid = slot_use[STAGES-2];
+  assign item_end   = slot_last[STAGES-2];
 
   // CHECKS
 `ifndef SYNTHESIS
