@@ -865,19 +865,19 @@ of the other register power was spent on flops that held their value:
    * - ``u_gate_vector``, each lane
      - lane
      - 960
-     - lane running and a vector entry written
+     - ``vector_load``, a vector entry written
    * - ``u_gate_factor``, each lane
      - lane
      - 285
-     - lane running and ``ld_load``
+     - ``ld_load``
    * - ``u_gate_rn``, each lane
      - lane
-     - 397
-     - lane running and a raw diagonal or Rn result written
+     - 393
+     - ``rn_load``, a raw diagonal or Rn result written
    * - ``u_gate_gram``, each lane
      - lane
      - 132
-     - lane running and a Gram result written
+     - ``gram_load``, a Gram result written
    * - ``u_gate_schedule``, ``u_gate_result``
      - sequencer
      - 34, 14
@@ -890,19 +890,20 @@ of the other register power was spent on flops that held their value:
      - expansion
      - 65, 128, 160
      - each stage's valid
-   * - ``u_gate_unit``
+   * - ``u_gate_unit``, ``u_gate_item``
      - SINR unit
-     - about 951
-     - reset, or any result, issue or slot in flight
+     - 927, 17
+     - reset, or an issue slot or a slot before stage 14; ``result_valid``
    * - ``u_gate_unit``, ``u_gate_rank1``, ``u_gate_rank2``
      - search
      - 334, 161, 305
-     - reset, or a code, item end, finish or hand-off; a candidate done
-       for rank 1 or rank 2
-   * - ``u_gate_unit``, ``u_gate_block``
+     - reset, or a code, item end, finish, offered block or hand-off;
+       ``rank1_done``, ``rank2_done``
+   * - ``u_gate_unit``, ``u_gate_header``, ``u_gate_block``
      - report
-     - 76, 471
-     - reset, or a header or block in flight; ``block_take``
+     - 6, 69, 471
+     - reset, or a pending header, held block or block taken;
+       ``report_header_valid``; ``block_take``
    * - ``u_gate_unit``, ``u_gate_buffer``
      - ingest
      - 63, 268
@@ -911,11 +912,35 @@ of the other register power was spent on flops that held their value:
 
 The port stages stay on the free clock: ``s_axis_tready`` and the ingest's
 skid and beat registers, and the report's output and skid registers, take a
-transfer in any cycle and fall at the first edge of reset. The unit gates
-of the SINR unit, the search, the report and the ingest decode their enable
-in the same cycle from the unit's own registers, and the SRAM gates take
-the request from the request logic, so their paths into the gate are timed
-against a gate clock about 125 ps early.
+transfer in any cycle and fall at the first edge of reset. The unit gate
+of the ingest decodes its enable in the same cycle from the unit's own
+registers, and the SRAM gates take the request from the request logic, so
+their paths into the gate are timed against a gate clock about 125 ps
+early.
+
+Every gate of the lanes, the SINR unit, the search and the report is
+enabled straight from a register that is set in the cycle before the one
+that the gate opens. The schedule is the same as with decoded enables.
+
+* In a lane, ``vector_load``, ``rn_load`` and ``gram_load`` are set on the
+  lane clock from the stage before the write, and ``ld_load`` is a
+  sequencer register. The lane clock stops only after the pipeline has
+  drained, so none of them is high while the lane clock is stopped.
+* ``result_valid`` is not known a cycle ahead, so the SINR unit's item
+  registers have a gate of their own on it, and its issue counter is on the
+  free clock. The unit gate's enable is registered from the next cycle's
+  issue and slot state.
+* ``code_valid`` and ``item_end`` leave the SINR unit from stage 13, a cycle
+  ahead of the code, and the search registers them. ``rank1_done`` and
+  ``rank2_done`` are set together with ``finish``. The search cannot tell a
+  cycle ahead when the report will take a block, so its unit gate stays
+  open while a block is offered.
+* ``block_valid`` gives the offer of the next cycle, so the report registers
+  ``block_take`` from it and from its own next state. ``header_pending``
+  follows ``report_header_valid`` and stays on the free clock.
+
+A unit gate's enable register is set by reset, so the gate is open from the
+second cycle of a reset.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of
 every gate through a buffer tree. The functional mode holds it at 0. The
