@@ -35,10 +35,13 @@ module crombec_csi
   assign scan_out = '0;
 
   // INGEST
+  logic         pc_write_even_next;
+  logic         pc_write_odd_next;
   logic         pc_write_even;
   logic         pc_write_odd;
   logic [7:0]   pc_write_address;
   logic [127:0] pc_write_data;
+  logic         hd_write_request_next;
   logic         hd_write_request;
   logic [6:0]   hd_write_address;
   logic [63:0]  hd_write_data;
@@ -64,10 +67,13 @@ module crombec_csi
     .s_axis_tlast       (s_axis_tlast),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
+    .pc_write_even_next (pc_write_even_next),
+    .pc_write_odd_next  (pc_write_odd_next),
     .pc_write_even      (pc_write_even),
     .pc_write_odd       (pc_write_odd),
     .pc_address         (pc_write_address),
     .pc_data            (pc_write_data),
+    .hd_write_request_next (hd_write_request_next),
     .hd_write_request   (hd_write_request),
     .hd_write_address   (hd_write_address),
     .hd_write_data      (hd_write_data),
@@ -85,27 +91,31 @@ module crombec_csi
   );
 
   // SEQUENCER
-  logic                          hd_request;
+  logic                          hd_request_next;
   logic                          hd_write;
   logic [6:0]                    hd_address;
   logic [63:0]                   hd_data;
   logic [63:0]                   hd_read_data;
-  logic                          pc0_read;
+  logic                          pc0_read_next;
   logic [7:0]                    pc0_address;
-  logic                          pc1_read;
+  logic                          pc1_read_next;
   logic [7:0]                    pc1_address;
   logic [127:0]                  pc0_read_data;
   logic [127:0]                  pc1_read_data;
-  logic                          bd_request;
+  logic                          bd_request_next;
   logic                          bd_write;
   logic [5:0]                    bd_address;
   logic [255:0]                  bd_write_data;
   logic [255:0]                  bd_read_data;
   logic [LANES*GROUPS_A*32-1:0]  lane_gather;
   logic                          phase_d;
-  logic                          sequencer_ld_read;
+  logic                          ld_request_next;
   logic [7:0]                    sequencer_ld_address;
   logic [255:0]                  ld_read_data;
+  logic [LANES-1:0]              operand_load;
+  logic [4:0]                    operand_position;
+  logic                          operand_beam;
+  logic [LANES-1:0]              row_load;
   logic [LANES-1:0]              op_valid;
   logic [4:0]                    op_position;
   logic [1:0]                    op_a_source;
@@ -168,23 +178,28 @@ module crombec_csi
     .hd_write_address     (hd_write_address),
     .hd_write_data        (hd_write_data),
     .hd_write_grant       (hd_write_grant),
-    .hd_request           (hd_request),
+    .hd_write_request_next (hd_write_request_next),
+    .hd_request_next      (hd_request_next),
     .hd_write             (hd_write),
     .hd_address           (hd_address),
     .hd_data              (hd_data),
     .hd_read_data         (hd_read_data),
-    .pc0_read             (pc0_read),
+    .pc0_read_next        (pc0_read_next),
     .pc0_address          (pc0_address),
-    .pc1_read             (pc1_read),
+    .pc1_read_next        (pc1_read_next),
     .pc1_address          (pc1_address),
-    .bd_request           (bd_request),
+    .bd_request_next      (bd_request_next),
     .bd_write             (bd_write),
     .bd_address           (bd_address),
     .bd_data              (bd_write_data),
     .lane_gather          (lane_gather),
     .phase_d              (phase_d),
-    .ld_read              (sequencer_ld_read),
+    .ld_request_next      (ld_request_next),
     .ld_address           (sequencer_ld_address),
+    .operand_load         (operand_load),
+    .operand_position     (operand_position),
+    .operand_beam         (operand_beam),
+    .row_load             (row_load),
     .op_valid             (op_valid),
     .op_position          (op_position),
     .op_a_source          (op_a_source),
@@ -251,7 +266,51 @@ module crombec_csi
   logic [LANES*4-1:0]    gram_floor_all;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic lane_clk;
+    logic         lane_clk;
+    logic         operand_clk;
+    logic         row_clk;
+    logic [2:0]   position;
+    logic [31:0]  operand_word;
+    logic [31:0]  operand_copy;
+    logic [255:0] row_copy;
+
+    // READ REGISTERS
+    // The memories' read data are registered again beside each lane, so that their buses end
+    // in the lane's own bay. A lane reads one 32-bit word of u_pc0, u_pc1 or u_bd per operation,
+    // so only that word is kept and handed to the lane on every word of those buses.
+    assign position = 3'(operand_position + 5'(l));
+
+    always_comb begin
+      if (operand_beam) begin
+        operand_word = bd_read_data[32*position +: 32];
+      end else if (position[2]) begin
+        operand_word = pc1_read_data[32*position[1:0] +: 32];
+      end else begin
+        operand_word = pc0_read_data[32*position[1:0] +: 32];
+      end
+    end
+
+    csi_clock_gate u_gate_operand (
+      .clk         (clk),
+      .enable      (operand_load[l]),
+      .test_enable (scan_en),
+      .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      operand_copy <= operand_word;
+    end
+
+    csi_clock_gate u_gate_row (
+      .clk         (clk),
+      .enable      (row_load[l]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_copy <= ld_read_data;
+    end
 
     csi_clock_gate u_gate_lane (
       .clk         (clk),
@@ -282,10 +341,10 @@ module crombec_csi
       .op_last         (op_last),
       .op_narrow       (op_narrow),
       .op_destination  (op_destination),
-      .pc0_data        (pc0_read_data),
-      .pc1_data        (pc1_read_data),
-      .bd_data         (bd_read_data),
-      .ld_data         (ld_read_data),
+      .pc0_data        ({4{operand_copy}}),
+      .pc1_data        ({4{operand_copy}}),
+      .bd_data         ({8{operand_copy}}),
+      .ld_data         (row_copy),
       .ld_load         (ld_load[l]),
       .ld_row          (ld_row),
       .noise           (noise),
@@ -488,7 +547,8 @@ module crombec_csi
   ) u_pc0 (
     .clk        (clk),
     .test_enable (scan_en),
-    .request    (pc_write_even || pc0_read),
+    .reset      (reset),
+    .request_next (pc_write_even_next || pc0_read_next),
     .write      (pc_write_even),
     .address    (pc_write_even ? pc_write_address : pc0_address),
     .write_data (pc_write_data),
@@ -501,7 +561,8 @@ module crombec_csi
   ) u_pc1 (
     .clk        (clk),
     .test_enable (scan_en),
-    .request    (pc_write_odd || pc1_read),
+    .reset      (reset),
+    .request_next (pc_write_odd_next || pc1_read_next),
     .write      (pc_write_odd),
     .address    (pc_write_odd ? pc_write_address : pc1_address),
     .write_data (pc_write_data),
@@ -515,7 +576,8 @@ module crombec_csi
   ) u_bd (
     .clk        (clk),
     .test_enable (scan_en),
-    .request    (bd_request),
+    .reset      (reset),
+    .request_next (bd_request_next),
     .write      (bd_write),
     .address    (bd_address),
     .write_data (bd_write_data),
@@ -529,7 +591,8 @@ module crombec_csi
   ) u_hd (
     .clk        (clk),
     .test_enable (scan_en),
-    .request    (hd_request),
+    .reset      (reset),
+    .request_next (hd_request_next),
     .write      (hd_write),
     .address    (hd_address),
     .write_data (hd_data),
@@ -538,11 +601,9 @@ module crombec_csi
 
   // FACTOR MEMORIES
   // The solver writes them in phases B and C, the sequencer reads them in phase D.
-  logic         ld_request;
   logic         ld_write;
   logic [7:0]   ld_address;
 
-  assign ld_request = phase_d ? sequencer_ld_read : solver_ld_request;
   assign ld_write = phase_d ? 1'b0 : solver_ld_write;
   assign ld_address = phase_d ? sequencer_ld_address : solver_ld_address;
 
@@ -552,7 +613,8 @@ module crombec_csi
   ) u_ld0 (
     .clk        (clk),
     .test_enable (scan_en),
-    .request    (ld_request),
+    .reset      (reset),
+    .request_next (ld_request_next),
     .write      (ld_write),
     .address    (ld_address),
     .write_data (solver_ld_data[63:0]),
@@ -565,7 +627,8 @@ module crombec_csi
   ) u_ld1 (
     .clk        (clk),
     .test_enable (scan_en),
-    .request    (ld_request),
+    .reset      (reset),
+    .request_next (ld_request_next),
     .write      (ld_write),
     .address    (ld_address),
     .write_data (solver_ld_data[127:64]),
@@ -578,7 +641,8 @@ module crombec_csi
   ) u_ld2 (
     .clk        (clk),
     .test_enable (scan_en),
-    .request    (ld_request),
+    .reset      (reset),
+    .request_next (ld_request_next),
     .write      (ld_write),
     .address    (ld_address),
     .write_data (solver_ld_data[191:128]),
@@ -591,11 +655,25 @@ module crombec_csi
   ) u_ld3 (
     .clk        (clk),
     .test_enable (scan_en),
-    .request    (ld_request),
+    .reset      (reset),
+    .request_next (ld_request_next),
     .write      (ld_write),
     .address    (ld_address),
     .write_data (solver_ld_data[255:192]),
     .read_data  (ld_read_data[255:192])
   );
+
+  // CHECKS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;        // checks wait for the first reset
+  logic ld_request_registered;    // as in the u_ld request registers
+
+  always_ff @(posedge clk) reset_seen <= reset_seen || reset;
+
+  always_ff @(posedge clk) ld_request_registered <= !reset && ld_request_next;
+
+  solver_rows_counted: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    !phase_d |-> ld_request_registered == solver_ld_request);
+`endif
 
 endmodule

@@ -13,12 +13,15 @@ module csi_ingest (
   output logic         s_axis_tready,
 
   // PORT CHANNEL WRITES
+  output logic         pc_write_even_next,   // pc_write_even in the next cycle
+  output logic         pc_write_odd_next,
   output logic         pc_write_even,
   output logic         pc_write_odd,
   output logic [7:0]   pc_address,
   output logic [127:0] pc_data,
 
   // DESCRIPTOR WRITES
+  output logic         hd_write_request_next,   // hd_write_request in the next cycle
   output logic         hd_write_request,
   output logic [6:0]   hd_write_address,     // 64 x bank + word
   output logic [63:0]  hd_write_data,
@@ -55,20 +58,27 @@ module csi_ingest (
   logic         beat_done;
   logic         beat_free;
   logic         skid_next;
+  logic         beat_valid_next;
+  logic [11:0]  beat_user_next;
+  logic         config_beat;        // a configuration beat in the beat register
 
   assign take      = s_axis_tvalid & s_axis_tready;
   assign beat_free = ~beat_valid | beat_done;
   assign skid_next = ~beat_free & (skid_valid | take);
+  assign beat_valid_next = ~reset & (beat_free ? (skid_valid | take) : beat_valid);
+  assign beat_user_next = skid_valid ? skid_user : s_axis_tuser;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
       skid_valid <= 1'b0;
+      config_beat <= 1'b0;
     end else begin
-      if (beat_free) begin
-        beat_valid <= skid_valid | take;
-      end
+      beat_valid <= beat_valid_next;
       skid_valid <= skid_next;
+      if (beat_free) begin
+        config_beat <= (skid_valid | take) && beat_user_next[11:10] == TYPE_CONFIG;
+      end
     end
   end
 
@@ -84,7 +94,7 @@ module csi_ingest (
   always_ff @(posedge clk) begin
     if (beat_free) begin
       beat_data <= skid_valid ? skid_data : s_axis_tdata;
-      beat_user <= skid_valid ? skid_user : s_axis_tuser;
+      beat_user <= beat_user_next;
       beat_last <= skid_valid ? skid_last : s_axis_tlast;
     end
     if (!skid_valid) begin
@@ -97,12 +107,22 @@ module csi_ingest (
   // UNIT CLOCK GATE
   // The occasion, packet and bank state move only with a beat in the input register, and the
   // pulses and buffer it leaves behind. The input register and skid buffer stay on the free clock.
-  logic unit_clk;
-  logic buffer_empty;
+  // The enable is registered from the next cycle's state, and rst_n stands in for the next
+  // cycle's reset.
+  logic       unit_clk;
+  logic       unit_enable;
+  logic       buffer_empty;
+  logic [1:0] buffer_count_next;
+  logic       occasion_end_next;
+  logic       config_error_next;
+
+  always_ff @(posedge clk) begin
+    unit_enable <= !rst_n || beat_valid_next || occasion_end_next || buffer_count_next != 2'd0 || config_error_next;
+  end
 
   csi_clock_gate u_gate_unit (
     .clk         (clk),
-    .enable      (reset || beat_valid || occasion_end || !buffer_empty || config_error),
+    .enable      (unit_enable),
     .test_enable (test_enable),
     .gated_clk   (unit_clk)
   );
@@ -153,10 +173,26 @@ module csi_ingest (
   assign in_order      = (beat_subband == beat_count[8:5]) && (beat_port == beat_count[4:0]);
   assign occasion_full = channel_write && (beat_count == 9'd511);
 
-  assign pc_write_even = channel_write & ~beat_subband[0];
-  assign pc_write_odd  = channel_write & beat_subband[0];
-  assign pc_address    = {beat_subband[3:1], beat_port};
-  assign pc_data       = beat_data;
+  // PORT-CHANNEL WRITE REGISTER
+  // A channel beat is written a cycle after it leaves the beat register, so that its macro
+  // request is known a cycle ahead.
+  assign pc_write_even_next = channel_write & ~beat_subband[0];
+  assign pc_write_odd_next  = channel_write & beat_subband[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pc_write_even <= 1'b0;
+      pc_write_odd  <= 1'b0;
+    end else begin
+      pc_write_even <= pc_write_even_next;
+      pc_write_odd  <= pc_write_odd_next;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    pc_address <= {beat_subband[3:1], beat_port};
+    pc_data    <= beat_data;
+  end
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
@@ -187,14 +223,18 @@ module csi_ingest (
   // OCCASION END
   // An early header ends the open occasion with the state from before its
   // own bank swap, then opens the next one.
+  assign occasion_end_next = ~reset & (occasion_full | (header_done & occasion_open));
+
+  always_ff @(posedge unit_clk) begin
+    occasion_end <= occasion_end_next;
+  end
+
   always_ff @(posedge unit_clk) begin
     if (reset) begin
-      occasion_end <= 1'b0;
       order_error  <= 1'b0;
       early_header <= 1'b0;
       no_config    <= 1'b0;
     end else begin
-      occasion_end <= occasion_full | (header_done & occasion_open);
       if (occasion_full) begin
         order_error  <= order_seen | ~in_order;
         early_header <= 1'b0;
@@ -240,12 +280,10 @@ module csi_ingest (
     end
   end
 
+  assign config_error_next = ~reset & ((config_error & ~config_error_clear) | packet_bad_end | packet_short);
+
   always_ff @(posedge unit_clk) begin
-    if (reset) begin
-      config_error <= 1'b0;
-    end else begin
-      config_error <= (config_error & ~config_error_clear) | packet_bad_end | packet_short;
-    end
+    config_error <= config_error_next;
   end
 
   // BANKS
@@ -279,7 +317,9 @@ module csi_ingest (
 
   assign buffer_empty     = buffer_count == 2'd0;
   assign buffer_room      = buffer_count != 2'd2;
+  assign buffer_count_next = reset ? 2'd0 : buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
   assign hd_write_request = ~buffer_empty & ~reset;
+  assign hd_write_request_next = (buffer_count_next != 2'd0) & rst_n;
   assign hd_write_address = {buffer_row[buffer_read_slot], buffer_half};
   assign hd_write_data    = buffer_half ? buffer_data[buffer_read_slot][127:64] : buffer_data[buffer_read_slot][63:0];
   assign buffer_pop       = hd_write_request & hd_write_grant & buffer_half;
@@ -291,7 +331,7 @@ module csi_ingest (
       buffer_read_slot  <= 1'b0;
       buffer_half       <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+      buffer_count <= buffer_count_next;
       if (buffer_push) begin
         buffer_write_slot <= ~buffer_write_slot;
       end
@@ -304,10 +344,10 @@ module csi_ingest (
     end
   end
 
-  // Loaded twice per configuration packet
+  // Open while a configuration beat waits in the beat register, which covers every push
   csi_clock_gate u_gate_buffer (
     .clk         (clk),
-    .enable      (buffer_push),
+    .enable      (config_beat),
     .test_enable (test_enable),
     .gated_clk   (buffer_clk)
   );

@@ -21,31 +21,39 @@ module csi_sequencer
   input  logic [6:0]                   hd_write_address,
   input  logic [63:0]                  hd_write_data,
   output logic                         hd_write_grant,
+  input  logic                         hd_write_request_next,
 
   // DESCRIPTOR MEMORY
-  output logic                         hd_request,
+  // Each memory's request is given a cycle ahead, and the rest of the access in its own cycle.
+  output logic                         hd_request_next,
   output logic                         hd_write,
   output logic [6:0]                   hd_address,
   output logic [63:0]                  hd_data,
   input  logic [63:0]                  hd_read_data,
 
   // PORT-CHANNEL READS
-  output logic                         pc0_read,
+  output logic                         pc0_read_next,
   output logic [7:0]                   pc0_address,
-  output logic                         pc1_read,
+  output logic                         pc1_read_next,
   output logic [7:0]                   pc1_address,
 
   // BEAM-DOMAIN MEMORY
-  output logic                         bd_request,
+  output logic                         bd_request_next,
   output logic                         bd_write,
   output logic [5:0]                   bd_address,
   output logic [255:0]                 bd_data,
   input  logic [LANES*GROUPS_A*32-1:0] lane_gather,
 
-  // FACTOR READS, PHASE D
+  // FACTOR MEMORIES
   output logic                         phase_d,
-  output logic                         ld_read,
-  output logic [7:0]                   ld_address,
+  output logic                         ld_request_next,    // phase D reads and the solver's writes
+  output logic [7:0]                   ld_address,         // phase D reads
+
+  // LANE READ REGISTERS
+  output logic [LANES-1:0]             operand_load,       // load each lane's operand word
+  output logic [4:0]                   operand_position,   // op_position of the next issue
+  output logic                         operand_beam,       // the next issue reads u_bd, not u_pc
+  output logic [LANES-1:0]             row_load,           // load each lane's factor row
 
   // LANE OPERATION
   output logic [LANES-1:0]             op_valid,
@@ -104,15 +112,17 @@ module csi_sequencer
 );
 
   // SCHEDULE CONSTANTS
-  // The control below decodes every operation three cycles before it issues to the lanes, two for
-  // the memory read and one for the coefficient, so all step lengths are the issue-time lengths.
+  // The control below decodes every operation four cycles before it issues to the lanes: one to
+  // register the decode, two for the memory read and one for the read register beside each lane.
+  // All step lengths are the issue-time lengths.
   localparam int HANDOFF_CYCLES = 16;
   localparam int TAKE_OFFSET = 8;
   localparam int TAKE_SPACING = 40;
   localparam int DRAIN_CYCLES = TAKE_SPACING * (LANES_LAST - 1) + TAKE_OFFSET + 100;
   localparam int PREFETCH_CYCLES = 16;
   localparam int FINISH_CYCLES = 32 + 2 * LANES;
-  localparam int RESULT_DELAY = 15;                             // last Gram issue to result_valid
+  localparam int RESULT_DELAY = 15;                             // result event to result_valid
+  localparam int ROW_WRITE_DELAY = 37;                          // solver take to its first u_ld write
   localparam int LANE_DRAIN = 5;                                // lane cycles after an issue
 
   // STATES
@@ -725,11 +735,12 @@ module csi_sequencer
     .read_column         (coefficient_column),
     .read_beam_port      (coefficient_beam_port),
     .read_coefficient    (stored_coefficient),
-    .hd_request          (hd_request),
+    .hd_request_next     (hd_request_next),
     .hd_write            (hd_write),
     .hd_address          (hd_address),
     .hd_write_data       (hd_data),
     .hd_read_data        (hd_read_data),
+    .buffer_request_next (hd_write_request_next),
     .buffer_request      (hd_write_request),
     .buffer_address      (hd_write_address),
     .buffer_data         (hd_write_data),
@@ -1006,37 +1017,46 @@ module csi_sequencer
   end
 
   // OPERATION PIPELINE
-  // Stage 1 drives the memory reads, stage 2 looks up the coefficient, stage 3 issues.
+  // Stage 1 drives the memory reads, stage 2 looks up the coefficient, stage 3 holds the read data
+  // in the registers beside the lanes, and the issue register follows. The events that meet the
+  // lanes' data (factor loads, solver takes, gathers) take a fourth stage. The result tags stay
+  // at stage 3, since the SINR unit and the report are timed from there.
   operation_t   s1_op;
   operation_t   s2_op;
+  operation_t   s3_op;
+  logic [19:0]  s3_coefficient;
   memory_t      s1_memory;
   event_t       s1_event;
   event_t       s2_event;
   event_t       s3_event;
+  event_t       s4_event;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       s1_op <= '0;
       s2_op <= '0;
+      s3_op <= '0;
       s1_memory <= '0;
       s1_event <= '0;
       s2_event <= '0;
       s3_event <= '0;
+      s4_event <= '0;
     end else begin
       s1_op <= decode_op;
       s2_op <= s1_op;
+      s3_op <= s2_op;
       s1_memory <= decode_memory;
       s1_event <= decode_event;
       s2_event <= s1_event;
       s3_event <= s2_event;
+      s4_event <= s3_event;
     end
   end
 
-  assign pc0_read = s1_memory.pc0_read;
+  assign pc0_read_next = decode_memory.pc0_read;
   assign pc0_address = s1_memory.pc0_address;
-  assign pc1_read = s1_memory.pc1_read;
+  assign pc1_read_next = decode_memory.pc1_read;
   assign pc1_address = s1_memory.pc1_address;
-  assign ld_read = s1_memory.ld_read;
   assign ld_address = s1_memory.ld_address;
 
   // DFT WEIGHT
@@ -1089,60 +1109,108 @@ module csi_sequencer
   assign coefficient_column = s2_op.column;
   assign coefficient_beam_port = s2_op.beam_port;
 
+  always_ff @(posedge clk) begin
+    s3_coefficient <= s2_op.dft ? dft_coefficient : stored_coefficient;
+  end
+
+  // LANE READ REGISTERS
+  // The operand word of each lane and its factor rows are registered beside the lane in stage 3.
+  // Their gates open from registers set in stage 2.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      operand_load <= '0;
+      row_load <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        operand_load[l] <= s2_op.valid && s2_op.lanes[l] && (s2_op.a_source == A_PORT || s2_op.a_source == A_BEAM);
+      end
+      row_load <= s2_event.ld_load;
+    end
+  end
+
+  assign operand_position = s3_op.position;
+  assign operand_beam = s3_op.a_source == A_BEAM;
+
   // ISSUE REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
       op_valid <= '0;
     end else begin
-      op_valid <= s2_op.valid ? s2_op.lanes : '0;
+      op_valid <= s3_op.valid ? s3_op.lanes : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_position <= s2_op.position;
-    op_a_source <= s2_op.a_source;
-    op_a_index <= s2_op.a_index;
-    op_b_source <= s2_op.b_source;
-    op_b_index <= s2_op.b_index;
-    op_conjugate <= s2_op.conjugate;
-    op_coefficient <= s2_op.dft ? dft_coefficient : stored_coefficient;
-    op_first <= s2_op.first;
-    op_preset <= s2_op.preset;
-    op_preset_index <= s2_op.preset_index;
-    op_last <= s2_op.last;
-    op_narrow <= s2_op.narrow;
-    op_destination <= s2_op.destination;
+    op_position <= s3_op.position;
+    op_a_source <= s3_op.a_source;
+    op_a_index <= s3_op.a_index;
+    op_b_source <= s3_op.b_source;
+    op_b_index <= s3_op.b_index;
+    op_conjugate <= s3_op.conjugate;
+    op_coefficient <= s3_coefficient;
+    op_first <= s3_op.first;
+    op_preset <= s3_op.preset;
+    op_preset_index <= s3_op.preset_index;
+    op_last <= s3_op.last;
+    op_narrow <= s3_op.narrow;
+    op_destination <= s3_op.destination;
   end
 
-  assign ld_load = s3_event.ld_load;
-  assign ld_row = s3_event.ld_row;
-  assign solver_take = s3_event.take;
-  assign take_lane = s3_event.take_lane;
-  assign take_hypothesis = s3_event.take_hypothesis;
-  assign take_subband = s3_event.take_subband;
+  assign ld_load = s4_event.ld_load;
+  assign ld_row = s4_event.ld_row;
+  assign solver_take = s4_event.take;
+  assign take_lane = s4_event.take_lane;
+  assign take_hypothesis = s4_event.take_hypothesis;
+  assign take_subband = s4_event.take_subband;
+
+  // SOLVER ROW WRITES
+  // The solver writes its two u_ld rows 37 and 38 cycles after a take. Their request is counted
+  // here from the take, so that the macros' request registers can be set a cycle ahead.
+  logic [5:0]   row_write_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_write_count <= '0;
+    end else if (s4_event.take) begin
+      row_write_count <= 6'd1;
+    end else if (row_write_count != 6'd0) begin
+      row_write_count <= (row_write_count == 6'(ROW_WRITE_DELAY)) ? 6'd0 : row_write_count + 6'd1;
+    end
+  end
+
+  assign ld_request_next = decode_memory.ld_read || row_write_count == 6'(ROW_WRITE_DELAY - 1) || row_write_count == 6'(ROW_WRITE_DELAY);
 
   // BEAM-DOMAIN WRITES
   // The last group of a pass is in the lanes six cycles after its last issue, and the four words
   // are written before the next pass's first group overwrites its entries.
   logic [3:0]   gather_count;
+  logic [3:0]   gather_count_next;
   logic [3:0]   gather_pass;
   logic         gather_write;
   logic [1:0]   gather_rx;
   logic [255:0] gather_word [4];
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      gather_count <= '0;
-    end else if (s3_event.pass_end) begin
-      gather_count <= 4'd1;
+  always_comb begin
+    if (s4_event.pass_end) begin
+      gather_count_next = 4'd1;
     end else if (gather_count != 4'd0) begin
-      gather_count <= (gather_count == 4'd9) ? 4'd0 : gather_count + 4'd1;
+      gather_count_next = (gather_count == 4'd9) ? 4'd0 : gather_count + 4'd1;
+    end else begin
+      gather_count_next = 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s3_event.pass_end) begin
-      gather_pass <= s3_event.pass;
+    if (reset) begin
+      gather_count <= '0;
+    end else begin
+      gather_count <= gather_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_event.pass_end) begin
+      gather_pass <= s4_event.pass;
     end
   end
 
@@ -1156,15 +1224,16 @@ module csi_sequencer
     end
   end
 
-  assign bd_request = gather_write || s1_memory.bd_read;
+  assign bd_request_next = gather_count_next >= 4'd6 || decode_memory.bd_read;
   assign bd_write = gather_write;
   assign bd_address = gather_write ? {gather_pass[3], gather_rx, gather_pass[2:0]} : s1_memory.bd_address;
   assign bd_data = gather_word[gather_rx];
 
   // RESULT TAGS
-  // The Gram entries are in the lanes six cycles after the last Gram issue. result_valid waits
-  // nine cycles more, so that the SINR unit, the search and the report finish the hypothesis
-  // exactly 32 + 2 LANES cycles after its last issue, as the schedule counts.
+  // The result event is taken at stage 3, a cycle before the last Gram issue, and the Gram entries
+  // are in the lanes six cycles after that issue. result_valid waits eight cycles more, so that
+  // the SINR unit, the search and the report finish the hypothesis exactly 32 + 2 LANES cycles
+  // after the event, as the schedule counts.
   logic [RESULT_DELAY-1:0] result_delay;
 
   always_ff @(posedge clk) begin
@@ -1225,7 +1294,7 @@ module csi_sequencer
       if (reset) begin
         lane_hold[l] <= '0;
         lane_gate_enable[l] <= 1'b1;
-      end else if ((s2_op.valid && s2_op.lanes[l]) || s2_event.ld_load[l]) begin
+      end else if ((s3_op.valid && s3_op.lanes[l]) || s3_event.ld_load[l]) begin
         lane_hold[l] <= 3'(LANE_DRAIN);
         lane_gate_enable[l] <= 1'b1;
       end else if (lane_hold[l] != 3'd0) begin
@@ -1237,7 +1306,7 @@ module csi_sequencer
     end
   end
 
-  assign solver_next = s2_event.take || solver_busy || solver_hold != 3'd0;
+  assign solver_next = s3_event.take || solver_busy || solver_hold != 3'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1246,7 +1315,7 @@ module csi_sequencer
       recip_gate_enable <= 1'b1;
       phase_d <= 1'b0;
     end else begin
-      if (s2_event.take || solver_busy) begin
+      if (s3_event.take || solver_busy) begin
         solver_hold <= 3'd4;
       end else if (solver_hold != 3'd0) begin
         solver_hold <= solver_hold - 3'd1;

@@ -18,7 +18,7 @@ module csi_sequencer_fetch (
   input  logic          candidate_set,
 
   // DESCRIPTOR FIELDS
-  output logic          parameters_valid,     // pulse with word 0 on parameter_word
+  output logic          parameters_valid,     // pulse with word 0 on parameter_word, a register
   output logic [63:0]   parameter_word,       // bypassed in the pulse cycle, then held
   output logic [31:0]   noise,
 
@@ -28,18 +28,19 @@ module csi_sequencer_fetch (
   output logic [19:0]   read_coefficient,
 
   // DESCRIPTOR MEMORY PORT
-  output logic          hd_request,
+  output logic          hd_request_next,      // read or write in the next cycle
   output logic          hd_write,
   output logic [6:0]    hd_address,
   output logic [63:0]   hd_write_data,
   input  logic [63:0]   hd_read_data,
+  input  logic          buffer_request_next,
   input  logic          buffer_request,       // ingest write buffer
   input  logic [6:0]    buffer_address,
   input  logic [63:0]   buffer_data,
   output logic          buffer_grant,
 
   // EXPANSION
-  output logic          expand_request,
+  output logic          expand_request,       // a register
   output logic          expand_rank2,
   output logic [63:0]   expand_word,
   input  logic          expand_done,
@@ -57,6 +58,7 @@ module csi_sequencer_fetch (
   // A job is up to three reads on consecutive cycles. The sequencer spaces its requests so that a
   // job never overlaps the previous one.
   logic [1:0]   job_remaining;
+  logic [1:0]   job_remaining_next;
   logic [5:0]   job_word [3];
   logic [2:0]   job_tag [3];
   logic [1:0]   job_column [3];
@@ -71,20 +73,26 @@ module csi_sequencer_fetch (
   assign entry_second = candidate_list[6*candidate_index[1:0] + 3 +: 3];
   assign entry_rank2 = candidate_list[24 + 3*candidate_index +: 3];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset) begin
-      job_remaining <= '0;
+      job_remaining_next = '0;
     end else if (fetch_parameters) begin
-      job_remaining <= 2'd2;
+      job_remaining_next = 2'd2;
     end else if (fetch_cousers) begin
-      job_remaining <= couser_count;
+      job_remaining_next = couser_count;
     end else if (fetch_list) begin
-      job_remaining <= 2'd1;
+      job_remaining_next = 2'd1;
     end else if (fetch_candidate) begin
-      job_remaining <= (candidate_rank2 || candidate_second) ? 2'd2 : 2'd1;
+      job_remaining_next = (candidate_rank2 || candidate_second) ? 2'd2 : 2'd1;
     end else if (job_remaining != 2'd0) begin
-      job_remaining <= job_remaining - 2'd1;
+      job_remaining_next = job_remaining - 2'd1;
+    end else begin
+      job_remaining_next = '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    job_remaining <= job_remaining_next;
   end
 
   always_ff @(posedge clk) begin
@@ -126,26 +134,40 @@ module csi_sequencer_fetch (
   end
 
   // PORT
-  // The ingest write buffer gets every cycle without a read.
+  // The ingest write buffer gets every cycle without a read. The request is formed from both
+  // sides' next state, a cycle ahead of the macro.
   logic         read_active;
-  logic [2:0]   read_tag [2];
+  logic [2:0]   read_tag;
   logic [1:0]   tag_column [2];
   logic         tag_rank2 [2];
+  logic         noise_valid;
+  logic         list_valid;
+  logic         descriptor_load;
 
   assign read_active = job_remaining != 2'd0;
   assign buffer_grant = !read_active;
-  assign hd_request = read_active || buffer_request;
+  assign hd_request_next = job_remaining_next != 2'd0 || buffer_request_next;
   assign hd_write = !read_active;
   assign hd_address = read_active ? {active_bank, job_word[job_next]} : buffer_address;
   assign hd_write_data = buffer_data;
 
+  // READ TAGS
+  // The second stage is decoded into one flag per use, so that the gates below take registers.
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_tag[0] <= TAG_NONE;
-      read_tag[1] <= TAG_NONE;
+      read_tag <= TAG_NONE;
+      parameters_valid <= 1'b0;
+      noise_valid <= 1'b0;
+      list_valid <= 1'b0;
+      descriptor_load <= 1'b0;
+      expand_request <= 1'b0;
     end else begin
-      read_tag[0] <= read_active ? job_tag[job_next] : TAG_NONE;
-      read_tag[1] <= read_tag[0];
+      read_tag <= read_active ? job_tag[job_next] : TAG_NONE;
+      parameters_valid <= read_tag == TAG_PARAMETERS;
+      noise_valid <= read_tag == TAG_NOISE;
+      list_valid <= read_tag == TAG_LIST;
+      descriptor_load <= read_tag == TAG_PARAMETERS || read_tag == TAG_NOISE || read_tag == TAG_LIST;
+      expand_request <= read_tag == TAG_EXPAND;
     end
   end
 
@@ -160,25 +182,24 @@ module csi_sequencer_fetch (
   logic [63:0]  parameter_held;
   logic         descriptor_clk;
 
-  assign parameters_valid = read_tag[1] == TAG_PARAMETERS;
   assign parameter_word = parameters_valid ? hd_read_data : parameter_held;
 
   // Loaded a few times per occasion
   csi_clock_gate u_gate_descriptor (
     .clk         (clk),
-    .enable      (read_tag[1] == TAG_PARAMETERS || read_tag[1] == TAG_NOISE || read_tag[1] == TAG_LIST),
+    .enable      (descriptor_load),
     .test_enable (test_enable),
     .gated_clk   (descriptor_clk)
   );
 
   always_ff @(posedge descriptor_clk) begin
-    if (read_tag[1] == TAG_PARAMETERS) begin
+    if (parameters_valid) begin
       parameter_held <= hd_read_data;
     end
-    if (read_tag[1] == TAG_NOISE) begin
+    if (noise_valid) begin
       noise <= hd_read_data[31:0];
     end
-    if (read_tag[1] == TAG_LIST) begin
+    if (list_valid) begin
       candidate_list <= hd_read_data[47:0];
     end
   end
@@ -189,7 +210,6 @@ module csi_sequencer_fetch (
   logic [1:0]   pending_write;
   logic [1:0]   pending_read;
 
-  assign expand_request = read_tag[1] == TAG_EXPAND;
   assign expand_rank2 = tag_rank2[1];
   assign expand_word = hd_read_data;
 
@@ -252,8 +272,14 @@ module csi_sequencer_fetch (
 
   always_ff @(posedge clk) reset_seen <= reset_seen || reset;
 
+  logic hd_request_registered;  // the macro's request register
+
+  always_ff @(posedge clk) hd_request_registered <= !reset && hd_request_next;
+
   job_free: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     (fetch_parameters || fetch_cousers || fetch_list || fetch_candidate) |-> job_remaining == 2'd0);
+  hd_request_ahead: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    hd_request_registered == (read_active || buffer_request));
   expand_in_order: assert property (@(posedge clk) disable iff (reset || !reset_seen) expand_done |-> pending_read != pending_write);
 `endif
 

@@ -5,17 +5,30 @@ module csi_sram #(
 ) (
   input  logic                     clk,
   input  logic                     test_enable,  // scan_en
-  input  logic                     request,      // read or write this cycle
-  input  logic                     write,
+  input  logic                     reset,
+  input  logic                     request_next, // read or write in the next cycle
+  input  logic                     write,        // write, address and data in the request's cycle
   input  logic [$clog2(DEPTH)-1:0] address,
   input  logic [WIDTH-1:0]         write_data,
   output logic [WIDTH-1:0]         read_data     // two cycles after a read request
 );
 
   logic [WIDTH-1:0] macro_data;
+  logic             request;
   logic             read_pending;
   logic             macro_clk;
   logic             read_clk;
+
+  // REQUEST REGISTER
+  // The requester forms its request a cycle early, so that the macro's gate and ce_in come
+  // straight from this register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request <= 1'b0;
+    end else begin
+      request <= request_next;
+    end
+  end
 
   // MACRO CLOCK GATE
   // The macro's clock pin draws its energy on every edge, even with ce_in low, so its clock
