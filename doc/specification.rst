@@ -68,6 +68,43 @@ Every macro is single-port and sits behind ``csi_sram``, which registers the
 read data beside the macro. A read requested in cycle *t* is available to the
 logic in cycle *t* + 2. SRAM contents are never reset.
 
+The requester gives the wrapper its request a cycle early (``request_next``),
+and the wrapper holds it in a reset register that drives the macro's clock
+gate and ``ce_in``. The write flag, address and write data come in the
+request's own cycle. Each requester forms ``request_next`` from state it
+already has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Requests
+     - Formed a cycle ahead from
+   * - ``u_pc0``, ``u_pc1``
+     - channel beat writes; phase A reads
+     - the ingest's channel write, which the ingest's write register passes
+       to the macro a cycle after the beat leaves the beat register; the
+       sequencer's decoded read
+   * - ``u_bd``
+     - gather writes; phase B and D reads
+     - the next value of the gather counter; the decoded read
+   * - ``u_hd``
+     - descriptor reads; configuration writes
+     - the fetch's next job count; the ingest buffer's next fill and
+       ``rst_n``, which gives the next cycle's reset
+   * - ``u_ld0`` to ``u_ld3``
+     - the solver's row writes; phase D reads
+     - a counter started by each ``solver_take``, which gives the rows 37
+       and 38 cycles after the take; the decoded read
+
+The lanes take the data of ``u_pc0``, ``u_pc1``, ``u_bd`` and ``u_ld`` from
+registers of their own beside each lane, so the buses end in the lanes' bay
+and a lane sees the data of a read in cycle *t* + 3. A lane reads one 32-bit
+word of ``u_pc0``, ``u_pc1`` or ``u_bd`` per operation, so its operand
+register holds only that word (32 bits), selected by the operation's
+position and source, and its row register holds the 256-bit ``u_ld`` row.
+The fetch and the expansion read ``u_hd`` at *t* + 2 as before.
+
 .. list-table::
    :header-rows: 1
 
@@ -723,6 +760,15 @@ search and the hand-off to the report. L\ :sup:`-1` and D\ :sup:`-1` of
 each item are read from ``u_ld`` during its own h-operations. Phase D starts
 only after the solver's last write.
 
+The sequencer decodes each operation four cycles before the lanes issue it:
+one cycle registers the decode, two are the memory read and one is the read
+register beside the lane. The factor loads, the solver takes and the gathers
+follow the issue. The result tags of phase D are taken a cycle before the
+last Gram issue and reach the SINR unit 15 cycles later, when the Gram
+entries have been ready for eight cycles. The register stages of release
+3.0 for the gate enables and the lanes' read data add no cycle to any step,
+so the table above and the figures below hold for releases 2.1 and 3.0.
+
 For the largest configuration (8 hypotheses of 3 co-users, 8 candidates at
 each rank) this gives:
 
@@ -857,11 +903,20 @@ of the other register power was spent on flops that held their value:
    * - ``u_gate_macro`` in each ``csi_sram`` (8)
      - SRAM wrapper
      - the macro's clock pin
-     - ``request``
+     - ``request`` (a register of ``request_next``)
    * - ``u_gate_read`` in each ``csi_sram`` (8)
      - SRAM wrapper
      - 64 to 256 (``read_data``)
      - ``read_pending`` (a register)
+   * - ``u_gate_operand``, each lane
+     - top, beside the lane
+     - 32 (``operand_copy``)
+     - ``operand_load``, a sequencer register set from stage 2 for an
+       operation that reads ``u_pc`` or ``u_bd``
+   * - ``u_gate_row``, each lane
+     - top, beside the lane
+     - 256 (``row_copy``)
+     - ``row_load``, the stage 2 ``ld_load`` registered
    * - ``u_gate_vector``, each lane
      - lane
      - 960
@@ -885,7 +940,8 @@ of the other register power was spent on flops that held their value:
    * - ``u_gate_descriptor``, ``u_gate_store``
      - sequencer fetch
      - 144, 640
-     - descriptor words read; ``expand_done``
+     - ``descriptor_load``, registered from the read tag of the previous
+       cycle; ``expand_done``
    * - ``u_gate_scale``, ``u_gate_level``, ``u_gate_output``
      - expansion
      - 65, 128, 160
@@ -906,22 +962,25 @@ of the other register power was spent on flops that held their value:
        ``report_header_valid``; ``block_take``
    * - ``u_gate_unit``, ``u_gate_buffer``
      - ingest
-     - 63, 268
-     - reset, or a beat, an occasion end, a buffered word or an error;
-       ``buffer_push``
+     - 199, 268
+     - ``unit_enable``, registered from the next cycle's reset (``rst_n``
+       low), beat, occasion end, buffered word or error; ``config_beat``, a
+       configuration beat in the beat register
 
 The port stages stay on the free clock: ``s_axis_tready`` and the ingest's
 skid and beat registers, and the report's output and skid registers, take a
-transfer in any cycle and fall at the first edge of reset. The unit gate
-of the ingest decodes its enable in the same cycle from the unit's own
-registers, and the SRAM gates take the request from the request logic, so
-their paths into the gate are timed against a gate clock about 125 ps
-early.
+transfer in any cycle and fall at the first edge of reset.
 
-Every gate of the lanes, the SINR unit, the search and the report is
-enabled straight from a register that is set in the cycle before the one
-that the gate opens. The schedule is the same as with decoded enables.
+Every gate is enabled straight from a register that is set in the cycle
+before the one that the gate opens, so the SRAM gates, whose clock pins are
+about 125 ps early, see a register-to-gate path only, and no unit gate
+decodes its enable in its own cycle. Where such a register covers more
+cycles than a group loads in (``config_beat``, ``unit_enable``), the
+group's registers keep their own load conditions. The schedule is the same
+as with decoded enables.
 
+* Each SRAM wrapper takes its request a cycle early (``request_next``) and
+  holds it in a register that drives both the macro's gate and ``ce_in``.
 * In a lane, ``vector_load``, ``rn_load`` and ``gram_load`` are set on the
   lane clock from the stage before the write, and ``ld_load`` is a
   sequencer register. The lane clock stops only after the pipeline has
