@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # paths stay short whatever the tree and the logic behind them do. Inputs reach their registers
 # through two gates at most (a handshake and an enable), outputs come straight from theirs.
 proc port_registers {pattern direction gates} {
-  global block
+  global block dbu
   set found {}
   foreach bterm [$block getBTerms] {
     if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne $direction} {
@@ -79,8 +79,95 @@ proc edge_region {name edge insts} {
 edge_region west_ports west [concat [port_registers s_axis_* INPUT 2] [port_registers s_axis_* OUTPUT 0]]
 edge_region east_ports east [concat [port_registers m_axis_* INPUT 2] [port_registers m_axis_* OUTPUT 0]]
 
+# UNIT BAYS
+# The lanes are held to the lane bay, between the port-channel pair's pin channel and the macro
+# column, and the units behind the solver to the east bay, east of the macro column. The bays run
+# the core's full height; other cells may still use them.
+proc macro_box {master_pattern} {
+  global block dbu
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![llength $boxes]} {
+    error "unit bays: no macro $master_pattern"
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  list $x0 $x1
+}
+
+proc unit_bay {name x0 x1 patterns} {
+  global block dbu
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts [format "%s: %d cells between x %.2f and %.2f um" $name $count [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+}
+
+set channel [expr {round($settings(pin_channel) * $dbu)}]
+lassign [macro_box fakeram_256x128] pair_west pair_east
+lassign [macro_box fakeram*_256x64] column_west column_east
+set lane_bay [list [expr {$pair_east + $channel}] $column_west]
+# The east port strip is a region of its own, so the bay stops at it.
+set strip [lindex [[$block findRegion east_ports] getBoundaries] 0]
+set east_bay [list [expr {$column_east + $channel}] [$strip xMin]]
+foreach bay $settings(bay_regions) {
+  unit_bay $bay {*}[set $bay] $settings(${bay}_cells)
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $settings(place_density) -random_seed $settings(place_seed)
+
+# BAY SHARES
+# The share of each bay's units whose cells' centres lie inside it, by cell area.
+proc bay_share {name x0 x1 patterns} {
+  global block dbu
+  set inside 0.0
+  set total 0.0
+  foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set total [expr {$total + $area}]
+    if {$centre >= $x0 && $centre <= $x1} {
+      set inside [expr {$inside + $area}]
+    }
+  }
+  puts [format "bay share: %.1f%% of the %s cells' area inside x %.2f to %.2f um" \
+    [expr {$total > 0 ? 100 * $inside / $total : 0}] $name [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+}
+foreach bay {lane_bay east_bay} {
+  bay_share $bay {*}[set $bay] $settings(${bay}_cells)
+}
 
 estimate_parasitics -placement
 report_stage 4_gplace

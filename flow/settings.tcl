@@ -54,6 +54,9 @@ set settings(place_seed)         1
 set settings(port_strip)         10.8   ;# stream port registers lie within this of their edge
 set settings(port_strip_fill)    0.5    ;# of the strip that holds them
 set settings(port_strip_least)   1.62
+set settings(lane_bay_cells)     {g_lane*}
+set settings(east_bay_cells)     {u_solver* u_recip* u_gate_solver* u_gate_recip* u_sinr* u_search* u_report*}
+set settings(bay_regions)        {}     ;# bays whose cells are held to them
 set settings(scan_chains)        8
 set settings(scan_band)          5.4    ;# height of one serpentine band of a chain
 
