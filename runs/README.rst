@@ -135,3 +135,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 11,469
      - release_2.1.rst
+   * - release 2.1, equivalence routes on the build of 7ee4e99
+     - equivalence of the final netlist (proved through the fresh synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_2.1_equivalence.rst

@@ -8,11 +8,12 @@ changed logic, and 43 nets got new branches on M1 to M5 while every other
 wire stayed. **Release 2.1 is commit 7ee4e99.** A clean `make signoff` of
 that commit under the sign-off command's release bars gave SIGNOFF PASS for
 release 2.0 and for release 2.1, with the frozen comparison against release
-2.0's layout passing, and the project's checks passed on both layouts,
-except the project's equivalence run of release 2.1's final netlist, which
-ends open (`runs/release_2.1.rst`, run 07 in
-`runs/r07_reserved_flag_eco.rst`). Release 2.1 is signed off by the
-sign-off command, not yet by all of the project's own scripts.
+2.0's layout passing, and the project's checks passed on both layouts
+(`runs/release_2.1.rst`, run 07 in `runs/r07_reserved_flag_eco.rst`). The
+project's equivalence run of release 2.1's final netlist, which ended open
+there, is proved through the fresh synthesis of the patched RTL
+(`runs/release_2.1_equivalence.rst`, proved by the rule of commit 3199fa9), so
+release 2.1 is signed off.
 
 **Release 2.0 is commit a9bedd5, and it is signed off.** It is a power
 recovery respin of release 1.1: the same function at 33.2 mW in place of
@@ -161,15 +162,19 @@ Closed:
   and release 2.1's whole sign-off. Review rows M1 to M7 in
   `doc/design_review.rst`.
 
+- Release 2.1's final netlist proved against the patched RTL in two jobs
+  that meet at the fresh synthesis of that RTL: the RTL against the fresh
+  synthesis, guided by its own build steps (27 s), and the fresh synthesis
+  against the final netlist with no guide (118 s); the same rule fails on
+  release 2.0's final netlist, at the four changed registers. Run against a
+  build of commit 7ee4e99 by
+  `make -f tools/eco21_equiv.mk RELEASE21_BUILD=<that build>`
+  (`runs/release_2.1_equivalence.rst`, with the routes that stayed open).
+
 Open, and known weaknesses:
-- The project's equivalence run of release 2.1's final netlist against the
-  patched RTL (`make eco-equiv` at commit 7ee4e99) ends open at its 900 s budget, with either
-  synthesis's build steps as hints (`signoff/pending`, `tools/README.rst`).
-  The sign-off's `equiv` (against release 2.0's synthesized netlist with
-  the ECO's netlist patch) and `rtl` (against the patched RTL, 1,032 points
-  on random cycles) pass, and each changed cone is proved in the mapping
-  step. Release 2.1 is therefore not fully signed off by the project's own
-  scripts.
+- The proof of release 2.1's final netlist is free of build-step guides
+  only in its second half; the first half is guided by the fresh
+  synthesis's own steps, as the proof of every placed netlist is.
 - Release 2.1's clear of `config_error` takes 13 spare gates where moving
   one input of an existing gate would serve, because that input's net runs
   on M6 and the ECO keeps M6 as it is.
