@@ -116,20 +116,20 @@ module crombec_csi
   logic [4:0]                    operand_position;
   logic                          operand_beam;
   logic [LANES-1:0]              row_load;
-  logic [LANES-1:0]              op_valid;
-  logic [4:0]                    op_position;
-  logic [1:0]                    op_a_source;
-  logic [4:0]                    op_a_index;
-  logic [1:0]                    op_b_source;
-  logic [4:0]                    op_b_index;
-  logic                          op_conjugate;
-  logic [19:0]                   op_coefficient;
-  logic                          op_first;
-  logic [1:0]                    op_preset;
-  logic [3:0]                    op_preset_index;
-  logic                          op_last;
-  logic [2:0]                    op_narrow;
-  logic [4:0]                    op_destination;
+  logic [LANES-1:0]              op_valid_next;
+  logic [4:0]                    op_position_next;
+  logic [1:0]                    op_a_source_next;
+  logic [4:0]                    op_a_index_next;
+  logic [1:0]                    op_b_source_next;
+  logic [4:0]                    op_b_index_next;
+  logic                          op_conjugate_next;
+  logic [19:0]                   op_coefficient_next;
+  logic                          op_first_next;
+  logic [1:0]                    op_preset_next;
+  logic [3:0]                    op_preset_index_next;
+  logic                          op_last_next;
+  logic [2:0]                    op_narrow_next;
+  logic [4:0]                    op_destination_next;
   logic [LANES-1:0]              ld_load;
   logic                          ld_row;
   logic [31:0]                   noise;
@@ -200,20 +200,20 @@ module crombec_csi
     .operand_position     (operand_position),
     .operand_beam         (operand_beam),
     .row_load             (row_load),
-    .op_valid             (op_valid),
-    .op_position          (op_position),
-    .op_a_source          (op_a_source),
-    .op_a_index           (op_a_index),
-    .op_b_source          (op_b_source),
-    .op_b_index           (op_b_index),
-    .op_conjugate         (op_conjugate),
-    .op_coefficient       (op_coefficient),
-    .op_first             (op_first),
-    .op_preset            (op_preset),
-    .op_preset_index      (op_preset_index),
-    .op_last              (op_last),
-    .op_narrow            (op_narrow),
-    .op_destination       (op_destination),
+    .op_valid_next        (op_valid_next),
+    .op_position_next     (op_position_next),
+    .op_a_source_next     (op_a_source_next),
+    .op_a_index_next      (op_a_index_next),
+    .op_b_source_next     (op_b_source_next),
+    .op_b_index_next      (op_b_index_next),
+    .op_conjugate_next    (op_conjugate_next),
+    .op_coefficient_next  (op_coefficient_next),
+    .op_first_next        (op_first_next),
+    .op_preset_next       (op_preset_next),
+    .op_preset_index_next (op_preset_index_next),
+    .op_last_next         (op_last_next),
+    .op_narrow_next       (op_narrow_next),
+    .op_destination_next  (op_destination_next),
     .ld_load              (ld_load),
     .ld_row               (ld_row),
     .noise                (noise),
@@ -273,6 +273,48 @@ module crombec_csi
     logic [31:0]  operand_word;
     logic [31:0]  operand_copy;
     logic [255:0] row_copy;
+    logic         op_valid;
+    logic [4:0]   op_position;
+    logic [1:0]   op_a_source;
+    logic [4:0]   op_a_index;
+    logic [1:0]   op_b_source;
+    logic [4:0]   op_b_index;
+    logic         op_conjugate;
+    logic [19:0]  op_coefficient;
+    logic         op_first;
+    logic [1:0]   op_preset;
+    logic [3:0]   op_preset_index;
+    logic         op_last;
+    logic [2:0]   op_narrow;
+    logic [4:0]   op_destination;
+
+    // ISSUE REGISTER
+    // Each lane has its own copy of the operation, so that the decode into its 32-entry operand
+    // selects starts inside its own bay. Synthesis keeps registers by name, so the three copies
+    // are not merged.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        op_valid <= 1'b0;
+      end else begin
+        op_valid <= op_valid_next[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      op_position <= op_position_next;
+      op_a_source <= op_a_source_next;
+      op_a_index <= op_a_index_next;
+      op_b_source <= op_b_source_next;
+      op_b_index <= op_b_index_next;
+      op_conjugate <= op_conjugate_next;
+      op_coefficient <= op_coefficient_next;
+      op_first <= op_first_next;
+      op_preset <= op_preset_next;
+      op_preset_index <= op_preset_index_next;
+      op_last <= op_last_next;
+      op_narrow <= op_narrow_next;
+      op_destination <= op_destination_next;
+    end
 
     // READ REGISTERS
     // The memories' read data are registered again beside each lane, so that their buses end
@@ -327,7 +369,7 @@ module crombec_csi
       .run             (lane_gate_enable[l]),
       .test_enable     (scan_en),
       .reset           (reset),
-      .op_valid        (op_valid[l]),
+      .op_valid        (op_valid),
       .op_position     (op_position),
       .op_a_source     (op_a_source),
       .op_a_index      (op_a_index),

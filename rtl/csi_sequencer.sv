@@ -55,21 +55,21 @@ module csi_sequencer
   output logic                         operand_beam,       // the next issue reads u_bd, not u_pc
   output logic [LANES-1:0]             row_load,           // load each lane's factor row
 
-  // LANE OPERATION
-  output logic [LANES-1:0]             op_valid,
-  output logic [4:0]                   op_position,
-  output logic [1:0]                   op_a_source,
-  output logic [4:0]                   op_a_index,
-  output logic [1:0]                   op_b_source,
-  output logic [4:0]                   op_b_index,
-  output logic                         op_conjugate,
-  output logic [19:0]                  op_coefficient,
-  output logic                         op_first,
-  output logic [1:0]                   op_preset,
-  output logic [3:0]                   op_preset_index,
-  output logic                         op_last,
-  output logic [2:0]                   op_narrow,
-  output logic [4:0]                   op_destination,
+  // LANE OPERATION, A CYCLE BEFORE ISSUE
+  output logic [LANES-1:0]             op_valid_next,
+  output logic [4:0]                   op_position_next,
+  output logic [1:0]                   op_a_source_next,
+  output logic [4:0]                   op_a_index_next,
+  output logic [1:0]                   op_b_source_next,
+  output logic [4:0]                   op_b_index_next,
+  output logic                         op_conjugate_next,
+  output logic [19:0]                  op_coefficient_next,
+  output logic                         op_first_next,
+  output logic [1:0]                   op_preset_next,
+  output logic [3:0]                   op_preset_index_next,
+  output logic                         op_last_next,
+  output logic [2:0]                   op_narrow_next,
+  output logic [4:0]                   op_destination_next,
   output logic [LANES-1:0]             ld_load,
   output logic                         ld_row,
   output logic [31:0]                  noise,
@@ -1131,30 +1131,22 @@ module csi_sequencer
   assign operand_position = s3_op.position;
   assign operand_beam = s3_op.a_source == A_BEAM;
 
-  // ISSUE REGISTER
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      op_valid <= '0;
-    end else begin
-      op_valid <= s3_op.valid ? s3_op.lanes : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    op_position <= s3_op.position;
-    op_a_source <= s3_op.a_source;
-    op_a_index <= s3_op.a_index;
-    op_b_source <= s3_op.b_source;
-    op_b_index <= s3_op.b_index;
-    op_conjugate <= s3_op.conjugate;
-    op_coefficient <= s3_coefficient;
-    op_first <= s3_op.first;
-    op_preset <= s3_op.preset;
-    op_preset_index <= s3_op.preset_index;
-    op_last <= s3_op.last;
-    op_narrow <= s3_op.narrow;
-    op_destination <= s3_op.destination;
-  end
+  // ISSUE FIELDS
+  // Each lane has its own issue register at the top, beside the lane, loaded from stage 3.
+  assign op_valid_next = s3_op.valid ? s3_op.lanes : '0;
+  assign op_position_next = s3_op.position;
+  assign op_a_source_next = s3_op.a_source;
+  assign op_a_index_next = s3_op.a_index;
+  assign op_b_source_next = s3_op.b_source;
+  assign op_b_index_next = s3_op.b_index;
+  assign op_conjugate_next = s3_op.conjugate;
+  assign op_coefficient_next = s3_coefficient;
+  assign op_first_next = s3_op.first;
+  assign op_preset_next = s3_op.preset;
+  assign op_preset_index_next = s3_op.preset_index;
+  assign op_last_next = s3_op.last;
+  assign op_narrow_next = s3_op.narrow;
+  assign op_destination_next = s3_op.destination;
 
   assign ld_load = s4_event.ld_load;
   assign ld_row = s4_event.ld_row;
@@ -1181,14 +1173,21 @@ module csi_sequencer
   assign ld_request_next = decode_memory.ld_read || row_write_count == 6'(ROW_WRITE_DELAY - 1) || row_write_count == 6'(ROW_WRITE_DELAY);
 
   // BEAM-DOMAIN WRITES
-  // The last group of a pass is in the lanes six cycles after its last issue, and the four words
-  // are written before the next pass's first group overwrites its entries.
+  // The last group of a pass is in the lanes six cycles after its last issue. The four words are
+  // selected from the lanes in gather cycles 6 to 9 and written to u_bd from a register a cycle
+  // later, so that the select across the lane bay has a cycle of its own. The last word of
+  // phase A is written four cycles before phase B's first read, and every word long before the
+  // next pass's first group overwrites its entries.
   logic [3:0]   gather_count;
   logic [3:0]   gather_count_next;
   logic [3:0]   gather_pass;
-  logic         gather_write;
+  logic         gather_select;        // a word is selected in this cycle
   logic [1:0]   gather_rx;
   logic [255:0] gather_word [4];
+  logic         gather_clk;
+  logic         gather_write;
+  logic [5:0]   gather_address;
+  logic [255:0] gather_data;
 
   always_comb begin
     if (s4_event.pass_end) begin
@@ -1203,8 +1202,12 @@ module csi_sequencer
   always_ff @(posedge clk) begin
     if (reset) begin
       gather_count <= '0;
+      gather_select <= 1'b0;
+      gather_write <= 1'b0;
     end else begin
       gather_count <= gather_count_next;
+      gather_select <= gather_count_next >= 4'd6;
+      gather_write <= gather_select;
     end
   end
 
@@ -1214,7 +1217,6 @@ module csi_sequencer
     end
   end
 
-  assign gather_write = gather_count >= 4'd6;
   assign gather_rx = 2'(gather_count - 4'd6);
 
   for (genvar rx = 0; rx < 4; rx++) begin : g_gather_word
@@ -1224,10 +1226,23 @@ module csi_sequencer
     end
   end
 
-  assign bd_request_next = gather_count_next >= 4'd6 || decode_memory.bd_read;
+  // Loaded four times per pass
+  csi_clock_gate u_gate_gather (
+    .clk         (clk),
+    .enable      (gather_select),
+    .test_enable (test_enable),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    gather_address <= {gather_pass[3], gather_rx, gather_pass[2:0]};
+    gather_data <= gather_word[gather_rx];
+  end
+
+  assign bd_request_next = gather_select || decode_memory.bd_read;
   assign bd_write = gather_write;
-  assign bd_address = gather_write ? {gather_pass[3], gather_rx, gather_pass[2:0]} : s1_memory.bd_address;
-  assign bd_data = gather_word[gather_rx];
+  assign bd_address = gather_write ? gather_address : s1_memory.bd_address;
+  assign bd_data = gather_data;
 
   // RESULT TAGS
   // The result event is taken at stage 3, a cycle before the last Gram issue, and the Gram entries
