@@ -87,7 +87,8 @@ already has:
        sequencer's decoded read
    * - ``u_bd``
      - gather writes; phase B and D reads
-     - the next value of the gather counter; the decoded read
+     - the gather select register, which is set in the cycle before each
+       gather write; the decoded read
    * - ``u_hd``
      - descriptor reads; configuration writes
      - the fetch's next job count; the ingest buffer's next fill and
@@ -762,11 +763,18 @@ only after the solver's last write.
 
 The sequencer decodes each operation four cycles before the lanes issue it:
 one cycle registers the decode, two are the memory read and one is the read
-register beside the lane. The factor loads, the solver takes and the gathers
-follow the issue. The result tags of phase D are taken a cycle before the
-last Gram issue and reach the SINR unit 15 cycles later, when the Gram
-entries have been ready for eight cycles. The register stages of release
-3.0 for the gate enables and the lanes' read data add no cycle to any step,
+register beside the lane. Each lane has its own issue register, loaded from
+the sequencer's stage 3, so the decode of the operation into the lane's
+operand selects starts in the lane's own bay. The factor loads, the solver
+takes and the gathers follow the issue. A gather word is selected from the
+lanes in the cycle in which release 2.1 wrote it and written to ``u_bd``
+from a register a cycle later, so the select across the lane bay has a
+cycle of its own. The last word of phase A is then written four cycles
+before phase B's first read of ``u_bd``. The result tags of phase D are
+taken a cycle before the last Gram issue and reach the SINR unit 15 cycles
+later, when the Gram entries have been ready for eight cycles. The register stages of release
+3.0 for the gate enables, the lanes' read data, the lanes' issue registers
+and the gather words add no cycle to any step,
 so the table above and the figures below hold for releases 2.1 and 3.0.
 
 For the largest configuration (8 hypotheses of 3 co-users, 8 candidates at
@@ -937,6 +945,10 @@ of the other register power was spent on flops that held their value:
      - sequencer
      - 34, 14
      - occasion parameters read; a result event
+   * - ``u_gate_gather``
+     - sequencer
+     - 262 (``gather_data``, ``gather_address``)
+     - ``gather_select``, set from the next value of the gather counter
    * - ``u_gate_descriptor``, ``u_gate_store``
      - sequencer fetch
      - 144, 640
