@@ -1174,16 +1174,19 @@ module csi_sequencer
 
   // BEAM-DOMAIN WRITES
   // The last group of a pass is in the lanes six cycles after its last issue. The four words are
-  // selected from the lanes in gather cycles 6 to 9 and written to u_bd from a register a cycle
-  // later, so that the select across the lane bay has a cycle of its own. The last word of
+  // taken from the lanes in gather cycles 6 to 9 and written to u_bd from a register a cycle
+  // later, so that the path across the lane bay has a cycle of its own. The word select is
+  // registered once per 32-bit slot, so that it needs no tree of its own. The last word of
   // phase A is written four cycles before phase B's first read, and every word long before the
   // next pass's first group overwrites its entries.
   logic [3:0]   gather_count;
   logic [3:0]   gather_count_next;
   logic [3:0]   gather_pass;
-  logic         gather_select;        // a word is selected in this cycle
+  logic         gather_select;        // a word is taken in this cycle
+  logic [3:0]   gather_select_next;   // one-hot word
+  logic [3:0]   gather_slot_select [8];
   logic [1:0]   gather_rx;
-  logic [255:0] gather_word [4];
+  logic [255:0] gather_word;
   logic         gather_clk;
   logic         gather_write;
   logic [5:0]   gather_address;
@@ -1196,6 +1199,10 @@ module csi_sequencer
       gather_count_next = (gather_count == 4'd9) ? 4'd0 : gather_count + 4'd1;
     end else begin
       gather_count_next = 4'd0;
+    end
+    gather_select_next = '0;
+    if (gather_count_next >= 4'd6) begin
+      gather_select_next[2'(gather_count_next - 4'd6)] = 1'b1;
     end
   end
 
@@ -1211,6 +1218,25 @@ module csi_sequencer
     end
   end
 
+  for (genvar s = 0; s < 8; s++) begin : g_gather_slot
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        gather_slot_select[s] <= '0;
+      end else begin
+        gather_slot_select[s] <= gather_select_next;
+      end
+    end
+
+    always_comb begin
+      gather_word[32*s +: 32] = '0;
+      for (int rx = 0; rx < 4; rx++) begin
+        if (gather_slot_select[s][rx]) begin
+          gather_word[32*s +: 32] = lane_gather[32 * (((4 * s + rx) % LANES) * GROUPS_A + (4 * s + rx) / LANES) +: 32];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s4_event.pass_end) begin
       gather_pass <= s4_event.pass;
@@ -1218,13 +1244,6 @@ module csi_sequencer
   end
 
   assign gather_rx = 2'(gather_count - 4'd6);
-
-  for (genvar rx = 0; rx < 4; rx++) begin : g_gather_word
-    for (genvar s = 0; s < 8; s++) begin : g_slot
-      localparam int PAIR = 4 * s + rx;
-      assign gather_word[rx][32*s +: 32] = lane_gather[32 * ((PAIR % LANES) * GROUPS_A + PAIR / LANES) +: 32];
-    end
-  end
 
   // Loaded four times per pass
   csi_clock_gate u_gate_gather (
@@ -1236,7 +1255,7 @@ module csi_sequencer
 
   always_ff @(posedge gather_clk) begin
     gather_address <= {gather_pass[3], gather_rx, gather_pass[2:0]};
-    gather_data <= gather_word[gather_rx];
+    gather_data <= gather_word;
   end
 
   assign bd_request_next = gather_select || decode_memory.bd_read;
