@@ -87,7 +87,7 @@ already has:
        sequencer's decoded read
    * - ``u_bd``
      - gather writes; phase B and D reads
-     - the gather select register, which is set in the cycle before each
+     - the gather select register, which is high in the cycle before each
        gather write; the decoded read
    * - ``u_hd``
      - descriptor reads; configuration writes
