@@ -80,9 +80,9 @@ edge_region west_ports west [concat [port_registers s_axis_* INPUT 2] [port_regi
 edge_region east_ports east [concat [port_registers m_axis_* INPUT 2] [port_registers m_axis_* OUTPUT 0]]
 
 # UNIT BAYS
-# The lanes are held to the lane bay, between the port-channel pair's pin channel and the macro
-# column, and the units behind the solver to the east bay, east of the macro column. The bays run
-# the core's full height; other cells may still use them.
+# The lane bay lies between the port-channel pair's pin channel and the macro column, the east bay
+# east of the macro column, both over the core's full height. A bay named in bay_regions holds its
+# units after a first free placement, which is then refined with the regions in place.
 proc macro_box {master_pattern} {
   global block dbu
   set boxes {}
@@ -100,7 +100,18 @@ proc macro_box {master_pattern} {
   list $x0 $x1
 }
 
-proc unit_bay {name x0 x1 patterns} {
+proc matches {inst patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A region keeps out every cell that is not in its group, so the group takes the bay's own units
+# and every other cell that the free placement put inside the bay.
+proc unit_bay {name x0 x1 patterns others} {
   global block dbu
   set core [$block getCoreArea]
   set region [odb::dbRegion_create $block $name]
@@ -108,16 +119,11 @@ proc unit_bay {name x0 x1 patterns} {
   odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
   set group [odb::dbGroup_create $region $name]
   set count 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
+  foreach cell [free_cells] {
+    lassign $cell inst centre
+    if {[matches $inst $patterns] || (![matches $inst $others] && $centre >= $x0 && $centre <= $x1)} {
+      $group addInst $inst
+      incr count
     }
   }
   puts [format "%s: %d cells between x %.2f and %.2f um" $name $count [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
@@ -130,12 +136,18 @@ set lane_bay [list [expr {$pair_east + $channel}] $column_west]
 # The east port strip is a region of its own, so the bay stops at it.
 set strip [lindex [[$block findRegion east_ports] getBoundaries] 0]
 set east_bay [list [expr {$column_east + $channel}] [$strip xMin]]
-foreach bay $settings(bay_regions) {
-  unit_bay $bay {*}[set $bay] $settings(${bay}_cells)
-}
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $settings(place_density) -random_seed $settings(place_seed)
+
+if {[llength $settings(bay_regions)]} {
+  set all_units [concat $settings(lane_bay_cells) $settings(east_bay_cells)]
+  foreach bay $settings(bay_regions) {
+    set own $settings(${bay}_cells)
+    unit_bay $bay {*}[set $bay] $own [lmap pattern $all_units {expr {$pattern in $own ? [continue] : $pattern}}]
+  }
+  global_placement -incremental -timing_driven -density $settings(place_density) -random_seed $settings(place_seed)
+  join_regions
+}
 
 # BAY SHARES
 # The share of each bay's units whose cells' centres lie inside it, by cell area.

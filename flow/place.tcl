@@ -9,8 +9,10 @@ source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $settings(place_density) -random_seed $settings(place_seed)
 
 # REPAIR AND LEGALIZE
+join_regions
 estimate_parasitics -placement
 repair_design
+join_regions
 detailed_placement
 check_placement
 global_connect

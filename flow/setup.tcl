@@ -65,6 +65,48 @@ proc load_stage {name} {
   set_layers
 }
 
+# REGIONS
+# Movable standard cells in no group, each with the centre of its box.
+proc free_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend found [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $found
+}
+
+# Cells that a step adds join no group, and a region keeps out every cell outside its group, so
+# each new cell inside a region's box joins that region's group before it is legalized.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 1} {
+      lappend regions [list [lindex [$region getBoundaries] 0] [lindex $groups 0]]
+    }
+  }
+  set joined 0
+  foreach cell [free_cells] {
+    lassign $cell inst x y
+    foreach entry $regions {
+      lassign $entry bounds group
+      if {$x >= [$bounds xMin] && $x <= [$bounds xMax] && $y >= [$bounds yMin] && $y <= [$bounds yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  if {$joined} {
+    puts "regions: $joined new cells joined the group of the region they lie in"
+  }
+}
+
 proc save_stage {name} {
   global out_dir
   write_db $out_dir/$name.odb
