@@ -16,7 +16,11 @@ cases worked through for release 2.0, the power recovery respin, and their
 tests and runs are those of run 06. Rows M1 to M7 are the cases worked
 through for release 2.1, the reserved-beat flag and the bit 35 window made
 as a metal-only ECO on release 2.0's layout, and their tests and runs are
-those of run 07.
+those of run 07. Rows S1 to S5 are the cases worked through for release
+3.0, the 1228.8 MHz speed grade of release 2.1, and their tests and runs are
+those of the placed trial netlist (runs 08 and 09). The clock tree, routing
+and sign-off at the new period follow later, so the routed figures that S3
+and S4 name are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +352,65 @@ those of run 07.
        one with a reserved beat waiting in the skid buffer at reset.
      - bench ``reserved_reset``; the planted fault
        ``reserved_flag_survives_reset``
+   * - S1
+     - Four lanes were the way out if added stages overran the latency
+       bound. Ten cycles added to each phase-D item give 64,327 + 10 x 576
+       = 70,087 cycles at three lanes, and four lanes add about 12,000 cells
+       inside the frozen outline, which was not budgeted.
+     - medium
+     - The bound is a budget charged stage by stage in the model before a
+       stage is built (at most nine cycles in each phase-D item, less the
+       other steps' share); a stage that would overrun is hidden in the
+       schedule or replaced by a shorter cone; four lanes only as the last
+       resort, with their utilization derived first.
+     - the release 3.0 table of added cycles in ``model/schedule.py`` and
+       the model test ``test_release_3_0_latency_within_the_bound``; bench
+       ``workload`` latency against 70,000 (``make check-latency``)
+   * - S2
+     - The locked bench compares each occasion's latency exactly with the
+       case files and applies a minimum reset of 8 edges with
+       ``s_axis_tready`` expected by the fourth edge. Regenerated case files
+       could carry changed reports unnoticed, and a stage without reset
+       deepens the pipeline that the 8-edge reset must clear.
+     - high
+     - A release 3.0 model switch for the schedule alone; the expected
+       report files stay byte-equal to release 2.1's; every added stage's
+       valid bits are reset.
+     - model test ``test_expected_reports_equal_release_2_1`` (digests of
+       release 2.1's files); bench ``reset_min`` and ``reset_traffic``;
+       ``make check-reset-x`` (16 random starts)
+   * - S3
+     - With ideal clocks, placement timing hides the SRAM clock pins'
+       planned 40 ps lead and the SRAM gates' earlier clock. A solver write
+       into ``u_ld0`` at -35 ps after placement becomes about -75 ps once
+       the tree is built, after the RTL was meant to be final.
+     - medium
+     - Until the tree is built, the functional constraints give the SRAM
+       clock pins 40 ps and the SRAM gates' clock pins 125 ps (40 ps plus
+       the gate's 85 ps at SS) of negative ideal latency.
+     - placed timing of the SRAM write paths and gate enables (run 09:
+       +110.3 ps into ``u_ld2``, +329.9 ps or more at the gates); the
+       comparison with routed figures comes with the tree
+   * - S4
+     - Preparing the accumulator's operands a stage earlier removes nothing
+       from the carry chain, the overflow detection or the write-back
+       select, since the loop already starts at registers and the bounds
+       are constants.
+     - medium
+     - The loop itself is shortened if it is long (prefix adder, overflow
+       from the carries at bit 35, one-hot select, a tight placement group,
+       SLVT within the limit); if it still misses, the speed grade is a
+       listed miss at that loop.
+     - placed slack of the accumulator endpoints (+19.5 ps in run 08,
+       +24.1 ps in run 09, so the loop is unchanged); signed-off slack with
+       the routed block
+   * - S5
+     - 1228.8 MHz gives 813.802 ps. A mode variable with the exact value
+       reports ``period_ns`` 0.813802, which fails a goal of at most 0.8138
+       on a correct clock.
+     - low
+     - The period is defined once, as 813.80 ps rounded down, in the
+       functional constraints, and the goal is set from it.
+     - the goal on ``period_ns`` in ``signoff/crombec_csi_1228.toml``,
+       judged by the whole sign-off run of the routed block (not yet run at
+       this period); the early sign-off of both configurations in CI

@@ -12,11 +12,12 @@ candidate per rank and its per-subband SINR codes leave on the report
 stream.
 
 The block is one ASAP7 hard macro with one clock, ``clk``, at 983.04 MHz
-(period 1017.25 ps). It is implemented flat, with about 77,600 placed cells
-(73,200 without taps, see Size) and eight SRAM macros. What is seen at the ports is specified in the
-interface document; this document covers the architecture, the arithmetic
-and the schedule, which the reference model in ``model/`` follows to the bit
-and to the cycle.
+(period 1017.25 ps), and release 3.0 is its 1228.8 MHz speed grade (see
+Speed grade). It is implemented flat, with about 82,400 placed cells in
+release 3.0 (77,600 in release 2.0, see Size) and eight SRAM macros. What
+is seen at the ports is specified in the interface document; this document
+covers the architecture, the arithmetic and the schedule, which the
+reference model in ``model/`` follows to the bit and to the cycle.
 
 Units
 -----
@@ -1034,76 +1035,122 @@ Size
 ----
 
 The requirements estimate about 50,000 placed cells. At three lanes, the
-fewest that meet the latency bound, the block needs about 77,600, taps
-included. The table gives the cells of each unit in the final layout of run
-04, as ``make unit-map`` counts them with ``scripts/unit_map.py`` from the
-names that synthesis keeps. Areas are cell areas, without the SRAMs, fill
-and decap.
+fewest that meet the latency bound, the block needed about 77,600 at
+983.04 MHz, taps included, and release 3.0 needs about 82,400. The table
+gives the cells of each unit in the final layout of run 04 and in the
+placed trial netlist of release 3.0 (run 09), as ``make unit-map`` counts
+them with ``scripts/unit_map.py`` from the names that synthesis keeps.
+Areas are cell areas, without the SRAMs, fill and decap.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit or kind
-     - Cells
-     - Area (um\ :sup:`2`)
+     - Cells, run 04 (final)
+     - Area (um\ :sup:`2`), run 04
+     - Cells, run 09 (placed)
+     - Area (um\ :sup:`2`), run 09
    * - ingest
      - 1,750
      - 323
+     - 2,035
+     - 380
    * - sequencer with expansion
      - 7,051
      - 1,199
+     - 8,543
+     - 1,445
    * - lane 0
      - 11,818
      - 1,903
+     - 12,238
+     - 2,065
    * - lane 1
      - 11,510
      - 1,892
+     - 12,093
+     - 2,044
    * - lane 2
      - 11,570
      - 1,882
+     - 12,349
+     - 2,049
    * - solver
      - 6,068
      - 944
+     - 7,353
+     - 1,067
    * - reciprocal
      - 1,353
      - 180
+     - 1,431
+     - 190
    * - SINR and search
      - 7,172
      - 1,237
+     - 7,519
+     - 1,272
    * - report
      - 2,120
      - 392
-   * - SRAM wrappers' read registers and top-level logic
+     - 2,009
+     - 392
+   * - SRAM wrappers' registers, the lanes' read and issue registers and top-level logic
      - 6,115
      - 713
+     - 6,688
+     - 748
    * - scan enable tree
      - 391
      - 91
+     - 335
+     - 88
    * - clock tree
      - 365
      - 91
+     - not yet built
+     - not yet built
    * - hold buffers
      - 1,557
      - 133
-   * - port buffers
+     - not yet built
+     - not yet built
+   * - port buffers and other cells that the flow adds
      - 227
      - 17
+     - 369
+     - 48
    * - repair buffers, logic remapped by repair, tie cells
      - 4,140
      - 415
+     - 2,873
+     - 236
    * - taps
      - 4,407
      - 129
+     - 4,657
+     - 136
    * - total
      - 77,614
      - 11,542
+     - 80,492
+     - 12,161
 
-The units from synthesis account for 66,527 cells and the back end adds
-11,087 (14%), taps, repair and hold buffers first. Scan adds no cells, since
-every flop is swapped for its scan twin in place, but the scan enable needs
-a tree of 391 buffers. The lanes dominate: each holds 2,405 flops and a
-complex multiply-accumulate with its operand registers. Nothing is padded or
-cut to meet an estimate.
+In run 04 the units from synthesis account for 66,527 cells and the back
+end adds 11,087 (14%), taps, repair and hold buffers first. Scan adds no
+cells, since every flop is swapped for its scan twin in place, but the scan
+enable needs a tree of 391 buffers. The lanes dominate: each holds 2,405
+flops and a complex multiply-accumulate with its operand registers. Nothing
+is padded or cut to meet an estimate.
+
+Release 3.0's units hold 72,258 cells at placement, 5,731 more than run
+04's. Synthesis for 813.80 ps maps faster and larger logic (about 3,800
+cells), and the registers for the gate enables, the lanes' read and issue
+registers and the gather word add 1,509 flops. With the clock tree and the
+hold buffers of run 04 added, the block comes to about 82,400 cells. The
+starting utilization, with flops counted as their scan twins and the
+macros, is 56.7% of the core, against the 54% at which the outline was
+sized; placed with taps and repair it is 58.3%.
 
 Floorplan
 ---------
@@ -1130,16 +1177,24 @@ SRAMs, so the core is cut into five columns:
      - ``u_pc0`` (R0, pins west) and ``u_pc1`` (MY, pins east) back to back
        and centred; ``u_hd`` (MY) above ``u_pc1``
    * - lane bay
-     - 74.25
+     - 85.21
      - sequencer, broadcast registers and the three lanes
    * - macro column
      - 33.44
      - ``u_bd`` (R0) in the middle, ``u_ld0`` (R0) and ``u_ld2`` (MY) above
        it, ``u_ld1`` (R0) and ``u_ld3`` (MY) below
    * - east bay
-     - 63.21
+     - 52.24
      - solver, reciprocal and SINR unit; the report's output registers in a
        1.62 um strip at the east edge
+
+Release 3.0 moved the macro column 10.96 um east, giving the lane bay 62%
+of the width between the port-channel pair and the macro column in place
+of 54%. Placed at 62% density, the lanes with their read and issue
+registers, the sequencer and the memory-port logic need about 12,700
+um\ :sup:`2` against 10,800 in the old bay, while the east-bay units need
+about 4,700 against 8,900. The lanes' share of their bay rose from 66% to
+82% of their area, with 1.4% less wire (run 09).
 
 Every macro pin face (all fakeram pins are on one edge, in M4) has a soft
 blockage 4.32 um wide, which keeps the channel free for hold buffers and
@@ -1198,14 +1253,23 @@ from a check, and in run 06 each check took them as follows:
 - utilization and placement: they count in the placed cells and the cell
   area like any cell.
 
+A metal-only fix maps its changed cones onto these cells with
+``scripts/spare_map.py``, which proves each cone against a fresh synthesis
+of the patched RTL, and routes only the new branches on M1 to M5 with
+``scripts/eco_route.py``, ``flow/eco_branches.tcl`` and
+``flow/eco_load.tcl``, keeping every other wire. Release 2.1 was made so;
+its make rules and configuration stay at its own commit (7ee4e99), and the
+next fix writes its own.
+
 Clock tree
 ----------
 
 The tree is built from ``clk`` in LVT buffers (BUFx16f at the root, BUFx8 to
 BUFx16f below), with its wires estimated on M5, at most 60 ps of slew on
 register clock pins at SS and 30 ps of skew as the builder's target. The
-48 clock gates hang on the same tree, so gated and free branches are
-balanced together. Their delay raised the insertion at SS from 222 ps in
+clock gates (48 in run 06, 56 since release 3.0's registered enables and
+the lanes' read registers) hang on the same tree, so gated and free
+branches are balanced together. Their delay raised the insertion at SS from 222 ps in
 release 1.1 to 317 ps in run 06, with 41 ps of skew.
 
 The SRAM clock gates' clock inputs are taken off the tree before it is
@@ -1221,6 +1285,112 @@ input, against a budget of 4,500. The early clock also launches every read
 40 ps sooner, which the path from the 218 ps read to the capture register
 beside the macro can use, while the macro's input paths lose the same 40 ps
 out of a full period.
+
+Speed grade
+-----------
+
+Release 3.0 is the same block at 1228.8 MHz, ten times the sample rate.
+That is 813.802 ps, and the functional constraints take 813.80 ps, rounded
+down so that the clock is never slower. Function, ports, pins, pin order,
+outline and the latency bound in cycles are release 2.1's. The sign-off at
+983.04 MHz times the same layout with the period set to 1017.25 ps.
+
+A register-to-register path at SS has this budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - 983.04 MHz (ps)
+     - 1228.8 MHz (ps)
+     - Basis
+   * - period
+     - 1017.25
+     - 813.80
+     -
+   * - setup uncertainty
+     - 30
+     - 30
+     - the specification's limits
+   * - clock-to-output of the launching flop
+     - 94
+     - 94
+     - SDFHx1 at SS (53 ps for SDFHx4), run 08
+   * - setup of the capturing flop
+     - 36
+     - 36
+     - SDFH at SS (28 to 36 ps), run 08
+   * - skew
+     - 41
+     - 41
+     - run 06's routed tree at SS, kept as the budget
+   * - logic and wire, with 5% OCV
+     - 816
+     - 613
+     - the rest
+   * - logic and wire at nominal delay
+     - 777
+     - 584
+     - the row above over 1.05
+
+About 194 ps of logic and wire must therefore come off every long path.
+Placement timing has no tree, so it carries neither the skew nor the clock
+paths' OCV, and the trial netlist is judged there against 5% of the
+period (-40.7 ps), with the SRAM clock pins 40 ps and the SRAM gates'
+clock pins 125 ps early as the tree will build them.
+
+Synthesis for the shorter period takes most of the 194 ps. Mapped for
+813.80 ps, the same RTL that misses by 202 ps when mapped for 1017.25 ps
+meets the period at placement (run 08), with 4% more cells and 11.5%
+SLVT. The register stages that release 3.0 adds serve the plan's structure
+rather than timing, and none of them adds a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Stages added in release 3.0
+     - Effect on the schedule
+   * - SRAM wrappers
+     - the request register, loaded from ``request_next``, drives the
+       macro's gate and ``ce_in``
+     - none: each requester forms the request a cycle ahead
+   * - ingest
+     - the channel write register in front of ``u_pc0`` and ``u_pc1``
+     - none: a beat is written a cycle after it leaves the beat register
+   * - sequencer
+     - a third operation stage and a fourth event stage
+     - none: each operation is decoded a cycle earlier
+   * - beside each lane
+     - the operand register (32 bits) and the row register (256 bits);
+       a copy of the issue register's operation fields
+     - none: the lanes take a read's data at *t* + 3, and the reads are
+       issued a cycle earlier; the issue register was the sequencer's
+   * - sequencer, gather
+     - the gather word register in front of ``u_bd``, with a one-hot select
+       for each 32-bit slot
+     - none: the last phase A word is written 4 cycles before phase B's
+       first ``u_bd`` read, in place of 5
+   * - lanes, SINR unit, search, report
+     - load flags and handshakes for the registered gate enables
+     - none
+
+With these stages the trial netlist places at -5.7 ps (run 09), within 5%
+of the period, on the descriptor read from ``u_hd`` into the expansion.
+The lane accumulator loop (36-bit add, saturate and write-back) is
+unchanged, single-cycle and without an exception. Its worst endpoint had
++19.5 ps at placement in run 08 and +24.1 ps in run 09, so neither a
+prefix adder nor an overflow from the carries around bit 35 was needed.
+
+The latency bound is a budget that a stage is charged against before it is
+built, in the model's table of added cycles by step
+(``model/schedule.py``). At three lanes the largest configuration takes
+64,327 cycles against 70,000, so 5,673 are left. One cycle added to each
+phase-D item costs 8 hypotheses x 6 rounds x 12 items = 576 cycles, so at
+most nine could be added there, less what the other steps take. Release 3.0
+adds none, and its latency by step is release 2.1's (Schedule). Four lanes
+would meet the bound with room but add about 12,000 cells inside the fixed
+outline; they were not needed.
 
 Unit interfaces
 ---------------

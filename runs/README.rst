@@ -144,3 +144,30 @@ sign-off run. Area is the placed standard-cell area without macros.
      - n/a
      - n/a
      - release_2.1_equivalence.rst
+   * - 08, release 2.1's RTL synthesized and placed at 813.80 ps
+     - placement
+     - +4.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 11,674
+     - r08_speed_grade_placement.rst
+   * - 09, release 3.0 trial netlist: registered gate enables, lane-side registers, wider lane bay
+     - placement
+     - -5.7
+     - -7.4
+     - n/a
+     - n/a
+     - n/a
+     - 12,161
+     - r09_trial_netlist.rst
+   * - 09, the same with the lanes and east-bay units held to their bays (seeds 1 to 3)
+     - placement
+     - -20.7, +1.1, -201.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r09_trial_netlist.rst
