@@ -29,7 +29,7 @@ export QT_QPA_PLATFORM := offscreen
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn scan gplace place equiv check-constraints check-floorplan \
-        early path-classes flow-picture unit-map gates-picture ci-flow clean-flow FORCE
+        early path-classes check-abstract-placed flow-picture unit-map gates-picture ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -126,6 +126,13 @@ path-classes: $(FLOW_DIR)/5_place.odb
 	python3 scripts/path_classes.py $(FLOW_DIR)/reports/5_place/paths.txt --period 813.8 --by unit
 	python3 scripts/path_classes.py $(FLOW_DIR)/reports/5_place/paths.txt --period 813.8 --by group --top 30
 
+# ABSTRACT OF THE PLACED DATABASE
+# The outline and pins against release 1.1's abstract, which every release since has kept.
+$(FLOW_DIR)/5_place.lef: $(FLOW_DIR)/5_place.odb flow/abstract.tcl
+	$(call run_layout,flow/abstract.tcl,$(LOG_DIR)/abstract.log)
+check-abstract-placed: $(FLOW_DIR)/5_place.lef
+	python3 scripts/compare_abstracts.py signoff/reference/$(DESIGN_TOP)_1.1.lef $(FLOW_DIR)/5_place.lef
+
 # PICTURE
 $(FLOW_DIR)/$(DESIGN_TOP)_placed.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE=$@ PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/picture.tcl \
@@ -144,7 +151,7 @@ gates-picture: $(BACKEND_DIR)/9_final.odb
 	$(UNIT_MAP) --def $(BACKEND_DIR)/9_final.def --mark --out $(BACKEND_FINAL)/$(DESIGN_TOP)_marked.png > /dev/null
 
 # CI
-ci-flow: place check-constraints check-floorplan equiv early
+ci-flow: place check-constraints check-floorplan check-abstract-placed equiv early
 	python3 -m pytest -q tests/test_check_floorplan.py
 
 clean-flow:
