@@ -53,6 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# CLOCK-GATING BENCH
+[[extra_bench]]
+top = "crombec_csi_gating_tb"
+files = ["tests/gating_probe.sv", "tests/gating_tb.sv"]
+plusargs = ["+test=reset_idle", "+test=reset_busy", "+test=workload", "+test=small", "+test=order_errors", "+test=config_errors", "+test=stall"]
+
 # FAULTS
 # The saturation flag of release 1.1, each fault caught by the bench.
 [[fault]]
