@@ -3,8 +3,8 @@ module crombec_csi_gating_tb;
 
   import csi_pkg::LANES;
 
-  localparam int SHARED_GATES = 35;
-  localparam int LANE_GATES   = 5;
+  localparam int SHARED_GATES = 36;
+  localparam int LANE_GATES   = 7;
   localparam int GATES        = SHARED_GATES + LANE_GATES * LANES;
 
   localparam int STIMULUS_DEPTH = 16384;
@@ -58,11 +58,14 @@ module crombec_csi_gating_tb;
   localparam int REPORT_UNIT        = 32;
   localparam int REPORT_HEADER      = 33;
   localparam int REPORT_BLOCK       = 34;
-  localparam int LANE_UNIT          = 0;      // offsets within a lane's five
+  localparam int SEQUENCER_GATHER   = 35;
+  localparam int LANE_UNIT          = 0;      // offsets within a lane's seven
   localparam int LANE_VECTOR        = 1;
   localparam int LANE_FACTOR        = 2;
   localparam int LANE_RN            = 3;
   localparam int LANE_GRAM          = 4;
+  localparam int LANE_OPERAND       = 5;      // read registers beside the lane
+  localparam int LANE_ROW           = 6;
 
   // PLUSARGS
   string test_name = "reset_idle";
@@ -117,7 +120,8 @@ module crombec_csi_gating_tb;
   function automatic string gate_name(input int g);
     string srams [8] = '{"u_pc0", "u_pc1", "u_bd", "u_hd", "u_ld0", "u_ld1", "u_ld2", "u_ld3"};
     string lane_gates [LANE_GATES] = '{"u_gate_lane", "u_lane.u_gate_vector", "u_lane.u_gate_factor",
-                                       "u_lane.u_gate_rn", "u_lane.u_gate_gram"};
+                                       "u_lane.u_gate_rn", "u_lane.u_gate_gram", "u_gate_operand",
+                                       "u_gate_row"};
 
     if (g < SRAM_READ) begin
       return {srams[g - SRAM_MACRO], ".u_gate_macro"};
@@ -147,6 +151,7 @@ module crombec_csi_gating_tb;
       SEARCH_RANK2:       return "u_search.u_gate_rank2";
       REPORT_UNIT:        return "u_report.u_gate_unit";
       REPORT_HEADER:      return "u_report.u_gate_header";
+      SEQUENCER_GATHER:   return "u_sequencer.u_gate_gather";
       default:            return "u_report.u_gate_block";
     endcase
   endfunction
