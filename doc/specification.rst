@@ -893,8 +893,10 @@ flops on, so the synchronous reset reaches every gated flop.
 
 Each lane, the solver and the reciprocal have a unit gate, whose enable is
 a register set one cycle before the unit's first active cycle and cleared
-after its pipeline has drained. The reciprocal's gate is enabled while either
-the solver or the SINR unit is active.
+after its pipeline has drained. The reciprocal's gate is enabled while the
+solver works and through the whole of phase D, since the SINR unit may issue
+to it in any cycle there, so its clock also runs while a report stall holds
+phase D.
 
 Release 2.0 adds gates where the power of release 1.1 went (run records,
 power table of run 05). The SRAM macros draw their clock pin's energy on
