@@ -1,19 +1,31 @@
 # Crombec-CSI
 
-**Release 2.1 adds header bit 37, "reserved-type beat since the previous
-report", and fixes the bit 35 window, as a metal-only ECO on release 2.0's
-routed layout.** No cell is added, moved or resized: one spare flop holds
-the flag, 20 spare gates and three rewired pins of existing gates make the
-changed logic, and 43 nets got new branches on M1 to M5 while every other
-wire stayed. **Release 2.1 is commit 7ee4e99.** A clean `make signoff` of
-that commit under the sign-off command's release bars gave SIGNOFF PASS for
-release 2.0 and for release 2.1, with the frozen comparison against release
-2.0's layout passing, and the project's checks passed on both layouts
-(`runs/release_2.1.rst`, run 07 in `runs/r07_reserved_flag_eco.rst`). The
-project's equivalence run of release 2.1's final netlist, which ended open
-there, is proved through the fresh synthesis of the patched RTL
-(`runs/release_2.1_equivalence.rst`, proved by the rule of commit 3199fa9), so
-release 2.1 is signed off.
+**Release 2.1 (commit 7ee4e99) is the signed-off release.** It adds header
+bit 37, "reserved-type beat since the previous report", and fixes the bit
+35 window, as a metal-only ECO on release 2.0's routed layout: no cell is
+added, moved or resized, one spare flop holds the flag, 20 spare gates and
+three rewired pins of existing gates make the changed logic, and 43 nets
+got new branches on M1 to M5 while every other wire stayed. A clean
+`make signoff` of that commit under the sign-off command's release bars gave
+SIGNOFF PASS for release 2.0 and for release 2.1, with the frozen comparison
+against release 2.0's layout passing, and the project's checks passed on
+both layouts (`runs/release_2.1.rst`, run 07 in
+`runs/r07_reserved_flag_eco.rst`). The project's equivalence run of release
+2.1's final netlist, which ended open there, is proved through the fresh
+synthesis of the patched RTL by the rule of commit 3199fa9
+(`runs/release_2.1_equivalence.rst`), so nothing of release 2.1 is open.
+
+**Release 3.0, the 1228.8 MHz speed grade, is under way, and this commit
+holds its placed trial netlist.** Release 2.1's function is folded into
+`rtl/` and `tb/`, the constraints run at 813.80 ps, every clock-gate enable
+comes from a register set a cycle ahead, the SRAM read buses and the issue
+register are registered again beside each lane, and the lane bay is wider.
+Placed at SS it has -5.7 ps against the bar of -40.7 ps (5% of the period),
+with the latency unchanged at 64,327 cycles (run 09,
+`runs/r09_trial_netlist.rst`; run 08 in `runs/r08_speed_grade_placement.rst`).
+The clock tree, routing, closure and sign-off at 813.80 ps come next, so
+`make signoff` has not been run on this RTL and every sign-off figure below
+is release 2.1's.
 
 **Release 2.0 is commit a9bedd5, and it is signed off.** It is a power
 recovery respin of release 1.1: the same function at 33.2 mW in place of
@@ -43,6 +55,35 @@ codes. It is a flat ASAP7 hard macro with one clock at 983.04 MHz, three
 multiply-accumulate lanes and eight SRAM macros.
 
 ![Routed block](runs/crombec_csi_routed.png)
+
+## What release 3.0 changes so far
+
+Release 3.0 keeps release 2.1's function, ports, pins, pin order, outline
+and latency bound in cycles, so that the chip's floorplan takes it as it is.
+
+- One layout, timed at two clocks: `signoff/crombec_csi.toml` holds it to
+  the specification's limits at 983.04 MHz with release 2.0's power goals,
+  and `signoff/crombec_csi_1228.toml` times it at 813.80 ps with goals on
+  the period (0.8138 ns), power (50 mW) and sequential plus clock-tree power
+  (20 mW). The functional constraints take the period from one variable.
+- Synthesized for 813.80 ps, release 2.1's RTL meets the period at
+  placement (run 08), where release 2.0's netlist missed it by 202 ps. No
+  register stage was needed for timing, and the schedule is release 2.1's
+  (specification, Speed grade). Until the tree is built, the constraints
+  give the SRAM clock pins and the SRAM gates' clock pins the tree's planned
+  lead.
+- Every clock gate's enable comes from a register set a cycle ahead (57 of
+  57, `make check-gate-enables`): the SRAM wrappers take their request a
+  cycle early, and no unit gate decodes its enable in its own cycle.
+- Each lane has its own registers for the SRAM read data and for the issue
+  register's operation fields, and the gather write into `u_bd` is
+  registered; the macro column moved 10.96 um east, which keeps 82% of the
+  lanes in their bay, against 66%.
+- Each spare group holds a TIEHI beside its TIELO.
+- Release 2.1's patches, make rules and configuration are gone from
+  `make signoff` and CI; its five planted faults are in the main
+  configuration, and the spare-mapping and branch-routing scripts stay for
+  the next metal-only fix.
 
 ## What release 2.1 changes
 
@@ -77,6 +118,22 @@ port budgets. Release 1.1's RTL and testbench patches are folded into
   (specification, Spare cells).
 - `scan_en` is timed in the shift mode, and the flow repairs that mode's
   hold (integration notes, Port budgets).
+
+## Release 3.0's trial netlist
+
+Figures of run 09, the flow's own timing at placement (no clock tree).
+
+| Target | Required | Run 09 |
+|---|---|---|
+| Setup at SS, 813.80 ps, 5% OCV, 30 ps uncertainty, planned SRAM clock lead | WNS >= -40.7 ps at placement | -5.7 ps, TNS -7.4 ps, 287 endpoints within 40.7 ps |
+| Lane accumulator loop | single-cycle, no exception | unchanged, +24.1 ps at placement |
+| Clock-gate enables | from a register a cycle ahead | 57 of 57 |
+| Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) |
+| SLVT share of cells | <= 35% | 12.0% |
+| Outline, pins and pin order | release 2.1's | abstract of the placed database equal to release 1.1's |
+| Starting utilization | 54% (outline sized at) | 56.7% (flops as scan twins and macros), 58.3% placed |
+| Placed netlist proved equal to the RTL | in CI | proved (`make equiv`) |
+| Coverage and mutant bars | met | met: lines 95.1%, branches 90.3%, mutants 86.7% and 85.0% (control) by the locked bench alone |
 
 ## Targets and results
 
@@ -136,7 +193,8 @@ Closed:
 - The clock check measures every register and SRAM clock pin in both modes
   at SS, TT and FF.
 - RTL freeze at commit 417d9c9. From here an RTL change needs a reason
-  from a report, a review finding or a failing test.
+  from a report, a review finding or a failing test; release 3.0's come
+  from its plan and review (specification, Speed grade).
 - Release 2.0's power recovery in run 06: 33.19 mW against the target of
   40, sequential plus clock-tree power 8.89 mW against 16, with the power
   tables of release 1.1 and run 06 in `runs/power/`. Three planted faults
@@ -151,9 +209,8 @@ Closed:
   saturation, both flag orders and every lane, three planted faults caught
   by the bench, its own sign-off configuration with a frozen table against
   release 1.0's layout, and the final netlist proved against the patched RTL
-  by the project's equivalence run (`make eco-equiv` at commit 1c3ae12). The abstract is
-  release 1.0's (`scripts/compare_abstracts.py`).
-
+  by the project's equivalence run (`make eco-equiv` at commit 1c3ae12). The
+  abstract is release 1.0's (`scripts/compare_abstracts.py`).
 - Release 2.1 as a metal-only ECO (run 07): the directed case of the bit
   35 window failing on release 2.0's RTL, the reserved-beat cases, five
   planted faults caught by the bench, the mapping onto spare cells with
@@ -161,7 +218,6 @@ Closed:
   every other wire held, the frozen comparison right after the ECO route,
   and release 2.1's whole sign-off. Review rows M1 to M7 in
   `doc/design_review.rst`.
-
 - Release 2.1's final netlist proved against the patched RTL in two jobs
   that meet at the fresh synthesis of that RTL: the RTL against the fresh
   synthesis, guided by its own build steps (27 s), and the fresh synthesis
@@ -171,7 +227,35 @@ Closed:
   `make -f tools/eco21_equiv.mk RELEASE21_BUILD=<that build>`
   (`runs/release_2.1_equivalence.rst`, with the routes that stayed open).
 
+- Release 3.0 so far (runs 08 and 09): the fold of release 2.1 with its
+  faults, the period variable and both sign-off configurations with the
+  early sign-off of each in CI, the model's schedule switch with the
+  expected files held to release 2.1's digests, registered enables for all
+  57 gates with their check, the lane-side read and issue registers and the
+  gather register with no added cycle, the wider lane bay, both constants
+  in every spare group, the placed abstract compared with release 1.1's, the
+  specification's Speed grade and Size, and review rows S1 to S5.
+
 Open, and known weaknesses:
+- Release 3.0 is a placed trial netlist. Its clock tree, routing, closure,
+  hand-off views and sign-off at 813.80 ps are still to do, and
+  `make signoff` has not been run on its RTL, so the recorded sign-off
+  figures (`runs/signoff.csv`) are release 2.1's and the sign-off's record
+  check will fail until they are renewed. The tree stage must first take
+  the SRAM clock lead's fix below.
+- Placed timing moves with the placer's seed: run 09's settings gave -14.5
+  to +15.6 ps over three seeds.
+- The lanes are not held to their bay: 18% of their cell area lies outside
+  it. Held by regions, a lane can be placed in two clusters and its
+  narrowing stage's writes into its vector entries stretch (-201.5 ps with
+  one seed, 9.5% to 24% more wire); a write-data register per group of
+  entries is not worked through (run 09 record, Bays).
+- The copies of the issue register beside each lane and the gather
+  register add 418 flops on the free clock or their own gates, whose power
+  is not measured. The `u_hd` request a cycle ahead reads `rst_n` directly.
+- Assertions that tie the sequencer's solver-write counter and the early
+  `u_hd` request to the real requests run in the reset check's simulations
+  and in a bench build with assertions, not in the sign-off's bench build.
 - The proof of release 2.1's final netlist is free of build-step guides
   only in its second half; the first half is guided by the fresh
   synthesis's own steps, as the proof of every placed netlist is.
@@ -187,12 +271,16 @@ Open, and known weaknesses:
   the port net, the mean measured again after the taps, late against late.
   Setup into the SRAMs is met and no hold buffer was needed at an SRAM
   input.
-- The unit gates of the SINR unit, the search, the report and the ingest
-  decode their enables in the same cycle, and the SRAM gates take the
-  request from the request logic, rather than from registers set a cycle
-  ahead. Their setup is met, with less room.
-- Branch coverage (90.2%) and the mutant score (86.7% in release 2.0,
-  90.0% in release 2.1) are close to their bars of 90% and 85%.
+- Branch coverage (90.3%) and the mutant scores (86.7% of all mutants and
+  85.0% of control mutants) by the locked bench alone, which is what binds
+  at a release, are close to their bars (90%, 26 of 30 and 14 of 20). The
+  clock-gating bench (`tests/gating_tb.sv`) catches the mutants that only
+  hold a gate open and brings the scores to 90.0% and 95.0%, but an extra
+  bench does not count at a release. Four mutants survive both benches:
+  three datapath ones (a bit of the expansion's level magnitudes, the sign
+  of the SINR denominator sum, a bit of a lane's diagonal shift count,
+  stuck at 1) and lane 0's `o_valid` stuck at 1, which we believe changes
+  no output (lane 0 takes part in every phase) but have not proved.
 - Accuracy falls at strong interference: at most one code of error up to
   12 dB interference-to-noise ratio, 4 codes at 22 dB and 45 at 32 dB. L
   and L^-1 saturate at Q12 in 16 bits on ill-conditioned subbands, and `z`,
@@ -211,10 +299,6 @@ Open, and known weaknesses:
   multipliers undecided, because synthesis rebuilds every unit for a change
   in one (`runs/r05_saturation_eco.rst`). One cell of release 1.0,
   `u_report._3424_`, drives nothing since the ECO and stays.
-- Placement along the data flow: three attempts with unit fences and guides
-  lost wire length or timing, so the present placement stays, with 27% of
-  the lane cells outside the lane bay. The broadcast of the SRAM read buses
-  and the expansion to every lane limits it (`runs/r04_placement_hold.rst`).
 - SRAM timing rests on typical-only views with a 10% derate, and SRAM power
   on the Liberty views and the specification's per-macro figures, so the
   figures through the macros, the power and the IR drop are estimates.
@@ -245,10 +329,15 @@ folder `build/` may be a link to a cache folder.
 | `make place` | synthesis to the placed, scan-stitched database |
 | `make views` | clock tree, routing, ECO, final database, GDS and the hand-off views in `build/backend/final/` (see the integration notes) |
 | `make signoff` | from a clean checkout to GDS, the whole sign-off run and the project checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make unit-map` | the placed cells coloured by unit, and the size table by unit of the final layout |
+| `make unit-map` | the placed cells coloured by unit, and the size table by unit of the final layout (`scripts/unit_map.py --table` on `build/flow/5_place.def` for the placed one) |
 | `make gates-picture` | the final layout with the clock gates and the spare cells marked |
 | `make power-table` | the power by unit and kind from the last whole sign-off run (also part of `make signoff`) |
 | `make check-abstract` | the abstract compared with release 1.1's (`signoff/reference/`; also part of `make signoff`) |
+| `make path-classes` | the setup endpoints within 5% of the period at placement, by start and end unit and register group |
+| `make early` | the early sign-off of the placed layout at 983.04 MHz and at 1228.8 MHz (also part of `make test`) |
+| `make check-gate-enables` | every clock gate's enable straight from a register (also part of `make test`) |
+| `make check-abstract-placed` | the placed database's outline and pins against release 1.1's abstract (also part of `make test`) |
+| `make -f tools/eco21_equiv.mk RELEASE21_BUILD=<build>` | release 2.1's equivalence proof, on the build folder of a 7ee4e99 checkout |
 
 ## Layout of the repository
 
@@ -258,10 +347,10 @@ folder `build/` may be a link to a cache folder.
 | `model/` | reference model, latency and the case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and the simulation models of the macros |
-| `tests/` | model and check tests, generated cases |
+| `tests/` | model and check tests, generated cases, the clock-gating bench |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | layout scripts and settings by stage |
 | `scripts/` | project checks and table generators |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | sign-off configuration, locked limits, pending rows |
+| `signoff/` | sign-off configurations at 983.04 and 1228.8 MHz, locked limits, pending rows |
 | `runs/` | table of runs and the records that decided something |
