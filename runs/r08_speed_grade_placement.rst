@@ -4,9 +4,9 @@ Run 08: the first placement at 813.80 ps
 Run 08 is the first synthesis and placement of release 2.1's RTL, folded
 into ``rtl/``, at the speed grade's period of 813.80 ps (1228.8 MHz). The
 flow is that of release 2.0 with the functional constraints' new period
-variable. Timing is the flow's own, at SS with scan flops, clock gates, 5%
-OCV and 30 ps of setup uncertainty, with ideal clocks that carry the tree's
-planned offsets: the SRAM clock pins 40 ps early and the SRAM gates' clock
+variable (commit 0ca70e3, ``make place path-classes``). Timing is the
+flow's own, at SS with scan flops, clock gates, 5% OCV and 30 ps of setup
+uncertainty, with ideal clocks that carry the tree's planned offsets: the SRAM clock pins 40 ps early and the SRAM gates' clock
 pins 125 ps early (the 40 ps lead plus the gate's 85 ps at SS).
 
 Release 2.0's netlist at the new period

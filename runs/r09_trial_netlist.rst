@@ -1,7 +1,8 @@
 Run 09: the trial netlist of release 3.0
 ========================================
 
-Run 09 is the placed trial netlist of the 1228.8 MHz speed grade. Run 08
+Run 09 is the placed trial netlist of the 1228.8 MHz speed grade, at
+commit dd2a7b0 (``make place path-classes``). Run 08
 had shown that synthesis for 813.80 ps meets the period at placement with
 release 2.1's RTL, so the changes of run 09 carry out the plan's structure
 rather than shorten paths: every clock-gate enable from a register set a

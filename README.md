@@ -21,8 +21,9 @@ holds its placed trial netlist.** Release 2.1's function is folded into
 comes from a register set a cycle ahead, the SRAM read buses and the issue
 register are registered again beside each lane, and the lane bay is wider.
 Placed at SS it has -5.7 ps against the bar of -40.7 ps (5% of the period),
-with the latency unchanged at 64,327 cycles (run 09,
-`runs/r09_trial_netlist.rst`; run 08 in `runs/r08_speed_grade_placement.rst`).
+with the latency unchanged at 64,327 cycles (run 09 at commit dd2a7b0, whose
+RTL, constraints and flow this commit keeps, `runs/r09_trial_netlist.rst`;
+run 08 in `runs/r08_speed_grade_placement.rst`).
 The clock tree, routing, closure and sign-off at 813.80 ps come next, so
 `make signoff` has not been run on this RTL and every sign-off figure below
 is release 2.1's.
@@ -121,7 +122,8 @@ port budgets. Release 1.1's RTL and testbench patches are folded into
 
 ## Release 3.0's trial netlist
 
-Figures of run 09, the flow's own timing at placement (no clock tree).
+Figures of run 09 (commit dd2a7b0), the flow's own timing at placement (no
+clock tree).
 
 | Target | Required | Run 09 |
 |---|---|---|
