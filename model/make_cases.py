@@ -13,7 +13,7 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from .arith import bitlen, narrow, rshift_round
-from .descriptor import Bank, bank_image, precoder_word
+from .descriptor import Bank, bank_image, precoder_codes, precoder_word
 from .engine import (PORTS, RX, SUBBANDS, beam_transform, covariance, expand, factor, item_gram,
                      subband_factors)
 from .schedule import LANES_RANGE, report_latency
@@ -805,6 +805,60 @@ def reserved_reset(rng):
         model.run(beats[:event.index + 1], events[:n])
         check(model.reserved_seen, f"reserved_reset: no reserved beat is pending at the reset after {event.index}")
     return beats, events
+
+
+# LOW AMPLITUDES
+
+# Amplitude code 1 at an odd phase is the smallest element, E = (1448, 1448) up to sign. With
+# these power sums every part of it expands to +-128, a single set bit, so an error in any other
+# bit of that magnitude changes the coefficient.
+LOW_MAGNITUDE = 128
+
+
+def odd_phase_precoder(rng, beam_ports):
+    amplitudes = [0] * 8
+    phases = [0] * 8
+    for bp in beam_ports:
+        amplitudes[bp] = 1
+        phases[bp] = rng.choice((1, 3, 5, 7))
+    return precoder_word(amplitudes, phases)
+
+
+def low_precoder(rng):
+    # Amplitude codes 1 to 3, which random_precoder leaves out
+    amplitudes = [rng.randint(0, 3) for _ in range(8)]
+    amplitudes[rng.randrange(8)] = rng.randint(1, 3)
+    return precoder_word(amplitudes, [rng.randint(0, 7) for _ in range(8)])
+
+
+@case
+def low_amplitudes(rng):
+    low_rank1 = odd_phase_precoder(rng, range(8))
+    low_rank2 = (odd_phase_precoder(rng, range(4)), odd_phase_precoder(rng, range(4, 8)))
+    low_co_user = odd_phase_precoder(rng, range(8))
+    rank1_codebook = [low_rank1] + [low_precoder(rng) for _ in range(7)]
+    rank2_codebook = [low_rank2] + [(low_precoder(rng), low_precoder(rng)) for _ in range(7)]
+
+    # Hypothesis 0 has a random co-user and the odd-phase candidates, hypothesis 1 the odd-phase
+    # co-user and candidates of amplitude codes 1 to 3
+    beams = sorted(rng.sample(range(64), 4))
+    candidate_lists = [([0] * 8, [0] * 8), ([rng.randint(1, 7)] * 8, [rng.randint(1, 7)] * 8)]
+    words = bank_image(2, 1, 1, 1, beams, 80000, [[random_precoder(rng)], [low_co_user]],
+                       candidate_lists, rank1_codebook, rank2_codebook)
+    beats = configuration_beats(words) + occasion_beats(1, path_channel(rng, beams, 3000))
+
+    for word, layer in ((low_rank1, False), (low_co_user, False), *((w, True) for w in low_rank2)):
+        amplitudes, _ = precoder_codes(word)
+        parts = {abs(part) for a, coefficient in zip(amplitudes, expand(word, rank2_layer=layer)) if a
+                 for part in coefficient}
+        check(parts == {LOW_MAGNITUDE}, f"low_amplitudes: odd-phase coefficients of magnitudes {parts}")
+
+    # The odd-phase candidates are the only ones of hypothesis 0, so their codes are reported,
+    # and none is clamped
+    report, = PortModel().run(beats)
+    codes = [code for block in report.results[0].blocks for code in block.codes]
+    check(0 < min(codes) and max(codes) < 511, f"low_amplitudes: codes from {min(codes)} to {max(codes)}")
+    return beats
 
 
 @case

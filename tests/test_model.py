@@ -477,10 +477,20 @@ RELEASE_2_1_EXPECTED = {
 }
 
 
+# Cases added since release 2.1. Their files have no release digest, and make_cases --check holds
+# them to the model.
+NEW_CASES = ("low_amplitudes",)
+
+
 def test_expected_reports_equal_release_2_1():
     found = {str(path.relative_to(ROOT / "tests" / "cases")): hashlib.sha256(path.read_bytes()).hexdigest()
              for path in (ROOT / "tests" / "cases").glob("*/expected*.hex")}
-    assert found == RELEASE_2_1_EXPECTED
+    changed = sorted(name for name, digest in RELEASE_2_1_EXPECTED.items() if found.get(name) != digest)
+    unknown = sorted(name for name in found
+                     if name not in RELEASE_2_1_EXPECTED and name.split("/")[0] not in NEW_CASES)
+    assert not changed, f"release 2.1 files changed or missing: {changed}"
+    assert not unknown, f"expected files of no release 2.1 case and no new case: {unknown}"
+    assert not {name.split("/")[0] for name in RELEASE_2_1_EXPECTED} & set(NEW_CASES)
 
 
 def test_latency_of_small_configurations():
