@@ -42,9 +42,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=small",
+      "+test=small,config_during",
       "+test=backpressure +seed=1",
-      "+test=config_during",
       "+test=config_errors,bit35_window",
       "+test=order_errors,reserved_beats",
       "+test=repeated,noise_zero",
@@ -52,7 +51,8 @@
       "+test=stall,reserved_stall",
       "+test=reset_traffic",
       "+test=reset_min",
-      "+test=reserved_idle,reserved_reset"
+      "+test=reserved_idle,reserved_reset",
+      "+test=small +case=low_amplitudes"
     ]
   },
   "spec": "doc/specification.rst",
