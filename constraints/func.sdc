@@ -53,11 +53,14 @@ set_output_delay {*}$outside -max $half_period [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # PLANNED CLOCK OFFSETS
-# Until the tree is built, the SRAM clock pins take the 40 ps lead that the tree will give them,
-# and the SRAM gates' clock pins that lead plus the gate's delay (85 ps at SS on release 2.0's
-# tree), so that placement judges the SRAM paths and the gates' enables as they will be built.
-# The propagated tree replaces these figures.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+# For placement, the SRAM clock pins take the 40 ps lead that the tree will give them, and the
+# SRAM gates' clock pins that lead plus the gate's delay (85 ps at SS on release 2.0's tree), so
+# that the SRAM paths and the gates' enables are judged as they will be built. A latency set on a
+# pin overrides the propagated one, so the figures are set only where the placement stages ask
+# for them and never once the tree stands.
+set planned [expr {[info exists ::planned_clock_offsets] && $::planned_clock_offsets}]
+set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$planned && !$tree} {
   set sram_lead 40
   set sram_gate_delay 85
   set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]

@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# The tree stage measures the real clock arrivals, which a planned SRAM lead would override.
+set ::planned_clock_offsets 0
+
 # CORNERS
 # Setup is repaired at the slow corner and hold at both. The SRAMs have one typical view,
 # which serves both corners.

@@ -37,6 +37,10 @@ proc set_wire_values {} {
   set_layer_rc -layer M9 -resistance [lindex $settings(m9_rc) 0] -capacitance [lindex $settings(m9_rc) 1]
 }
 
+# Placement times the SRAM clock pins with the lead that the tree will give them; the stages from
+# the tree on clear this before they read the constraints.
+set ::planned_clock_offsets 1
+
 proc read_constraints {} {
   global sdc_file settings
   read_sdc $sdc_file
