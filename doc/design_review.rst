@@ -18,7 +18,7 @@ through for release 2.1, the reserved-beat flag and the bit 35 window made
 as a metal-only ECO on release 2.0's layout, and their tests and runs are
 those of run 07. Rows S1 to S5 are the cases worked through for release
 3.0, the 1228.8 MHz speed grade of release 2.1, and their tests and runs are
-those of the placed trial netlist (runs 08 and 09). The clock tree, routing
+those of the placed trial netlist (runs 08 to 10). The clock tree, routing
 and sign-off at the new period follow later, so the routed figures that S3
 and S4 name are still to come.
 
@@ -385,12 +385,15 @@ and S4 name are still to come.
        into ``u_ld0`` at -35 ps after placement becomes about -75 ps once
        the tree is built, after the RTL was meant to be final.
      - medium
-     - Until the tree is built, the functional constraints give the SRAM
-       clock pins 40 ps and the SRAM gates' clock pins 125 ps (40 ps plus
-       the gate's 85 ps at SS) of negative ideal latency.
-     - placed timing of the SRAM write paths and gate enables (run 09:
-       +110.3 ps into ``u_ld2``, +329.9 ps or more at the gates); the
-       comparison with routed figures comes with the tree
+     - For the placement stages only, the functional constraints give the
+       SRAM clock pins 40 ps and the SRAM gates' clock pins 125 ps (40 ps
+       plus the gate's 85 ps at SS) of negative ideal latency; a pin's
+       latency overrides the propagated one, so it is never set once the
+       tree stands.
+     - placed timing of the SRAM write paths and gate enables (run 10:
+       +79.6 ps into ``u_ld0``, +204.5 ps or more at the gates); the
+       comparison with routed figures comes with the tree that gives the
+       planned lead (run 10's tree does not yet)
    * - S4
      - Preparing the accumulator's operands a stage earlier removes nothing
        from the carry chain, the overflow detection or the write-back
@@ -402,7 +405,7 @@ and S4 name are still to come.
        SLVT within the limit); if it still misses, the speed grade is a
        listed miss at that loop.
      - placed slack of the accumulator endpoints (+19.5 ps in run 08,
-       +24.1 ps in run 09, so the loop is unchanged); signed-off slack with
+       +37.2 ps in run 10, so the loop is unchanged); signed-off slack with
        the routed block
    * - S5
      - 1228.8 MHz gives 813.802 ps. A mode variable with the exact value

@@ -1339,7 +1339,9 @@ About 194 ps of logic and wire must therefore come off every long path.
 Placement timing has no tree, so it carries neither the skew nor the clock
 paths' OCV, and the trial netlist is judged there against 5% of the
 period (-40.7 ps), with the SRAM clock pins 40 ps and the SRAM gates'
-clock pins 125 ps early as the tree will build them.
+clock pins 125 ps early as the tree will build them. The placement stages
+alone set these leads; synthesis, the stages from the tree on and the
+sign-off time the clock as it is.
 
 Synthesis for the shorter period takes most of the 194 ps. Mapped for
 813.80 ps, the same RTL that misses by 202 ps when mapped for 1017.25 ps
@@ -1377,12 +1379,13 @@ rather than timing, and none of them adds a cycle:
      - load flags and handshakes for the registered gate enables
      - none
 
-With these stages the trial netlist places at -5.7 ps (run 09), within 5%
-of the period, on the descriptor read from ``u_hd`` into the expansion.
-The lane accumulator loop (36-bit add, saturate and write-back) is
-unchanged, single-cycle and without an exception. Its worst endpoint had
-+19.5 ps at placement in run 08 and +24.1 ps in run 09, so neither a
-prefix adder nor an overflow from the carries around bit 35 was needed.
+With these stages the trial netlist places at +7.0 ps (run 10), within 5%
+of the period, and a first tree and route with the present flow passes the
+sign-off's slack check at 813.80 ps. The lane accumulator loop (36-bit add,
+saturate and write-back) is unchanged, single-cycle and without an
+exception. Its worst endpoint had +19.5 ps at placement in run 08 and
++37.2 ps in run 10, so neither a prefix adder nor an overflow from the
+carries around bit 35 was needed.
 
 The latency bound is a budget that a stage is charged against before it is
 built, in the model's table of added cycles by step

@@ -171,3 +171,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - n/a
      - n/a
      - r09_trial_netlist.rst
+   * - 10, planned SRAM lead kept to placement; first tree and route at 813.80 ps
+     - route, sign-off slack check only
+     - +27.9 (sign-off), +7.0 placed
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 12,188 placed
+     - r10_first_route.rst

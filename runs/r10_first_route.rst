@@ -1,0 +1,140 @@
+Run 10: the planned SRAM lead kept to placement, and a first route at 813.80 ps
+==============================================================================
+
+Run 10 took run 09's trial netlist through the clock tree, routing and the
+ECO stage with the flow as it stands, to see whether the back end still
+works at the new period. It is not the closure of the speed grade, which
+comes later, but it found a fault of run 08's constraints, which commit
+87b04d9 fixes, and the figures below are those of that commit (``make place
+path-classes``, ``make views``, then ``signoff run`` with ``--only slack``).
+
+The fault
+---------
+
+The tree stage of the first route read every SRAM clock pin at -40.0 ps:
+
+::
+
+    clock tree: mean register arrival 239.8 ps at SS, SRAM target 199.8 ps
+    clock tree: u_bd.g_bd.u_macro/clk from clknet_0_clk by BUFx6f_ASAP7_75t_L at -40.0 ps, 279.8 ps ahead
+
+The functional constraints gave the SRAM clock pins the tree's planned lead
+as a latency whenever the tree was not yet marked as built. The back end
+reads the constraints before the tree stands, and a latency set on a pin
+overrides the propagated one, so the tree stage took the planned figure
+for the measured arrival, tapped every SRAM at the root net, and the flow's
+own SRAM timing after the tree was not real. The sign-off marks the tree as
+built before it reads the constraints, so it never saw the planned lead.
+
+The lead is now set only where the placement stages ask for it
+(``::planned_clock_offsets``, set in ``flow/setup.tcl`` and cleared in
+``flow/backend.tcl``), and never once the tree is marked as built.
+Synthesis no longer sees it either, which changed its netlist (72,651 to
+72,432 cells). With the fix the tree stage reads the SRAM pins between
+-4.9 and +21.7 ps ahead of the mean register arrival, against the plan's
+40 ps:
+
+::
+
+    clock tree: mean register arrival 241.7 ps at SS, SRAM target 201.7 ps
+    clock tree: u_ld0.g_ld.u_macro/clk from clk by BUFx6f_ASAP7_75t_L at 220.0 ps, 21.7 ps ahead
+    clock tree: u_ld3.g_ld.u_macro/clk from clk by BUFx6f_ASAP7_75t_L at 246.6 ps, -4.9 ps ahead
+
+Every tap is again on the clock port's own net, as in release 2.0 (run 07
+record, The SRAM clock lead of release 2.0), so the lead's fix is still to
+do in the tree stage.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 09 (dd2a7b0)
+     - Run 10 (87b04d9)
+   * - synthesized cells
+     - 72,651
+     - 72,432
+   * - placed WNS, TNS (ps)
+     - -5.7, -7.4
+     - +7.0, 0
+   * - endpoints within 40.7 ps
+     - 287
+     - 122
+   * - placement wire, HPWL (um)
+     - 496,298
+     - 505,842
+   * - lanes' share of the lane bay, east-bay units' share of theirs
+     - 82.3%, 97.8%
+     - 84.2%, 98.1%
+   * - placed cells, taps included; cell area (um2)
+     - 80,492; 12,161
+     - 80,665; 12,188
+   * - starting and placed utilization
+     - 56.7%, 58.3%
+     - 56.6%, 58.4%
+   * - SLVT share
+     - 12.0%
+     - 12.1%
+   * - lane accumulator loop at placement
+     - +24.1 ps
+     - +37.2 ps
+   * - routed, the flow's own WNS at SS; hold at FF and SS (ps)
+     - not routed
+     - +22.7; +8.9 and +26.7
+   * - global route overflow, router violations
+     - not routed
+     - 0, 0
+   * - hold buffers (at SRAM inputs)
+     - not routed
+     - 2,673 (0)
+
+The closest classes at placement:
+
+::
+
+    start                            end                               worst ps % period endpoints
+    u_recip                          u_recip                                7.0      0.9        15
+    u_sinr                           u_sinr                                10.3      1.3        23
+    u_solver                         u_solver                              11.1      1.4        23
+    sram u_hd                        u_expand                              16.0      2.0        12
+    u_expand                         u_expand                              21.6      2.7        10
+    lanes                            lanes                                 24.6      3.0        39
+    122 endpoints in 6 classes, 0 of them failing
+
+The sign-off's slack check of the routed layout at 813.80 ps, with
+extracted parasitics, 5% OCV and every corner, passes:
+
+::
+
+    PASS  slack        36 of 36 items passed, 242 s
+            note: paths that touch fakeram7_128x64, fakeram7_64x256, fakeram_256x128 and 1 more are estimates: the timing views are typical only
+    figures: period_ns=0.8138 setup_slack_ns=0.027901 hold_slack_ns=0.008257
+
+At 983.04 ps the same check gives setup +196.1 ps and hold +8.3 ps. The
+project's clock check on the routed layout measures every register and
+SRAM clock pin:
+
+::
+
+    func SS: registers 15380 of 15380 measured, SRAMs 8 of 8, insertion 324.6 to 364.2 ps (mean 345.7), skew 39.7 ps, SRAM lead 117.7 to 138.9 ps on the mean
+    func FF: registers 15380 of 15380 measured, SRAMs 8 of 8, insertion 189.5 to 215.5 ps (mean 202.1), skew 26.0 ps, SRAM lead 79.1 to 101.5 ps on the mean
+    CHECK clock PASS skew at most 39.7 ps, clock slew at most 219.3 ps
+
+The skew is within the 41 ps that the period's budget holds
+(specification, Speed grade), but the SRAM lead is 118 to 139 ps at SS
+where the plan wants 40, the same error as release 2.0's: the tree stage's
+mean register arrival (241.7 ps) lies 104 ps below the routed one. The
+routed layout is ``runs/r10_routed.png``.
+
+What was not checked
+--------------------
+
+Only the slack check of the sign-off ran on this layout, at both periods,
+with the project's clock check. The whole sign-off, the view checks, power
+and IR drop were not run,
+and the SRAM clock lead is not what the plan wants, so these figures say
+only that the trial netlist routes and holds its timing at the new period
+with the present flow; they are not a closure. The SRAM timing rests on
+typical-only views.

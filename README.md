@@ -20,13 +20,16 @@ holds its placed trial netlist.** Release 2.1's function is folded into
 `rtl/` and `tb/`, the constraints run at 813.80 ps, every clock-gate enable
 comes from a register set a cycle ahead, the SRAM read buses and the issue
 register are registered again beside each lane, and the lane bay is wider.
-Placed at SS it has -5.7 ps against the bar of -40.7 ps (5% of the period),
-with the latency unchanged at 64,327 cycles (run 09 at commit dd2a7b0, whose
-RTL, constraints and flow this commit keeps, `runs/r09_trial_netlist.rst`;
-run 08 in `runs/r08_speed_grade_placement.rst`).
-The clock tree, routing, closure and sign-off at 813.80 ps come next, so
-`make signoff` has not been run on this RTL and every sign-off figure below
-is release 2.1's.
+Placed at SS it has +7.0 ps against the bar of -40.7 ps (5% of the period),
+with the latency unchanged at 64,327 cycles (run 10 at commit 87b04d9, whose
+RTL, constraints and flow this commit keeps, `runs/r10_first_route.rst`;
+runs 08 and 09 in `runs/r08_speed_grade_placement.rst` and
+`runs/r09_trial_netlist.rst`). A first tree and route with the present flow
+passes the sign-off's slack check at 813.80 ps (setup +27.9 ps, hold +8.3
+ps), but the SRAM clock lead is not yet the planned one and nothing else of
+the sign-off ran on it. The closure and the whole sign-off at 813.80 ps come
+next, so `make signoff` has not been run on this RTL and every sign-off
+figure below is release 2.1's.
 
 **Release 2.0 is commit a9bedd5, and it is signed off.** It is a power
 recovery respin of release 1.1: the same function at 33.2 mW in place of
@@ -122,20 +125,21 @@ port budgets. Release 1.1's RTL and testbench patches are folded into
 
 ## Release 3.0's trial netlist
 
-Figures of run 09 (commit dd2a7b0), the flow's own timing at placement (no
-clock tree).
+Figures of run 10 (commit 87b04d9), the flow's own timing at placement (no
+clock tree) unless a row says otherwise.
 
-| Target | Required | Run 09 |
+| Target | Required | Run 10 |
 |---|---|---|
-| Setup at SS, 813.80 ps, 5% OCV, 30 ps uncertainty, planned SRAM clock lead | WNS >= -40.7 ps at placement | -5.7 ps, TNS -7.4 ps, 287 endpoints within 40.7 ps |
-| Lane accumulator loop | single-cycle, no exception | unchanged, +24.1 ps at placement |
+| Setup at SS, 813.80 ps, 5% OCV, 30 ps uncertainty, planned SRAM clock lead | WNS >= -40.7 ps at placement | +7.0 ps, TNS 0, 122 endpoints within 40.7 ps |
+| Setup and hold after a first tree and route (not a closure) | WNS >= 0 | sign-off slack check: setup +27.9 ps, hold +8.3 ps |
+| Lane accumulator loop | single-cycle, no exception | unchanged, +37.2 ps at placement |
 | Clock-gate enables | from a register a cycle ahead | 57 of 57 |
 | Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) |
-| SLVT share of cells | <= 35% | 12.0% |
+| SLVT share of cells | <= 35% | 12.1% |
 | Outline, pins and pin order | release 2.1's | abstract of the placed database equal to release 1.1's |
-| Starting utilization | 54% (outline sized at) | 56.7% (flops as scan twins and macros), 58.3% placed |
+| Starting utilization | 54% (outline sized at) | 56.6% (flops as scan twins and macros), 58.4% placed |
 | Placed netlist proved equal to the RTL | in CI | proved (`make equiv`) |
-| Coverage and mutant bars | met | met: lines 95.1%, branches 90.3%, mutants 86.7% and 85.0% (control) by the locked bench alone |
+| Coverage and mutant bars | met | met: lines 95.1%, branches 90.3%, mutants 90.0% and 85.0% (control) by the locked bench alone |
 
 ## Targets and results
 
@@ -229,7 +233,7 @@ Closed:
   `make -f tools/eco21_equiv.mk RELEASE21_BUILD=<that build>`
   (`runs/release_2.1_equivalence.rst`, with the routes that stayed open).
 
-- Release 3.0 so far (runs 08 and 09): the fold of release 2.1 with its
+- Release 3.0 so far (runs 08 to 10): the fold of release 2.1 with its
   faults, the period variable and both sign-off configurations with the
   early sign-off of each in CI, the model's schedule switch with the
   expected files held to release 2.1's digests, registered enables for all
@@ -247,6 +251,9 @@ Open, and known weaknesses:
   the SRAM clock lead's fix below.
 - Placed timing moves with the placer's seed: run 09's settings gave -14.5
   to +15.6 ps over three seeds.
+- The tree stage still puts every SRAM tap on the clock port's net, so the
+  SRAM clock pins lead the registers by -4.9 to +21.7 ps at the tree stage
+  of run 10, against the planned 40 ps (the fix below is not yet made).
 - The lanes are not held to their bay: 18% of their cell area lies outside
   it. Held by regions, a lane can be placed in two clusters and its
   narrowing stage's writes into its vector entries stretch (-201.5 ps with
@@ -273,16 +280,18 @@ Open, and known weaknesses:
   the port net, the mean measured again after the taps, late against late.
   Setup into the SRAMs is met and no hold buffer was needed at an SRAM
   input.
-- Branch coverage (90.3%) and the mutant scores (86.7% of all mutants and
-  85.0% of control mutants) by the locked bench alone, which is what binds
-  at a release, are close to their bars (90%, 26 of 30 and 14 of 20). The
-  clock-gating bench (`tests/gating_tb.sv`) catches the mutants that only
-  hold a gate open and brings the scores to 90.0% and 95.0%, but an extra
-  bench does not count at a release. Four mutants survive both benches:
-  three datapath ones (a bit of the expansion's level magnitudes, the sign
-  of the SINR denominator sum, a bit of a lane's diagonal shift count,
-  stuck at 1) and lane 0's `o_valid` stuck at 1, which we believe changes
-  no output (lane 0 takes part in every phase) but have not proved.
+- Branch coverage (90.3%) and the mutant scores by the locked bench alone,
+  which is what binds at a release (27 of 30 and 17 of 20 in control
+  logic), are close to their bars (90%, 26 of 30 and 14 of 20). The case
+  `low_amplitudes` catches the expansion mutant that no case reached, and
+  the clock-gating bench (`tests/gating_tb.sv`) the mutants that only hold a
+  gate open, but an extra bench does not count at a release. Three mutants
+  survive both benches, and no input reaches them by the reasoning in
+  `tb/README.rst`: the SINR denominator's sign bit stuck at 1 (the
+  reciprocal gives the same result over the whole affected range, checked
+  exhaustively outside the repository), a bit of a lane's diagonal shift
+  count (a case split on the RTL) and lane 0's `o_valid` stuck at 1 (a
+  proof on the sequencer's decode, and an argument for the pipeline).
 - Accuracy falls at strong interference: at most one code of error up to
   12 dB interference-to-noise ratio, 4 codes at 22 dB and 45 at 32 dB. L
   and L^-1 saturate at Q12 in 16 bits on ill-conditioned subbands, and `z`,
