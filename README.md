@@ -1,5 +1,17 @@
 # Crombec-CSI
 
+Crombec-CSI is the multi-user CSI hypothesis engine of the handset modem: for
+each CSI-RS occasion it projects the channel of 32 ports onto eight DFT
+beam-ports, rebuilds the co-scheduled users' channels for up to eight
+hypotheses, factors each subband's interference-plus-noise covariance, and
+picks the best own precoder per rank by MMSE SINR, reported in 0.125 dB
+codes. It is a flat ASAP7 hard macro with one clock, at 983.04 MHz and, as
+release 3.0's speed grade, at 1228.8 MHz, with three multiply-accumulate
+lanes and eight SRAM macros. The picture is release 2.0's routed layout,
+which release 2.1 keeps.
+
+![Routed block](runs/crombec_csi_routed.png)
+
 **Release 2.1 (commit 7ee4e99) is the signed-off release.** It adds header
 bit 37, "reserved-type beat since the previous report", and fixes the bit
 35 window, as a metal-only ECO on release 2.0's routed layout: no cell is
@@ -45,20 +57,10 @@ flag as an ECO on release 1.0's routed database. **Release 1.0 is commit
 `git checkout 1c3ae12` (or `032ec22`), then
 `make signoff SIGNOFF_FLAGS=--release` in a clean checkout; at 1c3ae12 that
 rebuilds release 1.0 and then applies release 1.1's ECO. The sign-off's
-lock check compares the checkout with the locked files of today, which
-since release 1.1 include release 1.1's testbench, so at those commits it
-fails on `tb/`, which the releases kept unpatched, and every other check is
-as recorded.
-
-Crombec-CSI is the multi-user CSI hypothesis engine of the handset modem: for
-each CSI-RS occasion it projects the channel of 32 ports onto eight DFT
-beam-ports, rebuilds the co-scheduled users' channels for up to eight
-hypotheses, factors each subband's interference-plus-noise covariance, and
-picks the best own precoder per rank by MMSE SINR, reported in 0.125 dB
-codes. It is a flat ASAP7 hard macro with one clock at 983.04 MHz, three
-multiply-accumulate lanes and eight SRAM macros.
-
-![Routed block](runs/crombec_csi_routed.png)
+lock check compares the checkout with the locked files of today, which now
+hold release 2.1's testbench, so at those commits and at 7ee4e99 it fails on
+`tb/`, which the releases kept unpatched, and every other check is as
+recorded.
 
 ## What release 3.0 changes so far
 
@@ -81,8 +83,8 @@ and latency bound in cycles, so that the chip's floorplan takes it as it is.
   cycle early, and no unit gate decodes its enable in its own cycle.
 - Each lane has its own registers for the SRAM read data and for the issue
   register's operation fields, and the gather write into `u_bd` is
-  registered; the macro column moved 10.96 um east, which keeps 82% of the
-  lanes in their bay, against 66%.
+  registered; the macro column moved 10.96 um east, which keeps 84% of the
+  lanes in their bay (run 10), against 66%.
 - Each spare group holds a TIEHI beside its TIELO.
 - Release 2.1's patches, make rules and configuration are gone from
   `make signoff` and CI; its five planted faults are in the main
@@ -254,8 +256,8 @@ Open, and known weaknesses:
 - The tree stage still puts every SRAM tap on the clock port's net, so the
   SRAM clock pins lead the registers by -4.9 to +21.7 ps at the tree stage
   of run 10, against the planned 40 ps (the fix below is not yet made).
-- The lanes are not held to their bay: 18% of their cell area lies outside
-  it. Held by regions, a lane can be placed in two clusters and its
+- The lanes are not held to their bay: 16% of their cell area lies outside
+  it (run 10). Held by regions, a lane can be placed in two clusters and its
   narrowing stage's writes into its vector entries stretch (-201.5 ps with
   one seed, 9.5% to 24% more wire); a write-data register per group of
   entries is not worked through (run 09 record, Bays).
