@@ -168,7 +168,7 @@ CHECK_DESIGN ?= design.json
 TEST_THREADS ?= 4
 
 .PHONY: model-test bench signoff-ci checks check-latency check-vt-mix check-reset-x \
-        check-scan-shift check-pin-table check-gate-enables test-checks test signoff
+        check-scan-shift check-pin-table check-gate-enables check-bench-runs test-checks test signoff
 
 # MODEL
 model-test:
@@ -189,6 +189,11 @@ check-latency:
 check-reset-x:
 	python3 scripts/check_reset_x.py --build $(CHECKS_DIR)/reset_x --design $(CHECK_DESIGN)
 
+# The sign-off's bench build leaves the design's assertions out, so every bench run is also made
+# in the four-state simulator, which fails on any assertion.
+check-bench-runs:
+	python3 scripts/check_bench_runs.py --build $(CHECKS_DIR)/bench_runs --design $(CHECK_DESIGN)
+
 check-vt-mix: $(FLOW_DIR)/5_place.odb
 	python3 scripts/check_vt_mix.py $(FLOW_DIR)/5_place.def
 
@@ -202,13 +207,13 @@ check-gate-enables: $(FLOW_DIR)/5_place.v
 check-pin-table: $(FLOW_DIR)/5_place.odb
 	python3 scripts/gen_pin_table.py --def $(FLOW_DIR)/5_place.def --check
 
-checks: check-latency check-reset-x check-vt-mix check-scan-shift check-pin-table check-gate-enables
+checks: check-latency check-reset-x check-bench-runs check-vt-mix check-scan-shift check-pin-table check-gate-enables
 
 test-checks: $(FLOW_DIR)/5_place.v
 	python3 -m pytest -q tests/test_check_latency.py tests/test_check_vt_mix.py \
 	  tests/test_check_reset_x.py tests/test_check_scan_shift.py tests/test_gen_pin_table.py \
 	  tests/test_compare_abstracts.py tests/test_eco_netlist.py tests/test_power_table.py \
-	  tests/test_eco_route.py tests/test_check_gate_enables.py
+	  tests/test_eco_route.py tests/test_check_gate_enables.py tests/test_check_bench_runs.py
 
 # CONTINUOUS INTEGRATION
 test: model-test signoff-ci ci-flow checks test-checks
@@ -257,5 +262,5 @@ check-prerequisites: check-tools
 	@test -n "$(KLAYOUT_PYTHON)" && $(KLAYOUT_PYTHON) -c "import klayout.db" \
 	  || { echo "missing: a Python with the klayout module, named by PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
 
-signoff: check-prerequisites signoff-run power-table check-latency check-reset-x check-clock check-views \
+signoff: check-prerequisites signoff-run power-table check-latency check-reset-x check-bench-runs check-clock check-views \
          check-vt-final check-scan-final test-final-checks check-abstract

@@ -268,6 +268,8 @@ What was not checked
 - The three issue register copies and the gather register run on the free
   clock or their own gates; their power was not measured.
 - The assertions that tie the solver-write counter to the solver's own
-  request and the early ``u_hd`` request run in the reset check's simulator
-  runs and in a separate build of the bench with assertions on, not in the
-  sign-off's bench build.
+  request and the early ``u_hd`` request are left out of the sign-off's
+  bench build. They run in the reset check's four-state runs and, since
+  run 10, in ``make check-bench-runs``, which makes every bench run in the
+  four-state simulator and fails on any assertion (seen failing with the
+  counter's first row removed: ``solver_rows_counted`` fires).

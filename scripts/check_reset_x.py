@@ -48,6 +48,23 @@ def simulate(command, log):
     return judge(output, result.returncode)
 
 
+def run_all(name, runs, build, problems):
+    """Each (label, command) in turn, with its log in the build folder, then the check's verdict."""
+    build.mkdir(parents=True, exist_ok=True)
+    passed = 0
+    for index, (label, command) in enumerate(runs):
+        log = build / f"run{index}.log"
+        found = simulate(command, log)
+        print(f"{label}: {'FAIL' if found else 'PASS'} ({log})")
+        problems += [f"{label}: {problem}" for problem in found]
+        passed += not found
+
+    for problem in problems:
+        print(f"FAIL: {problem}")
+    print(f"CHECK {name} {'FAIL' if problems else 'PASS'} {passed} of {len(runs)} runs")
+    return 1 if problems else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset runs with no unknown control output after reset.")
     parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 17)))
@@ -78,20 +95,9 @@ def main():
     else:
         print("the simulator offers no random start, so only the unknown start is run")
 
-    arguments.build.mkdir(parents=True, exist_ok=True)
-    passed = 0
-    for index, (label, options, seed) in enumerate(runs):
-        command = shlex.split(simulator) + options + source_files(arguments.design) + PLUSARGS + [f"+seed={seed}"]
-        log = arguments.build / f"run{index}.log"
-        found = simulate(command, log)
-        print(f"{label}: {'FAIL' if found else 'PASS'} ({log})")
-        problems += [f"{label}: {problem}" for problem in found]
-        passed += not found
-
-    for problem in problems:
-        print(f"FAIL: {problem}")
-    print(f"CHECK reset_x {'FAIL' if problems else 'PASS'} {passed} of {len(runs)} runs")
-    return 1 if problems else 0
+    commands = [(label, shlex.split(simulator) + options + source_files(arguments.design) + PLUSARGS + [f"+seed={seed}"])
+                for label, options, seed in runs]
+    return run_all("reset_x", commands, arguments.build, problems)
 
 
 if __name__ == "__main__":

@@ -264,9 +264,9 @@ Open, and known weaknesses:
 - The copies of the issue register beside each lane and the gather
   register add 418 flops on the free clock or their own gates, whose power
   is not measured. The `u_hd` request a cycle ahead reads `rst_n` directly.
-- Assertions that tie the sequencer's solver-write counter and the early
-  `u_hd` request to the real requests run in the reset check's simulations
-  and in a bench build with assertions, not in the sign-off's bench build.
+- The sign-off's bench build leaves the design's assertions out; they run
+  in the project's four-state runs of every bench run (`make
+  check-bench-runs`, in CI) and of the reset check.
 - The proof of release 2.1's final netlist is free of build-step guides
   only in its second half; the first half is guided by the fresh
   synthesis's own steps, as the proof of every placed netlist is.
