@@ -1379,6 +1379,46 @@ rather than timing, and none of them adds a cycle:
      - load flags and handshakes for the registered gate enables
      - none
 
+The pipeline by unit, with the worst slack of each unit's own paths at
+placement in run 10 (all other classes have more than 40.7 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register stages
+     - Worst slack (ps)
+   * - ingest
+     - input and skid registers, beat register, channel write register
+     - more than 40.7
+   * - sequencer and fetch
+     - decode with the memory request, coefficient lookup, issue (copied
+       beside each lane), events
+     - more than 40.7
+   * - expansion
+     - ``u_hd`` read data, scale, levels, output
+     - +16.0 from ``u_hd``, +21.6 inside
+   * - SRAM wrappers and lane-side registers
+     - request register, macro, capture register, operand and row registers
+       beside each lane (a read's data at *t* + 3)
+     - more than 40.7
+   * - lanes
+     - operand register, two multiplier stages, product register,
+       accumulator, two narrowing stages, local write
+     - +24.6
+   * - solver
+     - the column recursion, 40 cycles a matrix, through the reciprocal
+     - +11.1
+   * - reciprocal
+     - table seed and Newton step, 4 cycles
+     - +7.0
+   * - SINR unit
+     - 14 stages to the code
+     - +10.3
+   * - search and report
+     - registered hand-offs, the output stage
+     - more than 40.7
+
 With these stages the trial netlist places at +7.0 ps (run 10), within 5%
 of the period, and a first tree and route with the present flow passes the
 sign-off's slack check at 813.80 ps. The lane accumulator loop (36-bit add,
@@ -1393,9 +1433,11 @@ built, in the model's table of added cycles by step
 64,327 cycles against 70,000, so 5,673 are left. One cycle added to each
 phase-D item costs 8 hypotheses x 6 rounds x 12 items = 576 cycles, so at
 most nine could be added there, less what the other steps take. Release 3.0
-adds none, and its latency by step is release 2.1's (Schedule). Four lanes
-would meet the bound with room but add about 12,000 cells inside the fixed
-outline; they were not needed.
+adds none, so its latency by phase is release 2.1's (Schedule): at three
+lanes 4 cycles of start, 2,816 of phase A, 16 of hand-off, 6,240 of phases
+B and C, 148 of solver drain, 55,088 of phase D and 15 for the last report
+block, 64,327 in all. Four lanes would meet the bound with room but add
+about 12,000 cells inside the fixed outline; they were not needed.
 
 Unit interfaces
 ---------------
