@@ -141,7 +141,7 @@ clock tree) unless a row says otherwise.
 | Outline, pins and pin order | release 2.1's | abstract of the placed database equal to release 1.1's |
 | Starting utilization | 54% (outline sized at) | 56.6% (flops as scan twins and macros), 58.4% placed |
 | Placed netlist proved equal to the RTL | in CI | proved (`make equiv`) |
-| Coverage and mutant bars | met | met: lines 95.1%, branches 90.3%, mutants 90.0% and 85.0% (control) by the locked bench alone |
+| Coverage and mutant bars | met | met: lines 96.0%, branches 92.0%, mutants 90.0% and 85.0% (control) by the locked bench alone |
 
 ## Targets and results
 
@@ -242,7 +242,9 @@ Closed:
   57 gates with their check, the lane-side read and issue registers and the
   gather register with no added cycle, the wider lane bay, both constants
   in every spare group, the placed abstract compared with release 1.1's, the
-  specification's Speed grade and Size, and review rows S1 to S5.
+  specification's Speed grade and Size, and review rows S1 to S5. CI
+  (`.ci/run` on a clean clone with an empty HOME, which calls `make test`)
+  passed at commit fa8957c in 16 min 23 s.
 
 Open, and known weaknesses:
 - Release 3.0 is a placed trial netlist. Its clock tree, routing, closure,
@@ -282,7 +284,7 @@ Open, and known weaknesses:
   the port net, the mean measured again after the taps, late against late.
   Setup into the SRAMs is met and no hold buffer was needed at an SRAM
   input.
-- Branch coverage (90.3%) and the mutant scores by the locked bench alone,
+- Branch coverage (92.0%) and the mutant scores by the locked bench alone,
   which is what binds at a release (27 of 30 and 17 of 20 in control
   logic), are close to their bars (90%, 26 of 30 and 14 of 20). The case
   `low_amplitudes` catches the expansion mutant that no case reached, and
