@@ -112,7 +112,20 @@ extracted parasitics, 5% OCV and every corner, passes:
             note: paths that touch fakeram7_128x64, fakeram7_64x256, fakeram_256x128 and 1 more are estimates: the timing views are typical only
     figures: period_ns=0.8138 setup_slack_ns=0.027901 hold_slack_ns=0.008257
 
-At 983.04 ps the same check gives setup +196.1 ps and hold +8.3 ps. The
+At 983.04 MHz the same check gives setup +196.1 ps and hold +8.3 ps.
+
+The sign-off's power check of the speed grade first failed on its own
+configuration, since the workload ran at the bench's default period:
+
+::
+
+    fail period/clk: the workload test=workload runs clk at 1.018 ns, and the mode func signs it off at 0.8138 ns; pass the bench that period in power.workload
+
+``signoff/crombec_csi_1228.toml`` now names the workload run at 0.8138 ns,
+and the check passes with 38.94 mW in the ``workload`` run at TT, of which
+8.66 mW sequential and 3.29 mW in the clock tree (11.95 mW against the goal
+of 20) and 20.20 mW in the SRAMs, an estimate from typical-only views and
+the specification's per-macro figures. The
 project's clock check on the routed layout measures every register and
 SRAM clock pin:
 
@@ -132,8 +145,8 @@ What was not checked
 --------------------
 
 Only the slack check of the sign-off ran on this layout, at both periods,
-with the project's clock check. The whole sign-off, the view checks, power
-and IR drop were not run,
+with the power check at 813.80 ps and the project's clock check. The whole
+sign-off, the view checks and IR drop were not run,
 and the SRAM clock lead is not what the plan wants, so these figures say
 only that the trial netlist routes and holds its timing at the new period
 with the present flow; they are not a closure. The SRAM timing rests on

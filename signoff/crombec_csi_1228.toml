@@ -24,6 +24,11 @@ figure = "sequential_clock_power_mw"
 value = "sequential_power_mw + clock_power_mw"
 max = 20
 
+# The workload's activity comes from a run at the speed grade's period, as the functional mode
+# times it.
+[power]
+workload = "test=workload +period_ns=0.8138"
+
 # MODES
 [[mode]]
 name = "func"

@@ -134,6 +134,8 @@ clock tree) unless a row says otherwise.
 |---|---|---|
 | Setup at SS, 813.80 ps, 5% OCV, 30 ps uncertainty, planned SRAM clock lead | WNS >= -40.7 ps at placement | +7.0 ps, TNS 0, 122 endpoints within 40.7 ps |
 | Setup and hold after a first tree and route (not a closure) | WNS >= 0 | sign-off slack check: setup +27.9 ps, hold +8.3 ps |
+| Power, `workload` run at TT, same route (estimate) | <= 50 mW | 38.94 mW |
+| Sequential plus clock-tree power, same route | <= 20 mW | 11.95 mW |
 | Lane accumulator loop | single-cycle, no exception | unchanged, +37.2 ps at placement |
 | Clock-gate enables | from a register a cycle ahead | 57 of 57 |
 | Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) |
