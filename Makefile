@@ -224,10 +224,15 @@ test: model-test signoff-ci ci-flow checks test-checks
 SIGNOFF_THREADS ?= 10
 SIGNOFF_FLAGS   ?=      # --record after a change that moves the recorded figures
 
-.PHONY: check-prerequisites signoff-run check-vt-final check-scan-final test-final-checks power-table check-abstract
+.PHONY: check-prerequisites signoff-run signoff-run-1228 check-vt-final check-scan-final test-final-checks power-table check-abstract
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# The speed grade's own configuration on the same layout, after the first run, since whole runs
+# go one at a time.
+signoff-run-1228: signoff-run
+	signoff run $(SPEED_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-1228
 
 check-vt-final: $(BACKEND_DIR)/9_final.odb
 	python3 scripts/check_vt_mix.py $(BACKEND_DIR)/9_final.def
@@ -262,5 +267,5 @@ check-prerequisites: check-tools
 	@test -n "$(KLAYOUT_PYTHON)" && $(KLAYOUT_PYTHON) -c "import klayout.db" \
 	  || { echo "missing: a Python with the klayout module, named by PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
 
-signoff: check-prerequisites signoff-run power-table check-latency check-reset-x check-bench-runs check-clock check-views \
+signoff: check-prerequisites signoff-run signoff-run-1228 power-table check-latency check-reset-x check-bench-runs check-clock check-views \
          check-vt-final check-scan-final test-final-checks check-abstract

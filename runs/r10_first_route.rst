@@ -141,13 +141,41 @@ where the plan wants 40, the same error as release 2.0's: the tree stage's
 mean register arrival (241.7 ps) lies 104 ps below the routed one. The
 routed layout is ``runs/r10_routed.png``.
 
+A whole sign-off run of the speed grade's configuration on the same layout
+(``signoff run signoff/crombec_csi_1228.toml``, 20 min 35 s with 10 jobs)
+passes every check but the record, which has no row for it yet:
+
+::
+
+    figures: bench_report_latency_cycles=64327 ... power_mw=38.944 period_ns=0.8138 setup_slack_ns=0.027901 hold_slack_ns=0.008257
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for crombec_csi-1228: run once with --record, and commit it
+    SIGNOFF FAIL crombec_csi-1228 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its IR drop is 0.59%, its placed cells 79,592 with 629.6 mm of wire. Of the
+project's checks on the final layout, the Vt mix (16.6% SLVT), the scan
+shift through all 8 chains, the clock check and the abstract pass, and the
+view check fails on two input ports of the functional SS Liberty:
+
+::
+
+    check arcs func_SS: FAIL 227 ports used (s_axis_tuser[9] drives no cell; scan_en held at 0); insertion 106.7 to 288.5 ps; worst input s_axis_tuser[11]: 328.9 + 460.0 of 783.8 ps, slack -5.1
+      s_axis_tvalid: 324.8 + budget 460.0 exceeds 783.8 by 1.0 ps
+
+The sign-off's slack check counts port budgets from the mean register
+arrival, while the view check adds the budget to the timing model's setup
+arc, which counts from the clock port; the two take the tree's insertion
+differently, and we have not yet worked out how each does so for these two
+ports. The view check's miss and the records stand in
+``signoff/pending``, the main configuration's record because this layout
+moves its figures.
+
 What was not checked
 --------------------
 
-Only the slack check of the sign-off ran on this layout, at both periods,
-with the power check at 813.80 ps and the project's clock check. The whole
-sign-off, the view checks and IR drop were not run,
-and the SRAM clock lead is not what the plan wants, so these figures say
-only that the trial netlist routes and holds its timing at the new period
-with the present flow; they are not a closure. The SRAM timing rests on
-typical-only views.
+The main configuration's whole run at 983.04 MHz and ``make signoff`` as a
+whole were not run on this layout, and the SRAM clock lead is not what the
+plan wants, so these figures say that the trial netlist routes and holds
+its timing at the new period with the present flow; they are not the
+speed grade's closure. The SRAM timing, power and IR drop rest on
+typical-only views and the specification's per-macro figures.

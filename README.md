@@ -37,11 +37,12 @@ with the latency unchanged at 64,327 cycles (run 10 at commit 87b04d9, whose
 RTL, constraints and flow this commit keeps, `runs/r10_first_route.rst`;
 runs 08 and 09 in `runs/r08_speed_grade_placement.rst` and
 `runs/r09_trial_netlist.rst`). A first tree and route with the present flow
-passes the sign-off's slack check at 813.80 ps (setup +27.9 ps, hold +8.3
-ps), but the SRAM clock lead is not yet the planned one and nothing else of
-the sign-off ran on it. The closure and the whole sign-off at 813.80 ps come
-next, so `make signoff` has not been run on this RTL and every sign-off
-figure below is release 2.1's.
+passes every check of the speed grade's whole sign-off run but the record,
+which has no row for it yet (setup +27.9 ps, hold +8.3 ps, 38.94 mW), but
+the SRAM clock lead is not yet the planned one and the project's view check
+misses on two input ports by up to 5.1 ps (`signoff/pending`). That closure,
+the main configuration's whole run and `make signoff` come next, so every
+sign-off figure below the trial netlist's table is release 2.1's.
 
 **Release 2.0 is commit a9bedd5, and it is signed off.** It is a power
 recovery respin of release 1.1: the same function at 33.2 mW in place of
@@ -133,9 +134,12 @@ clock tree) unless a row says otherwise.
 | Target | Required | Run 10 |
 |---|---|---|
 | Setup at SS, 813.80 ps, 5% OCV, 30 ps uncertainty, planned SRAM clock lead | WNS >= -40.7 ps at placement | +7.0 ps, TNS 0, 122 endpoints within 40.7 ps |
-| Setup and hold after a first tree and route (not a closure) | WNS >= 0 | sign-off slack check: setup +27.9 ps, hold +8.3 ps |
+| Whole sign-off run of `signoff/crombec_csi_1228.toml` after a first tree and route (not a closure) | SIGNOFF PASS | 28 checks pass; record fails (no row for the speed grade yet) |
+| Setup and hold, same run | WNS >= 0 | setup +27.9 ps, hold +8.3 ps |
 | Power, `workload` run at TT, same route (estimate) | <= 50 mW | 38.94 mW |
 | Sequential plus clock-tree power, same route | <= 20 mW | 11.95 mW |
+| Static IR drop, same route | <= 2% | 0.59% |
+| Liberty setup arcs of the inputs plus 460 ps, project's view check | <= 783.8 ps | 789.0 ps at `s_axis_tuser[11]`, 784.8 ps at `s_axis_tvalid` (miss) |
 | Lane accumulator loop | single-cycle, no exception | unchanged, +37.2 ps at placement |
 | Clock-gate enables | from a register a cycle ahead | 57 of 57 |
 | Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) |
@@ -249,12 +253,13 @@ Closed:
   passed at commit fa8957c in 16 min 23 s.
 
 Open, and known weaknesses:
-- Release 3.0 is a placed trial netlist. Its clock tree, routing, closure,
-  hand-off views and sign-off at 813.80 ps are still to do, and
-  `make signoff` has not been run on its RTL, so the recorded sign-off
-  figures (`runs/signoff.csv`) are release 2.1's and the sign-off's record
-  check will fail until they are renewed. The tree stage must first take
-  the SRAM clock lead's fix below.
+- Release 3.0 is a placed trial netlist. Its clock tree, closure, hand-off
+  views and sign-off at 813.80 ps are still to do; `make signoff` has not
+  been run on its RTL, so the recorded sign-off figures (`runs/signoff.csv`)
+  are release 2.1's, and `signoff/pending` lists the record of both
+  configurations and the view check's miss on two input ports (up to 5.1
+  ps at SS, run 10). The tree stage must first take the SRAM clock lead's
+  fix below.
 - Placed timing moves with the placer's seed: run 09's settings gave -14.5
   to +15.6 ps over three seeds.
 - The tree stage still puts every SRAM tap on the clock port's net, so the
@@ -345,7 +350,7 @@ folder `build/` may be a link to a cache folder.
 | `make test` | the test command: model tests, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence and the early sign-off, and the project checks |
 | `make place` | synthesis to the placed, scan-stitched database |
 | `make views` | clock tree, routing, ECO, final database, GDS and the hand-off views in `build/backend/final/` (see the integration notes) |
-| `make signoff` | from a clean checkout to GDS, the whole sign-off run and the project checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | from a clean checkout to GDS, the whole sign-off runs at 983.04 MHz and at 1228.8 MHz, one after the other, and the project checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make unit-map` | the placed cells coloured by unit, and the size table by unit of the final layout (`scripts/unit_map.py --table` on `build/flow/5_place.def` for the placed one) |
 | `make gates-picture` | the final layout with the clock gates and the spare cells marked |
 | `make power-table` | the power by unit and kind from the last whole sign-off run (also part of `make signoff`) |
