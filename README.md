@@ -139,7 +139,7 @@ clock tree) unless a row says otherwise.
 | Power, `workload` run at TT, same route (estimate) | <= 50 mW | 38.94 mW |
 | Sequential plus clock-tree power, same route | <= 20 mW | 11.95 mW |
 | Static IR drop, same route | <= 2% | 0.59% |
-| Liberty setup arcs of the inputs plus 460 ps, project's view check | <= 783.8 ps | 789.0 ps at `s_axis_tuser[11]`, 784.8 ps at `s_axis_tvalid` (miss) |
+| Liberty setup arcs of the inputs plus 460 ps, project's view check | <= 783.8 ps | 788.9 ps at `s_axis_tuser[11]`, 784.8 ps at `s_axis_tvalid` (miss) |
 | Lane accumulator loop | single-cycle, no exception | unchanged, +37.2 ps at placement |
 | Clock-gate enables | from a register a cycle ahead | 57 of 57 |
 | Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) |
