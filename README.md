@@ -250,7 +250,7 @@ Closed:
   in every spare group, the placed abstract compared with release 1.1's, the
   specification's Speed grade and Size, and review rows S1 to S5. CI
   (`.ci/run` on a clean clone with an empty HOME, which calls `make test`)
-  passed at commit fa8957c in 16 min 23 s.
+  passed at commit 4cbfe13 in 14 min 48 s.
 
 Open, and known weaknesses:
 - Release 3.0 is a placed trial netlist. Its clock tree, closure, hand-off
