@@ -7,6 +7,19 @@ SRAM macros inside. The channel estimator abuts its west edge and the UCI
 multiplexer its east edge. We give here what the modem top needs beyond the
 port list in the interface document.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1228.8 MHz speed grade of release 2.1, with the same
+function, outline, pins, pin order and latency in cycles, so the top's
+floorplan takes it as it is. Its functional mode runs at 813.80 ps, and the
+views that ``make views`` builds are that grade's: the functional Liberty
+models carry the arcs at 813.80 ps, and the written constraints set that
+period. The port budgets of 460 ps in and 410 ps out stay, and the ports
+timed at half the period get 406.90 ps. Release 3.0 is not yet released:
+its views come from a trial layout and the view check still misses two
+input arcs at SS, so a top takes release 2.1's views until it is.
+
 Release 2.1
 -----------
 
@@ -455,7 +468,7 @@ registers together with its own registers sees the same budgets.
 
    * - Ports
      - Dir
-     - Functional (1,017.25 ps period)
+     - Functional (1,017.25 ps; 813.80 ps in release 3.0)
      - Scan shift (10,000 ps period)
    * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
        ``s_axis_tvalid``
@@ -476,11 +489,11 @@ registers together with its own registers sees the same budgets.
      - 3,000
    * - ``rst_n``, ``scan_in``
      - in
-     - 508.625 (half the period)
+     - half the period (508.625; 406.90 in release 3.0)
      - 3,000
    * - ``scan_out``
      - out
-     - 508.625 (half the period)
+     - half the period (508.625; 406.90 in release 3.0)
      - 3,000
    * - ``scan_en``
      - in

@@ -22,7 +22,8 @@ Ports
      - in
      - 1
      - north
-     - the only clock, 983.04 MHz in functional mode, 100 MHz in scan shift
+     - the only clock, 983.04 MHz in functional mode (1228.8 MHz in
+       release 3.0's speed grade), 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
