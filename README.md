@@ -263,8 +263,9 @@ Open, and known weaknesses:
 - Placed timing moves with the placer's seed: run 09's settings gave -14.5
   to +15.6 ps over three seeds.
 - The tree stage still puts every SRAM tap on the clock port's net, so the
-  SRAM clock pins lead the registers by -4.9 to +21.7 ps at the tree stage
-  of run 10, against the planned 40 ps (the fix below is not yet made).
+  SRAM clock pins lead the registers by -4.9 to +21.7 ps by the tree
+  stage's estimate in run 10 and by 118 to 139 ps at SS on its routed
+  layout, against the planned 40 ps (the fix below is not yet made).
 - The lanes are not held to their bay: 16% of their cell area lies outside
   it (run 10). Held by regions, a lane can be placed in two clusters and its
   narrowing stage's writes into its vector entries stretch (-201.5 ps with
