@@ -54,7 +54,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # PLANNED CLOCK OFFSETS
 # For placement, the SRAM clock pins take the 40 ps lead that the tree will give them, and the
-# SRAM gates' clock pins that lead plus the gate's delay (85 ps at SS on release 2.0's tree), so
+# SRAM gates' clock pins that lead plus the gate's delay (52 ps at SS for the ICGx5 that the tree
+# stage puts at each SRAM, as the tree stage measures it), so
 # that the SRAM paths and the gates' enables are judged as they will be built. A latency set on a
 # pin overrides the propagated one, so the figures are set only where the placement stages ask
 # for them and never once the tree stands.
@@ -62,7 +63,7 @@ set planned [expr {[info exists ::planned_clock_offsets] && $::planned_clock_off
 set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 if {$planned && !$tree} {
   set sram_lead 40
-  set sram_gate_delay 85
+  set sram_gate_delay 52
   set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
   set_clock_latency -$sram_lead [get_pins -of_objects $srams -filter "name == clk"]
   set sram_gates {}

@@ -16,7 +16,7 @@ TIMING_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS)
 HANDOFF         := $(addprefix $(BACKEND_FINAL)/$(DESIGN_TOP),.gds .lef .spef .v $(TIMING_MODELS) \
                      $(VIEW_MODES:%=_%.sdc) _routed.png)
 
-.PHONY: cts route eco final gds views check-clock check-views
+.PHONY: cts route trim eco final gds views check-clock check-views
 
 # CLOCK TREE
 # The placed database is copied in, so that the back end's stages never write into the placement's folder.
@@ -43,8 +43,16 @@ $(BACKEND_DIR)/7_route.odb: $(STAMP_DIR)/route.sum
 	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/route.tcl,$(BACKEND_LOGS)/7_route.log)
 route: $(BACKEND_DIR)/7_route.odb
 
+# SRAM CLOCK TRIM
+$(eval $(call content_stamp,trim,$(BACKEND_DIR)/7_route.odb $(BACKEND_COMMON) flow/clock_trim.tcl))
+$(BACKEND_DIR)/7_trim.odb: private THREADS := $(BACKEND_THREADS)
+$(BACKEND_DIR)/7_trim.odb: $(STAMP_DIR)/trim.sum
+	FLOW_DIR=$(BACKEND_DIR) $(call run_layout,flow/clock_trim.tcl,$(BACKEND_LOGS)/7_trim.log)
+	@grep -h "^clock trim:\|^clock tree:\|^progress:" $(BACKEND_LOGS)/7_trim.log
+trim: $(BACKEND_DIR)/7_trim.odb
+
 # ECO
-$(eval $(call content_stamp,eco,$(BACKEND_DIR)/7_route.odb $(BACKEND_COMMON) constraints/shift.sdc flow/eco.tcl \
+$(eval $(call content_stamp,eco,$(BACKEND_DIR)/7_trim.odb $(BACKEND_COMMON) constraints/shift.sdc flow/eco.tcl \
   flow/shift_hold.tcl))
 $(BACKEND_DIR)/8_eco.odb: private THREADS := $(BACKEND_THREADS)
 $(BACKEND_DIR)/8_eco.odb: $(STAMP_DIR)/eco.sum

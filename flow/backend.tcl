@@ -19,8 +19,16 @@ set settings(clock_max_slew)     60     ;# ps at SS on register clock pins
 set settings(clock_max_skew)     30
 set settings(sram_clock_lead)    40     ;# SRAM clock pins ahead of the mean register arrival, ps at SS
 set settings(sram_clock_buffers) {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set settings(sram_clock_candidates) 6   ;# nearest tree nets tried for each SRAM
-set settings(sram_gate_delay)    85     ;# clock to gated clock of an SRAM's gate, ps at SS
+set settings(sram_trunk_buffer)  BUFx16f_ASAP7_75t_L
+set settings(sram_trunk_stages)  1
+set settings(sram_group_share)   0.5    ;# of the way from the root to the group's SRAM gates
+set settings(sram_gate_cell)     ICGx5_ASAP7_75t_L
+set settings(sram_clock_groups)  {west {u_pc0.* u_pc1.* u_hd.*} north {u_bd.* u_ld0.* u_ld2.*} south {u_ld1.* u_ld3.*}}
+set settings(sram_trim_tolerance) 3    ;# routed lead kept within this of the target, ps at SS
+set settings(sram_trim_rounds)   3
+set settings(sram_trim_delays)   {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set settings(tree_estimate)      global_route   ;# or placement
+set settings(sram_clock_passes)  4      ;# mean register arrival read again after each
 set settings(setup_margin)       10
 set settings(hold_margin)        5
 set settings(hold_buffer_budget) 4500
@@ -78,6 +86,89 @@ proc read_clocked_constraints {} {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+}
+
+# CLOCK ARRIVALS
+# Latest rising arrival at a pin at a corner, in ps.
+proc rise_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising clock arrival at $pin"
+  }
+  return $late
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_position {iterm} {
+  set box [$iterm getBBox]
+  set scale [expr {2.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  list [expr {([$box xMin] + [$box xMax]) / $scale}] [expr {([$box yMin] + [$box yMax]) / $scale}]
+}
+
+# Register clock pins by their Liberty views. Clock gates belong to the tree and SRAMs are no registers.
+proc register_clock_pins {} {
+  set pins {}
+  set by_master [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isBlock] || [string match ICG* $master_name]} {
+      continue
+    }
+    if {![dict exists $by_master $master_name]} {
+      set names {}
+      foreach lib_cell [lrange [get_lib_cells -quiet */$master_name] 0 0] {
+        foreach lib_pin [get_lib_pins -quiet -of_objects $lib_cell] {
+          if {[get_property $lib_pin is_register_clock]} {
+            lappend names [get_property $lib_pin name]
+          }
+        }
+      }
+      dict set by_master $master_name $names
+    }
+    foreach name [dict get $by_master $master_name] {
+      lappend pins [get_pins [$inst getName]/$name]
+    }
+  }
+  return $pins
+}
+
+# Clock pins of the registers that the stream ports reach directly.
+proc port_register_clock_pins {} {
+  set ports [get_ports {s_axis_* m_axis_*}]
+  set pins {}
+  foreach pin [get_fanout -from [get_ports $ports -filter "direction == input"] -endpoints_only -flat] {
+    lappend pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+  }
+  foreach pin [get_fanin -to [get_ports $ports -filter "direction == output"] -startpoints_only -flat] {
+    if {[get_property $pin is_clock]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Late arrivals at SS, the slower corner, at the registers and the port registers: mean, spread,
+# and the port registers' largest distance from the mean. Returns the mean.
+proc register_mean {register_pins} {
+  set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc report_register_arrivals {register_pins port_pins what} {
+  set arrivals [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set port_offset 0.0
+  foreach pin $port_pins {
+    set port_offset [expr {max($port_offset, abs([get_property $pin arrival_max_rise] - $mean))}]
+  }
+  puts [format "clock tree: %s, mean register arrival %.1f ps at SS, %.1f to %.1f ps, skew %.1f ps, port registers within %.1f ps of the mean (%d)" \
+    $what $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $port_offset [llength $port_pins]]
+  return $mean
 }
 
 # PINS OF A CELL

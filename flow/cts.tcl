@@ -3,25 +3,6 @@ source [file join [file dirname [info script]] backend.tcl]
 load_backend_stage 5_place
 set block [ord::get_db_block]
 
-# Latest rising arrival at a pin, in ps.
-proc rise_arrival {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no rising clock arrival at $pin"
-  }
-  return $late
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc pin_position {iterm} {
-  set box [$iterm getBBox]
-  set scale [expr {2.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  list [expr {([$box xMin] + [$box xMax]) / $scale}] [expr {([$box yMin] + [$box yMax]) / $scale}]
-}
-
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked far ahead of the
 # registers, so their clock inputs are taken off before it runs and joined to the register tree
@@ -76,124 +57,196 @@ set tree_cells [lmap inst [$block getInsts] {
 }]
 puts "clock tree: [llength $tree_cells] cells"
 
-# SRAM CLOCK TAPS
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the point of the tree that
-# brings the pin nearest to the lead ahead of the mean register arrival. This saves about that
-# much hold padding at every SRAM input, at the cost of setup into the SRAM, and the read data
-# still reach the capture flop beside the macro long after its hold. The buffer keeps the pin's
-# 25 fF off the tree net. The lead is set on placement estimates at SS; routed, it reads larger
-# at SS and about the same at FF, where hold binds.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-set leaf_mean [mean_clock_arrival clk slow]
-set target [expr {$leaf_mean - $settings(sram_clock_lead)}]
-puts [format "clock tree: mean register arrival %.1f ps at SS, SRAM target %.1f ps" $leaf_mean $target]
-
-# The SRAMs run whenever the clock does, so only buffers ahead of every clock gate can feed them.
-set free_nets [dict create]
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets] > 0} {
-  set next {}
-  foreach net $nets {
-    dict set free_nets $net 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend next [[output_pin $inst] getNet]
-      }
-    }
+# LEGALIZE THE TREE
+# The arrivals that the SRAM taps aim at are read on the tree as it will stay: buffered, legalized,
+# globally routed and timed late at SS. Placement estimates put the SRAM branch's long wires 25 ps
+# slower against the registers than extraction after routing.
+proc tree_parasitics {{route 1}} {
+  global settings
+  if {$settings(tree_estimate) eq "placement"} {
+    estimate_parasitics -placement
+    return
   }
-  set nets $next
+  if {$route} {
+    foreach {layer adjustment} $settings(layer_adjustment) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route
+  }
+  estimate_parasitics -global_routing
 }
 
-# A tap is a pin of a tree cell: a new branch from near it arrives about when the pin does.
-set taps {}
-foreach inst $tree_cells {
-  foreach iterm [list [input_pin $inst] [output_pin $inst]] {
-    if {$iterm ne "" && [$iterm getNet] ne "NULL" && [dict exists $free_nets [$iterm getNet]]} {
-      lappend taps [list [$iterm getNet] [rise_arrival [pin_name $iterm] slow] [pin_position $iterm]]
-    }
-  }
+detailed_placement
+read_clocked_constraints
+tree_parasitics
+set register_pins [register_clock_pins]
+set port_pins [port_register_clock_pins]
+set leaf_mean [report_register_arrivals $register_pins $port_pins "before the SRAM branch"]
+
+# SRAM BRANCH
+# The SRAMs hang on a branch of their own off the root buffer's output, so that the register nets gain
+# one pin in all and none of the taps' load. The branch runs through a trunk of buffers beside the
+# root to one buffer a group of SRAMs, and each SRAM has a tap buffer beside its gate's clock pin.
+set port_net [[$block findBTerm clk] getNet]
+set root_loads [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+if {[llength $root_loads] != 1} {
+  error "clock port drives [llength $root_loads] pins, not the root buffer alone"
+}
+set root [[lindex $root_loads 0] getInst]
+set source_net [[output_pin $root] getNet]
+lassign [pin_position [output_pin $root]] root_x root_y
+set dbu [$block getDbUnitsPerMicron]
+
+proc place_near {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# A net is never named after an instance, since parasitics name a net's inner nodes NET:N and
+# readers take these for pins of an instance of that name.
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set trunk_master [[ord::get_db] findMaster $settings(sram_trunk_buffer)]
+set feed $source_net
+for {set stage 0} {$stage < $settings(sram_trunk_stages)} {incr stage} {
+  set buffer [odb::dbInst_create $block $trunk_master sram_trunk_$stage]
+  place_near $buffer [expr {$root_x + 2.0 * ($stage + 1)}] $root_y
+  [input_pin $buffer] connect $feed
+  set feed [clock_net sram_clock_trunk_$stage]
+  [output_pin $buffer] connect $feed
 }
 
 set tap_master [[ord::get_db] findMaster [lindex $settings(sram_clock_buffers) end]]
+set group_buffers {}
 set sram_taps {}
-foreach iterm $sram_clock_pins tap_pin $sram_tap_pins {
-  set macro [$iterm getInst]
-  set name [string map {. _} [$macro getName]]
-  set buffer [odb::dbInst_create $block $tap_master ${name}_clock_tap]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [output_pin $buffer] connect $net
-  $tap_pin connect $net
-  lassign [pin_position $tap_pin] x y
-  set dbu [$block getDbUnitsPerMicron]
-  if {$tap_pin eq $iterm} {
-    set box [$macro getBBox]
-    set side [expr {$x < ([$box xMin] + [$box xMax]) / (2.0 * $dbu) ? -2.0 : 2.0}]
-    set gate_delay 0
-  } else {
-    set side 1.0
-    set gate_delay $settings(sram_gate_delay)
-  }
-  $buffer setLocation [expr {round(($x + $side) * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-
-  # Candidates are the nearest tree nets that arrive early enough for a buffer, and the gate where
-  # there is one, to follow; the buffer's size then sets the time within a level.
-  set nearest [dict create]
-  foreach tap $taps {
-    lassign $tap tap_net arrival position
-    if {$arrival < $target - $gate_delay - 100 || $arrival > $target - $gate_delay - 20} {
-      continue
-    }
-    set distance [expr {abs([lindex $position 0] - $x) + abs([lindex $position 1] - $y)}]
-    if {![dict exists $nearest $tap_net] || $distance < [dict get $nearest $tap_net]} {
-      dict set nearest $tap_net $distance
-    }
-  }
-  set candidates {}
-  foreach {tap_net distance} [lsort -real -stride 2 -index 1 $nearest] {
-    if {[llength $candidates] == $settings(sram_clock_candidates)} {
-      break
-    }
-    lappend candidates $tap_net
-  }
-  [input_pin $buffer] connect [lindex $candidates 0]
-  lappend sram_taps [list $iterm $buffer $candidates]
-}
-
-# The best tap and size by the timer, each SRAM in turn. A second pass sees the loads that
-# the later choices of the first added to shared nets.
-foreach entry [concat $sram_taps $sram_taps] {
-  lassign $entry iterm buffer candidates
-  set input [input_pin $buffer]
-  set best_error 1e9
-  foreach candidate $candidates {
-    $input disconnect
-    $input connect $candidate
-    foreach size $settings(sram_clock_buffers) {
-      replace_cell [$buffer getName] $size
-      estimate_parasitics -placement
-      set error [expr {abs([rise_arrival [pin_name $iterm] slow] - $target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best [list $candidate $size]
+foreach {group patterns} $settings(sram_clock_groups) {
+  set members {}
+  foreach iterm $sram_clock_pins tap_pin $sram_tap_pins {
+    foreach pattern $patterns {
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        lappend members [list $iterm $tap_pin]
+        break
       }
     }
   }
-  $input disconnect
-  $input connect [lindex $best 0]
-  replace_cell [$buffer getName] [lindex $best 1]
+  if {[llength $members] == 0} {
+    error "SRAM clock group $group matches no SRAM"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign [pin_position [lindex $member 1]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set group_x [expr {$sum_x / [llength $members]}]
+  set group_y [expr {$sum_y / [llength $members]}]
+
+  # The group buffer stands part of the way out, so that neither of its wires is long enough to slow
+  # the edge past the tree's slew limit.
+  set group_buffer [odb::dbInst_create $block $tap_master sram_group_$group]
+  set group_net [clock_net sram_clock_$group]
+  [input_pin $group_buffer] connect $feed
+  [output_pin $group_buffer] connect $group_net
+  place_near $group_buffer [expr {$root_x + $settings(sram_group_share) * ($group_x - $root_x)}] \
+    [expr {$root_y + $settings(sram_group_share) * ($group_y - $root_y)}]
+  lappend group_buffers $group $group_buffer
+
+  foreach member $members {
+    lassign $member iterm tap_pin
+    set macro [$iterm getInst]
+    set name [string map {. _} [$macro getName]]
+    set buffer [odb::dbInst_create $block $tap_master ${name}_clock_tap]
+    set net [clock_net ${name}_clock]
+    [input_pin $buffer] connect $group_net
+    [output_pin $buffer] connect $net
+    $tap_pin connect $net
+    lassign [pin_position $tap_pin] x y
+    place_near $buffer [expr {$x + 1.0}] $y
+    if {$tap_pin ne $iterm} {
+      replace_cell [[$tap_pin getInst] getName] $settings(sram_gate_cell)
+    }
+    lappend sram_taps [list $iterm $tap_pin $buffer $group]
+  }
+}
+if {[llength $sram_taps] != [llength $sram_clock_pins]} {
+  error "[expr {[llength $sram_clock_pins] - [llength $sram_taps]}] SRAMs are in no clock group"
 }
 
-estimate_parasitics -placement
+detailed_placement
+tree_parasitics
+
+# BRANCH SIZES
+# Each group buffer's size is chosen with the best tap sizes under it, so that the group's SRAMs come
+# nearest the lead ahead of the mean register arrival. The root's new load moves the registers a
+# little, so the mean is read again and the sizes chosen again until it settles within 5 ps.
+proc sram_arrival {iterm} {
+  rise_arrival [pin_name $iterm] slow
+}
+
+proc fit_taps {members target} {
+  global settings
+  set total 0.0
+  foreach member $members {
+    lassign $member iterm tap_pin buffer
+    set best_error 1e9
+    foreach size $settings(sram_clock_buffers) {
+      replace_cell [$buffer getName] $size
+      tree_parasitics 0
+      set error [expr {abs([sram_arrival $iterm] - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $size
+      }
+    }
+    replace_cell [$buffer getName] $best
+    set total [expr {$total + $best_error * $best_error}]
+  }
+  return $total
+}
+
+set pass 0
+while 1 {
+  incr pass
+  set target [expr {$leaf_mean - $settings(sram_clock_lead)}]
+  puts [format "clock tree: pass %d, SRAM target %.1f ps at SS" $pass $target]
+  foreach {group group_buffer} $group_buffers {
+    set members [lsearch -all -inline -index 3 $sram_taps $group]
+    set best_total 1e12
+    foreach size $settings(sram_clock_buffers) {
+      replace_cell [$group_buffer getName] $size
+      set total [fit_taps $members $target]
+      if {$total < $best_total} {
+        set best_total $total
+        set best $size
+      }
+    }
+    replace_cell [$group_buffer getName] $best
+    fit_taps $members $target
+  }
+  detailed_placement
+  tree_parasitics
+  set mean [report_register_arrivals $register_pins $port_pins "with the SRAM branch, pass $pass"]
+  set moved [expr {abs($mean - $leaf_mean)}]
+  set leaf_mean $mean
+  if {$moved < 5.0 || $pass == $settings(sram_clock_passes)} {
+    break
+  }
+}
+
+# The estimate that the run record sets beside the routed figures.
 foreach entry $sram_taps {
-  set iterm [lindex $entry 0]
-  set arrival [rise_arrival [pin_name $iterm] slow]
-  puts [format "clock tree: %s from %s by %s at %.1f ps, %.1f ps ahead" [pin_name $iterm] \
-    [[[input_pin [lindex $entry 1]] getNet] getName] [[[lindex $entry 1] getMaster] getName] \
-    $arrival [expr {$leaf_mean - $arrival}]]
+  lassign $entry iterm tap_pin buffer group
+  set arrival [sram_arrival $iterm]
+  set gate_delay [expr {$tap_pin eq $iterm ? 0.0 : $arrival - [rise_arrival [pin_name $tap_pin] slow]}]
+  puts [format "clock tree: %s by %s and %s at %.1f ps, gate %.1f ps, lead %.1f ps" [pin_name $iterm] \
+    [[[lindex [dict get $group_buffers $group] 0] getMaster] getName] [[$buffer getMaster] getName] \
+    $arrival $gate_delay [expr {$leaf_mean - $arrival}]]
 }
 
 # CONSTRAINTS AFTER THE TREE

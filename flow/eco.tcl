@@ -1,13 +1,13 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-load_backend_stage 7_route
+load_backend_stage 7_trim
 read_clocked_constraints
 set report_dir $out_dir/reports/8_eco
 file mkdir $report_dir
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 
 extract_parasitics -for_timing {*}$extraction
-record_progress eco_start 0 [router_violations $out_dir/reports/7_route/drc.rpt]
+record_progress eco_start 0 [router_violations $out_dir/reports/7_trim/drc.rpt]
 
 # TIMING REPAIR ON THE ROUTED DESIGN
 set misses [expr {[worst_slack max slow] < 0 || [worst_slack min fast] < $settings(eco_hold_floor) \
