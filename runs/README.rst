@@ -180,3 +180,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 12,188 placed
      - r10_first_route.rst
+   * - 11, room south of the port-channel pair blocked for global placement (seeds 1 and 3; not kept)
+     - placement
+     - +0.1, -14.8 (+7.0, +4.5 without)
+     - 0, -51.8
+     - n/a
+     - n/a
+     - n/a
+     - 12,184, 12,161
+     - r11_lane1_placement.rst
