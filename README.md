@@ -267,10 +267,14 @@ Open, and known weaknesses:
   stage's estimate in run 10 and by 118 to 139 ps at SS on its routed
   layout, against the planned 40 ps (the fix below is not yet made).
 - The lanes are not held to their bay: 16% of their cell area lies outside
-  it (run 10). Held by regions, a lane can be placed in two clusters and its
-  narrowing stage's writes into its vector entries stretch (-201.5 ps with
-  one seed, 9.5% to 24% more wire); a write-data register per group of
-  entries is not worked through (run 09 record, Bays).
+  it (run 10). Without regions, the room south of the port-channel pair
+  takes one lane's multiplier, at some seeds apart from the rest of its
+  lane. Keeping placement out of that room cost 6.9 and 19.3 ps of WNS on
+  two seeds, so the flow leaves it open (run 11). Held by regions, a lane
+  can be placed in two clusters and its narrowing stage's writes into its
+  vector entries stretch (-201.5 ps with one seed, 9.5% to 24% more wire);
+  a write-data register per group of entries is not worked through (run 09
+  record, Bays).
 - The copies of the issue register beside each lane and the gather
   register add 418 flops on the free clock or their own gates, whose power
   is not measured. The `u_hd` request a cycle ahead reads `rst_n` directly.
