@@ -78,3 +78,6 @@ tool-versions:
 # The reset check fills in {seed} for each random start.
 export SIM_FOURSTATE := $(SIM) sim --timescale 1ns/1ps --top $(DESIGN_TOP)_tb
 export SIM_RANDOM_START := --two-state=random:{seed} --two-state-module $(DESIGN_TOP)
+
+# The survivor check runs benches of its own, so it fills in the top for each: {top}.
+export SIM_FOURSTATE_TOP := $(SIM) sim --timescale 1ns/1ps --top {top}
