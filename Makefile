@@ -168,7 +168,8 @@ CHECK_DESIGN ?= design.json
 TEST_THREADS ?= 4
 
 .PHONY: model-test bench signoff-ci checks check-latency check-vt-mix check-reset-x \
-        check-scan-shift check-pin-table check-gate-enables check-bench-runs test-checks test signoff
+        check-scan-shift check-pin-table check-gate-enables check-bench-runs check-survivors \
+        test-survivors test-checks test signoff
 
 # MODEL
 model-test:
@@ -194,6 +195,14 @@ check-reset-x:
 check-bench-runs:
 	python3 scripts/check_bench_runs.py --build $(CHECKS_DIR)/bench_runs --design $(CHECK_DESIGN)
 
+# Proofs and exhaustive runs behind the mutants that no input reaches (Testbench, Mutants that no
+# input reaches). The tests feed each part a damaged copy.
+check-survivors:
+	python3 scripts/check_survivors.py --build $(CHECKS_DIR)/survivors --design $(CHECK_DESIGN) --jobs $(TEST_THREADS)
+
+test-survivors:
+	python3 -m pytest -q tests/test_check_survivors.py
+
 check-vt-mix: $(FLOW_DIR)/5_place.odb
 	python3 scripts/check_vt_mix.py $(FLOW_DIR)/5_place.def
 
@@ -207,7 +216,8 @@ check-gate-enables: $(FLOW_DIR)/5_place.v
 check-pin-table: $(FLOW_DIR)/5_place.odb
 	python3 scripts/gen_pin_table.py --def $(FLOW_DIR)/5_place.def --check
 
-checks: check-latency check-reset-x check-bench-runs check-vt-mix check-scan-shift check-pin-table check-gate-enables
+checks: check-latency check-reset-x check-bench-runs check-survivors check-vt-mix check-scan-shift check-pin-table \
+        check-gate-enables
 
 test-checks: $(FLOW_DIR)/5_place.v
 	python3 -m pytest -q tests/test_check_latency.py tests/test_check_vt_mix.py \
@@ -216,7 +226,7 @@ test-checks: $(FLOW_DIR)/5_place.v
 	  tests/test_eco_route.py tests/test_check_gate_enables.py tests/test_check_bench_runs.py
 
 # CONTINUOUS INTEGRATION
-test: model-test signoff-ci ci-flow checks test-checks
+test: model-test signoff-ci ci-flow checks test-checks test-survivors
 
 # SIGN-OFF
 # The whole run reads the final layout; the project checks add what the command does not measure.
