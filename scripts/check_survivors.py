@@ -137,28 +137,25 @@ def check_reciprocal(files, build, jobs, problems):
     status, output = run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-j", str(jobs),
                           "--top-module", "recip_range_tb", "-Mdir", str(objects), "-o", "sim", *map(str, sources)],
                          build / "recip_verilator_build.log")
+    def judge(label, status, output):
+        if bench_verdict(status, output, label, problems):
+            checked = figure(output, "cases")
+            if checked != len(values):
+                problems.add(f"{label}: {checked} of {len(values)} values checked")
+            else:
+                print(f"  {label}: csi_recip equals the model at all {checked} values")
+
     if status != 0:
         problems.add(f"Verilator did not build the reciprocal bench ({build / 'recip_verilator_build.log'})")
     else:
-        status, output = run([str(objects / "sim"), f"+cases={cases}"], build / "recip_verilator.log")
-        if bench_verdict(status, output, "Verilator", problems):
-            checked = figure(output, "cases")
-            if checked != len(values):
-                problems.add(f"Verilator: {checked} of {len(values)} values checked")
-            else:
-                print(f"  Verilator: csi_recip equals the model at all {checked} values")
+        judge("Verilator", *run([str(objects / "sim"), f"+cases={cases}"], build / "recip_verilator.log"))
 
     command = four_state_command("recip_range_tb")
     if command is None:
         problems.add("SIM_FOURSTATE_TOP is not set or has no {top} (see tools/tools.mk)")
         return
-    status, output = run(command + [*map(str, sources), f"+cases={cases}"], build / "recip_four_state.log")
-    if bench_verdict(status, output, "four-state simulator", problems):
-        checked = figure(output, "cases")
-        if checked != len(values):
-            problems.add(f"four-state simulator: {checked} of {len(values)} values checked")
-        else:
-            print(f"  four-state simulator: csi_recip equals the model at all {checked} values")
+    judge("four-state simulator",
+          *run(command + [*map(str, sources), f"+cases={cases}"], build / "recip_four_state.log"))
 
 
 # PARTS 1 AND 3: WHAT THE FAULTY SIGNALS DRIVE
