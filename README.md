@@ -299,11 +299,13 @@ Open, and known weaknesses:
   the clock-gating bench (`tests/gating_tb.sv`) the mutants that only hold a
   gate open, but an extra bench does not count at a release. Three mutants
   survive both benches, and no input reaches them by the reasoning in
-  `tb/README.rst`: the SINR denominator's sign bit stuck at 1 (the
-  reciprocal gives the same result over the whole affected range, checked
-  exhaustively outside the repository), a bit of a lane's diagonal shift
-  count (a case split on the RTL) and lane 0's `o_valid` stuck at 1 (a
-  proof on the sequencer's decode, and an argument for the pipeline).
+  `tb/README.rst`, which `make check-survivors` checks in CI: the SINR
+  denominator's sign bit stuck at 1 (the reciprocal gives the same result
+  over the whole affected range, simulated exhaustively), a bit of a lane's
+  diagonal shift count (the faulty lane proved equal to the RTL) and lane
+  0's `o_valid` stuck at 1 (proofs on the sequencer's decode, a simulation
+  of the lane pipeline through reset from random starts, and an argument
+  for the rest).
 - Accuracy falls at strong interference: at most one code of error up to
   12 dB interference-to-noise ratio, 4 codes at 22 dB and 45 at 32 dB. L
   and L^-1 saturate at Q12 in 16 bits on ill-conditioned subbands, and `z`,
