@@ -234,7 +234,8 @@ test: model-test signoff-ci ci-flow checks test-checks test-survivors
 SIGNOFF_THREADS ?= 10
 SIGNOFF_FLAGS   ?=      # --record after a change that moves the recorded figures
 
-.PHONY: check-prerequisites signoff-run signoff-run-1228 check-vt-final check-scan-final test-final-checks power-table check-abstract
+.PHONY: check-prerequisites signoff-run signoff-run-1228 check-vt-final check-scan-final test-final-checks power-table check-abstract \
+        equiv-final check-gates-final
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -246,6 +247,9 @@ signoff-run-1228: signoff-run
 
 check-vt-final: $(BACKEND_DIR)/9_final.odb
 	python3 scripts/check_vt_mix.py $(BACKEND_DIR)/9_final.def
+
+check-gates-final: $(BACKEND_DIR)/9_final.odb
+	python3 scripts/check_gate_enables.py $(BACKEND_FINAL)/$(DESIGN_TOP).v
 
 check-scan-final: $(BACKEND_DIR)/9_final.odb
 	python3 scripts/check_scan_shift.py $(BACKEND_FINAL)/$(DESIGN_TOP).v --build $(CHECKS_DIR)/scan_shift_final \
@@ -263,6 +267,14 @@ power-table:
 check-abstract: $(BACKEND_FINAL)/$(DESIGN_TOP).lef
 	python3 scripts/compare_abstracts.py signoff/reference/$(DESIGN_TOP)_1.1.lef $(BACKEND_FINAL)/$(DESIGN_TOP).lef
 
+# EQUIVALENCE OF THE FINAL NETLIST
+# The routed netlist, after the tree, the repairs and the trim, against the RTL, guided by the
+# synthesis's own build steps. An open verdict fails.
+$(BACKEND_DIR)/equiv/pass: $(BACKEND_DIR)/9_final.odb
+	$(call check_equivalence,$(BACKEND_DIR)/equiv,$(BACKEND_FINAL)/$(DESIGN_TOP)_equiv.v)
+	touch $@
+equiv-final: $(BACKEND_DIR)/equiv/pass
+
 # The checks of the final layout are also seen to fail on damaged copies of it.
 test-final-checks: views
 	BACKEND_DIR=$(BACKEND_DIR) python3 -m pytest -q tests/test_check_clock.py tests/test_check_views.py
@@ -278,4 +290,4 @@ check-prerequisites: check-tools
 	  || { echo "missing: a Python with the klayout module, named by PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
 
 signoff: check-prerequisites signoff-run signoff-run-1228 power-table check-latency check-reset-x check-bench-runs check-clock check-views \
-         check-vt-final check-scan-final test-final-checks check-abstract
+         check-survivors check-vt-final check-scan-final check-gates-final test-final-checks check-abstract equiv-final

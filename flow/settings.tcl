@@ -6,6 +6,7 @@ set settings(corner)             SS
 set settings(macros)             {fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram_256x64}
 set settings(dont_use)           {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set settings(tie_cells)          {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
+set settings(threads)            8      ;# every layout stage; results repeat exactly at one count only
 
 # FLOORPLAN
 set settings(core_utilization)   0.54
@@ -50,7 +51,7 @@ set settings(spare_group)        {
 
 # PLACEMENT
 set settings(place_density)      0.62
-set settings(place_seed)         1
+set settings(place_seed)         1      ;# placement differs by tens of ps from seed to seed
 set settings(port_strip)         10.8   ;# stream port registers lie within this of their edge
 set settings(port_strip_fill)    0.5    ;# of the strip that holds them
 set settings(port_strip_least)   1.62

@@ -129,4 +129,4 @@ proc report_stage {name} {
   report_cell_usage > $report/cells.rpt
 }
 
-set_thread_count $::env(THREADS)
+set_thread_count $settings(threads)
