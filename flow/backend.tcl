@@ -25,8 +25,11 @@ set settings(sram_group_share)   0.5    ;# of the way from the root to the group
 set settings(sram_gate_cell)     ICGx5_ASAP7_75t_L
 set settings(sram_clock_groups)  {west {u_pc0.* u_pc1.* u_hd.*} north {u_bd.* u_ld0.* u_ld2.*} south {u_ld1.* u_ld3.*}}
 set settings(sram_trim_tolerance) 3    ;# routed lead kept within this of the target, ps at SS
-set settings(sram_trim_rounds)   3
-set settings(sram_trim_delays)   {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set settings(sram_trim_rounds)   4      ;# routed rounds, taken-back ones included
+set settings(sram_trim_buffers)  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                                  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+                                  BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set settings(sram_trim_delays)   {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}   ;# 15 to 24 ps at SS
 set settings(tree_estimate)      global_route   ;# or placement
 set settings(sram_clock_passes)  4      ;# mean register arrival read again after each
 set settings(setup_margin)       10
