@@ -1,3 +1,4 @@
+import json
 import os
 import pathlib
 import re
@@ -12,8 +13,8 @@ BACKEND_DIR = pathlib.Path(os.environ.get("BACKEND_DIR", ROOT / "build" / "backe
 FINAL_DEF = (BACKEND_DIR if BACKEND_DIR.is_absolute() else ROOT / BACKEND_DIR) / "9_final.def"
 FINAL_SPEF = FINAL_DEF.parent / "final" / "crombec_csi.spef"
 
-# Two flops behind a clock buffer and a clock gate, and a third whose clock pin is left on its own net,
-# placed in a few rows of the kit's site.
+# Two flops behind a clock buffer and a clock gate, and a third whose clock pin is left on its own net
+# or fed through a chain of buffers, placed in a few rows of the kit's site.
 DEF = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -40,7 +41,7 @@ PINS 4 ;
 END PINS
 NETS {net_count} ;
     - clk ( PIN clk ) ( clock_buffer A ) ;
-    - clock_root ( clock_buffer Y ) ( clock_gate CLK ) ;
+    - clock_root ( clock_buffer Y ) ( clock_gate CLK ){chain_root} ;
     - clock_leaf ( clock_gate GCLK ) ( first CLK ) ( second CLK ) ;
     - enable ( PIN enable ) ( clock_gate ENA ) ;
     - scan_en ( PIN scan_en ) ( clock_gate SE ) ;
@@ -112,12 +113,23 @@ d I
 """
 
 
-def write_design(folder, slew_limit, scan_enable=0, unclocked_flop=False):
-    stray = {"component_count": 4, "net_count": 7, "stray_component": "", "stray_net": ""}
+CHAIN = 6
+CHAIN_COMPONENTS = "".join(f"    - chain_{index} BUFx2_ASAP7_75t_L + PLACED ( {5400 + 540 * index} 1080 ) N ;\n"
+                           for index in range(CHAIN))
+CHAIN_NETS = ("".join(f"    - chain_{index} ( chain_{index} Y ) ( chain_{index + 1} A ) ;\n" for index in range(CHAIN - 1))
+            + f"    - chain_out ( chain_{CHAIN - 1} Y ) ( third CLK ) ;\n")
+
+
+def write_design(folder, slew_limit, scan_enable=0, unclocked_flop=False, chained_flop=False):
+    stray = {"component_count": 4, "net_count": 7, "stray_component": "", "stray_net": "", "chain_root": ""}
     if unclocked_flop:
         stray = {"component_count": 5, "net_count": 8,
                  "stray_component": "    - third DFFHQNx1_ASAP7_75t_L + PLACED ( 6480 1080 ) N ;\n",
-                 "stray_net": "    - stray_clock ( third CLK ) ;\n"}
+                 "stray_net": "    - stray_clock ( third CLK ) ;\n", "chain_root": ""}
+    if chained_flop:
+        stray = {"component_count": 5 + CHAIN, "net_count": 7 + CHAIN,
+                 "stray_component": "    - third DFFHQNx1_ASAP7_75t_L + PLACED ( 6480 1350 ) FS ;\n" + CHAIN_COMPONENTS,
+                 "stray_net": CHAIN_NETS, "chain_root": " ( chain_0 A )"}
     (folder / "small.def").write_text(DEF.format(**stray))
     (folder / "small.spef").write_text(SPEF)
     lines = ["create_clock -name clk -period 1000 [get_ports clk]",
@@ -128,9 +140,9 @@ def write_design(folder, slew_limit, scan_enable=0, unclocked_flop=False):
     (folder / "small.sdc").write_text("\n".join(lines) + "\n")
 
 
-def run_check(folder, spef="small.spef", design="small.def", mode="small", sdc=None, corner="SS"):
+def run_check(folder, spef="small.spef", design="small.def", mode="small", sdc=None, corner="SS", options=()):
     command = [sys.executable, str(SCRIPT), "--def", str(folder / design), "--spef", str(folder / spef),
-               "--sdc", f"{mode}={sdc or folder / 'small.sdc'}", "--corner", corner, "--timeout", "1200"]
+               "--sdc", f"{mode}={sdc or folder / 'small.sdc'}", "--corner", corner, "--timeout", "1200", *options]
     return subprocess.run(command, capture_output=True, text=True, check=False)
 
 
@@ -188,11 +200,77 @@ def test_unparsed_slew_limit_fails(tmp_path):
     assert last_line(result) == "CHECK clock FAIL none"
 
 
+def test_register_skew_over_the_limit_fails(tmp_path):
+    # The third flop's clock passes six more buffers than the other two, far beyond 41 ps at SS.
+    write_design(tmp_path, 500, chained_flop=True)
+    result = run_check(tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "small SS: registers 3 of 3 measured" in result.stdout
+    skew = re.search(r"^FAIL: small SS: register skew ([0-9.]+) ps, over 41$", result.stdout, re.M)
+    assert skew and float(skew.group(1)) > 41, result.stdout
+    assert "without driver: registers 3 of 3 measured" in result.stdout
+    assert last_line(result).startswith("CHECK clock FAIL skew at most")
+
+
+def test_garbled_layout_fails(tmp_path):
+    # The DEF ends in the middle of its components, so the timer can't read it.
+    write_design(tmp_path, 500)
+    text = (tmp_path / "small.def").read_text()
+    (tmp_path / "small.def").write_text(text[:text.index("    - second")])
+    result = run_check(tmp_path, options=("--handoff", str(tmp_path / "clock.json")))
+    assert result.returncode == 1
+    assert "FAIL: small SS: openroad ended with" in result.stdout
+    assert "FAIL: small SS without driver: openroad ended with" in result.stdout
+    assert f"FAIL: hand-off file {tmp_path / 'clock.json'} not written" in result.stdout
+    assert not (tmp_path / "clock.json").exists()
+    assert last_line(result) == "CHECK clock FAIL none"
+
+
+def test_hand_off_leaves_the_driving_cell_out(tmp_path):
+    # A driving cell on clk delays every register alike, which the hand-off file must not hold.
+    write_design(tmp_path, 500)
+    with open(tmp_path / "small.sdc", "a") as sdc:
+        sdc.write("set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]\n")
+    result = run_check(tmp_path, options=("--handoff", str(tmp_path / "clock.json")))
+    assert result.returncode == 0, result.stdout + result.stderr
+    handoff = json.loads((tmp_path / "clock.json").read_text())
+    registers = handoff["modes"]["small"]["SS"]["registers"]
+    assert registers["count"] == 2 and handoff["unit"] == "ps"
+    driven = re.search(r"^small SS: .*insertion ([0-9.]+) to", result.stdout, re.M)
+    bare = re.search(r"^small SS without driver: .*insertion ([0-9.]+) to", result.stdout, re.M)
+    assert driven and bare, result.stdout
+    assert abs(float(bare.group(1)) - registers["late"]["earliest"]) < 0.1
+    assert float(driven.group(1)) > registers["late"]["earliest"] + 5
+
+
+def final_layout():
+    if not (FINAL_DEF.exists() and FINAL_SPEF.exists()):
+        pytest.fail(f"{FINAL_DEF} or {FINAL_SPEF} is missing: run the back end through the final stage first")
+
+
+def test_final_layout_sram_lead_out_of_bounds_fails(tmp_path):
+    # Run 10's tree taps every SRAM on the clock port's net, so the SRAM clock pins lead the mean
+    # register arrival by 118 to 139 ps at SS, against the 20 to 60 ps window.
+    final_layout()
+    handoff = tmp_path / "clock.json"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--def", str(FINAL_DEF), "--spef", str(FINAL_SPEF),
+                             "--sdc", f"func={ROOT / 'constraints' / 'func.sdc'}", "--corner", "SS",
+                             "--handoff", str(handoff), "--jobs", "2"],
+                            capture_output=True, text=True, check=False)
+    assert result.returncode == 1, result.stdout + result.stderr
+    leads = re.findall(r"^FAIL: func SS: SRAM lead (-?[0-9.]+) ps at (\S+), outside 20 to 60$", result.stdout, re.M)
+    assert len(leads) == 8, result.stdout
+    figures = json.loads(handoff.read_text())["modes"]["func"]["SS"]
+    assert sorted(macro for _, macro in leads) == sorted(figures["srams"])
+    assert figures["registers"]["late"]["earliest"] <= figures["registers"]["late"]["mean"] <= \
+        figures["registers"]["late"]["latest"]
+    assert last_line(result).startswith("CHECK clock FAIL skew at most")
+
+
 def test_final_layout_register_cut_from_the_clock_fails(tmp_path):
     # One register of the final layout gets its clock pin on a net of its own, and shift mode, where the
     # clock gates are held open, must still measure every other register and name this one.
-    if not (FINAL_DEF.exists() and FINAL_SPEF.exists()):
-        pytest.fail(f"{FINAL_DEF} or {FINAL_SPEF} is missing: run the back end through the final stage first")
+    final_layout()
     text = FINAL_DEF.read_text()
     name = re.search(r"^\s*- (\S+) (?:SDF|DFF)\S+ ", text, re.M).group(1)
     connection = f"( {name} CLK )"
