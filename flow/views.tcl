@@ -17,8 +17,9 @@ if {$::env(VIEW) eq "constraints"} {
   write_sdc $final_dir/${top}_$mode.sdc
 } else {
   # TIMING MODEL
-  # The clock port's driving cell would count into every arc of the model, so the model is
-  # timed from a copy of the mode's constraints without driving cells.
+  # Written by OpenROAD, a model counts the clock port's driving cell into every arc and clock
+  # tree path (78 ps at SS on run 10), so the model is timed from a copy of the mode's
+  # constraints without driving cells.
   set source [open constraints/$mode.sdc]
   set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\s}]
   close $source
@@ -30,5 +31,43 @@ if {$::env(VIEW) eq "constraints"} {
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
   read_spef $final_dir/$top.spef
-  write_timing_model -library_name ${top}_${mode}_$corner $final_dir/${top}_${mode}_$corner.lib
+  set model $final_dir/${top}_${mode}_$corner.lib
+  write_timing_model -library_name ${top}_${mode}_$corner $model
+
+  # CLOCK TREE PATHS
+  # The model writer leaves the OCV derates out of min_clock_tree_path and max_clock_tree_path,
+  # though every other arc of the model carries them. Both are scaled here by the constraints'
+  # early and late derates, so that they give the insertion that the clock check measures.
+  set derates {early 1.0 late 1.0}
+  foreach line $lines {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side value]} {
+      dict set derates $side $value
+    }
+  }
+  set source [open $model]
+  set lines [split [read $source] "\n"]
+  close $source
+  set depth 0
+  set factor ""
+  set scaled {}
+  foreach line $lines {
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> side]} {
+      set factor [dict get $derates [expr {$side eq "min" ? "early" : "late"}]]
+      set group_depth $depth
+    }
+    if {$factor ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+      set values [lmap value [split $values ,] { format %.2f [expr {$value * $factor}] }]
+      set line $head[join $values ,]$tail
+    }
+    incr depth [regexp -all {\{} $line]
+    incr depth -[regexp -all {\}} $line]
+    if {$factor ne "" && $depth < $group_depth} {
+      set factor ""
+    }
+    lappend scaled $line
+  }
+  set copy [open $model w]
+  puts -nonewline $copy [join $scaled "\n"]
+  close $copy
+  puts "views: clock tree paths scaled by the derates $derates"
 }
