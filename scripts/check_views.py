@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import json
 import os
 import pathlib
 import re
@@ -23,6 +24,12 @@ PORT_BUDGETS = {
 # tree's limit of 60 ps, which also bounds a BUFx4 driver's slew at these loads.
 PORT_LOAD_FF = 4.0
 PORT_SLEW_PS = 60.0
+
+# The model's clock tree paths must give the clock check's insertion at the clk pin without a driver.
+# The two come from different timers (the clock check reads the DEF, the model the layout tool's
+# database), which put them 0.1 ps apart on run 10. Tree paths without the OCV derates fall 13 ps
+# short at SS, and a driving cell counted on either side adds about 80 ps.
+TREE_PATH_TOLERANCE_PS = 2.0
 
 SIGNAL_EDGES = ("west", "east", "south", "north")
 
@@ -784,7 +791,54 @@ def check_liberty(views, arguments, mode, corner, netlist):
     return problems, f"{len(pins)} pins against {len(ports)} ports of the netlist"
 
 
-def check_arcs(views, arguments, mode, corner, netlist, constraints):
+def read_handoff(path):
+    """Register and SRAM insertion at the clk pin without a driver, {(mode, corner): figures}, from the clock check."""
+    if path is None:
+        raise ParseError("no clock hand-off file given (--clock-handoff)")
+    if not path.is_file():
+        raise ParseError(f"clock hand-off file {path} is missing")
+    try:
+        handoff = json.loads(path.read_text())
+        figures = {}
+        for mode, corners in handoff["modes"].items():
+            for corner, entry in corners.items():
+                registers = entry["registers"]
+                srams = entry["srams"]
+                figures[(mode, corner)] = {
+                    "mean": float(registers["late"]["mean"]),
+                    "latest": max([float(registers["late"]["latest"])] +
+                                  [float(sram["late"]) for sram in srams.values()]),
+                    "earliest": min([float(registers["early"]["earliest"])] +
+                                    [float(sram["early"]) for sram in srams.values()]),
+                }
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        raise ParseError(f"{path}: unread clock hand-off ({type(error).__name__}: {error})")
+    if not figures:
+        raise ParseError(f"{path}: no mode in the clock hand-off")
+    return figures
+
+
+def rising_at_ideal_edge(pin, kind, templates, path):
+    """The cell_rise of a clock tree path at an input transition of 0, where the clock check measures."""
+    for timing in pin["groups"]:
+        if timing["kind"] != "timing" or timing["attributes"].get("timing_type") != kind:
+            continue
+        for table in timing["groups"]:
+            if table["kind"] != "cell_rise":
+                continue
+            values = numbers(table["attributes"]["values"][0])
+            template_name = table["arguments"][0] if table["arguments"] else "scalar"
+            if template_name == "scalar" or len(values) == 1:
+                return values[0]
+            template = templates.get(template_name)
+            index = table["attributes"].get("index_1") or (template and template["attributes"].get("index_1"))
+            if not index:
+                raise ParseError(f"{path}: {kind} table without an index")
+            return interpolate(numbers(index[0]), values, 0.0)
+    return None
+
+
+def check_arcs(views, arguments, mode, corner, netlist, constraints, handoff, slack_rows):
     path = model_path(views, mode, corner)
     library = read_liberty(path)
     units = library["attributes"]
@@ -811,29 +865,45 @@ def check_arcs(views, arguments, mode, corner, netlist, constraints):
     clock = pins.get(clock_port)
     if clock is None:
         raise ParseError(f"{path}: no pin {clock_port}")
-    clock_arcs = pin_arcs(clock, templates, path)
     if clock["attributes"].get("clock") != "true":
         problems.append(f"{clock_port} is not a clock pin")
-    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
-        if not clock_arcs.get(kind):
-            problems.append(f"{clock_port} has no {kind}")
-    if problems:
+
+    # CLOCK TREE PATHS
+    # The model's paths run from the clk pin to every register and SRAM clock pin: the longest late,
+    # the shortest early. They must give the clock check's figures at the clk pin without a driver.
+    if (mode, corner) not in handoff:
+        problems.append(f"the clock hand-off has no {mode} {corner} figures")
         return problems, ""
-    shortest_insertion = min(clock_arcs["min_clock_tree_path"])
-    longest_insertion = max(clock_arcs["max_clock_tree_path"])
+    insertion = handoff[(mode, corner)]
+    tree = {kind: rising_at_ideal_edge(clock, kind, templates, path)
+            for kind in ("min_clock_tree_path", "max_clock_tree_path")}
+    for kind, expected, what in (("max_clock_tree_path", insertion["latest"], "latest late"),
+                                 ("min_clock_tree_path", insertion["earliest"], "earliest early")):
+        if tree[kind] is None:
+            problems.append(f"{clock_port} has no {kind}")
+        elif abs(tree[kind] - expected) > TREE_PATH_TOLERANCE_PS:
+            problems.append(f"{clock_port} {kind} {tree[kind]:.1f} ps against the clock check's {what} arrival "
+                            f"{expected:.1f} ps without a driver (tolerance {TREE_PATH_TOLERANCE_PS:g})")
+    if any(value is None for value in tree.values()):
+        return problems, ""
 
     # BUDGETS
-    # Budgets count from the mean clock arrival at the registers, arcs from the clk pin. A path fits if
-    # the block's share plus the budget leaves the period less the setup uncertainty: for an input
-    # setup + insertion, for an output clock-to-output - insertion. The model gives the insertion as a
-    # range, so an input takes the longest clock tree path and an output the shortest.
-    available = sdc["period"] - sdc["setup_uncertainty"]
+    # Budgets count from the mean late register arrival, as the clock check hands it off, and arcs
+    # from the clk pin. A path fits if the block's share plus the budget leaves the period less the
+    # setup uncertainty: for an input setup + mean insertion, for an output clock-to-output - mean
+    # insertion. The arcs do not depend on the period, so each further period only moves the
+    # budgets.
+    mean = insertion["mean"]
+    periods = [sdc["period"]] + [period for period in arguments.period.get(mode, []) if period != sdc["period"]]
     worst = {}
     for name, pin in sorted(pins.items()):
         if name == clock_port:
             continue
         arcs = pin_arcs(pin, templates, path)
         direction = ports.get(name)
+        if direction not in ("input", "output"):
+            problems.append(f"pin {name} is no input or output of the netlist")
+            continue
         related = arcs.pop("related", set())
         if related - {clock_port}:
             problems.append(f"{name} has arcs related to {', '.join(sorted(map(str, related - {clock_port})))}")
@@ -848,26 +918,35 @@ def check_arcs(views, arguments, mode, corner, netlist, constraints):
             continue
         if corner != "SS":
             continue
-        budget = port_budget(name, mode, sdc["period"])
         if direction == "input":
-            share = max(arcs["setup_rising"]) + longest_insertion
+            share = max(arcs["setup_rising"]) + mean
         else:
-            share = max(arcs["rising_edge"]) - shortest_insertion
-        slack = available - share - budget
-        if slack < 0:
-            problems.append(f"{name}: {share:.1f} + budget {budget:.1f} exceeds {available:.1f} by {-slack:.1f} ps")
-        if direction not in worst or slack < worst[direction][0]:
-            worst[direction] = (slack, name, share, budget)
-    summary = f"{len(pins) - len(unused)} ports used"
+            share = max(arcs["rising_edge"]) - mean
+        for period in periods:
+            available = period - sdc["setup_uncertainty"]
+            budget = port_budget(name, mode, period)
+            slack = available - share - budget
+            slack_rows.append((mode, corner, period, name, direction, share, budget, available, slack))
+            if slack < 0:
+                at = "" if period == sdc["period"] else f" at {period:g} ps"
+                problems.append(f"{name}{at}: {share:.1f} + budget {budget:.1f} exceeds {available:.1f} "
+                                f"by {-slack:.1f} ps")
+            key = (period, direction)
+            if key not in worst or slack < worst[key][0]:
+                worst[key] = (slack, name, share, budget, available)
+    summary = f"{len(set(pins) & set(ports)) - len(unused)} ports used"
     if notes:
         summary += f" ({'; '.join(notes)})"
+    summary += (f"; clock tree paths {tree['min_clock_tree_path']:.1f} to {tree['max_clock_tree_path']:.1f} ps "
+                f"against {insertion['earliest']:.1f} to {insertion['latest']:.1f}")
     if corner == "SS":
-        summary += f"; insertion {shortest_insertion:.1f} to {longest_insertion:.1f} ps"
-        for direction in ("input", "output"):
-            if direction in worst:
-                slack, name, share, budget = worst[direction]
-                summary += (f"; worst {direction} {name}: {share:.1f} + {budget:.1f} of {available:.1f} ps, "
-                            f"slack {slack:.1f}")
+        summary += f"; mean insertion {mean:.1f} ps"
+        for period in periods:
+            for direction in ("input", "output"):
+                if (period, direction) in worst:
+                    slack, name, share, budget, available = worst[(period, direction)]
+                    summary += (f"; at {period:g} ps worst {direction} {name}: {share:.1f} + {budget:.1f} "
+                                f"of {available:.1f} ps, slack {slack:.1f}")
     return problems, summary
 
 
@@ -1010,8 +1089,20 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="cell and macro Liberty for the SDC check")
     parser.add_argument("--sta", default="sta", help="timer for the SDC check")
     parser.add_argument("--only", help=f"comma-separated subset of {', '.join(CHECKS)}; the run is then incomplete")
+    parser.add_argument("--clock-handoff", type=pathlib.Path,
+                        help="the clock check's insertion at the clk pin without a driver (JSON), for the arcs")
+    parser.add_argument("--period", action="append", default=[], metavar="MODE=PS",
+                        help="a further clock period of a mode at which its port budgets are held, besides the SDC's")
+    parser.add_argument("--slack-table", type=pathlib.Path, help="file for each port's slack at SS (tab-separated)")
     arguments = parser.parse_args()
 
+    periods = {}
+    for entry in arguments.period:
+        mode, _, value = entry.partition("=")
+        if mode not in MODES or not re.fullmatch(r"[0-9]+(\.[0-9]*)?", value):
+            parser.error(f"--period {entry}: expected MODE=PS with a mode of {', '.join(MODES)}")
+        periods.setdefault(mode, []).append(float(value))
+    arguments.period = periods
     selected = CHECKS if arguments.only is None else tuple(arguments.only.split(","))
     unknown = set(selected) - set(CHECKS)
     if unknown:
@@ -1037,17 +1128,26 @@ def main():
                 passed &= run_check(f"liberty {mode}_{corner}", check_liberty, views, arguments, mode, corner, netlist)
     if netlist is not None and "arcs" in selected:
         constraints = {}
+        handoff = None
         try:
             for mode in MODES:
                 constraints[mode] = read_sdc(views["dir"] / f"{top}_{mode}.sdc")
+            handoff = read_handoff(arguments.clock_handoff)
         except (ParseError, OSError) as error:
             print(f"check arcs: FAIL {error}")
             passed = False
-        if len(constraints) == len(MODES):
+        if len(constraints) == len(MODES) and handoff is not None:
+            slack_rows = []
             for mode in MODES:
                 for corner in CORNERS:
                     passed &= run_check(f"arcs {mode}_{corner}", check_arcs, views, arguments, mode, corner,
-                                        netlist, constraints)
+                                        netlist, constraints, handoff, slack_rows)
+            if arguments.slack_table:
+                with open(arguments.slack_table, "w") as table:
+                    table.write("mode\tcorner\tperiod_ps\tport\tdirection\tshare_ps\tbudget_ps\tavailable_ps\tslack_ps\n")
+                    for mode, corner, period, name, direction, share, budget, available, slack in slack_rows:
+                        table.write(f"{mode}\t{corner}\t{period:g}\t{name}\t{direction}\t{share:.2f}\t{budget:.2f}\t"
+                                    f"{available:.2f}\t{slack:.2f}\n")
 
     if "sdc" in selected:
         if not arguments.liberty:

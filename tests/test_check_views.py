@@ -1,3 +1,4 @@
+import json
 import os
 import pathlib
 import re
@@ -12,19 +13,23 @@ BACKEND_DIR = pathlib.Path(os.environ.get("BACKEND_DIR", ROOT / "build" / "backe
 BACKEND_DIR = BACKEND_DIR if BACKEND_DIR.is_absolute() else ROOT / BACKEND_DIR
 VIEWS = BACKEND_DIR / "final"
 FINAL_DEF = BACKEND_DIR / "9_final.def"
-TECH_LEF = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")) / "lef" / "asap7_tech_1x_201209.lef"
+PLATFORM = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+TECH_LEF = PLATFORM / "lef" / "asap7_tech_1x_201209.lef"
 TOP = "crombec_csi"
+HANDOFF = VIEWS / f"{TOP}_clock.json"
 
 
-def run_check(views, checks):
-    return subprocess.run([sys.executable, str(SCRIPT), "--views", str(views), "--top", TOP, "--def", str(FINAL_DEF),
-                           "--tech-lef", str(TECH_LEF), "--only", checks],
-                          capture_output=True, text=True, check=False)
+def run_check(views, checks, handoff=HANDOFF, options=()):
+    command = [sys.executable, str(SCRIPT), "--views", str(views), "--top", TOP, "--def", str(FINAL_DEF),
+               "--tech-lef", str(TECH_LEF), "--only", checks, *options]
+    if handoff is not None:
+        command += ["--clock-handoff", str(handoff)]
+    return subprocess.run(command, capture_output=True, text=True, check=False)
 
 
 @pytest.fixture(scope="module")
 def built_views():
-    for path in (FINAL_DEF, VIEWS / f"{TOP}.lef", VIEWS / f"{TOP}.v", VIEWS / f"{TOP}_func_SS.lib"):
+    for path in (FINAL_DEF, VIEWS / f"{TOP}.lef", VIEWS / f"{TOP}.v", VIEWS / f"{TOP}_func_SS.lib", HANDOFF):
         if not path.exists():
             pytest.fail(f"{path} is missing: run make views first")
     return VIEWS
@@ -98,4 +103,96 @@ def test_setup_arc_over_its_share_fails(tmp_path, built_views):
     result = run_check(views, "arcs")
     assert result.returncode == 1, result.stdout
     assert "check arcs func_SS: FAIL" in result.stdout
-    assert re.search(r"s_axis_tvalid: [\d.]+ \+ budget 460\.0 exceeds 987\.2 by [\d.]+ ps", result.stdout)
+    assert re.search(r"s_axis_tvalid: [\d.]+ \+ budget 460\.0 exceeds [\d.]+ by [\d.]+ ps", result.stdout)
+
+
+def test_budget_at_a_further_period(built_views):
+    # At a period of 700 ps the west inputs keep their 460 ps budget and have 90 ps less for the block.
+    result = run_check(built_views, "arcs", options=("--period", "func=700"))
+    assert result.returncode == 1, result.stdout
+    assert re.search(r"s_axis_\w+(\[\d+\])? at 700 ps: [\d.]+ \+ budget 460\.0 exceeds 670\.0 by [\d.]+ ps",
+                     result.stdout)
+    assert "at 700 ps worst input s_axis_tuser[11]" in result.stdout
+    assert "check arcs shift_SS: PASS" in result.stdout
+
+
+def test_missing_clock_handoff_fails(tmp_path, built_views):
+    result = run_check(built_views, "arcs", handoff=tmp_path / "absent.json")
+    assert result.returncode == 1, result.stdout
+    assert f"check arcs: FAIL clock hand-off file {tmp_path / 'absent.json'} is missing" in result.stdout
+    result = run_check(built_views, "arcs", handoff=None)
+    assert result.returncode == 1, result.stdout
+    assert "check arcs: FAIL no clock hand-off file given" in result.stdout
+
+
+def test_garbled_clock_handoff_fails(tmp_path, built_views):
+    handoff = json.loads(HANDOFF.read_text())
+    del handoff["modes"]["func"]["SS"]["registers"]["late"]["mean"]
+    (tmp_path / "clock.json").write_text(json.dumps(handoff))
+    result = run_check(built_views, "arcs", handoff=tmp_path / "clock.json")
+    assert result.returncode == 1, result.stdout
+    assert "unread clock hand-off (KeyError: 'mean')" in result.stdout
+
+
+def test_hand_off_measured_with_the_driver_fails(tmp_path, built_views):
+    # Figures taken with the constraints' BUFx4 on clk, as the clock check reported them before, hold the
+    # driver's delay, which the model's clock tree paths do not.
+    handoff = json.loads(HANDOFF.read_text())
+    for corner in handoff["modes"]["func"].values():
+        for group in [corner["registers"]["late"], corner["registers"]["early"], *corner["srams"].values()]:
+            for key in ("earliest", "latest", "mean", "late", "early"):
+                if key in group:
+                    group[key] += 82.4
+    (tmp_path / "clock.json").write_text(json.dumps(handoff))
+    result = run_check(built_views, "arcs", handoff=tmp_path / "clock.json")
+    assert result.returncode == 1, result.stdout
+    assert "check arcs func_SS: FAIL" in result.stdout and "check arcs shift_SS: PASS" in result.stdout
+    assert re.search(r"clk max_clock_tree_path [\d.]+ ps against the clock check's latest late arrival", result.stdout)
+
+
+# Written in OpenROAD from the final layout with the functional constraints as they stand, so with the
+# BUFx4 on every input, clk included.
+DRIVEN_MODEL = r"""
+foreach lef $::env(MODEL_LEFS) {
+  read_lef $lef
+}
+foreach liberty $::env(MODEL_LIBERTY) {
+  read_liberty $liberty
+}
+read_def $::env(MODEL_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(MODEL_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(MODEL_SPEF)
+write_timing_model -library_name crombec_csi_func_SS $::env(MODEL_LIB)
+"""
+
+
+def test_model_written_with_the_driver_left_in_fails(tmp_path, built_views):
+    lefs = [TECH_LEF] + [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL")]
+    folder = PLATFORM / "lib" / "NLDM"
+    liberty = [sorted(folder.glob(f"asap7sc7p5t_{group}_{vt}_SS_nldm_2*.lib*"))[0]
+               for vt in ("LVT", "SLVT") for group in ("INVBUF", "SIMPLE", "AO", "OA")]
+    liberty.append(folder / "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib")
+    for macro in ("fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64", "fakeram_256x64"):
+        lefs.append(PLATFORM / "lef" / f"{macro}.lef")
+        liberty.append(folder / f"{macro}.lib")
+    (tmp_path / "model.tcl").write_text(DRIVEN_MODEL)
+    model = tmp_path / f"{TOP}_func_SS.lib"
+    environment = dict(os.environ, MODEL_LEFS=" ".join(map(str, lefs)), MODEL_LIBERTY=" ".join(map(str, liberty)),
+                       MODEL_DEF=str(FINAL_DEF), MODEL_SDC=str(ROOT / "constraints" / "func.sdc"),
+                       MODEL_SPEF=str(VIEWS / f"{TOP}.spef"), MODEL_LIB=str(model))
+    session = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(tmp_path / "model.tcl")],
+                             capture_output=True, text=True, env=environment, cwd=ROOT, timeout=1800, check=False)
+    assert session.returncode == 0 and model.is_file(), session.stdout[-2000:] + session.stderr[-2000:]
+
+    views = damaged_copy(tmp_path, built_views, f"{TOP}_func_SS.lib", [])
+    (views / f"{TOP}_func_SS.lib").write_text(model.read_text())
+    result = run_check(views, "arcs")
+    assert result.returncode == 1, result.stdout
+    assert "check arcs func_SS: FAIL" in result.stdout
+    found = re.search(r"clk max_clock_tree_path ([\d.]+) ps against the clock check's latest late arrival ([\d.]+) ps",
+                      result.stdout)
+    assert found, result.stdout
+    # The driver's delay, not the 5% of derate that such a model also leaves out, makes the difference.
+    assert float(found.group(1)) - float(found.group(2)) > 50, found.group(0)
