@@ -13,10 +13,11 @@ CELL_GDS        := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 VIEW_MODES      := func shift
 VIEW_CORNERS    := SS FF
 TIMING_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib))
+CLOCK_HANDOFF   := $(BACKEND_FINAL)/$(DESIGN_TOP)_clock.json
 HANDOFF         := $(addprefix $(BACKEND_FINAL)/$(DESIGN_TOP),.gds .lef .spef .v $(TIMING_MODELS) \
-                     $(VIEW_MODES:%=_%.sdc) _routed.png)
+                     $(VIEW_MODES:%=_%.sdc) _clock.json _routed.png)
 
-.PHONY: cts route eco final gds views check-clock check-views
+.PHONY: cts route eco final gds views check-clock check-views port-slack
 
 # CLOCK TREE
 # The placed database is copied in, so that the back end's stages never write into the placement's folder.
@@ -91,6 +92,18 @@ $(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: $(STAMP_DIR)/views.sum
 	VIEW=constraints VIEW_MODE=$* VIEW_CORNER=SS FLOW_DIR=$(BACKEND_DIR) \
 	  $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_$*.log)
 
+# CLOCK HAND-OFF
+# The insertion at the clk pin without a driving cell, by mode and corner: the figures that the
+# models' clock tree paths and the integration notes give, and that the view check counts the port
+# budgets from. The chip drives the pin with its own tree, so the constraints' BUFx4 is left out.
+$(CLOCK_HANDOFF): $(BACKEND_DIR)/9_final.def $(BACKEND_FINAL)/$(DESIGN_TOP).spef $(VIEW_MODES:%=constraints/%.sdc) \
+  scripts/check_clock.py
+	@mkdir -p $(BACKEND_LOGS)
+	python3 scripts/check_clock.py --def $(BACKEND_DIR)/9_final.def --spef $(BACKEND_FINAL)/$(DESIGN_TOP).spef \
+	  --handoff $@ --handoff-only --jobs $(THREADS) > $(BACKEND_LOGS)/clock_handoff.log 2>&1 \
+	  || { tail -n 20 $(BACKEND_LOGS)/clock_handoff.log; exit 1; }
+	@grep -h "without driver:" $(BACKEND_LOGS)/clock_handoff.log
+
 # PICTURE
 $(BACKEND_FINAL)/$(DESIGN_TOP)_routed.png: $(BACKEND_DIR)/9_final.def flow/picture.tcl flow/settings.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/picture.tcl \
@@ -100,9 +113,25 @@ views: $(HANDOFF)
 
 # CLOCK CHECK
 check-clock: $(BACKEND_DIR)/9_final.def $(BACKEND_FINAL)/$(DESIGN_TOP).spef
-	python3 scripts/check_clock.py --def $(BACKEND_DIR)/9_final.def --spef $(BACKEND_FINAL)/$(DESIGN_TOP).spef
+	python3 scripts/check_clock.py --def $(BACKEND_DIR)/9_final.def --spef $(BACKEND_FINAL)/$(DESIGN_TOP).spef \
+	  --jobs $(THREADS)
 
 # VIEW CHECK
+# The views are written at the speed grade's period. Their arcs do not depend on the period, so the
+# port budgets are also held at the period that the specification's limits are signed off at.
+LIMITS_PERIOD   := $(shell sed -n 's/.*CLOCK_PERIOD *= *"\([0-9.]*\)".*/\1/p' $(SIGNOFF_CONFIG))
+VIEW_PORT_SLACK := $(BACKEND_LOGS)/view_port_slack.tsv
 check-views: views
+	@test -n "$(LIMITS_PERIOD)" || { echo "no CLOCK_PERIOD in $(SIGNOFF_CONFIG)"; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/check_views.py --views $(BACKEND_FINAL) --top $(DESIGN_TOP) --def $(BACKEND_DIR)/9_final.def \
-	  --tech-lef $(firstword $(CELL_LEFS)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --liberty ,$(SYNTH_LIBERTY))
+	  --tech-lef $(firstword $(CELL_LEFS)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --liberty ,$(SYNTH_LIBERTY)) \
+	  --clock-handoff $(CLOCK_HANDOFF) $(addprefix --period func=,$(LIMITS_PERIOD)) --slack-table $(VIEW_PORT_SLACK)
+
+# PORT SLACK BESIDE THE SIGN-OFF
+# The view check's slack at each port set beside the sign-off's own, functional mode at SS, from the
+# folder of a speed grade's sign-off run. It reports and judges nothing.
+PORT_SIGNOFF_RUN ?= build/signoff-1228
+PORT_SLACK_ROWS  ?= 10
+port-slack:
+	@test -f $(VIEW_PORT_SLACK) || { echo "$(VIEW_PORT_SLACK) is missing: run make check-views first"; exit 1; }
+	python3 scripts/port_slack.py --signoff $(PORT_SIGNOFF_RUN) --views $(VIEW_PORT_SLACK) --worst $(PORT_SLACK_ROWS)
