@@ -169,40 +169,8 @@ if {$::env(CHECK_SRAM_INPUTS)} {
   }
 
   # HOLD BUFFERS
-  # Counted as the back end's hold report counts them: an instance named hold<N> serves an SRAM
-  # input if a chain of such buffers leads from it to that pin.
-  set total 0
-  set chains [dict create]
-  foreach inst [$block getInsts] {
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-      incr total
-    }
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
-        continue
-      }
-      set driver [[$iterm getNet] getFirstOutput]
-      while {$driver ne "NULL" && [regexp {^hold[0-9]+$} [[$driver getInst] getName]]} {
-        set buffer [$driver getInst]
-        dict set chains [$buffer getName] 1
-        set input ""
-        foreach buffer_pin [$buffer getITerms] {
-          if {[$buffer_pin isInputSignal]} {
-            set input $buffer_pin
-            break
-          }
-        }
-        if {$input eq "" || [$input getNet] eq "NULL"} {
-          break
-        }
-        set driver [[$input getNet] getFirstOutput]
-      }
-    }
-  }
-  puts "measure: hold_buffers $total [dict size $chains]"
+  source $::env(CHECK_BACKEND)
+  report_hold_buffers
 }
 puts "measure: done"
 """
@@ -294,16 +262,21 @@ def measure(arguments, session, sdc, folder):
                        CHECK_LIBERTY=" ".join(shlex.quote(str(path)) for path in liberty),
                        CHECK_GATE_TEST_PINS=clock_gate_test_pins(liberty),
                        CHECK_SLEWS="1" if driven else "0",
-                       CHECK_SRAM_INPUTS="1" if driven and mode == arguments.lead_mode else "0")
+                       CHECK_SRAM_INPUTS="1" if driven and mode == arguments.lead_mode else "0",
+                       CHECK_BACKEND=str(ROOT / "flow" / "backend.tcl"))
+    # The back end's procedures read these when they are sourced.
+    environment.update(PLATFORM_DIR=str(PLATFORM), FLOW_DIR=str(arguments.def_file.parent), FLOW_SDC=str(sdc),
+                       DESIGN_TOP=environment.get("DESIGN_TOP", ""), THREADS="1")
     log = folder / f"{mode}_{corner}.log"
     with open(log, "w") as output:
         result = subprocess.run([arguments.openroad, "-no_init", "-no_splash", "-exit", str(script)],
                                 stdout=output, stderr=subprocess.STDOUT, env=environment, cwd=ROOT,
                                 timeout=arguments.timeout, check=False)
     name = label(session)
-    lines = [line for line in log.read_text().splitlines() if line.startswith("measure: ")]
+    text = log.read_text()
+    lines = [line for line in text.splitlines() if line.startswith("measure: ")]
     if result.returncode != 0 or not lines or lines[-1] != "measure: done":
-        tail = "; ".join(log.read_text().strip().splitlines()[-3:])
+        tail = "; ".join(text.strip().splitlines()[-3:])
         raise RuntimeError(f"{name}: openroad ended with {result.returncode}: {tail}")
     figures = {"slew": {}, "leaf": {}, "macro": {}, "macro_without_clock": {}, "sram_hold": {}}
     for line in lines[:-1]:
@@ -311,8 +284,6 @@ def measure(arguments, session, sdc, folder):
         if words[1] == "utilization" and len(words) == 4:
             figures["utilization"] = float(words[2])
             figures["core_um2"] = float(words[3])
-        elif words[1] == "hold_buffers" and len(words) == 4:
-            figures["hold_buffers"] = (int(words[2]), int(words[3]))
         elif words[1] in ("leaf", "macro") and len(words) == 5:
             late, early = number(words[3]), number(words[4])
             figures[words[1]][words[2]] = (late, early) if late is not None and early is not None else None
@@ -322,6 +293,11 @@ def measure(arguments, session, sdc, folder):
             figures[words[1]][words[2]] = number(words[3])
         else:
             raise RuntimeError(f"{name}: unparsed line: {line}")
+    if driven and mode == arguments.lead_mode:
+        report = re.search(r"^hold buffers: ([0-9]+) in all, ([0-9]+) at SRAM inputs", text, re.M)
+        if report is None:
+            raise RuntimeError(f"{name}: no hold buffer report")
+        figures["hold_buffers"] = (int(report.group(1)), int(report.group(2)))
     return figures
 
 

@@ -153,12 +153,8 @@ def test_hand_off_measured_with_the_driver_fails(tmp_path, built_views):
 # Written in OpenROAD from the final layout with the functional constraints as they stand, so with the
 # BUFx4 on every input, clk included.
 DRIVEN_MODEL = r"""
-foreach lef $::env(MODEL_LEFS) {
-  read_lef $lef
-}
-foreach liberty $::env(MODEL_LIBERTY) {
-  read_liberty $liberty
-}
+foreach lef $::env(MODEL_LEFS) { read_lef $lef }
+foreach liberty $::env(MODEL_LIBERTY) { read_liberty $liberty }
 read_def $::env(MODEL_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
@@ -169,14 +165,10 @@ write_timing_model -library_name crombec_csi_func_SS $::env(MODEL_LIB)
 
 
 def test_model_written_with_the_driver_left_in_fails(tmp_path, built_views):
-    lefs = [TECH_LEF] + [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL")]
-    folder = PLATFORM / "lib" / "NLDM"
-    liberty = [sorted(folder.glob(f"asap7sc7p5t_{group}_{vt}_SS_nldm_2*.lib*"))[0]
-               for vt in ("LVT", "SLVT") for group in ("INVBUF", "SIMPLE", "AO", "OA")]
-    liberty.append(folder / "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib")
-    for macro in ("fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64", "fakeram_256x64"):
-        lefs.append(PLATFORM / "lef" / f"{macro}.lef")
-        liberty.append(folder / f"{macro}.lib")
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_clock
+    lefs = check_clock.lef_files()
+    liberty = check_clock.liberty_files("SS")
     (tmp_path / "model.tcl").write_text(DRIVEN_MODEL)
     model = tmp_path / f"{TOP}_func_SS.lib"
     environment = dict(os.environ, MODEL_LEFS=" ".join(map(str, lefs)), MODEL_LIBERTY=" ".join(map(str, liberty)),
