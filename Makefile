@@ -235,7 +235,7 @@ SIGNOFF_THREADS ?= 10
 SIGNOFF_FLAGS   ?=      # --record after a change that moves the recorded figures
 
 .PHONY: check-prerequisites signoff-run signoff-run-1228 check-vt-final check-scan-final test-final-checks power-table check-abstract \
-        equiv-final check-gates-final
+        power-table-1228 equiv-final check-gates-final
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -261,6 +261,10 @@ POWER_RUN   ?= build/signoff/$(DESIGN_TOP)
 POWER_TABLE ?= $(BACKEND_FINAL)/$(DESIGN_TOP)_power.rst
 power-table:
 	python3 scripts/power_table.py --run $(POWER_RUN) --out $(POWER_TABLE) --source "$(POWER_RUN)"
+
+power-table-1228:
+	python3 scripts/power_table.py --run build/signoff-1228 --out $(BACKEND_FINAL)/$(DESIGN_TOP)_power_1228.rst \
+	  --source build/signoff-1228
 
 # ABSTRACT
 # The outline and pins stay release 1.1's.
@@ -289,5 +293,5 @@ check-prerequisites: check-tools
 	@test -n "$(KLAYOUT_PYTHON)" && $(KLAYOUT_PYTHON) -c "import klayout.db" \
 	  || { echo "missing: a Python with the klayout module, named by PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
 
-signoff: check-prerequisites signoff-run signoff-run-1228 power-table check-latency check-reset-x check-bench-runs check-clock check-views \
+signoff: check-prerequisites signoff-run signoff-run-1228 power-table power-table-1228 check-latency check-reset-x check-bench-runs check-clock check-views \
          check-survivors check-vt-final check-scan-final check-gates-final test-final-checks check-abstract equiv-final

@@ -18,9 +18,11 @@ through for release 2.1, the reserved-beat flag and the bit 35 window made
 as a metal-only ECO on release 2.0's layout, and their tests and runs are
 those of run 07. Rows S1 to S5 are the cases worked through for release
 3.0, the 1228.8 MHz speed grade of release 2.1, and their tests and runs are
-those of the placed trial netlist (runs 08 to 10). The clock tree, routing
-and sign-off at the new period follow later, so the routed figures that S3
-and S4 name are still to come.
+those of the placed trial netlist (runs 08 to 10) and, for S3 and S4, of
+the routed layout of run 13. Rows C1 to C4 are the cases worked through for
+the closure plan of release 3.0 (the SRAM lead from the tree, the port
+views, one layout signed off at both clocks), and rows C5 to C8 were found
+by the runs of that closure (runs 12 and 13) and are given the same way.
 
 .. list-table::
    :header-rows: 1
@@ -386,14 +388,15 @@ and S4 name are still to come.
        the tree is built, after the RTL was meant to be final.
      - medium
      - For the placement stages only, the functional constraints give the
-       SRAM clock pins 40 ps and the SRAM gates' clock pins 125 ps (40 ps
-       plus the gate's 85 ps at SS) of negative ideal latency; a pin's
+       SRAM clock pins 40 ps and the SRAM gates' clock pins 92 ps (40 ps
+       plus the ICGx5 gate's 52 ps at SS, as the tree stage measures it;
+       125 ps with release 2.0's gate) of negative ideal latency; a pin's
        latency overrides the propagated one, so it is never set once the
        tree stands.
      - placed timing of the SRAM write paths and gate enables (run 10:
-       +79.6 ps into ``u_ld0``, +204.5 ps or more at the gates); the
-       comparison with routed figures comes with the tree that gives the
-       planned lead (run 10's tree does not yet)
+       +79.6 ps into ``u_ld0``, +204.5 ps or more at the gates); routed,
+       the tree gives the planned lead (run 13: 38.1 to 41.5 ps at SS) and
+       the sign-off's slack check passes at both periods
    * - S4
      - Preparing the accumulator's operands a stage earlier removes nothing
        from the carry chain, the overflow detection or the write-back
@@ -417,3 +420,99 @@ and S4 name are still to come.
      - the goal on ``period_ns`` in ``signoff/crombec_csi_1228.toml``,
        judged by the whole sign-off run of the routed block (not yet run at
        this period); the early sign-off of both configurations in CI
+   * - C1
+     - The constraints drive every input, ``clk`` included, with a BUFx4,
+       which the sign-off and the clock check count and the timing model
+       leaves out. The view check added the model's longest insertion to
+       input setup arcs while the budget counts from the mean register
+       arrival (18.5 ps on run 10), took for outputs a shortest insertion
+       that is not a register's, and missed at ``s_axis_tuser[11]`` and
+       ``s_axis_tvalid`` where the sign-off passes. An RTL change would
+       have answered the check's own error.
+     - high
+     - The handed-off insertion is defined at the ``clk`` pin without a
+       driving cell; the clock check measures it so and writes it to
+       ``crombec_csi_clock.json``; the view check counts every budget from
+       that mean register insertion and holds the model's clock tree paths
+       to the file's within 2 ps; the models' clock tree paths carry the
+       OCV derates like every other arc. No RTL change was needed.
+     - ``make check-views`` at 813.80 and 1,017.25 ps; the view check seen
+       failing on a model written with the driver left in
+       (``tests/test_check_views.py``); port by port beside the sign-off
+       (``make port-slack``, run record of run 13)
+   * - C2
+     - One tree level is coarser than 40 ps, run 07 landed 49 to 79 ps, and
+       the macros spread 21 ps among themselves in run 10; a 25 to 55 ps
+       window at SS alone has no margin, and the lead's cost is SRAM-input
+       hold at FF.
+     - medium
+     - The trim stage resizes the eight taps on the routed database against
+       extracted arrivals, with a buffer behind a tap as a delay cell, and
+       takes back a round that measures worse; the clock check bounds the
+       lead at 20 to 60 ps at SS for every macro and reports it at FF
+       beside the SRAM-input hold and its buffers.
+     - ``make check-clock`` on the release layout, seen failing on run 10's
+       (117.7 to 138.9 ps); hold at FF in both sign-offs; the trim's scratch
+       test at a 22 ps lead (run record of runs 12 and 13)
+   * - C3
+     - A tap on an inner tree net delays only that subtree (48.7 fF of tap
+       wire delayed its net's registers by 88.1 ps in run 07), so the delay
+       becomes skew, and the west taps share subtrees with the ingest's
+       port registers; run 10's skew was 39.7 ps against 41.
+     - medium
+     - The SRAMs hang on one branch of their own off the root buffer's
+       output; each pass of the tree stage reads the skew and the port
+       registers' distance from the mean as well as the mean.
+     - clock check skew at SS, TT and FF against 41 ps (run 13: 30.5 ps at
+       SS); the sign-off's clocks check (port skew)
+   * - C4
+     - Both failing ports end at gate-enable registers. A decode behind the
+       first register fails the gate-enable check, and a capture stage
+       ahead of the skid logic moves every occasion's end a cycle later,
+       which the locked bench fails.
+     - medium
+     - An RTL change only if C1's reconciled check still misses; such a
+       stage is first written into the specification and the model's
+       schedule, with a two-entry skid buffer. The reconciled check passes
+       every port with the tree of run 13, so release 3.0's RTL is frozen
+       without it.
+     - ``make check-views``; ``make check-gate-enables``; the latency check
+   * - C5
+     - The tree stage named each SRAM group buffer and its output net alike.
+       Parasitics name a net's inner nodes ``NET:N``, which the readers took
+       for pins of that instance and dropped, so the clock check timed the
+       branch 27 to 34 ps early (routed lead 63 to 75 ps in a trial), and the
+       sign-off would have too.
+     - high
+     - No clock net shares a name with an instance (``sram_trunk_0``,
+       ``sram_group_*``); the tree stage's comment says why.
+     - the clock check on run 13 (no ``STA-1652`` warning, lead within 6 ps
+       of the tree stage's estimate); run record of runs 12 and 13
+   * - C6
+     - The first trim judged a tap's new size on wires that an earlier trial
+       had turned from extracted into estimated ones, and its round widened
+       the spread from 33.9-36.7 to 33.9-42.5 ps (run 12); a trial delay
+       cell left behind unplaced broke legalisation and routing.
+     - medium
+     - Every trial is restored and the tap nets extracted again; a round is
+       routed and extracted, and taken back if it measures worse.
+     - the trim stage's log on run 13 (error 206.8 to 8.1 ps\ :sup:`2`);
+       the scratch tests at a 22 ps lead and with a refused round
+   * - C7
+     - The layout tool writes the same timing model with or without
+       ``set_driving_cell`` and leaves the OCV derates out of its clock tree
+       paths only, so the model's insertion was 13.4 ps short of the clock
+       check's at SS on run 10.
+     - medium
+     - The view stage scales the clock tree paths by the SDC's derates; the
+       view check holds them to the hand-off file within 2 ps and fails a
+       global derate that it can't read.
+     - ``make check-views`` on run 13; ``tests/test_check_views.py``
+   * - C8
+     - The kit's hold cells take 34 to 41 ps at SS, so a trim with them
+       overshoots the 40 ps lead by more than its own window.
+     - low
+     - The trim's delay cells are small LVT and SLVT buffers (15 to 24 ps),
+       and sizes include the SLVT taps (1 to 4 ps steps).
+     - the trim's scratch test at a 22 ps lead (five delay cells, within
+       2.3 ps)

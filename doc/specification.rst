@@ -988,7 +988,7 @@ transfer in any cycle and fall at the first edge of reset.
 
 Every gate is enabled straight from a register that is set in the cycle
 before the one that the gate opens, so the SRAM gates, whose clock pins are
-about 125 ps early, see a register-to-gate path only, and no unit gate
+about 92 ps early, see a register-to-gate path only, and no unit gate
 decodes its enable in its own cycle. Where such a register covers more
 cycles than a group loads in (``config_beat``, ``unit_enable``), the
 group's registers keep their own load conditions. The schedule is the same
@@ -1269,24 +1269,37 @@ Clock tree
 The tree is built from ``clk`` in LVT buffers (BUFx16f at the root, BUFx8 to
 BUFx16f below), with its wires estimated on M5, at most 60 ps of slew on
 register clock pins at SS and 30 ps of skew as the builder's target. The
-clock gates (48 in run 06, 56 since release 3.0's registered enables and
-the lanes' read registers) hang on the same tree, so gated and free
-branches are balanced together. Their delay raised the insertion at SS from 222 ps in
-release 1.1 to 317 ps in run 06, with 41 ps of skew.
+clock gates (57 since release 3.0's registered enables and the lanes' read
+registers) hang on the same tree, so gated and free branches are balanced
+together. The routed insertion at the registers is 225.7 to 256.2 ps at SS
+with 30.5 ps of skew (run 12), inside the 41 ps that the period's budget
+holds (Speed grade).
 
-The SRAM clock gates' clock inputs are taken off the tree before it is
-built and then hung on the register tree at the point that brings the macro
-pin, through the gate, nearest to 40 ps ahead of the mean register arrival
-(242.5 ps at SS in run 06, so a target of 202.5 ps). The tree stage's
-estimate then read the pins as between 0.5 ps late and 31.8 ps early, but
-on the routed layout of run 06 they lead the registers by 110 to 138 ps at
-SS, since the tree stage's mean register arrival is 96 ps below the routed
-one, for a reason not found. The hold requirement of 50 ps at every
-SRAM input is then met by the early clock, with no hold buffer at an SRAM
-input, against a budget of 4,500. The early clock also launches every read
-40 ps sooner, which the path from the 218 ps read to the capture register
-beside the macro can use, while the macro's input paths lose the same 40 ps
-out of a full period.
+The SRAMs are clocked 40 ps ahead of the mean register arrival at SS. The
+lead gives every SRAM input most of the macro's 50 ps hold requirement, at
+the cost of 40 ps of setup into the macro, while the read data still reach
+the capture register beside the macro long after its hold. The SRAM gates'
+clock inputs are taken off the tree before it is built and fed from a branch
+of their own:
+
+- one trunk buffer beside the root, on the root buffer's output, so the
+  register nets gain one pin in all and none of the SRAM taps' load;
+- one group buffer for each group of SRAMs (west ``u_pc0``, ``u_pc1``,
+  ``u_hd``; north ``u_bd``, ``u_ld0``, ``u_ld2``; south ``u_ld1``,
+  ``u_ld3``), halfway from the root to the group's gates;
+- one tap buffer beside each SRAM gate's clock pin, and the gate itself as
+  an ICGx5, 52 ps at SS into the macro's 25 fF.
+
+The tree stage reads the mean register arrival late at SS on the legalized,
+globally routed tree, chooses the group and tap sizes so that each SRAM pin
+comes nearest the lead, late against late, and reads the mean again, with
+the skew and the port registers' distance from it, until it moves by less
+than 5 ps. After routing, the trim stage resizes the taps against extracted
+arrivals, with a small buffer behind a tap where a size alone cannot delay
+its SRAM enough, and keeps each lead within 3 ps of 40 where it can. The
+project's clock check bounds the routed lead at 20 to 60 ps at SS for every
+macro, and reports it at TT and FF beside the SRAM inputs' hold slack and
+hold buffers.
 
 Speed grade
 -----------
@@ -1339,7 +1352,8 @@ About 194 ps of logic and wire must therefore come off every long path.
 Placement timing has no tree, so it carries neither the skew nor the clock
 paths' OCV, and the trial netlist is judged there against 5% of the
 period (-40.7 ps), with the SRAM clock pins 40 ps and the SRAM gates'
-clock pins 125 ps early as the tree will build them. The placement stages
+clock pins 92 ps early (the lead plus the gate's 52 ps) as the tree builds
+them. The placement stages
 alone set these leads; synthesis, the stages from the tree on and the
 sign-off time the clock as it is.
 
@@ -1438,6 +1452,12 @@ lanes 4 cycles of start, 2,816 of phase A, 16 of hand-off, 6,240 of phases
 B and C, 148 of solver drain, 55,088 of phase D and 15 for the last report
 block, 64,327 in all. Four lanes would meet the bound with room but add
 about 12,000 cells inside the fixed outline; they were not needed.
+
+Release 3.0's RTL is frozen at commit f7cd2ce, the RTL of runs 10 to 13.
+With the clock tree of run 12 the view check passes every port at both
+periods, so no capture stage was added ahead of the ingest's skid logic
+and the latency by phase stays release 2.1's. A later RTL change names the
+report, review row or failing test that calls for it.
 
 Unit interfaces
 ---------------
