@@ -249,22 +249,40 @@ def final_layout():
 
 
 def test_final_layout_sram_lead_out_of_bounds_fails(tmp_path):
-    # Run 10's tree taps every SRAM on the clock port's net, so the SRAM clock pins lead the mean
-    # register arrival by 118 to 139 ps at SS, against the 20 to 60 ps window.
+    # Run 10's fault rebuilt on the final layout: every SRAM tap moves onto the clock port's net, so
+    # the SRAM clock pins lead the mean register arrival by far more than the 20 to 60 ps window
+    # (run 10 itself: 118 to 139 ps at SS).
     final_layout()
+    text = FINAL_DEF.read_text()
+    taps = re.findall(r"\( (\S+_clock_tap) A \)", text)
+    assert len(taps) == 8, taps
+    for tap in taps:
+        text = text.replace(f"( {tap} A )", "", 1)
+    text, count = re.subn(r"(^\s*- clk \( PIN clk \))", r"\1 " + " ".join(f"( {tap} A )" for tap in taps), text,
+                          count=1, flags=re.M)
+    assert count == 1
+    (tmp_path / "taps.def").write_text(text)
     handoff = tmp_path / "clock.json"
-    result = subprocess.run([sys.executable, str(SCRIPT), "--def", str(FINAL_DEF), "--spef", str(FINAL_SPEF),
+    result = subprocess.run([sys.executable, str(SCRIPT), "--def", str(tmp_path / "taps.def"), "--spef", str(FINAL_SPEF),
                              "--sdc", f"func={ROOT / 'constraints' / 'func.sdc'}", "--corner", "SS",
                              "--handoff", str(handoff), "--jobs", "2"],
                             capture_output=True, text=True, check=False)
     assert result.returncode == 1, result.stdout + result.stderr
     leads = re.findall(r"^FAIL: func SS: SRAM lead (-?[0-9.]+) ps at (\S+), outside 20 to 60$", result.stdout, re.M)
     assert len(leads) == 8, result.stdout
+    assert all(float(lead) > 60 for lead, _ in leads), leads
     figures = json.loads(handoff.read_text())["modes"]["func"]["SS"]
     assert sorted(macro for _, macro in leads) == sorted(figures["srams"])
-    assert figures["registers"]["late"]["earliest"] <= figures["registers"]["late"]["mean"] <= \
-        figures["registers"]["late"]["latest"]
     assert last_line(result).startswith("CHECK clock FAIL skew at most")
+
+
+def test_final_layout_sram_leads_within_bounds(tmp_path):
+    final_layout()
+    result = subprocess.run([sys.executable, str(SCRIPT), "--def", str(FINAL_DEF), "--spef", str(FINAL_SPEF),
+                             "--sdc", f"func={ROOT / 'constraints' / 'func.sdc'}", "--corner", "SS", "--jobs", "2"],
+                            capture_output=True, text=True, check=False)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "(bound 20 to 60)" in result.stdout
 
 
 def test_final_layout_register_cut_from_the_clock_fails(tmp_path):
