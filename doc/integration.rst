@@ -12,13 +12,109 @@ Release 3.0
 
 Release 3.0 is the 1228.8 MHz speed grade of release 2.1, with the same
 function, outline, pins, pin order and latency in cycles, so the top's
-floorplan takes it as it is. Its functional mode runs at 813.80 ps, and the
-views that ``make views`` builds are that grade's: the functional Liberty
-models carry the arcs at 813.80 ps, and the written constraints set that
-period. The port budgets of 460 ps in and 410 ps out stay, and the ports
-timed at half the period get 406.90 ps. Release 3.0 is not yet released:
-its views come from a trial layout and the view check still misses two
-input arcs at SS, so a top takes release 2.1's views until it is.
+floorplan takes it as it is. One layout serves both clocks: it is signed
+off at 813.80 ps and at 1,017.25 ps (983.04 MHz), and a top may run it at
+either. The views that ``make views`` builds carry the arcs of that layout.
+The functional constraints set 813.80 ps, and ``CLOCK_PERIOD=1017.25`` in
+the environment sets the other period for a top that times at 983.04 MHz.
+The arcs do not depend on the period, so the same models serve both.
+
+The SRAMs are now clocked from a branch of their own and lead the registers
+by 38 to 42 ps at SS, against 110 to 139 ps in release 2.0, so the block's
+insertion fell by about 100 ps and 97 hold buffers now sit at SRAM inputs.
+A top balanced to release 2.1's insertion must take the figures below.
+
+.. list-table:: Clock of release 3.0 at the ``clk`` pin, functional mode (run 13)
+   :header-rows: 1
+
+   * - Corner
+     - Register insertion, min to max (mean)
+     - Register skew
+     - SRAM lead on the mean
+     - Mean with the constraints' BUFx4 on ``clk``
+   * - SS
+     - 204.2 to 234.6 ps (220.6)
+     - 30.5 ps
+     - 38.2 to 41.5 ps
+     - 242.2 ps
+   * - TT
+     - 152.7 to 178.0 ps (165.7)
+     - 25.3 ps
+     - 30.1 to 34.0 ps
+     - 179.1 ps
+   * - FF
+     - 123.5 to 146.6 ps (135.1)
+     - 23.0 ps
+     - 25.1 to 30.1 ps
+     - 144.0 ps
+
+The insertion is measured at the ``clk`` pin with no driving cell, as the
+top's own driver will stand there, late and with the constraints' 5% OCV.
+The constraints' BUFx4 adds about 22 ps at SS; the sign-off and the
+integration of the block's own figures count it, and the hand-off does
+not. ``crombec_csi_clock.json`` holds these figures for every corner and
+mode, and the timing models' clock tree paths equal them within 2 ps. At
+FF the SRAM inputs keep at least 12.5 ps of hold slack.
+
+.. list-table:: Port budgets at both clocks and what each leaves inside the block, SS (run 13)
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Budget at 813.80 / 1,017.25 ps
+     - Left inside the block
+     - Used, worst port
+   * - ``s_axis_*`` inputs
+     - in
+     - 460 / 460
+     - 323.8 / 527.3
+     - 271.8 (``s_axis_tuser[10]``)
+   * - ``s_axis_tready``
+     - out
+     - 460 / 460
+     - 323.8 / 527.3
+     - 121.0
+   * - ``m_axis_*`` outputs
+     - out
+     - 410 / 410
+     - 373.8 / 577.3
+     - 213.8 (``m_axis_tdata[3]``)
+   * - ``m_axis_tready``
+     - in
+     - 410 / 410
+     - 373.8 / 577.3
+     - 261.1
+   * - ``rst_n``, ``scan_in``
+     - in
+     - 406.9 / 508.6
+     - 376.9 / 478.6
+     - 263.3 (``rst_n``)
+   * - ``scan_out``
+     - out
+     - 406.9 / 508.6
+     - 376.9 / 478.6
+     - 203.9
+
+What is left inside is the period less the 30 ps setup uncertainty and the
+budget. An input uses its setup arc plus the mean insertion, and an output
+its clock-to-output arc less the mean insertion, so at 813.80 ps the worst
+input keeps 52.0 ps and the worst output 160.0 ps (``make check-views``).
+
+.. list-table:: Power, ``workload`` run at TT (estimates, SRAMs from their figures)
+   :header-rows: 1
+
+   * - Clock
+     - Power
+     - Sequential and clock tree
+     - Table by unit
+   * - 983.04 MHz
+     - 34.51 mW (goal 40)
+     - 9.87 mW (goal 16)
+     - ``make power-table``, ``runs/power/r13.rst``
+   * - 1228.8 MHz
+     - POWER1228 mW (goal 50)
+     - SEQ1228 mW (goal 20)
+     - ``make power-table-1228``, ``runs/power/r13_1228.rst``
 
 Release 2.1
 -----------

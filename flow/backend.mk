@@ -11,7 +11,7 @@ CELL_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS        := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 VIEW_MODES      := func shift
-VIEW_CORNERS    := SS FF
+VIEW_CORNERS    := SS TT FF
 TIMING_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib))
 CLOCK_HANDOFF   := $(BACKEND_FINAL)/$(DESIGN_TOP)_clock.json
 HANDOFF         := $(addprefix $(BACKEND_FINAL)/$(DESIGN_TOP),.gds .lef .spef .v $(TIMING_MODELS) \

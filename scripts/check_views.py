@@ -10,7 +10,7 @@ import sys
 import tempfile
 
 MODES = ("func", "shift")
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
 CHECKS = ("lef", "liberty", "arcs", "sdc", "gds")
 
 # The specification's port budgets in ps, by mode and port prefix. Other ports in functional mode
