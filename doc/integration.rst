@@ -112,8 +112,8 @@ input keeps 52.0 ps and the worst output 160.0 ps (``make check-views``).
      - 9.87 mW (goal 16)
      - ``make power-table``, ``runs/power/r13.rst``
    * - 1228.8 MHz
-     - POWER1228 mW (goal 50)
-     - SEQ1228 mW (goal 20)
+     - 39.21 mW (goal 50)
+     - 12.33 mW (goal 20)
      - ``make power-table-1228``, ``runs/power/r13_1228.rst``
 
 Release 2.1

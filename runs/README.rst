@@ -189,3 +189,21 @@ sign-off run. Area is the placed standard-cell area without macros.
      - n/a
      - 12,184, 12,161
      - r11_lane1_placement.rst
+   * - 12, SRAM branch off the root buffer, arrivals on the global-routed tree, first trim (813.80 ps)
+     - route, sign-off slack, clocks and electrical checks at both periods
+     - +23.5 (sign-off), +17.4 flow
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 12,400
+     - r12_sram_branch.rst
+   * - 13, trim with restored trials; release layout
+     - whole sign-off at both periods (SIGNOFF PASS)
+     - +23.5 at 813.80 ps, +213.2 at 1,017.25 ps (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 12,400
+     - r12_sram_branch.rst

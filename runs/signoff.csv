@@ -1,19 +1,19 @@
 name,figure,value
 crombec_csi,bench_cycles,64906
 crombec_csi,bench_report_latency_cycles,64327
-crombec_csi,cell_area_um2,11468.6
+crombec_csi,cell_area_um2,12400
 crombec_csi,core_area_um2,33843.9
 crombec_csi,die_area_um2,35475.5
 crombec_csi,excepted_endpoints,0
 crombec_csi,exceptions,1
-crombec_csi,hold_slack_ns,0.00896
+crombec_csi,hold_slack_ns,0.007715
 crombec_csi,period_ns,1.01725
-crombec_csi,power_mw,33.1879
-crombec_csi,sequential_clock_power_mw,8.89205
-crombec_csi,setup_slack_ns,0.042155
-crombec_csi,synth_cells,67859
-crombec_csi,timed_endpoints,71302
-crombec_csi,wire_length_um,637125
+crombec_csi,power_mw,34.5055
+crombec_csi,sequential_clock_power_mw,9.86733
+crombec_csi,setup_slack_ns,0.213158
+crombec_csi,synth_cells,72424
+crombec_csi,timed_endpoints,78867
+crombec_csi,wire_length_um,635043
 crombec_csi-1.1,bench_cycles,64906
 crombec_csi-1.1,bench_report_latency_cycles,64327
 crombec_csi-1.1,cell_area_um2,11452.1
@@ -28,6 +28,21 @@ crombec_csi-1.1,setup_slack_ns,0.025493
 crombec_csi-1.1,synth_cells,68011
 crombec_csi-1.1,timed_endpoints,57204
 crombec_csi-1.1,wire_length_um,598086
+crombec_csi-1228,bench_cycles,64906
+crombec_csi-1228,bench_report_latency_cycles,64327
+crombec_csi-1228,cell_area_um2,12400
+crombec_csi-1228,core_area_um2,33843.9
+crombec_csi-1228,die_area_um2,35475.5
+crombec_csi-1228,excepted_endpoints,0
+crombec_csi-1228,exceptions,1
+crombec_csi-1228,hold_slack_ns,0.007715
+crombec_csi-1228,period_ns,0.8138
+crombec_csi-1228,power_mw,39.2079
+crombec_csi-1228,sequential_clock_power_mw,12.328
+crombec_csi-1228,setup_slack_ns,0.023534
+crombec_csi-1228,synth_cells,72424
+crombec_csi-1228,timed_endpoints,78867
+crombec_csi-1228,wire_length_um,635043
 crombec_csi-2.1,bench_cycles,64906
 crombec_csi-2.1,bench_report_latency_cycles,64327
 crombec_csi-2.1,cell_area_um2,11468.6
