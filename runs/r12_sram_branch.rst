@@ -95,6 +95,54 @@ behind five taps and ended within 2.3 ps of 22, legal and with no router
 violation. The HB hold cells take 34 to 41 ps at SS, too coarse for a trim,
 so the delay cells are small LVT and SLVT buffers of 15 to 24 ps.
 
+Port views
+----------
+
+Run 10's view check missed at ``s_axis_tuser[11]`` and ``s_axis_tvalid``
+for three reasons, none of them in the RTL. The BUFx4 that the constraints
+put on ``clk`` drove the root buffer and the eight SRAM taps (56 fF) and
+took 82 ps of the insertion; the layout tool left the OCV derates out of
+the models' clock tree paths only; and the check added the model's longest
+clock tree path to input arcs where the budgets count from the mean. The
+hand-off insertion is now measured at the ``clk`` pin without a driver
+(``crombec_csi_clock.json``), the models' clock tree paths carry the
+derates and equal that file within 2 ps at SS, TT and FF, and the check
+counts every budget from the mean register insertion (220.6 ps at SS).
+With run 13's tree the driver takes 21.6 ps at SS, and every port passes
+at both periods:
+
+::
+
+    check arcs func_SS: PASS 227 ports used (s_axis_tuser[9] drives no cell; scan_en held at 0); clock tree paths
+      156.5 to 234.6 ps against 156.5 to 234.6; mean insertion 220.6 ps; at 813.8 ps worst input s_axis_tuser[10]:
+      271.8 + 460.0 of 783.8 ps, slack 52.0; at 813.8 ps worst output m_axis_tdata[3]: 213.8 + 410.0 of 783.8 ps,
+      slack 160.0; at 1017.25 ps worst input rst_n: 263.3 + 508.6 of 987.2 ps, slack 215.4
+
+Port by port against the speed grade's sign-off run (``make port-slack``),
+the view check reads less slack than the sign-off at every input and about
+as much at the outputs, 224 of 226 ports within the ``clk`` driver's delay
+of 14.8 to 17.6 ps:
+
+::
+
+    port                 dir     sign-off      view  view-so  driver
+    s_axis_tuser[10]     input       67.4      52.0    -15.4       -  beyond the clock driver's delay
+    s_axis_tdata[16]     input       66.3      53.3    -13.0       -
+    s_axis_tvalid        input       72.3      60.5    -11.8       -
+    s_axis_tuser[11]     input      112.8      67.4    -45.4       -  beyond the clock driver's delay
+    226 ports, view less sign-off -45.4 to 10.6 ps; 2 beyond the clock driver's delay
+    clk driver in the sign-off's paths: 17.6 ps in the launch clock, 14.8 ps in the capture clock
+
+The two outliers are on the view check's safe side. ``s_axis_tuser[10]``
+is 0.6 ps past the capture clock's driver delay and within the launch
+clock's; the check reads input arcs at 60 ps of slew where the BUFx4 gives
+13.4 ps, which costs 12 ps on these ports. The sign-off's table keeps one
+path per endpoint, and ``config_beat``'s worst path starts at
+``s_axis_tuser[10]``, so the table's figure for ``s_axis_tuser[11]``
+(112.8 ps, into ``beat_user[11]``) is not that port's worst path, while
+the model's arc holds its path into ``config_beat``. Since every port
+passes at both periods, no RTL change was made (review row C4).
+
 Figures
 -------
 

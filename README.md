@@ -5,92 +5,97 @@ each CSI-RS occasion it projects the channel of 32 ports onto eight DFT
 beam-ports, rebuilds the co-scheduled users' channels for up to eight
 hypotheses, factors each subband's interference-plus-noise covariance, and
 picks the best own precoder per rank by MMSE SINR, reported in 0.125 dB
-codes. It is a flat ASAP7 hard macro with one clock, at 983.04 MHz and, as
-release 3.0's speed grade, at 1228.8 MHz, with three multiply-accumulate
-lanes and eight SRAM macros. The picture is release 2.0's routed layout,
-which release 2.1 keeps.
+codes. It is a flat ASAP7 hard macro with one clock and three
+multiply-accumulate lanes around eight SRAM macros. Release 3.0 runs at
+1228.8 MHz and, on the same layout, at 983.04 MHz. The picture is release
+3.0's routed layout (run 13).
 
-![Routed block](runs/crombec_csi_routed.png)
+![Routed block, release 3.0](runs/r13_routed.png)
 
-**Release 2.1 (commit 7ee4e99) is the signed-off release.** It adds header
-bit 37, "reserved-type beat since the previous report", and fixes the bit
-35 window, as a metal-only ECO on release 2.0's routed layout: no cell is
-added, moved or resized, one spare flop holds the flag, 20 spare gates and
-three rewired pins of existing gates make the changed logic, and 43 nets
-got new branches on M1 to M5 while every other wire stayed. A clean
-`make signoff` of that commit under the sign-off command's release bars gave
-SIGNOFF PASS for release 2.0 and for release 2.1, with the frozen comparison
-against release 2.0's layout passing, and the project's checks passed on
-both layouts (`runs/release_2.1.rst`, run 07 in
-`runs/r07_reserved_flag_eco.rst`). The project's equivalence run of release
-2.1's final netlist, which ended open there, is proved through the fresh
-synthesis of the patched RTL by the rule of commit 3199fa9
-(`runs/release_2.1_equivalence.rst`), so nothing of release 2.1 is open.
+**Release 3.0, the 1228.8 MHz speed grade, is signed off on run 13's
+layout (figures from commit 3fb7f76).** One routed layout gives SIGNOFF
+PASS in both sign-off configurations: `signoff/crombec_csi.toml` at
+983.04 MHz with release 2.0's power goals and eleven planted faults, and
+`signoff/crombec_csi_1228.toml` at 813.80 ps with its own goals. Both runs
+are recorded in `runs/signoff.csv`, `signoff/pending` is empty, and every
+project check passes on that layout. The clean rebuild under the release
+bars is in `runs/release_3.0.rst`. Function, ports, pins, pin order,
+outline and latency in cycles are release 2.1's. The RTL is frozen at
+commit f7cd2ce (specification, Speed grade).
 
-**Release 3.0, the 1228.8 MHz speed grade, is under way, and this commit
-holds its placed trial netlist.** Release 2.1's function is folded into
-`rtl/` and `tb/`, the constraints run at 813.80 ps, every clock-gate enable
-comes from a register set a cycle ahead, the SRAM read buses and the issue
-register are registered again beside each lane, and the lane bay is wider.
-Placed at SS it has +7.0 ps against the bar of -40.7 ps (5% of the period),
-with the latency unchanged at 64,327 cycles (run 10 at commit 87b04d9, whose
-RTL, constraints and flow this commit keeps, `runs/r10_first_route.rst`;
-runs 08 and 09 in `runs/r08_speed_grade_placement.rst` and
-`runs/r09_trial_netlist.rst`). A first tree and route with the present flow
-passes every check of the speed grade's whole sign-off run but the record,
-which has no row for it yet (setup +27.9 ps, hold +8.3 ps, 38.94 mW), but
-the SRAM clock lead is not yet the planned one and the project's view check
-misses on two input ports by up to 5.1 ps (`signoff/pending`). That closure,
-the main configuration's whole run and `make signoff` come next, so every
-sign-off figure below the trial netlist's table is release 2.1's.
+| Target | Required | 983.04 MHz (run 13) | 1228.8 MHz (run 13) |
+|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | PASS, 29 passed | PASS, 28 passed |
+| Period | 1017.25 ps; at most 813.80 ps | 1017.25 ps | 813.80 ps |
+| Setup at SS, 5% OCV, 30 ps uncertainty, both modes | WNS >= 0 | +213.2 ps | +23.5 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | WNS >= 0 | +7.7 ps (FF) | +7.7 ps (FF) |
+| Power, `workload` run at TT (estimate) | <= 40 mW; <= 50 mW | 34.51 mW | 39.21 mW |
+| Sequential plus clock-tree power | <= 16 mW; <= 20 mW | 9.87 mW | 12.33 mW |
+| Static IR drop per rail | <= 2% | 0.53% | 0.59% |
+| Planted faults caught by the bench | all | 11 of 11 | not planted in this configuration |
+| Project's view check, port budgets from the mean insertion | every port | worst input +215.4 ps (`rst_n`) | worst input +52.0 ps (`s_axis_tuser[10]`), output +160.0 ps |
+| Register skew at SS, TT and FF, clock check | <= 41 ps | 30.5, 25.3, 23.0 ps | the same layout |
+| SRAM clock lead on the mean at SS, clock check | 20 to 60 ps, every macro | 38.1 to 41.5 ps | the same layout |
+| Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) | the same, in cycles |
+| Clock-gate enables from a register a cycle ahead | every gate | 57 of 57 | the same netlist |
+| Final netlist against the RTL, project's equivalence run | proved | EQUIVALENT | the same netlist |
+| Outline, pins and pin order | release 2.1's | abstract equal to release 1.1's (0 differences) | the same layout |
+| SLVT share of cells | <= 35% | 14.5% of 79,018 | the same layout |
+| Scan | full scan, 8 chains | 15,380 flops (45 spare), 8 chains of 1,922 to 1,923 | the same layout |
+| Coverage and mutants, locked bench alone | 90%, 90%; 85%, 70% | lines 96.0%, branches 92.0%; 28 of 30, 19 of 20 | not run in this configuration |
 
-**Release 2.0 is commit a9bedd5, and it is signed off.** It is a power
-recovery respin of release 1.1: the same function at 33.2 mW in place of
-64.7 mW, with 45 groups of spare cells for later metal-only fixes and
-`scan_en` timed in the block's own sign-off (`runs/release_2.0.rst`, run 06
-in `runs/r06_power_gating.rst`). It rebuilds from its own commit, as
-does release 2.1; from the present commit on, `rtl/` and `tb/` hold
-release 2.1's function.
+The hand-off figures (insertion at the `clk` pin without a driver, skew and
+SRAM lead at SS, TT and FF, port budgets at both clocks, power by unit) are
+in the integration notes, Release 3.0; the power tables by unit are
+`runs/power/r13.rst` and `runs/power/r13_1228.rst`.
 
-**Release 1.1 is commit 1c3ae12** (`runs/release_1.1.rst`), the saturation
-flag as an ECO on release 1.0's routed database. **Release 1.0 is commit
-032ec22** (`runs/release_1.0.rst`). Each rebuilds from its own commit:
-`git checkout 1c3ae12` (or `032ec22`), then
-`make signoff SIGNOFF_FLAGS=--release` in a clean checkout; at 1c3ae12 that
-rebuilds release 1.0 and then applies release 1.1's ECO. The sign-off's
-lock check compares the checkout with the locked files of today, which now
-hold release 2.1's testbench, so at those commits and at 7ee4e99 it fails on
-`tb/`, which the releases kept unpatched, and every other check is as
-recorded.
+**Release 2.1 (commit 7ee4e99)** adds header bit 37, "reserved-type beat
+since the previous report", and fixes the bit 35 window, as a metal-only ECO
+on release 2.0's routed layout (`runs/release_2.1.rst`, run 07 in
+`runs/r07_reserved_flag_eco.rst`, its equivalence in
+`runs/release_2.1_equivalence.rst`). **Release 2.0 is commit a9bedd5**, a
+power recovery respin of release 1.1 (`runs/release_2.0.rst`). **Release
+1.1 is commit 1c3ae12** (`runs/release_1.1.rst`), the saturation flag as an
+ECO on release 1.0's routed database. **Release 1.0 is commit 032ec22**
+(`runs/release_1.0.rst`). Each rebuilds from its own commit:
+`git checkout <commit>`, then `make signoff SIGNOFF_FLAGS=--release` in a
+clean checkout; at 1c3ae12 that rebuilds release 1.0 and then applies
+release 1.1's ECO, and at 7ee4e99 release 2.0 and then release 2.1's ECO.
+The sign-off's lock check compares the checkout with the locked files of
+today, which hold release 2.1's testbench, so at those commits but 7ee4e99
+it fails on `tb/`, which those releases kept unpatched, and every other
+check is as recorded.
 
-## What release 3.0 changes so far
+## What release 3.0 changes
 
 Release 3.0 keeps release 2.1's function, ports, pins, pin order, outline
 and latency bound in cycles, so that the chip's floorplan takes it as it is.
 
-- One layout, timed at two clocks: `signoff/crombec_csi.toml` holds it to
-  the specification's limits at 983.04 MHz with release 2.0's power goals,
-  and `signoff/crombec_csi_1228.toml` times it at 813.80 ps with goals on
-  the period (0.8138 ns), power (50 mW) and sequential plus clock-tree power
-  (20 mW). The functional constraints take the period from one variable.
-- Synthesized for 813.80 ps, release 2.1's RTL meets the period at
-  placement (run 08), where release 2.0's netlist missed it by 202 ps. No
-  register stage was needed for timing, and the schedule is release 2.1's
-  (specification, Speed grade). Until the tree is built, the constraints
-  give the SRAM clock pins and the SRAM gates' clock pins the tree's planned
-  lead.
-- Every clock gate's enable comes from a register set a cycle ahead (57 of
-  57, `make check-gate-enables`): the SRAM wrappers take their request a
-  cycle early, and no unit gate decodes its enable in its own cycle.
-- Each lane has its own registers for the SRAM read data and for the issue
-  register's operation fields, and the gather write into `u_bd` is
-  registered; the macro column moved 10.96 um east, which keeps 84% of the
-  lanes in their bay (run 10), against 66%.
-- Each spare group holds a TIEHI beside its TIELO.
-- Release 2.1's patches, make rules and configuration are gone from
-  `make signoff` and CI; its five planted faults are in the main
-  configuration, and the spare-mapping and branch-routing scripts stay for
-  the next metal-only fix.
+- One layout, timed at two clocks. The functional constraints take the
+  period from one variable (813.80 ps; the main configuration sets
+  1017.25 ps).
+- Synthesized for 813.80 ps, release 2.1's RTL meets the period (run 08).
+  No register stage was needed for timing, and the schedule is release
+  2.1's (specification, Speed grade). Every clock gate's enable comes from a
+  register set a cycle ahead (57 of 57), each lane has its own registers
+  for the SRAM read data and for the issue register's operation fields, and
+  the gather write into `u_bd` is registered.
+- The SRAMs are clocked from a branch of their own off the root buffer,
+  through ICGx5 gates, and lead the registers by 38 to 42 ps at SS in place
+  of 110 to 139 ps. The tree stage reads the arrivals on the legalized,
+  globally routed tree, and a trim stage after routing resizes the eight
+  taps against extracted arrivals (specification, Clock tree;
+  `runs/r12_sram_branch.rst`). The insertion fell by about 100 ps.
+- The hand-off insertion is defined at the `clk` pin without a driving
+  cell and written to `crombec_csi_clock.json`; the timing models (SS, TT
+  and FF) carry clock tree paths equal to it, and the view check counts the
+  port budgets from its mean, at both periods.
+- The placer's seed and the layout stages' thread count are pinned in
+  `flow/settings.tcl`; a rebuild gives the recorded figures exactly.
+- Release 2.1's patches are folded into `rtl/` and `tb/`, and its five
+  planted faults are in the main configuration.
+- The lane bay is wider (macro column 10.96 um east), and each spare group
+  holds a TIEHI beside its TIELO.
 
 ## What release 2.1 changes
 
@@ -126,33 +131,12 @@ port budgets. Release 1.1's RTL and testbench patches are folded into
 - `scan_en` is timed in the shift mode, and the flow repairs that mode's
   hold (integration notes, Port budgets).
 
-## Release 3.0's trial netlist
-
-Figures of run 10 (commit 87b04d9), the flow's own timing at placement (no
-clock tree) unless a row says otherwise.
-
-| Target | Required | Run 10 |
-|---|---|---|
-| Setup at SS, 813.80 ps, 5% OCV, 30 ps uncertainty, planned SRAM clock lead | WNS >= -40.7 ps at placement | +7.0 ps, TNS 0, 122 endpoints within 40.7 ps |
-| Whole sign-off run of `signoff/crombec_csi_1228.toml` after a first tree and route (not a closure) | SIGNOFF PASS | 28 checks pass; record fails (no row for the speed grade yet) |
-| Setup and hold, same run | WNS >= 0 | setup +27.9 ps, hold +8.3 ps |
-| Power, `workload` run at TT, same route (estimate) | <= 50 mW | 38.94 mW |
-| Sequential plus clock-tree power, same route | <= 20 mW | 11.95 mW |
-| Static IR drop, same route | <= 2% | 0.59% |
-| Liberty setup arcs of the inputs plus 460 ps, project's view check | <= 783.8 ps | 788.9 ps at `s_axis_tuser[11]`, 784.8 ps at `s_axis_tvalid` (miss) |
-| Lane accumulator loop | single-cycle, no exception | unchanged, +37.2 ps at placement |
-| Clock-gate enables | from a register a cycle ahead | 57 of 57 |
-| Report latency, largest configuration, 3 lanes | <= 70,000 cycles | 64,327 (model: 64,327) |
-| SLVT share of cells | <= 35% | 12.1% |
-| Outline, pins and pin order | release 2.1's | abstract of the placed database equal to release 1.1's |
-| Starting utilization | 54% (outline sized at) | 56.6% (flops as scan twins and macros), 58.4% placed |
-| Placed netlist proved equal to the RTL | in CI | proved (`make equiv`) |
-| Coverage and mutant bars | met | met: lines 96.0%, branches 92.0%, mutants 90.0% and 85.0% (control) by the locked bench alone |
-
-## Targets and results
+## Earlier releases' targets and results
 
 Release 2.1's figures come from run 07 (its whole sign-off run), release
-2.0's from run 06 (commit a9bedd5), release 1.1's from run 05.
+2.0's from run 06 (commit a9bedd5), release 1.1's from run 05. Release
+3.0's placed trial netlist is in runs 08 to 10 (`runs/r08_speed_grade_placement.rst`,
+`runs/r09_trial_netlist.rst`, `runs/r10_first_route.rst`).
 
 | Target | Required | Release 2.1, run 07 | Release 2.0, run 06 | Release 1.1, run 05 |
 |---|---|---|---|---|
@@ -202,13 +186,16 @@ Closed:
   clock leaf after the tree, which cut the hold buffers from 4,456 to 1,557
   (`runs/r04_placement_hold.rst`).
 - Hand-off views built by `make views`: GDS, LEF, final netlist, SPEF, SDC
-  of both modes and Liberty for each mode at SS and FF, held to the final
-  layout by `scripts/check_views.py` in `make signoff`.
+  of both modes, Liberty for each mode at SS, TT and FF, and the clock
+  hand-off file, held to the final layout by `scripts/check_views.py` in
+  `make signoff` at both periods.
 - The clock check measures every register and SRAM clock pin in both modes
-  at SS, TT and FF.
-- RTL freeze at commit 417d9c9. From here an RTL change needs a reason
-  from a report, a review finding or a failing test; release 3.0's come
-  from its plan and review (specification, Speed grade).
+  at SS, TT and FF, with and without the constraints' driver on `clk`,
+  bounds the register skew at 41 ps and every SRAM lead at 20 to 60 ps at
+  SS, and reports the SRAM-input hold and hold buffers at FF.
+- RTL freeze at commit 417d9c9 for releases 1.0 to 2.1, and at commit
+  f7cd2ce for release 3.0. From here an RTL change needs a reason from a
+  report, a review finding or a failing test.
 - Release 2.0's power recovery in run 06: 33.19 mW against the target of
   40, sequential plus clock-tree power 8.89 mW against 16, with the power
   tables of release 1.1 and run 06 in `runs/power/`. Three planted faults
@@ -241,31 +228,35 @@ Closed:
   `make -f tools/eco21_equiv.mk RELEASE21_BUILD=<that build>`
   (`runs/release_2.1_equivalence.rst`, with the routes that stayed open).
 
-- Release 3.0 so far (runs 08 to 10): the fold of release 2.1 with its
-  faults, the period variable and both sign-off configurations with the
-  early sign-off of each in CI, the model's schedule switch with the
-  expected files held to release 2.1's digests, registered enables for all
-  57 gates with their check, the lane-side read and issue registers and the
-  gather register with no added cycle, the wider lane bay, both constants
-  in every spare group, the placed abstract compared with release 1.1's, the
-  specification's Speed grade and Size, and review rows S1 to S5. CI
-  (`.ci/run` on a clean clone with an empty HOME, which calls `make test`)
-  passed at commit 4cbfe13 in 14 min 48 s.
+- Release 3.0 (runs 08 to 13): the fold of release 2.1 with its faults,
+  the period variable and both sign-off configurations with the early
+  sign-off of each in CI, the model's schedule switch with the expected
+  files held to release 2.1's digests, registered enables for all 57 gates
+  with their check, the lane-side read and issue registers and the gather
+  register with no added cycle, the wider lane bay, the SRAM clock branch
+  and the routed trim, the hand-off insertion without a driver and the view
+  check counted from it, both whole sign-off runs recorded on one layout,
+  the project's checks and the final netlist's equivalence on it, the
+  specification's Speed grade, Clock tree and Size, and review rows S1 to S5
+  and C1 to C8.
+- The three mutants that no input reaches have their claims checked by
+  `make check-survivors` (in CI): the reciprocal over the faulty
+  denominator's whole range in both simulators, the faulty signals' cones,
+  the diagonal fault's lane proved equal to the RTL, and proofs on the
+  sequencer's decode; what stays argument is written in `tb/README.rst`.
 
 Open, and known weaknesses:
-- Release 3.0 is a placed trial netlist. Its clock tree, closure, hand-off
-  views and sign-off at 813.80 ps are still to do; `make signoff` has not
-  been run on its RTL, so the recorded sign-off figures (`runs/signoff.csv`)
-  are release 2.1's, and `signoff/pending` lists the record of both
-  configurations and the view check's miss on two input ports (up to 5.1
-  ps at SS, run 10). The tree stage must first take the SRAM clock lead's
-  fix below.
-- Placed timing moves with the placer's seed: run 09's settings gave -14.5
-  to +15.6 ps over three seeds.
-- The tree stage still puts every SRAM tap on the clock port's net, so the
-  SRAM clock pins lead the registers by -4.9 to +21.7 ps by the tree
-  stage's estimate in run 10 and by 118 to 139 ps at SS on its routed
-  layout, against the planned 40 ps (the fix below is not yet made).
+- Placed timing moves with the placer's seed (run 09's settings gave -14.5
+  to +15.6 ps over three seeds); the seed is pinned, and other seeds are not
+  signed off.
+- The view check reads input arcs at 60 ps of slew, where the constraints'
+  BUFx4 gives 13.4 ps, so it reads up to 15.4 ps less slack than the
+  sign-off at the inputs; the sign-off's table keeps one path per endpoint,
+  which hides `s_axis_tuser[11]`'s worst path there (run 13 record, Port
+  views).
+- The trim's take-back and delay-cell paths ran only in scratch tests, not
+  in the release run, which needed neither; the tree stage's loop needed
+  one pass.
 - The lanes are not held to their bay: 16% of their cell area lies outside
   it (run 10). Without regions, the room south of the port-channel pair
   takes one lane's multiplier, at some seeds apart from the rest of its
@@ -276,8 +267,9 @@ Open, and known weaknesses:
   a write-data register per group of entries is not worked through (run 09
   record, Bays).
 - The copies of the issue register beside each lane and the gather
-  register add 418 flops on the free clock or their own gates, whose power
-  is not measured. The `u_hd` request a cycle ahead reads `rst_n` directly.
+  register add 418 flops on the free clock or their own gates; their power
+  is inside the lanes' and the sequencer's rows of the power tables, not
+  measured on its own. The `u_hd` request a cycle ahead reads `rst_n` directly.
 - The sign-off's bench build leaves the design's assertions out; they run
   in the project's four-state runs of every bench run (`make
   check-bench-runs`, in CI) and of the reset check.
@@ -287,18 +279,13 @@ Open, and known weaknesses:
 - Release 2.1's clear of `config_error` takes 13 spare gates where moving
   one input of an existing gate would serve, because that input's net runs
   on M6 and the ECO keeps M6 as it is.
-- The SRAM clock pins lead the registers by 110 to 138 ps at SS on the
-  routed layout, against the intended 40 ps. Cause: the tree stage measures
-  the mean register arrival before it connects the SRAM taps, and the taps
-  land on the clock port's own net, whose wire slows the root buffer and
-  every register by 88 ps; the mean is never measured again (run 07 record,
-  The SRAM clock lead of release 2.0). The fix for a later respin: no tap on
-  the port net, the mean measured again after the taps, late against late.
-  Setup into the SRAMs is met and no hold buffer was needed at an SRAM
-  input.
+- Releases 2.0 and 2.1 keep their SRAM clock lead of 110 to 138 ps at SS
+  (run 07 record); the branch and trim of release 3.0 are not applied to
+  them.
 - Branch coverage (92.0%) and the mutant scores by the locked bench alone,
-  which is what binds at a release (27 of 30 and 17 of 20 in control
-  logic), are close to their bars (90%, 26 of 30 and 14 of 20). The case
+  which is what binds at a release (28 of 30 and 19 of 20 in control logic
+  in run 13's sign-off), are close to their bars (90%, 26 of 30 and 14 of
+  20). The case
   `low_amplitudes` catches the expansion mutant that no case reached, and
   the clock-gating bench (`tests/gating_tb.sv`) the mutants that only hold a
   gate open, but an extra bench does not count at a release. Three mutants
@@ -356,11 +343,14 @@ folder `build/` may be a link to a cache folder.
 |---|---|
 | `make test` | the test command: model tests, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence and the early sign-off, and the project checks |
 | `make place` | synthesis to the placed, scan-stitched database |
-| `make views` | clock tree, routing, ECO, final database, GDS and the hand-off views in `build/backend/final/` (see the integration notes) |
+| `make views` | clock tree, routing, SRAM clock trim, ECO, final database, GDS and the hand-off views in `build/backend/final/` (see the integration notes) |
 | `make signoff` | from a clean checkout to GDS, the whole sign-off runs at 983.04 MHz and at 1228.8 MHz, one after the other, and the project checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make unit-map` | the placed cells coloured by unit, and the size table by unit of the final layout (`scripts/unit_map.py --table` on `build/flow/5_place.def` for the placed one) |
 | `make gates-picture` | the final layout with the clock gates and the spare cells marked |
-| `make power-table` | the power by unit and kind from the last whole sign-off run (also part of `make signoff`) |
+| `make power-table`, `make power-table-1228` | the power by unit and kind from the last whole sign-off run at each clock (also part of `make signoff`) |
+| `make check-clock`, `make check-views`, `make port-slack` | the clock check with its bounds, the view check at both periods, and the view check's port slack beside the speed grade's sign-off (the first two in `make signoff`) |
+| `make equiv-final` | the final netlist proved against the RTL (also part of `make signoff`) |
+| `make check-survivors` | the claims on the three mutants that no input reaches (also part of `make test`) |
 | `make check-abstract` | the abstract compared with release 1.1's (`signoff/reference/`; also part of `make signoff`) |
 | `make path-classes` | the setup endpoints within 5% of the period at placement, by start and end unit and register group |
 | `make early` | the early sign-off of the placed layout at 983.04 MHz and at 1228.8 MHz (also part of `make test`) |
