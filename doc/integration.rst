@@ -50,9 +50,8 @@ A top balanced to release 2.1's insertion must take the figures below.
 
 The insertion is measured at the ``clk`` pin with no driving cell, as the
 top's own driver will stand there, late and with the constraints' 5% OCV.
-The constraints' BUFx4 adds about 22 ps at SS; the sign-off and the
-integration of the block's own figures count it, and the hand-off does
-not. ``crombec_csi_clock.json`` holds these figures for every corner and
+The constraints' BUFx4 adds about 22 ps at SS; the sign-off and the clock
+check's own figures count it, and the hand-off does not. ``crombec_csi_clock.json`` holds these figures for every corner and
 mode, and the timing models' clock tree paths equal them within 2 ps. At
 FF the SRAM inputs keep at least 12.5 ps of hold slack.
 
@@ -249,12 +248,17 @@ Hand-off views
    * - ``crombec_csi_func.sdc``, ``crombec_csi_shift.sdc``
      - the block's own constraints of each mode
      - flat timing, and the budgets below
-   * - ``crombec_csi_func_SS.lib``, ``crombec_csi_func_FF.lib``
+   * - ``crombec_csi_func_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models of the functional mode
      - functional timing at the top: setup from SS, hold from SS and FF
-   * - ``crombec_csi_shift_SS.lib``, ``crombec_csi_shift_FF.lib``
+   * - ``crombec_csi_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models of scan shift
      - scan shift at the top, and ``scan_en`` into the block
+   * - ``crombec_csi_clock.json``
+     - register and SRAM clock insertion at the ``clk`` pin without a
+       driver, by mode and corner: earliest, mean and latest, skew, SRAM
+       lead
+     - balancing the top's tree against the block
 
 The netlist holds no tap, decap or fill cells, since the netlist writer
 leaves out well-tap and spacer masters, and it has no supply ports. Those
@@ -263,7 +267,9 @@ must allow for.
 
 Each model is written in a session with one corner loaded, from a copy of
 the mode's constraints without ``set_driving_cell``, so that the top's own
-driver is not counted twice. The functional models are timed with
+driver is not counted twice. Its clock tree paths carry the constraints'
+OCV derates and equal the clock hand-off file's earliest and latest
+insertion within 2 ps. The functional models are timed with
 ``scan_en`` held low, so ``scan_en`` has no arcs in them. In the shift
 mode ``scan_en`` is timed like any other input, so the shift models give it
 setup and hold arcs of its own, and every other port gets the worse of its
@@ -280,7 +286,9 @@ estimates, so the power and IR drop figures are estimates too.
 Figures
 -------
 
-These are the figures that the top needs from the layout.
+These are the figures that the top needs from release 3.0's layout (run
+13). The clock's figures are in Release 3.0 above and in the clock hand-off
+file.
 
 .. list-table::
    :header-rows: 1
@@ -288,36 +296,28 @@ These are the figures that the top needs from the layout.
    * - Figure
      - Value
      - Source
-   * - clock insertion at the registers, SS (min, mean, max)
-     - 220.7, 238.3, 258.8 ps
-     - run 04, clock check, func
-   * - clock insertion at the registers, TT (min, mean, max)
-     - 164.2, 175.9, 189.0 ps
-     - run 04, clock check, func
-   * - clock insertion at the registers, FF (min, mean, max)
-     - 131.2, 141.7, 151.0 ps
-     - run 04, clock check, func
-   * - static IR drop, VDD
-     - 1.19% (8.33 mV) in the block, 0.81% (5.7 mV) left to the top
-     - run 04, sign-off
-   * - static IR drop, VSS
-     - 1.07% (7.52 mV) in the block, 0.93% (6.5 mV) left to the top
-     - run 04, sign-off
-   * - power at TT, ``workload`` run
-     - 64.7 mW, of which 36.9 mW in the SRAMs
-     - run 04, sign-off
-   * - scan chains 0 to 2
-     - 1,728 flops each, output in phase with the input
-     - run 04, scan check
-   * - scan chains 3 to 7
-     - 1,727 flops each, output inverted
-     - run 04, scan check
+   * - static IR drop, VDD, at 983.04 and 1228.8 MHz
+     - 0.53% (3.73 mV) and 0.59% (4.15 mV) in the block, so 1.47% and 1.41%
+       left to the top
+     - run 13, sign-off
+   * - static IR drop, VSS, at 983.04 and 1228.8 MHz
+     - 0.47% (3.27 mV) and 0.53% (3.68 mV) in the block
+     - run 13, sign-off
+   * - power at TT, ``workload`` run, at 983.04 and 1228.8 MHz
+     - 34.51 mW and 39.21 mW, of which 19.26 mW and 20.20 mW in the SRAMs
+     - run 13, sign-off
+   * - scan chains 0 to 3
+     - 1,923 flops each, output inverted
+     - run 13, scan check
+   * - scan chains 4 to 7
+     - 1,922 flops each, output in phase with the input
+     - run 13, scan check
    * - report latency, largest configuration
-     - 64,327 cycles (65.4 us)
-     - run 04, bench
+     - 64,327 cycles (52.3 us at 1228.8 MHz, 65.4 us at 983.04 MHz)
+     - run 13, bench
    * - pin positions
      - table under Pins
-     - run 04, abstract
+     - run 13, abstract equal to release 1.1's
 
 Pins
 ----
@@ -542,8 +542,8 @@ Clock
 
 ``clk`` enters at the middle of the north edge and drives the block's own
 tree. The top treats the pin as one sink, with the mean insertion delay of
-the figures table at each corner, and balances it against its own
-registers. The spread from minimum to maximum is the block's own skew,
+the clock hand-off file at each corner (Release 3.0 above), measured at the
+pin with no driving cell, and balances it against its own registers. The spread from minimum to maximum is the block's own skew,
 which the block's sign-off already covers.
 
 Port budgets
