@@ -1271,9 +1271,10 @@ BUFx16f below), with its wires estimated on M5, at most 60 ps of slew on
 register clock pins at SS and 30 ps of skew as the builder's target. The
 clock gates (57 since release 3.0's registered enables and the lanes' read
 registers) hang on the same tree, so gated and free branches are balanced
-together. The routed insertion at the registers is 225.7 to 256.2 ps at SS
-with 30.5 ps of skew (run 12), inside the 41 ps that the period's budget
-holds (Speed grade).
+together. The routed insertion at the registers is 204.2 to 234.6 ps at SS
+from the ``clk`` pin with no driver (225.7 to 256.2 ps behind the
+constraints' BUFx4), with 30.5 ps of skew (run 13), inside the 41 ps that
+the period's budget holds (Speed grade).
 
 The SRAMs are clocked 40 ps ahead of the mean register arrival at SS. The
 lead gives every SRAM input most of the macro's 50 ps hold requirement, at
