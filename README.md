@@ -283,9 +283,12 @@ Open, and known weaknesses:
   (run 07 record); the branch and trim of release 3.0 are not applied to
   them.
 - Branch coverage (92.0%) and the mutant scores by the locked bench alone,
-  which is what binds at a release (28 of 30 and 19 of 20 in control logic
-  in run 13's sign-off), are close to their bars (90%, 26 of 30 and 14 of
-  20). The case
+  which is what binds at a release (28 of 30, and 17 of 20 in control logic
+  in the release rebuild), are close to their bars (90%, 26 of 30 and 14 of
+  20). The release rebuild's control survivors 93 and 105 hold the search's
+  and the report's unit gates open; the clock-gating bench catches both,
+  but the sign-off counts no extra bench at a release (`tb/README.rst`,
+  Unit gates held open). The case
   `low_amplitudes` catches the expansion mutant that no case reached, and
   the clock-gating bench (`tests/gating_tb.sv`) the mutants that only hold a
   gate open, but an extra bench does not count at a release. Three mutants
