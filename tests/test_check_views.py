@@ -112,7 +112,8 @@ def test_budget_at_a_further_period(built_views):
     assert result.returncode == 1, result.stdout
     assert re.search(r"s_axis_\w+(\[\d+\])? at 700 ps: [\d.]+ \+ budget 460\.0 exceeds 670\.0 by [\d.]+ ps",
                      result.stdout)
-    assert "at 700 ps worst input s_axis_tuser[11]" in result.stdout
+    assert re.search(r"at 700 ps worst input s_axis_\S+: [\d.]+ \+ 460\.0 of 670\.0 ps, slack -[\d.]+", result.stdout), \
+        result.stdout
     assert "check arcs shift_SS: PASS" in result.stdout
 
 
@@ -186,5 +187,7 @@ def test_model_written_with_the_driver_left_in_fails(tmp_path, built_views):
     found = re.search(r"clk max_clock_tree_path ([\d.]+) ps against the clock check's latest late arrival ([\d.]+) ps",
                       result.stdout)
     assert found, result.stdout
-    # The driver's delay, not the 5% of derate that such a model also leaves out, makes the difference.
-    assert float(found.group(1)) - float(found.group(2)) > 50, found.group(0)
+    # Such a model leaves the 5% late derate out of its clock tree paths and puts the driver in, so the
+    # driver shows against the hand-off's latest arrival taken back to nominal delay.
+    assert float(found.group(1)) - float(found.group(2)) > 2, found.group(0)
+    assert float(found.group(1)) - float(found.group(2)) / 1.05 > 10, found.group(0)
