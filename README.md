@@ -42,7 +42,7 @@ commit f7cd2ce (specification, Speed grade).
 | Outline, pins and pin order | release 2.1's | abstract equal to release 1.1's (0 differences) | the same layout |
 | SLVT share of cells | <= 35% | 14.5% of 79,018 | the same layout |
 | Scan | full scan, 8 chains | 15,380 flops (45 spare), 8 chains of 1,922 to 1,923 | the same layout |
-| Coverage and mutants, locked bench alone | 90%, 90%; 85%, 70% | lines 96.0%, branches 92.0%; 28 of 30, 19 of 20 | not run in this configuration |
+| Coverage and mutants, locked bench alone | 90%, 90%; 85%, 70% | lines 96.0%, branches 92.0%; 28 of 30, 17 of 20 | the same |
 
 The hand-off figures (insertion at the `clk` pin without a driver, skew and
 SRAM lead at SS, TT and FF, port budgets at both clocks, power by unit) are
