@@ -20,7 +20,7 @@ the environment sets the other period for a top that times at 983.04 MHz.
 The arcs do not depend on the period, so the same models serve both.
 
 The SRAMs are now clocked from a branch of their own and lead the registers
-by 38 to 42 ps at SS, against 110 to 139 ps in release 2.0, so the block's
+by 38 to 42 ps at SS, against 110 to 138 ps in releases 2.0 and 2.1, so the block's
 insertion fell by about 100 ps and 97 hold buffers now sit at SRAM inputs.
 A top balanced to release 2.1's insertion must take the figures below.
 
