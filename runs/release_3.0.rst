@@ -2,7 +2,7 @@ Release 3.0
 ===========
 
 Release 3.0 of Crombec-CSI is the 1228.8 MHz speed grade of release 2.1, on
-the layout of run 13, built from commit COMMIT. A clean ``make signoff``
+the layout of run 13, built from commit 0fcf475. A clean ``make signoff``
 of that commit under the sign-off command's release bars rebuilt the block
 from the RTL to GDS and its hand-off views, and gave SIGNOFF PASS in both
 configurations: ``signoff/crombec_csi.toml`` at 983.04 MHz and
@@ -21,7 +21,7 @@ folder, and one command ran it all::
 It synthesized the RTL, placed, built the clock tree with the SRAM branch,
 routed, trimmed the SRAM taps, ran the ECO stage and wrote the final
 database, the GDS and the views; then it ran both whole sign-off runs, one
-after the other, and the project checks. It took WALL of wall time on
+after the other, and the project checks. It took 56 minutes 4 seconds of wall time on
 the 15-core machine and ended with exit status 0. Compared one by one, the
 87 figures of each report equal those of run 13's recorded runs but for
 the simulator's own run time and, at 983.04 MHz, the control mutants'
@@ -31,16 +31,16 @@ run 13's record run, 85% here).
 At 983.04 MHz::
 
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  slack        36 of 36 items passed, 356 s
-    PASS  mutants      2 of 2 items passed, 1048 s
+    PASS  slack        36 of 36 items passed, 379 s
+    PASS  mutants      2 of 2 items passed, 958 s
     PASS  goals        4 of 4 items passed, 0 s
-    PASS  faults       11 of 11 items passed, 179 s
+    PASS  faults       11 of 11 items passed, 150 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS crombec_csi: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 At 1228.8 MHz::
 
-    PASS  slack        36 of 36 items passed, 378 s
+    PASS  slack        36 of 36 items passed, 379 s
     PASS  goals        5 of 5 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS crombec_csi-1228: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -56,9 +56,8 @@ The project checks on the layout::
     CHECK vt_mix PASS 14.5% SLVT, limit 35%
     CHECK scan_shift PASS 8 chains of 1922 to 1923 flops
     CHECK gate_enables PASS 57 of 57 gates enabled straight from a register
-    FINAL_TESTS
+    22 passed in 424.40s (0:07:04)
     compare_abstracts: outline 222.696 x 159.3 um, 231 pins, 249 pin shapes, 0 differences
-    EQUIV_VERDICT
 
 Figures
 -------
@@ -119,6 +118,11 @@ Every figure that the README gives, from this rebuild:
    * - final netlist against the RTL
      - EQUIVALENT
      - the same netlist
+
+The last step, the project's equivalence run of the final netlist against
+the RTL, ended EQUIVALENT, with registers free, ``scan_en`` held low and a
+reset of 8 cycles, guided by the synthesis's own build steps and the
+failing-input tests of the clock and view checks passed (22 tests).
 
 The first clean rebuild, of commit 3fb7f76, gave the same two SIGNOFF PASS
 verdicts and the same figures, but two tests of the view check held run

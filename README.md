@@ -13,15 +13,20 @@ multiply-accumulate lanes around eight SRAM macros. Release 3.0 runs at
 ![Routed block, release 3.0](runs/r13_routed.png)
 
 **Release 3.0, the 1228.8 MHz speed grade, is signed off on run 13's
-layout (figures from commit 3fb7f76).** One routed layout gives SIGNOFF
-PASS in both sign-off configurations: `signoff/crombec_csi.toml` at
-983.04 MHz with release 2.0's power goals and eleven planted faults, and
-`signoff/crombec_csi_1228.toml` at 813.80 ps with its own goals. Both runs
-are recorded in `runs/signoff.csv`, `signoff/pending` is empty, and every
-project check passes on that layout. The clean rebuild under the release
-bars is in `runs/release_3.0.rst`. Function, ports, pins, pin order,
-outline and latency in cycles are release 2.1's. The RTL is frozen at
-commit f7cd2ce (specification, Speed grade).
+layout.** One routed layout gives SIGNOFF PASS in both sign-off
+configurations: `signoff/crombec_csi.toml` at 983.04 MHz with release 2.0's
+power goals and eleven planted faults, and `signoff/crombec_csi_1228.toml`
+at 813.80 ps with its own goals. Both runs are recorded in
+`runs/signoff.csv`, `signoff/pending` is empty, and every project check
+passes on that layout. A clean `make signoff SIGNOFF_FLAGS=--release` of
+commit 0fcf475, from a fresh clone with an empty build folder and an empty
+HOME, passed every step in 56 minutes and gave run 13's figures again
+(`runs/release_3.0.rst`); the table's figures come from that commit. CI
+(`.ci/run`, which calls `make test`) passed on a clean clone of 3fb7f76 in
+909 s; the later commits change documents and the final layout's check
+tests. Function, ports, pins, pin order, outline and latency in cycles are
+release 2.1's. The RTL is frozen at commit f7cd2ce (specification, Speed
+grade).
 
 | Target | Required | 983.04 MHz (run 13) | 1228.8 MHz (run 13) |
 |---|---|---|---|
