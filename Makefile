@@ -2,14 +2,35 @@ DESIGN_TOP   := crombec_csi
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 4
-FLOW_DIR     ?= build/flow
-SYNTH_DIR    := $(FLOW_DIR)/synth
-STAMP_DIR    := $(FLOW_DIR)/stamps
-LOG_DIR      := $(FLOW_DIR)/logs
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS       := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram_256x64
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 SPEED_CONFIG   := signoff/$(DESIGN_TOP)_1228.toml
+
+# LAYOUT
+# LAYOUT selects the layout: main, release 3.0's block at the specification's outline, or compact,
+# release 4.0's derivative. Both start from the one synthesized netlist. The derivative's settings
+# override the main ones, and its stages from the floorplan on write into a folder of their own, so
+# neither layout reads the other's databases.
+LAYOUT ?= main
+ifeq ($(LAYOUT),main)
+  LAYOUT_DIR      := build
+  LAYOUT_SETTINGS :=
+  SIGNOFF_CONFIG  := signoff/$(DESIGN_TOP).toml
+else ifeq ($(LAYOUT),compact)
+  LAYOUT_DIR      := build/compact
+  LAYOUT_SETTINGS := flow/settings_compact.tcl
+  SIGNOFF_CONFIG  := signoff/$(DESIGN_TOP)_compact.toml
+else
+  $(error LAYOUT is main or compact, not $(LAYOUT))
+endif
+# Both layouts are placed, repaired and routed at the constraints' own 813.80 ps, so that the
+# placer pulls the paths that are critical there; each configuration names the period it signs at.
+LIMITS_PERIOD := $(shell sed -n 's/.*CLOCK_PERIOD *= *"\([0-9.]*\)".*/\1/p' $(SIGNOFF_CONFIG))
+export LAYOUT_SETTINGS
+FLOW_DIR     ?= $(LAYOUT_DIR)/flow
+SYNTH_DIR    := build/flow/synth
+STAMP_DIR    := $(FLOW_DIR)/stamps
+LOG_DIR      := $(FLOW_DIR)/logs
 
 LIBERTY_DIR   := $(PLATFORM_DIR)/lib/NLDM
 SYNTH_LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
@@ -42,13 +63,20 @@ $(STAMP_DIR)/$(1).sum: $(2) FORCE
 	@sha256sum $(2) > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
 
 # SYNTHESIS
+# The main layout's make owns the netlist; the derivative's asks it for the netlist, at the
+# constraints' own period.
+ifeq ($(LAYOUT),main)
 $(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl))
 $(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/synth.sum
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(LOG_DIR)/synth.log)
+else
+$(SYNTH_DIR)/$(DESIGN_TOP).v: FORCE
+	env -u LAYOUT_SETTINGS $(MAKE) --no-print-directory LAYOUT=main synth
+endif
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 # FLOORPLAN

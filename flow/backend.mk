@@ -1,4 +1,4 @@
-BACKEND_DIR     ?= build/backend
+BACKEND_DIR     ?= $(LAYOUT_DIR)/backend
 BACKEND_LOGS    := $(BACKEND_DIR)/logs
 BACKEND_FINAL   := $(BACKEND_DIR)/final
 BACKEND_THREADS ?= 8
@@ -127,7 +127,6 @@ check-clock: $(BACKEND_DIR)/9_final.def $(BACKEND_FINAL)/$(DESIGN_TOP).spef
 # VIEW CHECK
 # The views are written at the speed grade's period. Their arcs do not depend on the period, so the
 # port budgets are also held at the period that the specification's limits are signed off at.
-LIMITS_PERIOD   := $(shell sed -n 's/.*CLOCK_PERIOD *= *"\([0-9.]*\)".*/\1/p' $(SIGNOFF_CONFIG))
 VIEW_PORT_SLACK := $(BACKEND_LOGS)/view_port_slack.tsv
 check-views: views
 	@test -n "$(LIMITS_PERIOD)" || { echo "no CLOCK_PERIOD in $(SIGNOFF_CONFIG)"; exit 1; }

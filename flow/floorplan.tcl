@@ -52,10 +52,35 @@ foreach index {0 1 2 3} {
   set u_ld$index [macro_named $ldl u_ld$index]
 }
 
+# MACRO SIZES
+set pc_width    [expr {double([[$u_pc0 getMaster] getWidth]) / $dbu}]
+set pc_height   [expr {double([[$u_pc0 getMaster] getHeight]) / $dbu}]
+set hd_height   [expr {double([[$u_hd getMaster] getHeight]) / $dbu}]
+set bd_width    [expr {double([[$u_bd getMaster] getWidth]) / $dbu}]
+set bd_height   [expr {double([[$u_bd getMaster] getHeight]) / $dbu}]
+set ld_width    [expr {double([[$u_ld0 getMaster] getWidth]) / $dbu}]
+set ld_height   [expr {double([[$u_ld0 getMaster] getHeight]) / $dbu}]
+set gap         $settings(macro_gap)
+set column_width [expr {max(2 * $ld_width, $bd_width)}]
+set pair_width  [expr {2 * $pc_width}]
+set pair_span   [expr {$pc_height + $gap + $hd_height}]
+set column_span [expr {2 * $ld_height + $bd_height + 2 * $gap}]
+
 # OUTLINE
 # Flops are counted at the size of their scan twins, which replace them after the floorplan.
+# Each cell's area also counts toward its column: the west column (ingest strip and port-channel
+# pair), the east bay, or the lane bay, which takes every cell that the other two do not name.
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set cell_area 0.0
 set macro_area 0.0
+array set column_area {west 0.0 lane 0.0 east 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -65,7 +90,16 @@ foreach inst [$block getInsts] {
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
     set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   }
-  set cell_area [expr {$cell_area + [master_area $master]}]
+  set area [master_area $master]
+  set cell_area [expr {$cell_area + $area}]
+  if {[info exists settings(west_column_cells)] && [matches_any [$inst getName] $settings(west_column_cells)]} {
+    set column west
+  } elseif {[matches_any [$inst getName] $settings(east_bay_cells)]} {
+    set column east
+  } else {
+    set column lane
+  }
+  set column_area($column) [expr {$column_area($column) + $area}]
 }
 set core_area [expr {($cell_area + $macro_area) / $settings(core_utilization)}]
 foreach lib [$db getLibs] {
@@ -75,10 +109,54 @@ foreach lib [$db getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set margin [snap $settings(core_margin) $row_height]
+puts [format "netlist area by column: west %.1f, lane bay %.1f, east bay %.1f um2" \
+  $column_area(west) $column_area(lane) $column_area(east)]
 
-# The die keeps the aspect ratio, so the core is found from (a h - 2 m)(h - 2 m) = core area.
+# COLUMN DEMAND
+# A column's demand is its cells' placed area (netlist area times the growth that taps, ties, the
+# scan-enable tree and repair bring) at the placement density, plus the pin channels in front of
+# the macro faces that it holds, which global placement keeps clear. At core height h:
+#   east bay  (east demand + channels of u_ld2 and u_ld3) / h
+#   lane bay  (lane demand + channels of u_pc1, u_hd, u_bd, u_ld0 and u_ld1
+#              - what the west column has left over in the room beside the port-channel stack
+#              - the rooms beside the macro column) / h
+# The west column keeps its widths, so its room only lends to the lane bay's units.
+proc column_widths {height} {
+  global settings column_area pc_height hd_height bd_height ld_height pair_width pair_span column_width column_span
+  set density $settings(place_density)
+  set growth $settings(placed_growth)
+  set channel $settings(pin_channel)
+  set west_demand [expr {$column_area(west) * $growth / $density}]
+  set west_room [expr {$settings(ingest_width) * $height - $channel * $pc_height + $pair_width * ($height - $pair_span)}]
+  set west_surplus [expr {max(0.0, $west_room - $west_demand)}]
+  set column_room [expr {$column_width * ($height - $column_span)}]
+  set lane [expr {($column_area(lane) * $growth / $density + $channel * ($pc_height + $hd_height + $bd_height + 2 * $ld_height)
+                   - $west_surplus - $column_room) / $height}]
+  set east [expr {($column_area(east) * $growth / $density + $channel * 2 * $ld_height) / $height}]
+  list $lane $east [expr {$west_room - $west_demand}]
+}
+
+# The die keeps the aspect ratio. Sized by utilization, the core is found from
+# (a h - 2 m)(h - 2 m) = core area; sized by demand, from the columns' widths at each height.
+set fixed_width [expr {$settings(ingest_width) + $pair_width + $column_width}]
 if {[llength $settings(core_size)] == 2} {
   lassign $settings(core_size) core_width core_height
+} elseif {$settings(column_sizing) eq "demand"} {
+  set aspect $settings(die_aspect)
+  set low 50.0
+  set high 1000.0
+  for {set step 0} {$step < 60} {incr step} {
+    set core_height [expr {($low + $high) / 2}]
+    lassign [column_widths $core_height] lane east
+    if {$fixed_width + $lane + $east + 2 * $margin > $aspect * ($core_height + 2 * $margin)} {
+      set low $core_height
+    } else {
+      set high $core_height
+    }
+  }
+  set core_height [expr {ceil($high / (2 * $row_height)) * 2 * $row_height}]
+  lassign [column_widths $core_height] lane east
+  set core_width [expr {$fixed_width + ceil($lane / $site_width) * $site_width + ceil($east / $site_width) * $site_width}]
 } else {
   set aspect $settings(die_aspect)
   set linear [expr {2 * $margin * (1 + $aspect)}]
@@ -90,8 +168,21 @@ set core_height [snap $core_height [expr {2 * $row_height}]]
 set core_width [snap $core_width $site_width]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.1f um2), starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {$settings(column_sizing) eq "demand"} {
+  lassign [column_widths $core_height] lane east spare
+  puts [format "demand at this height: lane bay %.2f um, east bay %.2f um, west column %+.1f um2 spare" $lane $east $spare]
+}
+
+# The stacks must fit the core with their halos and a pin channel's room above and below.
+foreach {what span} [list "port-channel pair with u_hd" $pair_span "macro column" $column_span] {
+  if {$span + 2 * $settings(macro_halo) > $core_height - 2 * $settings(pin_channel)} {
+    error [format "the %s is %.2f um tall with its halos, more than the core's %.2f less two channels" \
+      $what [expr {$span + 2 * $settings(macro_halo)}] $core_height]
+  }
+}
 
 initialize_floorplan -site $settings(site) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -100,21 +191,16 @@ source $platform/openRoad/make_tracks.tcl
 set_layers
 
 # MACRO ROWS
-set pc_width    [expr {double([[$u_pc0 getMaster] getWidth]) / $dbu}]
-set pc_height   [expr {double([[$u_pc0 getMaster] getHeight]) / $dbu}]
-set hd_height   [expr {double([[$u_hd getMaster] getHeight]) / $dbu}]
-set bd_width    [expr {double([[$u_bd getMaster] getWidth]) / $dbu}]
-set bd_height   [expr {double([[$u_bd getMaster] getHeight]) / $dbu}]
-set ld_width    [expr {double([[$u_ld0 getMaster] getWidth]) / $dbu}]
-set ld_height   [expr {double([[$u_ld0 getMaster] getHeight]) / $dbu}]
-set gap         $settings(macro_gap)
-set column_width [expr {max(2 * $ld_width, $bd_width)}]
-
-# West to east: ingest strip, port-channel pair, lane bay, macro column, east bay.
-set pair_width [expr {2 * $pc_width}]
+# West to east: ingest strip, port-channel pair, lane bay, macro column, east bay. The bays split
+# what is left of the width by a fixed share, or the east bay takes what its demand asks.
 set free_width [expr {$core_width - $settings(ingest_width) - $pair_width - $column_width}]
-set lane_bay [snap [expr {$free_width * $settings(lane_share)}] $site_width]
-set east_bay [expr {$free_width - $lane_bay}]
+if {$settings(column_sizing) eq "demand"} {
+  set east_bay [expr {ceil([lindex [column_widths $core_height] 1] / $site_width) * $site_width}]
+  set lane_bay [expr {$free_width - $east_bay}]
+} else {
+  set lane_bay [snap [expr {$free_width * $settings(lane_share)}] $site_width]
+  set east_bay [expr {$free_width - $lane_bay}]
+}
 puts [format "widths: ingest %.2f, port-channel pair %.2f, lane bay %.2f, macro column %.2f, east bay %.2f, core %.2f um" \
   $settings(ingest_width) $pair_width $lane_bay $column_width $east_bay $core_width]
 if {$settings(ingest_width) < $settings(pin_channel)} {
@@ -124,24 +210,25 @@ if {$lane_bay < $settings(bay_min_width) || $east_bay < $settings(bay_min_width)
   error [format "the macro rows do not fit: lane bay %.2f and east bay %.2f um, at least %.2f each" \
     $lane_bay $east_bay $settings(bay_min_width)]
 }
-set pair_span [expr {$pc_height + $gap + $hd_height}]
-set column_span [expr {2 * $ld_height + $bd_height + 2 * $gap}]
-foreach {what span} [list "port-channel pair with u_hd" $pair_span "macro column" $column_span] {
-  if {$span > $core_height - 2 * $settings(pin_channel)} {
-    error [format "the %s is %.2f um tall, more than the core's %.2f less two channels" $what $span $core_height]
-  }
-}
 
 set x_core $margin
 set y_core $margin
 set y_middle [expr {$y_core + $core_height / 2}]
 set x_pc0 [expr {$x_core + $settings(ingest_width)}]
 set x_pc1 [expr {$x_pc0 + $pc_width}]
-set y_pc  [expr {$y_middle - $pc_height / 2}]
 set x_column [expr {$x_pc1 + $pc_width + $lane_bay}]
-set y_bd [expr {$y_middle - $bd_height / 2}]
+# Both stacks stand about the core's middle, or on its south edge, which leaves one room north of
+# each stack.
+if {$settings(stack_align) eq "south"} {
+  set y_pc $y_core
+  set y_lower $y_core
+  set y_bd [expr {$y_lower + $ld_height + $gap}]
+} else {
+  set y_pc  [expr {$y_middle - $pc_height / 2}]
+  set y_bd [expr {$y_middle - $bd_height / 2}]
+  set y_lower [expr {$y_bd - $gap - $ld_height}]
+}
 set y_upper [expr {$y_bd + $bd_height + $gap}]
-set y_lower [expr {$y_bd - $gap - $ld_height}]
 
 # Pins face the ingest (u_pc0), the lanes (u_pc1, u_hd, u_bd, u_ld0, u_ld1) or the solver (u_ld2, u_ld3).
 place_macro -macro_name [$u_pc0 getName] -location [list $x_pc0 $y_pc] -orientation R0

@@ -181,6 +181,44 @@ foreach bay {lane_bay east_bay} {
   bay_share $bay {*}[set $bay] $settings(${bay}_cells)
 }
 
+# ROOM SHARES
+# With both macro stacks on the core's south edge, the room north of each stack is given to named
+# units; the share of the cells' area inside it that those units hold.
+proc room_share {name box patterns} {
+  global block dbu
+  lassign $box x0 y0 x1 y1
+  set named 0.0
+  set total 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      continue
+    }
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    set total [expr {$total + $area}]
+    if {[matches $inst $patterns]} {
+      set named [expr {$named + $area}]
+    }
+  }
+  puts [format "room share: %.1f%% of the %.1f um2 of cells in the room %s belong to %s" \
+    [expr {$total > 0 ? 100 * $named / $total : 0}] [expr {$total / $dbu / $dbu}] $name [join $patterns {, }]]
+}
+if {$settings(stack_align) eq "south"} {
+  set core [$block getCoreArea]
+  set hd_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+    expr {[string match fakeram7_128x64 [[$inst getMaster] getName]] ? [[$inst getBBox] yMax] : 0}}]]
+  set column_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+    expr {[string match fakeram*_256x64 [[$inst getMaster] getName]] ? [[$inst getBBox] yMax] : 0}}]]
+  room_share "north of u_hd" [list [$core xMin] $hd_top $pair_east [$core yMax]] $settings(north_room_cells)
+  room_share "north of the macro column" [list $column_west $column_top $column_east [$core yMax]] \
+    $settings(column_room_cells)
+}
+
 estimate_parasitics -placement
 report_stage 4_gplace
 save_stage 4_gplace

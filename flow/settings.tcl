@@ -15,7 +15,9 @@ set settings(die_aspect)         1.4    ;# width over height
 set settings(utilization_band)   {-0.02 0.10}  ;# placed against the target, taps and repair included
 set settings(core_margin)        2.16
 set settings(ingest_width)       14.04  ;# west of u_pc0, also its pin face
+set settings(column_sizing)      share  ;# bays split the free width by lane_share; demand sizes them
 set settings(lane_share)         0.62   ;# of the width left between the port-channel pair and the macro column
+set settings(stack_align)        middle ;# macro stacks about the core's middle, or south
 set settings(bay_min_width)      20.0
 set settings(pin_channel)        4.32   ;# least free width in front of a macro's pin face
 set settings(macro_halo)         0.54   ;# rows and cells keep out

@@ -1,5 +1,9 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A layout variant's settings override the main ones.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
 
 set platform $::env(PLATFORM_DIR)
 set top      $::env(DESIGN_TOP)
