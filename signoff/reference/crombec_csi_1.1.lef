@@ -1,5 +1,5 @@
 # Abstract of release 1.1 (commit 1c3ae12), written by make views; release 2.0 keeps its outline and pins.
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
+# generated-by: the layout flow's final stage (flow/finish.tcl at commit 1c3ae12), run on release 1.1's ECO database
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
