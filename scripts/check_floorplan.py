@@ -19,39 +19,64 @@ LEGAL_ORIENTS = {"N", "FN"}  # R0 and MY
 SIGNAL_LAYER_LIMIT = 7
 POWER_ONLY_LAYERS = {"M8", "M9"}
 EDGE_TOLERANCE_UM = 1.0
+SETTINGS_KEYS = (
+    "cell_vts", "macros", "core_utilization", "core_size", "die_aspect", "utilization_band", "core_margin",
+    "stack_align", "bay_min_width", "pin_channel", "macro_halo", "west_pin_span", "east_pin_span",
+    "stream_pin_layer", "control_pin_layer", "port_strip", "scan_chains", "signal_layers", "clock_layers",
+    "power_layers",
+)
 
 
-def read_settings(path):
+# Later files override earlier ones, as the flow reads them.
+def read_settings(paths):
     settings = {}
     pattern = re.compile(r"^set settings\((\w+)\)\s+(\{[^}]*\}|\S+)")
-    with open(path) as handle:
-        for line in handle:
-            match = pattern.match(line.strip())
-            if not match:
-                continue
-            key, value = match.groups()
-            if value.startswith("{"):
-                settings[key] = value.strip("{}").split()
-            else:
-                try:
-                    settings[key] = float(value)
-                except ValueError:
-                    settings[key] = value
+    for path in paths:
+        try:
+            handle = open(path)
+        except OSError as error:
+            raise SystemExit(f"settings file {path} can't be read: {error.strerror}")
+        with handle:
+            for line in handle:
+                match = pattern.match(line.strip())
+                if not match:
+                    continue
+                key, value = match.groups()
+                if value.startswith("{"):
+                    settings[key] = value.strip("{}").split()
+                else:
+                    try:
+                        settings[key] = float(value)
+                    except ValueError:
+                        settings[key] = value
     return settings
+
+
+def require_settings(settings, keys, paths):
+    missing = [key for key in keys if key not in settings]
+    if missing:
+        raise SystemExit(f"settings {', '.join(missing)} set in none of {', '.join(map(str, paths))}")
 
 
 def read_lef(paths):
     masters = {}
+    sites = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as handle:
             name = None
             pin = None
+            site = None
             for line in handle:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0] == "SITE" and len(words) == 2:
+                    site = words[1]
+                elif words[0] == "SIZE" and not name and site:
+                    sites[site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif words[0] == "MACRO":
                     name = words[1]
                     masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
                 elif name and words[0] == "SIZE":
@@ -67,14 +92,14 @@ def read_lef(paths):
                         pin = None
                     elif words[1] == name:
                         name = None
-    return masters
+    return masters, sites
 
 
 def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+def read_def(path, sites):
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": set(),
               "net_layers": {}, "dbu": 1000}
     with open(path) as handle:
@@ -82,9 +107,13 @@ def read_def(path):
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
-    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
-        design["rows"].append((x, y, x + count_x * max(step_x, 1), y + count_y * max(step_y, 1)))
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site = row.group(1)
+        if site not in sites:
+            raise SystemExit(f"{path}: rows of site {site}, which no LEF file defines")
+        width, height = (round(value * design["dbu"]) for value in sites[site])
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups()[1:])
+        design["rows"].append((x, y, x + (count_x - 1) * step_x + width, y + (count_y - 1) * step_y + height))
 
     design["soft_blockages"] = [tuple(int(value) for value in box) for box in re.findall(
         r"- PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
@@ -216,11 +245,17 @@ class Checker:
         for first, second, relation in order:
             if not relation(first, second):
                 self.fail(f"{first} is not {'west of' if relation is west_of else 'above'} {second}")
-        middle = (core[1] + core[3]) / 2
-        for wrapper in ("u_pc0", "u_bd"):
-            centre = (boxes[wrapper][1] + boxes[wrapper][3]) / 2
-            if abs(centre - middle) > 1.0:
-                self.fail(f"{wrapper} is {centre - middle:+.2f} um off the core's middle")
+        if self.settings["stack_align"] == "south":
+            for wrapper in ("u_pc0", "u_pc1", "u_ld1", "u_ld3"):
+                offset = boxes[wrapper][1] - core[1]
+                if abs(offset) > 1.0:
+                    self.fail(f"{wrapper} is {offset:+.2f} um off the core's south edge")
+        else:
+            middle = (core[1] + core[3]) / 2
+            for wrapper in ("u_pc0", "u_bd"):
+                centre = (boxes[wrapper][1] + boxes[wrapper][3]) / 2
+                if abs(centre - middle) > 1.0:
+                    self.fail(f"{wrapper} is {centre - middle:+.2f} um off the core's middle")
         ingest = boxes["u_pc0"][0] - core[0]
         column_west = min(boxes[name][0] for name in ("u_bd", "u_ld0", "u_ld1"))
         column_east = max(boxes[name][2] for name in ("u_bd", "u_ld2", "u_ld3"))
@@ -289,6 +324,11 @@ class Checker:
         utilization = (cell_area + macro_area) / core_area
         print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells {cell_area:.1f} um2, "
               f"macros {macro_area:.1f} um2, utilization {100 * utilization:.1f}%")
+        if self.settings["core_size"]:
+            width, height = (float(value) for value in self.settings["core_size"])
+            if abs(core[2] - core[0] - width) > 0.01 or abs(core[3] - core[1] - height) > 0.01:
+                self.fail(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
+                          f"set at {width:.3f} x {height:.3f}")
         target = self.settings["core_utilization"]
         low, high = (float(value) for value in self.settings["utilization_band"])
         if not target + low <= utilization <= target + high:
@@ -537,15 +577,29 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings file; given again, each file overrides the ones before it")
     parser.add_argument("--platform", required=True)
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    require_settings(settings, SETTINGS_KEYS, arguments.settings)
+    problems = []
+    if len(settings["core_size"]) not in (0, 2):
+        problems.append(f"core_size is {settings['core_size']}, not empty or a width and a height")
+    if len(settings["utilization_band"]) != 2:
+        problems.append(f"utilization_band is {settings['utilization_band']}, not a low and a high bound")
+    if settings["stack_align"] not in ("middle", "south"):
+        problems.append(f"stack_align is {settings['stack_align']}, not middle or south")
+    if problems:
+        raise SystemExit("settings: " + "; ".join(problems))
+    print(f"settings read from {', '.join(arguments.settings)}")
+
     lefs = [f"{arguments.platform}/lef/asap7_tech_1x_201209.lef"]
     lefs += [f"{arguments.platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in settings["cell_vts"]]
     lefs += [f"{arguments.platform}/lef/{macro}.lef" for macro in settings["macros"]]
-    checker = Checker(read_def(arguments.def_file), read_lef(lefs), settings)
+    masters, sites = read_lef(lefs)
+    checker = Checker(read_def(arguments.def_file, sites), masters, settings)
 
     boxes = checker.check_macros()
     checker.check_cells(boxes)
