@@ -16,10 +16,12 @@ ifeq ($(LAYOUT),main)
   LAYOUT_DIR      := build
   LAYOUT_SETTINGS :=
   SIGNOFF_CONFIG  := signoff/$(DESIGN_TOP).toml
+  SIGNOFF_NAME    := $(DESIGN_TOP)
 else ifeq ($(LAYOUT),compact)
   LAYOUT_DIR      := build/compact
   LAYOUT_SETTINGS := flow/settings_compact.tcl
   SIGNOFF_CONFIG  := signoff/$(DESIGN_TOP)_compact.toml
+  SIGNOFF_NAME    := $(DESIGN_TOP)-compact
 else
   $(error LAYOUT is main or compact, not $(LAYOUT))
 endif
@@ -27,6 +29,8 @@ endif
 # placer pulls the paths that are critical there; each configuration names the period it signs at.
 LIMITS_PERIOD := $(shell sed -n 's/.*CLOCK_PERIOD *= *"\([0-9.]*\)".*/\1/p' $(SIGNOFF_CONFIG))
 export LAYOUT_SETTINGS
+# A make of the other layout starts from its own folders, not from the ones exported here.
+LAYOUT_MAKE = env -u FLOW_DIR -u BACKEND_DIR -u LAYOUT_SETTINGS $(MAKE) --no-print-directory LAYOUT=$(1)
 FLOW_DIR     ?= $(LAYOUT_DIR)/flow
 SYNTH_DIR    := build/flow/synth
 STAMP_DIR    := $(FLOW_DIR)/stamps
@@ -50,7 +54,7 @@ export QT_QPA_PLATFORM := offscreen
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn scan gplace place equiv check-constraints check-floorplan \
-        early path-classes check-abstract-placed flow-picture unit-map gates-picture ci-flow clean-flow FORCE
+        early path-classes check-abstract-placed flow-picture unit-map gates-picture ci-flow ci-compact clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -75,7 +79,7 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/synth.sum
 	$(call synthesize,$(LOG_DIR)/synth.log)
 else
 $(SYNTH_DIR)/$(DESIGN_TOP).v: FORCE
-	env -u LAYOUT_SETTINGS $(MAKE) --no-print-directory LAYOUT=main synth
+	$(call LAYOUT_MAKE,main) synth
 endif
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
@@ -128,7 +132,7 @@ check-constraints: $(FLOW_DIR)/5_place.odb
 
 check-floorplan: $(FLOW_DIR)/5_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_place.def --settings flow/settings.tcl \
-	  --platform $(PLATFORM_DIR)
+	  $(addprefix --settings ,$(LAYOUT_SETTINGS)) --platform $(PLATFORM_DIR)
 
 $(FLOW_DIR)/equiv/pass: $(FLOW_DIR)/5_place.v
 	$(call check_equivalence,$(FLOW_DIR)/equiv,$(FLOW_DIR)/5_place_equiv.v)
@@ -137,6 +141,7 @@ equiv: $(FLOW_DIR)/equiv/pass
 
 # Both clocks, side by side: the specification's limits at 983.04 MHz and the speed grade at
 # 1228.8 MHz. Each run's output stays in its own folder, and both must pass.
+ifeq ($(LAYOUT),main)
 early: $(FLOW_DIR)/5_place.odb
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out build/early \
 	  > build/early.log 2>&1 & limits=$$!; \
@@ -144,6 +149,10 @@ early: $(FLOW_DIR)/5_place.odb
 	  > build/early-1228.log 2>&1; speed=$$?; \
 	wait $$limits; limits=$$?; cat build/early.log build/early-1228.log; \
 	test $$limits -eq 0 -a $$speed -eq 0
+else
+early: $(FLOW_DIR)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out $(LAYOUT_DIR)/early
+endif
 
 # PATH CLASSES
 # Endpoints within PATH_MARGIN ps of failing at placement, grouped by start and end unit.
@@ -158,8 +167,10 @@ path-classes: $(FLOW_DIR)/5_place.odb
 # The outline and pins against release 1.1's abstract, which every release since has kept.
 $(FLOW_DIR)/5_place.lef: $(FLOW_DIR)/5_place.odb flow/abstract.tcl
 	$(call run_layout,flow/abstract.tcl,$(LOG_DIR)/abstract.log)
+# The derivative keeps the pins' names, directions, layers, sides and order in its own outline.
+ABSTRACT_OUTLINE := $(if $(LAYOUT_SETTINGS),--outline-from flow/settings.tcl $(LAYOUT_SETTINGS))
 check-abstract-placed: $(FLOW_DIR)/5_place.lef
-	python3 scripts/compare_abstracts.py signoff/reference/$(DESIGN_TOP)_1.1.lef $(FLOW_DIR)/5_place.lef
+	python3 scripts/compare_abstracts.py signoff/reference/$(DESIGN_TOP)_1.1.lef $(FLOW_DIR)/5_place.lef $(ABSTRACT_OUTLINE)
 
 # PICTURE
 $(FLOW_DIR)/$(DESIGN_TOP)_placed.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
@@ -180,7 +191,14 @@ gates-picture: $(BACKEND_DIR)/9_final.odb
 
 # CI
 ci-flow: place check-constraints check-floorplan check-abstract-placed equiv early
-	python3 -m pytest -q tests/test_check_floorplan.py
+	$(if $(LAYOUT_SETTINGS),COMPACT,MAIN)_FLOW_DIR=$(FLOW_DIR) python3 -m pytest -q tests/test_check_floorplan.py \
+	  -k "$(if $(LAYOUT_SETTINGS),,not )compact"
+
+# The derivative's placement and its floorplan, abstract and early checks; it shares the netlist and
+# its equivalence run with the main layout.
+ci-compact:
+	$(call LAYOUT_MAKE,compact) place check-constraints check-floorplan check-abstract-placed early
+	COMPACT_FLOW_DIR=build/compact/flow python3 -m pytest -q tests/test_check_floorplan.py -k compact
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -191,7 +209,7 @@ FORCE:
 # MODEL, BENCH AND SIGN-OFF
 # ---------------------------------------------------------------------------
 
-CHECKS_DIR   ?= build/checks
+CHECKS_DIR   ?= $(LAYOUT_DIR)/checks
 CHECK_DESIGN ?= design.json
 TEST_THREADS ?= 4
 
@@ -254,7 +272,7 @@ test-checks: $(FLOW_DIR)/5_place.v
 	  tests/test_eco_route.py tests/test_check_gate_enables.py tests/test_check_bench_runs.py
 
 # CONTINUOUS INTEGRATION
-test: model-test signoff-ci ci-flow checks test-checks test-survivors
+test: model-test signoff-ci ci-flow ci-compact checks test-checks test-survivors
 
 # SIGN-OFF
 # The whole run reads the final layout; the project checks add what the command does not measure.
@@ -285,7 +303,7 @@ check-scan-final: $(BACKEND_DIR)/9_final.odb
 
 # POWER TABLE
 # Power by unit and kind, from the instance table of the last whole sign-off run.
-POWER_RUN   ?= build/signoff/$(DESIGN_TOP)
+POWER_RUN   ?= build/signoff/$(SIGNOFF_NAME)
 POWER_TABLE ?= $(BACKEND_FINAL)/$(DESIGN_TOP)_power.rst
 power-table:
 	python3 scripts/power_table.py --run $(POWER_RUN) --out $(POWER_TABLE) --source "$(POWER_RUN)"
@@ -297,7 +315,8 @@ power-table-1228:
 # ABSTRACT
 # The outline and pins stay release 1.1's.
 check-abstract: $(BACKEND_FINAL)/$(DESIGN_TOP).lef
-	python3 scripts/compare_abstracts.py signoff/reference/$(DESIGN_TOP)_1.1.lef $(BACKEND_FINAL)/$(DESIGN_TOP).lef
+	python3 scripts/compare_abstracts.py signoff/reference/$(DESIGN_TOP)_1.1.lef $(BACKEND_FINAL)/$(DESIGN_TOP).lef \
+	  $(ABSTRACT_OUTLINE)
 
 # EQUIVALENCE OF THE FINAL NETLIST
 # The routed netlist, after the tree, the repairs and the trim, against the RTL, guided by the
@@ -321,5 +340,13 @@ check-prerequisites: check-tools
 	@test -n "$(KLAYOUT_PYTHON)" && $(KLAYOUT_PYTHON) -c "import klayout.db" \
 	  || { echo "missing: a Python with the klayout module, named by PYTHON_EXE or KLAYOUT_PYTHON"; exit 1; }
 
+# The main layout's run signs off both of its configurations and every check of the RTL, then
+# makes the derivative's own sign-off, which repeats only what reads a layout.
+ifeq ($(LAYOUT),main)
 signoff: check-prerequisites signoff-run signoff-run-1228 power-table power-table-1228 check-latency check-reset-x check-bench-runs check-clock check-views \
          check-survivors check-vt-final check-scan-final check-gates-final test-final-checks check-abstract equiv-final
+	$(call LAYOUT_MAKE,compact) signoff
+else
+signoff: check-prerequisites signoff-run power-table check-clock check-views check-floorplan check-vt-final check-scan-final \
+         check-gates-final test-final-checks check-abstract equiv-final
+endif

@@ -90,7 +90,12 @@ gds: $(BACKEND_FINAL)/$(DESIGN_TOP).gds
 # TIMING VIEWS AND CONSTRAINTS
 # Each Liberty view (one mode at one corner, named MODE_CORNER) and each mode's constraints come
 # from a session of their own.
-$(eval $(call content_stamp,views,$(BACKEND_DIR)/9_final.odb $(BACKEND_COMMON) constraints/shift.sdc flow/views.tcl))
+$(eval $(call content_stamp,views,$(BACKEND_DIR)/9_final.odb $(BACKEND_COMMON) constraints/shift.sdc flow/views.tcl \
+  $(if $(LAYOUT_SETTINGS),$(SIGNOFF_CONFIG))))
+# The derivative's constraints are handed off at the clock that it is signed off at.
+ifneq ($(LAYOUT_SETTINGS),)
+$(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: export CLOCK_PERIOD := $(LIMITS_PERIOD)
+endif
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: private THREADS := $(VIEW_THREADS)
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: $(STAMP_DIR)/views.sum
 	VIEW=model VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) FLOW_DIR=$(BACKEND_DIR) \
