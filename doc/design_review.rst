@@ -23,6 +23,9 @@ the routed layout of run 13. Rows C1 to C4 are the cases worked through for
 the closure plan of release 3.0 (the SRAM lead from the tree, the port
 views, one layout signed off at both clocks), and rows C5 to C8 were found
 by the runs of that closure (runs 12 and 13) and are given the same way.
+Rows D1 to D4 are the cases worked through for release 4.0's plan, the
+compact derivative at 983.04 MHz, and rows D5 to D7 were found by its runs
+(run 14).
 
 .. list-table::
    :header-rows: 1
@@ -516,3 +519,81 @@ by the runs of that closure (runs 12 and 13) and are given the same way.
        and sizes include the SLVT taps (1 to 4 ps steps).
      - the trim's scratch test at a 22 ps lead (five delay cells, within
        2.3 ps)
+   * - D1
+     - The specification sizes the outline at 54% starting utilization. At
+       54% the derivative's cells and the 7,535 um\ :sup:`2` of macros need
+       a core of 34,570 to 35,620 um\ :sup:`2`, a die larger than release
+       3.0's, so no smaller outline meets that rule.
+     - high
+     - Release 3.0's layout keeps the specification's outline and 54%, and
+       is built and signed off by the same ``make signoff``. The derivative
+       is a second part with its own outline goal in its own configuration,
+       and its utilization (65.2% at the start) is its own (specification,
+       Compact derivative).
+     - release 3.0's two configurations in the release run, with run 13's
+       recorded figures; the goal on ``die_area_um2`` of at most 31,000 in
+       ``signoff/crombec_csi_compact.toml`` (run 14: 30,929.1)
+   * - D2
+     - Sized at 66 to 68% of the whole core with the lane bay at a fixed
+       62% share, a 29,800 um\ :sup:`2` die gives the lane bay 9,416
+       um\ :sup:`2` for about 12,700 of demand (84% density), and the
+       placer's minimum density rises to 0.62 to 0.66.
+     - high
+     - The floorplan script sizes each bay from its units' netlist area,
+       grown to placed area, at the placement density, with the pin
+       channels, and lends the rooms north of the stacks to the lane bay; a
+       die of 30,929.1 um\ :sup:`2`. The rooms are given to named units.
+     - run 14: movable cells at 59.2% of the free area in the first global
+       placement (density kept at 0.62), both bays at 58.6 and 58.7% fill,
+       room shares 91.5% and 83.9%, no overflow at global route
+   * - D3
+     - A 141.48 um core cannot hold the 132.96 um macro column inside the
+       script's margins, so the floorplan stops; the next row pair gives a
+       die over the goal.
+     - medium
+     - D2's outline gives a 144.72 um core. The script stops before
+       placement when a stack with its halos and two pin channels does not
+       fit.
+     - the floorplan script, seen failing on a 140.40 um core (run 14's
+       record); ``make LAYOUT=compact check-floorplan``
+   * - D4
+     - The 213 ps of slack at 983.04 MHz belongs to the netlist mapped for
+       813.80 ps. A netlist mapped for 1,017.25 ps would leave almost no
+       margin with the RTL frozen, to save about 470 um\ :sup:`2`.
+     - medium
+     - The derivative starts from release 3.0's own netlist and its
+       equivalence run; the outline was frozen once placed WNS with the
+       lanes where the floorplan puts them was positive with margin.
+     - run 14: +221.1 ps placed at 983.04 MHz, lanes 87.8% in their bay;
+       +196.7 ps signed off; final netlist EQUIVALENT
+   * - D5
+     - Placed and repaired at the derivative's own 1,017.25 ps, the
+       timing-driven placer found no critical net and placed for wire
+       alone; the solver's paths came out 164 ps longer than at 813.80 ps
+       (+39.9 ps at 983.04 MHz).
+     - high
+     - The derivative is placed, repaired and routed at 813.80 ps like
+       release 3.0, and signed off at 1,017.25 ps; its hand-off constraints
+       carry 1,017.25 ps.
+     - run 14's placement table; the sign-off's slack check at 1,017.25 ps
+   * - D6
+     - The derivative's make asked the main layout's make for the netlist,
+       but passed its own exported build folder on, so synthesis ran again
+       into the derivative's stamps (the netlist came out identical). The
+       same would have sent the derivative's sign-off into the main
+       layout's folder.
+     - medium
+     - Every make of the other layout starts with the build folders and the
+       layout settings removed from its environment.
+     - ``make LAYOUT=compact synth`` leaves the netlist untouched; the
+       release run, which builds both layouts
+   * - D7
+     - Search and report, counted in the east bay, are placed in the room
+       north of ``u_hd`` beside the sequencer, and the lanes take their
+       place in the east bay (69.5% of the east units inside it).
+     - low
+     - The room north of ``u_hd`` is given to the sequencer, expansion,
+       search and report. Counting search and report in the west column
+       pushed the SINR unit over the macro column and gave no better timing
+       on two seeds, so the plan's split stays.
+     - run 14's placement table and unit picture

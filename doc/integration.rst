@@ -7,6 +7,129 @@ SRAM macros inside. The channel estimator abuts its west edge and the UCI
 multiplexer its east edge. We give here what the modem top needs beyond the
 port list in the interface document.
 
+Release 4.0: the compact derivative
+-----------------------------------
+
+Release 4.0 adds a second part, ``crombec_csi`` in a smaller outline, for
+products that run the block only at 983.04 MHz. Its function, ports, pin
+sides, pin layers, pin order and latency in cycles are release 3.0's, and
+so are its views' names. It is signed off at 1,017.25 ps only, and must not
+be clocked faster. ``make LAYOUT=compact views`` writes its views into
+``build/compact/backend/final/``, and its constraints carry the 1,017.25 ps
+clock. Release 3.0's part is unchanged beside it.
+
+.. list-table:: Outline and pins of the derivative (run 14)
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Derivative
+   * - die
+     - 222.696 x 159.300 um
+     - 207.522 x 149.040 um
+   * - ``s_axis_*`` (143 pins, west, M4)
+     - y 32.172 to 127.116 um, 0.669 um pitch
+     - y 30.108 to 118.908 um, 0.625 um pitch
+   * - ``m_axis_*`` (67 pins, east, M4)
+     - y 32.556 to 126.732 um, 1.427 um pitch
+     - y 30.492 to 118.572 um, 1.335 um pitch
+   * - ``clk`` (north, M5)
+     - x 111.372 um
+     - x 103.740 um
+   * - ``rst_n`` (south, M5)
+     - x 111.372 um
+     - x 103.740 um
+   * - ``scan_en`` (north), ``scan_in`` (north), ``scan_out`` (south), M5
+     - one scan pin per eighth of the edge
+     - one scan pin per eighth of the edge, ``scan_en`` at x 129.708 um
+
+The pins keep their order along each edge, so a top that routes to release
+3.0 by name and order needs only the new positions. The SRAMs stand on the
+core's south edge, so the obstructions on M1 to M4 lie in other places than
+in release 3.0's abstract.
+
+.. list-table:: Clock of the derivative at the ``clk`` pin, functional mode (run 14)
+   :header-rows: 1
+
+   * - Corner
+     - Register insertion, min to max (mean)
+     - Register skew
+     - SRAM lead on the mean
+     - Mean with the constraints' BUFx4 on ``clk``
+   * - SS
+     - 226.0 to 252.7 ps (240.5)
+     - 26.6 ps
+     - 39.1 to 41.1 ps
+     - 262.5 ps
+   * - TT
+     - 169.4 to 194.2 ps (181.6)
+     - 24.8 ps
+     - 34.2 to 36.3 ps
+     - 195.2 ps
+   * - FF
+     - 137.5 to 164.4 ps (148.9)
+     - 26.8 ps
+     - 31.6 to 34.5 ps
+     - 158.2 ps
+
+The insertion is about 20 ps longer than release 3.0's at SS, since the
+tree is placed and routed at higher density. At FF the SRAM inputs keep at
+least 12.0 ps of hold slack. As for release 3.0, the hand-off file
+``crombec_csi_clock.json`` holds these figures and the models' clock tree
+paths equal them within 2 ps.
+
+.. list-table:: Port budgets of the derivative at 1,017.25 ps and what each leaves inside the block, SS (run 14)
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Budget
+     - Left inside the block
+     - Used, worst port
+   * - ``s_axis_*`` inputs
+     - in
+     - 460
+     - 527.3
+     - 309.7 (``s_axis_tuser[11]``)
+   * - ``s_axis_tready``
+     - out
+     - 460
+     - 527.3
+     - 121.4
+   * - ``m_axis_*`` outputs
+     - out
+     - 410
+     - 577.3
+     - 225.7 (``m_axis_tdata[11]``)
+   * - ``m_axis_tready``
+     - in
+     - 410
+     - 577.3
+     - 333.0
+   * - ``rst_n``, ``scan_in``
+     - in
+     - 508.6
+     - 478.6
+     - 290.7 (``scan_in[5]``)
+   * - ``scan_out``
+     - out
+     - 508.6
+     - 478.6
+     - 176.4
+
+The worst port keeps 188.0 ps (``scan_in[5]``) and the worst stream input
+217.6 ps.
+
+.. list-table:: Power of the derivative, ``workload`` run at TT at 983.04 MHz (estimates, SRAMs from their figures)
+   :header-rows: 1
+
+   * - Power
+     - Sequential and clock tree
+     - Table by unit
+   * - 34.81 mW (goal 40)
+     - 10.03 mW (goal 16)
+     - ``make LAYOUT=compact power-table``, ``runs/power/r14_compact.rst``
+
 Release 3.0
 -----------
 

@@ -1460,6 +1460,137 @@ periods, so no capture stage was added ahead of the ingest's skid logic
 and the latency by phase stays release 2.1's. A later RTL change names the
 report, review row or failing test that calls for it.
 
+Compact derivative
+------------------
+
+Release 4.0 adds a second part for products that run the block only at
+983.04 MHz. It is release 3.0's design in a smaller outline: the same RTL
+(frozen at f7cd2ce), the same synthesized netlist, bench and case files,
+and the same ports, pin sides and pin order. Only the floorplan differs, so
+the reports and the latency in cycles are release 3.0's. The derivative is
+signed off at 983.04 MHz alone, by its own configuration with an outline
+goal of at most 31,000 um\ :sup:`2`, and is not signed off at 813.80 ps.
+Release 3.0's layout keeps the specification's outline and the 54% starting
+utilization it was sized at, and stays the released block at both clocks.
+
+The derivative starts from release 3.0's own netlist, mapped for 813.80 ps,
+so it keeps that netlist's margin and its equivalence run. Its layout is
+also placed, repaired and routed at 813.80 ps. Placed at 1017.25 ps, the
+timing-driven placer saw no critical path and the first placement had
++39.9 ps at 983.04 MHz, against +221.1 ps when the same outline is placed at
+813.80 ps (run 14).
+
+Outline
+~~~~~~~
+
+At 54% the derivative would need a larger die than release 3.0's, so its
+utilization is its own. The floorplan script sizes the outline from what
+each column must hold rather than from a whole-core utilization. Each
+cell's netlist area (flops at their scan twins' size) is counted toward a
+column, grown by 1.047 for the taps, ties, scan-enable tree and repair that
+placement adds (run 13 placed 12,174 um\ :sup:`2` from 11,624), and divided
+by the placement density of 0.62. The pin-face channels are added to the
+column that holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Units
+     - Netlist area (um\ :sup:`2`)
+     - Demand at 0.62 with channels (um\ :sup:`2`)
+   * - west (ingest strip, port-channel pair)
+     - ingest, expansion, ``u_pc0``'s port logic
+     - 895.9
+     - 1,513 against 2,941 of room
+   * - lane bay
+     - lanes with their read and issue registers, sequencer, memory ports,
+       the top's own logic
+     - 7,791.7
+     - 14,179, less 1,428 lent by the west column and 393 north of the
+       macro column
+   * - east bay
+     - solver, reciprocal, SINR unit, search, report
+     - 2,936.8
+     - 5,322
+
+The ingest strip (14.04 um), the port-channel pair (33.44 um) and the macro
+column (33.44 um) keep their widths. At a core height *h* the bays are the
+demands above divided by *h*, and the die keeps 1.4:1 with the 2.16 um
+margin, which gives *h* = 144.72 um (a whole number of row pairs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Release 3.0 (um)
+     - Derivative (um)
+   * - ingest strip
+     - 14.04
+     - 14.04
+   * - port-channel pair
+     - 33.44
+     - 33.44
+   * - lane bay
+     - 85.21
+     - 85.45
+   * - macro column
+     - 33.44
+     - 33.44
+   * - east bay
+     - 52.24
+     - 36.83
+   * - core
+     - 218.38 x 154.98
+     - 203.20 x 144.72
+   * - die
+     - 222.70 x 159.30 (35,475.5 um\ :sup:`2`)
+     - 207.52 x 149.04 (30,929.1 um\ :sup:`2`)
+   * - starting utilization
+     - 54% at the first synthesis
+     - 65.2%
+
+The outline is fixed in the derivative's settings. The flow's placement
+density stays 0.62, since the first global placement put the movable cells
+at 59.2% of the free area and needed no more.
+
+The macro column is 132.96 um tall and the west stack (``u_pc0``, ``u_pc1``,
+``u_hd``) 106.68 um. With their halos each must leave two pin channels'
+height of the core free, so the core must be at least 142.68 um high. The
+floorplan script stops before placement when a stack does not fit.
+
+Rooms
+~~~~~
+
+Both stacks stand on the core's south edge, so no room is left south of the
+port-channel pair, where release 3.0's placer put whichever lane's
+multiplier came nearest. One room remains north of each stack:
+
+- north of ``u_hd``, 33.44 x 35.86 um, joined to the ingest strip's spare
+  rows. It is given to the sequencer and the units that work with it on
+  ``u_hd``'s descriptors (expansion, search and report). The sizing lends
+  what the west column leaves of it to the lane bay's demand.
+- north of the macro column, 33.44 x 11.76 um, between the lane bay and
+  the east bay. It is given to the lanes, whose reads of ``u_ld2`` and
+  ``u_ld3`` cross there, and its area is lent to the lane bay.
+
+Global placement reports the share of each room's cells that its named
+units hold (91.5% and 83.9% in run 14). Search and report, counted in the
+east bay's demand, are placed in the room north of ``u_hd`` beside the
+sequencer, and the lanes take their place at the east bay's west edge, in
+front of ``u_ld2`` and ``u_ld3``.
+
+Pins, grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+Pins keep release 3.0's sides, layers and order. The ``s_axis_`` pins take
+the middle 60% of the shorter west edge (143 pins over 89.4 um) and the
+``m_axis_`` pins the middle 60% of the east edge (67 pins). ``clk``,
+``rst_n`` and the scan pins stand on the north and south edges as in
+release 3.0. The power grid keeps its straps and pitches. The clock tree
+stage and the trim are release 3.0's, run on the derivative's geometry, with
+the SRAM branch's group buffers placed halfway to the groups' new positions.
+
 Unit interfaces
 ---------------
 

@@ -207,3 +207,21 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 12,400
      - r12_sram_branch.rst
+   * - 14a, derivative placed at 1,017.25 ps (not kept)
+     - placement
+     - +39.9 at 1,017.25 ps (-163.6 at 813.80)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 12,074
+     - r14_compact_derivative.rst
+   * - 14, release 4.0 derivative, 207.52 x 149.04 um, placed and routed at 813.80 ps
+     - whole sign-off at 1,017.25 ps (all checks passed)
+     - +17.6 placed, +13.4 flow at 813.80 ps; +196.7 at 1,017.25 ps (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - 12,423
+     - r14_compact_derivative.rst

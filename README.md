@@ -20,24 +20,24 @@ same netlist in a smaller outline, signed off at 983.04 MHz only.
 
 | Target | Limit or goal | 3.0 at 983.04 MHz | 3.0 at 1228.8 MHz | 4.0 derivative |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, run 13 | PASS, run 13 | open |
-| Clock period | 1017.25 ps (speed grade 813.80 ps) | 1017.25 ps, run 13 | 813.80 ps, run 13 | open |
-| Setup WNS at SS, 5% OCV, both modes | ≥ 0 | +213.2 ps, run 13 | +23.5 ps, run 13 | open |
-| Hold WNS at SS, TT and FF | ≥ 0 | +7.7 ps (FF), run 13 | +7.7 ps (FF), run 13 | open |
-| Power, workload at TT (estimate) | ≤ 40 mW (≤ 50 mW at 1228.8 MHz) | 34.51 mW, run 13 | 39.21 mW, run 13 | open |
-| Sequential plus clock-tree power | ≤ 16 mW (≤ 20 mW at 1228.8 MHz) | 9.87 mW, run 13 | 12.33 mW, run 13 | open |
-| Static IR drop per rail | ≤ 2% | 0.53%, run 13 | 0.59%, run 13 | open |
-| Die area | ≤ 35,476 um² (derivative ≤ 31,000 um²) | 35,475.5 um², run 13 | 35,475.5 um², run 13 | open |
-| Outline, pins and pin order | release 1.1's (release 3.0) | 0 differences, run 13 | 0 differences, run 13 | open |
-| Port budgets in the timing models, worst input, output | slack ≥ 0 | +215.4 and +274.7 ps, run 13 | +52.0 and +160.0 ps, run 13 | open |
-| Report latency, largest configuration, 3 lanes | ≤ 70,000 cycles | 64,327, run 13 | 64,327, run 13 | open |
-| SLVT share of placed cells | ≤ 35% | 14.5%, run 13 | 14.5%, run 13 | open |
-| Cells, synthesized and placed | no limit | 72,424 and 79,018, run 13 | 72,424 and 79,018, run 13 | open |
-| Scan | full scan, 8 chains | 8 chains of 1,922 to 1,923 flops, run 13 | the same, run 13 | open |
-| Line and branch coverage | ≥ 90%, 90% | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 13 | open |
-| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 13 | open |
-| Planted faults caught | all | 11 of 11, run 13 | none planted, run 13 | open |
-| Final netlist against the RTL | equivalent | EQUIVALENT, run 13 | the same netlist, run 13 | open |
+| Whole sign-off run | SIGNOFF PASS | PASS, run 13 | PASS, run 13 | PASS, run 14 |
+| Clock period | 1017.25 ps (speed grade 813.80 ps) | 1017.25 ps, run 13 | 813.80 ps, run 13 | 1017.25 ps, run 14 |
+| Setup WNS at SS, 5% OCV, both modes | ≥ 0 | +213.2 ps, run 13 | +23.5 ps, run 13 | +196.7 ps, run 14 |
+| Hold WNS at SS, TT and FF | ≥ 0 | +7.7 ps (FF), run 13 | +7.7 ps (FF), run 13 | +8.7 ps (FF), run 14 |
+| Power, workload at TT (estimate) | ≤ 40 mW (≤ 50 mW at 1228.8 MHz) | 34.51 mW, run 13 | 39.21 mW, run 13 | 34.81 mW, run 14 |
+| Sequential plus clock-tree power | ≤ 16 mW (≤ 20 mW at 1228.8 MHz) | 9.87 mW, run 13 | 12.33 mW, run 13 | 10.03 mW, run 14 |
+| Static IR drop per rail | ≤ 2% | 0.53%, run 13 | 0.59%, run 13 | 0.51%, run 14 |
+| Die area | ≤ 35,476 um² (derivative ≤ 31,000 um²) | 35,475.5 um², run 13 | 35,475.5 um², run 13 | 30,929.1 um², run 14 |
+| Outline, pins and pin order | release 1.1's (release 3.0) | 0 differences, run 13 | 0 differences, run 13 | pins 0 differences in its own outline, run 14 |
+| Port budgets in the timing models, worst input, output | slack ≥ 0 | +215.4 and +274.7 ps, run 13 | +52.0 and +160.0 ps, run 13 | +188.0 and +302.2 ps, run 14 |
+| Report latency, largest configuration, 3 lanes | ≤ 70,000 cycles | 64,327, run 13 | 64,327, run 13 | 64,327, run 14 |
+| SLVT share of placed cells | ≤ 35% | 14.5%, run 13 | 14.5%, run 13 | 15.4%, run 14 |
+| Cells, synthesized and placed | no limit | 72,424 and 79,018, run 13 | 72,424 and 79,018, run 13 | 72,424 and 79,431, run 14 |
+| Scan | full scan, 8 chains | 8 chains of 1,922 to 1,923 flops, run 13 | the same, run 13 | 8 chains of 1,921 to 1,922 flops, run 14 |
+| Line and branch coverage | ≥ 90%, 90% | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 14 |
+| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 14 |
+| Planted faults caught | all | 11 of 11, run 13 | none planted, run 13 | 11 of 11, run 14 |
+| Final netlist against the RTL | equivalent | EQUIVALENT, run 13 | the same netlist, run 13 | EQUIVALENT, run 14 |
 
 Power, IR drop and the timing through the SRAMs rest on typical-only SRAM
 views and per-macro power figures, so they are estimates. The hand-off
@@ -53,16 +53,21 @@ frozen at commit f7cd2ce. The figures above come from a clean
 `make signoff SIGNOFF_FLAGS=--release` of commit 0fcf475, which gave run
 13's figures again (`runs/release_3.0.rst`).
 
-The release 4.0 derivative is in progress and not signed off. It is
-configured as `crombec_csi-compact` in `signoff/crombec_csi_compact.toml`,
-and its layout is being built.
+The release 4.0 derivative (`signoff/crombec_csi_compact.toml`, name
+`crombec_csi-compact`) is release 3.0's netlist in a 207.52 x 149.04 um
+outline sized from its columns' demand (specification, Compact derivative).
+Run 14 passed every check of its sign-off at 983.04 MHz and every project
+check, and its figures are recorded in `runs/signoff.csv`
+(`runs/r14_compact_derivative.rst`). It is not signed off at 813.80 ps.
+Its figures above come from run 14, built from commit 9bc1e72's flow; the
+release run of both layouts from one clean checkout is still to be made.
 
 Open weaknesses:
 
 - Placed timing moves with the placer's seed (-14.5 to +15.6 ps over three seeds, run 09). The seed is pinned.
 - The view check reads input arcs at 60 ps of slew, not the driver's 13.4 ps, so it reads up to 15.4 ps less input slack than the sign-off.
-- The SRAM clock trim's take-back and delay-cell paths have run only in scratch tests.
-- The lanes are not held to their bay, and 16% of their cell area lies outside it (run 10).
+- The SRAM clock trim's delay cells ran in run 14; its take-back of a worse round and the tree stage's second pass have run only in scratch tests.
+- The lanes are not held to their bay, and 16% of their cell area lies outside it (run 10); in the derivative 12%, and search and report stand in the room north of `u_hd` rather than in the east bay (run 14).
 - The `u_hd` request a cycle ahead reads `rst_n` directly.
 - The 418 flops of the lane-side issue copies and the gather register have no power figure of their own.
 - The sign-off's bench build leaves the design's assertions out, so they run only in the project's four-state runs (`make check-bench-runs`, `make check-reset-x`).
@@ -89,7 +94,7 @@ OpenROAD, yosys-abc, KLayout's Python module (named by `PYTHON_EXE` or
 | Command | What it does |
 |---|---|
 | `make test` | the CI run, which `.ci/run` calls (model tests, the sign-off's bench, coverage and mutant checks, the flow through placement, equivalence, the early sign-off and the project checks) |
-| `make signoff` | from a clean checkout to GDS and the hand-off views in `build/backend/final/`, then both whole sign-off runs and the project checks |
+| `make signoff` | from a clean checkout to GDS and the hand-off views of both layouts (`build/backend/final/`, `build/compact/backend/final/`), the three whole sign-off runs and the project checks |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the release bars, with nothing open |
 | `make LAYOUT=compact <target>` | a target of the release 4.0 derivative (such as `views`), built into `build/compact/` from the same netlist |
 
