@@ -58,3 +58,18 @@ crombec_csi-2.1,setup_slack_ns,0.042155
 crombec_csi-2.1,synth_cells,67880
 crombec_csi-2.1,timed_endpoints,71304
 crombec_csi-2.1,wire_length_um,638185
+crombec_csi-compact,bench_cycles,64906
+crombec_csi-compact,bench_report_latency_cycles,64327
+crombec_csi-compact,cell_area_um2,12423
+crombec_csi-compact,core_area_um2,29407.4
+crombec_csi-compact,die_area_um2,30929.1
+crombec_csi-compact,excepted_endpoints,0
+crombec_csi-compact,exceptions,1
+crombec_csi-compact,hold_slack_ns,0.008746
+crombec_csi-compact,period_ns,1.01725
+crombec_csi-compact,power_mw,34.8088
+crombec_csi-compact,sequential_clock_power_mw,10.0269
+crombec_csi-compact,setup_slack_ns,0.196671
+crombec_csi-compact,synth_cells,72424
+crombec_csi-compact,timed_endpoints,78843
+crombec_csi-compact,wire_length_um,649874
