@@ -7,10 +7,10 @@ MACROS       := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram_256x64
 SPEED_CONFIG   := signoff/$(DESIGN_TOP)_1228.toml
 
 # LAYOUT
-# LAYOUT selects the layout: main, release 3.0's block at the specification's outline, or compact,
-# release 4.0's derivative. Both start from the one synthesized netlist. The derivative's settings
-# override the main ones, and its stages from the floorplan on write into a folder of their own, so
-# neither layout reads the other's databases.
+# LAYOUT is main (release 3.0's block at the specification's outline) or compact (release 4.0's
+# derivative). Both start from the one synthesized netlist. The derivative's settings override the
+# main ones, and its stages write into a folder of their own, so neither layout reads the other's
+# databases.
 LAYOUT ?= main
 ifeq ($(LAYOUT),main)
   LAYOUT_DIR      := build
@@ -26,7 +26,7 @@ else
   $(error LAYOUT is main or compact, not $(LAYOUT))
 endif
 # Both layouts are placed, repaired and routed at the constraints' own 813.80 ps, so that the
-# placer pulls the paths that are critical there; each configuration names the period it signs at.
+# placer pulls the paths that are critical there. Each configuration names the period it signs at.
 LIMITS_PERIOD := $(shell sed -n 's/.*CLOCK_PERIOD *= *"\([0-9.]*\)".*/\1/p' $(SIGNOFF_CONFIG))
 export LAYOUT_SETTINGS
 # A make of the other layout starts from its own folders, not from the ones exported here.
@@ -70,8 +70,7 @@ endef
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
 
 # SYNTHESIS
-# The main layout's make owns the netlist; the derivative's asks it for the netlist, at the
-# constraints' own period.
+# The main layout's make owns the netlist, and the derivative's make asks it for the netlist.
 ifeq ($(LAYOUT),main)
 $(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl))
 $(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/synth.sum
@@ -194,8 +193,8 @@ ci-flow: place check-constraints check-floorplan check-abstract-placed equiv ear
 	$(if $(LAYOUT_SETTINGS),COMPACT,MAIN)_FLOW_DIR=$(FLOW_DIR) python3 -m pytest -q tests/test_check_floorplan.py \
 	  -k "$(if $(LAYOUT_SETTINGS),,not )compact"
 
-# The derivative's placement and its floorplan, abstract and early checks; it shares the netlist and
-# its equivalence run with the main layout.
+# The derivative shares the netlist and its equivalence run with the main layout, so CI places it
+# and runs only the checks of its floorplan, abstract and constraints.
 ci-compact:
 	$(call LAYOUT_MAKE,compact) place check-constraints check-floorplan check-abstract-placed early
 	COMPACT_FLOW_DIR=build/compact/flow python3 -m pytest -q tests/test_check_floorplan.py -k compact

@@ -70,14 +70,6 @@ set column_span [expr {2 * $ld_height + $bd_height + 2 * $gap}]
 # Flops are counted at the size of their scan twins, which replace them after the floorplan.
 # Each cell's area also counts toward its column: the west column (ingest strip and port-channel
 # pair), the east bay, or the lane bay, which takes every cell that the other two do not name.
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
 set cell_area 0.0
 set macro_area 0.0
 array set column_area {west 0.0 lane 0.0 east 0.0}
@@ -113,14 +105,8 @@ puts [format "netlist area by column: west %.1f, lane bay %.1f, east bay %.1f um
   $column_area(west) $column_area(lane) $column_area(east)]
 
 # COLUMN DEMAND
-# A column's demand is its cells' placed area (netlist area times the growth that taps, ties, the
-# scan-enable tree and repair bring) at the placement density, plus the pin channels in front of
-# the macro faces that it holds, which global placement keeps clear. At core height h:
-#   east bay  (east demand + channels of u_ld2 and u_ld3) / h
-#   lane bay  (lane demand + channels of u_pc1, u_hd, u_bd, u_ld0 and u_ld1
-#              - what the west column has left over in the room beside the port-channel stack
-#              - the rooms beside the macro column) / h
-# The west column keeps its widths, so its room only lends to the lane bay's units.
+# A column needs its cells' placed area at the placement density and the pin channels that global
+# placement keeps clear. The west column keeps its width and lends what it leaves to the lane bay.
 proc column_widths {height} {
   global settings column_area pc_height hd_height bd_height ld_height pair_width pair_span column_width column_span
   set density $settings(place_density)
@@ -176,7 +162,7 @@ if {$settings(column_sizing) eq "demand"} {
   puts [format "demand at this height: lane bay %.2f um, east bay %.2f um, west column %+.1f um2 spare" $lane $east $spare]
 }
 
-# The stacks must fit the core with their halos and a pin channel's room above and below.
+# A stack with its halos must fit the core less two pin channels, as it would standing centred.
 foreach {what span} [list "port-channel pair with u_hd" $pair_span "macro column" $column_span] {
   if {$span + 2 * $settings(macro_halo) > $core_height - 2 * $settings(pin_channel)} {
     error [format "the %s is %.2f um tall with its halos, more than the core's %.2f less two channels" \

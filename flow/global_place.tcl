@@ -100,15 +100,6 @@ proc macro_box {master_pattern} {
   list $x0 $x1
 }
 
-proc matches {inst patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # A region keeps out every cell that is not in its group, so the group takes the bay's own units
 # and every other cell that the free placement put inside the bay.
 proc unit_bay {name x0 x1 patterns others} {
@@ -121,7 +112,7 @@ proc unit_bay {name x0 x1 patterns others} {
   set count 0
   foreach cell [free_cells] {
     lassign $cell inst centre
-    if {[matches $inst $patterns] || (![matches $inst $others] && $centre >= $x0 && $centre <= $x1)} {
+    if {[matches_any [$inst getName] $patterns] || (![matches_any [$inst getName] $others] && $centre >= $x0 && $centre <= $x1)} {
       $group addInst $inst
       incr count
     }
@@ -183,10 +174,10 @@ foreach bay {lane_bay east_bay} {
 
 # ROOM SHARES
 # With both macro stacks on the core's south edge, the room north of each stack is given to named
-# units; the share of the cells' area inside it that those units hold.
-proc room_share {name box patterns} {
+# units. The share of the cells' area in the room that they hold is reported.
+proc room_share {name room patterns} {
   global block dbu
-  lassign $box x0 y0 x1 y1
+  lassign $room x0 y0 x1 y1
   set named 0.0
   set total 0.0
   foreach inst [$block getInsts] {
@@ -201,7 +192,7 @@ proc room_share {name box patterns} {
     }
     set area [expr {double([$box getDX]) * [$box getDY]}]
     set total [expr {$total + $area}]
-    if {[matches $inst $patterns]} {
+    if {[matches_any [$inst getName] $patterns]} {
       set named [expr {$named + $area}]
     }
   }

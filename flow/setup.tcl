@@ -73,6 +73,16 @@ proc load_stage {name} {
   set_layers
 }
 
+# NAMES
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # REGIONS
 # Movable standard cells in no group, each with the centre of its box.
 proc free_cells {} {

@@ -2,10 +2,6 @@ include = "signoff/crombec_csi.limits.toml"
 name = "crombec_csi-compact"
 design = "design.json"
 
-# RELEASE 4.0: THE COMPACT DERIVATIVE
-# Release 3.0's netlist, bench and ports in a smaller outline, for parts that run only at
-# 983.04 MHz (specification, Compact derivative). It is not signed off at 813.80 ps.
-
 # FILES
 # The netlist is the one synthesis that both layouts start from.
 [files]
@@ -31,7 +27,7 @@ value = "sequential_power_mw + clock_power_mw"
 max = 16
 
 # MODES
-# The derivative is built and timed at the specification's 983.04 MHz.
+# The layout is built at 813.80 ps, and this configuration times it at 983.04 MHz only.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
