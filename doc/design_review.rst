@@ -528,11 +528,10 @@ compact derivative at 983.04 MHz, and rows D5 to D7 were found by its runs
      - Release 3.0's layout keeps the specification's outline and 54%, and
        is built and signed off by the same ``make signoff``. The derivative
        is a second part with its own outline goal in its own configuration,
-       and its utilization (65.2% at the start) is its own (specification,
-       Compact derivative).
+       and its utilization (65.2% at the start) is its own.
      - release 3.0's two configurations in the release run, with run 13's
-       recorded figures; the goal on ``die_area_um2`` of at most 31,000 in
-       ``signoff/crombec_csi_compact.toml`` (run 14: 30,929.1)
+       recorded figures, and the goal on ``die_area_um2`` of at most 31,000
+       in ``signoff/crombec_csi_compact.toml`` (run 14: 30,929.1)
    * - D2
      - Sized at 66 to 68% of the whole core with the lane bay at a fixed
        62% share, a 29,800 um\ :sup:`2` die gives the lane bay 9,416
@@ -541,41 +540,43 @@ compact derivative at 983.04 MHz, and rows D5 to D7 were found by its runs
      - high
      - The floorplan script sizes each bay from its units' netlist area,
        grown to placed area, at the placement density, with the pin
-       channels, and lends the rooms north of the stacks to the lane bay; a
-       die of 30,929.1 um\ :sup:`2`. The rooms are given to named units.
-     - run 14: movable cells at 59.2% of the free area in the first global
-       placement (density kept at 0.62), both bays at 58.6 and 58.7% fill,
-       room shares 91.5% and 83.9%, no overflow at global route
+       channels, and lends the rooms north of the stacks to the lane bay.
+       The die is 30,929.1 um\ :sup:`2`, and the rooms are given to named
+       units.
+     - run 14, with movable cells at 59.2% of the free area in the first
+       global placement (density kept at 0.62), both bays at 58.6 and 58.7%
+       fill, room shares of 91.5% and 83.9% and no overflow at global route
    * - D3
      - A 141.48 um core cannot hold the 132.96 um macro column inside the
-       script's margins, so the floorplan stops; the next row pair gives a
-       die over the goal.
+       script's margins, so the floorplan stops, and the next row pair gives
+       a die over the goal.
      - medium
      - D2's outline gives a 144.72 um core. The script stops before
        placement when a stack with its halos and two pin channels does not
        fit.
      - the floorplan script, seen failing on a 140.40 um core (run 14's
-       record); ``make LAYOUT=compact check-floorplan``
+       record), and ``make LAYOUT=compact check-floorplan``
    * - D4
      - The 213 ps of slack at 983.04 MHz belongs to the netlist mapped for
        813.80 ps. A netlist mapped for 1,017.25 ps would leave almost no
        margin with the RTL frozen, to save about 470 um\ :sup:`2`.
      - medium
      - The derivative starts from release 3.0's own netlist and its
-       equivalence run; the outline was frozen once placed WNS with the
+       equivalence run. The outline was frozen once placed WNS with the
        lanes where the floorplan puts them was positive with margin.
-     - run 14: +221.1 ps placed at 983.04 MHz, lanes 87.8% in their bay;
-       +196.7 ps signed off; final netlist EQUIVALENT
+     - run 14, placed at +221.1 ps at 983.04 MHz with the lanes 87.8% in
+       their bay, signed off at +196.7 ps, final netlist EQUIVALENT
    * - D5
      - Placed and repaired at the derivative's own 1,017.25 ps, the
        timing-driven placer found no critical net and placed for wire
-       alone; the solver's paths came out 164 ps longer than at 813.80 ps
-       (+39.9 ps at 983.04 MHz).
+       alone. The solver's registers missed 813.80 ps by 163.6 ps (+39.9 ps
+       at 983.04 MHz), against +17.6 ps when placed at 813.80 ps.
      - high
      - The derivative is placed, repaired and routed at 813.80 ps like
-       release 3.0, and signed off at 1,017.25 ps; its hand-off constraints
+       release 3.0, and signed off at 1,017.25 ps. Its hand-off constraints
        carry 1,017.25 ps.
-     - run 14's placement table; the sign-off's slack check at 1,017.25 ps
+     - run 14's placement table and the sign-off's slack check at
+       1,017.25 ps
    * - D6
      - The derivative's make asked the main layout's make for the netlist,
        but passed its own exported build folder on, so synthesis ran again
@@ -585,8 +586,8 @@ compact derivative at 983.04 MHz, and rows D5 to D7 were found by its runs
      - medium
      - Every make of the other layout starts with the build folders and the
        layout settings removed from its environment.
-     - ``make LAYOUT=compact synth`` leaves the netlist untouched; the
-       release run, which builds both layouts
+     - ``make LAYOUT=compact synth``, which leaves the netlist untouched,
+       and the release run, which builds both layouts
    * - D7
      - Search and report, counted in the east bay, are placed in the room
        north of ``u_hd`` beside the sequencer, and the lanes take their

@@ -44,9 +44,9 @@ clock. Release 3.0's part is unchanged beside it.
      - one scan pin per eighth of the edge, ``scan_en`` at x 129.708 um
 
 The pins keep their order along each edge, so a top that routes to release
-3.0 by name and order needs only the new positions. The SRAMs stand on the
-core's south edge, so the obstructions on M1 to M4 lie in other places than
-in release 3.0's abstract.
+3.0 by name and order needs only the new positions. As in release 3.0, the
+abstract blocks the whole outline on M1 to M7 and the supply straps on
+M8.
 
 .. list-table:: Clock of the derivative at the ``clk`` pin, functional mode (run 14)
    :header-rows: 1

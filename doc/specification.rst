@@ -1460,6 +1460,33 @@ periods, so no capture stage was added ahead of the ingest's skid logic
 and the latency by phase stays release 2.1's. A later RTL change names the
 report, review row or failing test that calls for it.
 
+Unit interfaces
+---------------
+
+These are internal and not visible at the ports.
+
+* Lane to solver: each lane holds its normalized covariance (Rn diagonal as
+  four 16-bit values, six off-diagonal complex values and e) stable from
+  slot cycle 6 of the slot after it was computed to slot cycle 40 (LANES -
+  1) + 9. The sequencer pulses ``solver_take`` with the lane number, the
+  hypothesis and the subband at slot cycle 40 l + 8.
+* Solver to ``u_ld``: row 0 (bits 255:0) holds Linv10, Linv20, Linv21,
+  Linv30, Linv31, Linv32 as complex words in bits 32n+31:32n (n = 0 to 5)
+  and rm[0..3] in bits 16j+207:16j+192. Row 1 holds p[0..3] in bits
+  4j+3:4j, e in bits 20:16 and the floor flags in bits 27:24; all other
+  bits are zero. The solver writes both rows of a matrix on consecutive
+  cycles and owns the ``u_ld`` port outside phase D.
+* Reciprocal: a request (X, valid) is accepted every cycle and answered
+  after a fixed latency of 4 cycles. The solver drives it outside phase D,
+  the SINR unit inside.
+* Lane to SINR: at the end of each item's tail each lane presents M00,
+  M11, M01 and its subband's floor flags, with the item's rank, candidate
+  index, round and a last-round flag from the sequencer, and holds them for
+  at least 40 cycles.
+* Search to report: at the end of a hypothesis the search offers the
+  hypothesis number, per rank the best list position, metric and codes, and
+  the OR of the floor flags; the report accepts when its buffer is free.
+
 Compact derivative
 ------------------
 
@@ -1498,26 +1525,27 @@ column that holds them.
    * - Column
      - Units
      - Netlist area (um\ :sup:`2`)
-     - Demand at 0.62 with channels (um\ :sup:`2`)
+     - Demand at 0.62 (um\ :sup:`2`)
    * - west (ingest strip, port-channel pair)
      - ingest, expansion, ``u_pc0``'s port logic
      - 895.9
-     - 1,513 against 2,941 of room
+     - 1,513 against 2,941 of room, less ``u_pc0``'s pin channel
    * - lane bay
      - lanes with their read and issue registers, sequencer, memory ports,
        the top's own logic
      - 7,791.7
-     - 14,179, less 1,428 lent by the west column and 393 north of the
-       macro column
+     - 14,179 with five pin channels, less 1,428 lent by the west column
+       and 393 north of the macro column
    * - east bay
      - solver, reciprocal, SINR unit, search, report
      - 2,936.8
-     - 5,322
+     - 5,322 with two pin channels
 
 The ingest strip (14.04 um), the port-channel pair (33.44 um) and the macro
 column (33.44 um) keep their widths. At a core height *h* the bays are the
-demands above divided by *h*, and the die keeps 1.4:1 with the 2.16 um
-margin, which gives *h* = 144.72 um (a whole number of row pairs):
+demands above divided by *h*. With the 2.16 um margin a die of 1.4:1 needs
+*h* = 144.28 um, which is rounded up to a whole number of row pairs
+(144.72 um, a die of 1.392:1):
 
 .. list-table::
    :header-rows: 1
@@ -1554,10 +1582,11 @@ The outline is fixed in the derivative's settings. The flow's placement
 density stays 0.62, since the first global placement put the movable cells
 at 59.2% of the free area and needed no more.
 
-The macro column is 132.96 um tall and the west stack (``u_pc0``, ``u_pc1``,
-``u_hd``) 106.68 um. With their halos each must leave two pin channels'
-height of the core free, so the core must be at least 142.68 um high. The
-floorplan script stops before placement when a stack does not fit.
+The macro column is 132.96 um tall, and ``u_pc1`` with ``u_hd`` above it
+106.68 um. With its halos each stack must leave two pin channels' height of
+the core free, as it would standing centred, so the core must be at least
+142.68 um high. The floorplan script stops before placement when a stack
+does not fit.
 
 Rooms
 ~~~~~
@@ -1566,13 +1595,17 @@ Both stacks stand on the core's south edge, so no room is left south of the
 port-channel pair, where release 3.0's placer put whichever lane's
 multiplier came nearest. One room remains north of each stack:
 
-- north of ``u_hd``, 33.44 x 35.86 um, joined to the ingest strip's spare
+- north of ``u_hd``, 33.44 x 38.02 um, joined to the ingest strip's spare
   rows. It is given to the sequencer and the units that work with it on
   ``u_hd``'s descriptors (expansion, search and report). The sizing lends
   what the west column leaves of it to the lane bay's demand.
 - north of the macro column, 33.44 x 11.76 um, between the lane bay and
   the east bay. It is given to the lanes, whose reads of ``u_ld2`` and
   ``u_ld3`` cross there, and its area is lent to the lane bay.
+
+A pocket of 16.72 x 22.68 um north of ``u_pc0`` and beside ``u_hd`` joins
+the ingest strip. The sizing does not count it, so the derivative has about
+380 um\ :sup:`2` more room than its demand asks.
 
 Global placement reports the share of each room's cells that its named
 units hold (91.5% and 83.9% in run 14). Search and report, counted in the
@@ -1584,36 +1617,10 @@ Pins, grid and clock
 ~~~~~~~~~~~~~~~~~~~~
 
 Pins keep release 3.0's sides, layers and order. The ``s_axis_`` pins take
-the middle 60% of the shorter west edge (143 pins over 89.4 um) and the
-``m_axis_`` pins the middle 60% of the east edge (67 pins). ``clk``,
+the middle 60% of the shorter west edge (143 pins, their centres spread
+over 88.8 um) and the ``m_axis_`` pins the middle 60% of the east edge (67
+pins). ``clk``,
 ``rst_n`` and the scan pins stand on the north and south edges as in
 release 3.0. The power grid keeps its straps and pitches. The clock tree
 stage and the trim are release 3.0's, run on the derivative's geometry, with
 the SRAM branch's group buffers placed halfway to the groups' new positions.
-
-Unit interfaces
----------------
-
-These are internal and not visible at the ports.
-
-* Lane to solver: each lane holds its normalized covariance (Rn diagonal as
-  four 16-bit values, six off-diagonal complex values and e) stable from
-  slot cycle 6 of the slot after it was computed to slot cycle 40 (LANES -
-  1) + 9. The sequencer pulses ``solver_take`` with the lane number, the
-  hypothesis and the subband at slot cycle 40 l + 8.
-* Solver to ``u_ld``: row 0 (bits 255:0) holds Linv10, Linv20, Linv21,
-  Linv30, Linv31, Linv32 as complex words in bits 32n+31:32n (n = 0 to 5)
-  and rm[0..3] in bits 16j+207:16j+192. Row 1 holds p[0..3] in bits
-  4j+3:4j, e in bits 20:16 and the floor flags in bits 27:24; all other
-  bits are zero. The solver writes both rows of a matrix on consecutive
-  cycles and owns the ``u_ld`` port outside phase D.
-* Reciprocal: a request (X, valid) is accepted every cycle and answered
-  after a fixed latency of 4 cycles. The solver drives it outside phase D,
-  the SINR unit inside.
-* Lane to SINR: at the end of each item's tail each lane presents M00,
-  M11, M01 and its subband's floor flags, with the item's rank, candidate
-  index, round and a last-round flag from the sequencer, and holds them for
-  at least 40 cycles.
-* Search to report: at the end of a hypothesis the search offers the
-  hypothesis number, per rank the best list position, metric and codes, and
-  the OR of the floor flags; the report accepts when its buffer is free.

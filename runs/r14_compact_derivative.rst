@@ -1,9 +1,10 @@
 Run 14: the compact derivative
 ==============================
 
-Run 14 is release 4.0's derivative (``make LAYOUT=compact``): release 3.0's
-netlist of the 813.80 ps mapping, placed and routed in an outline sized from
-each column's demand (specification, Compact derivative). The floorplan
+Run 14 is release 4.0's derivative, built with ``make LAYOUT=compact``. It
+places and routes release 3.0's netlist of the 813.80 ps mapping in an
+outline sized from each column's demand (specification, Compact
+derivative). The floorplan
 script sized a 207.52 x 149.04 um die (30,929.1 um\ :sup:`2`, 65.2% starting
 utilization), and the first layout in it met every check of the sign-off at
 983.04 MHz, so the outline was frozen at that size.
@@ -28,15 +29,15 @@ Placement
 ---------
 
 Each idea was judged after placement by WNS at SS (flow period 813.80 ps,
-so 983.04 MHz adds 203.45 ps), the legalized HPWL and the share of each
-bay's units inside it. Release 3.0's placement (run 13) is the reference.
+so 983.04 MHz adds 203.45 ps), the HPWL of the last global placement and the
+share of each bay's units inside it. Release 3.0's placement (run 13) is the reference.
 
 .. list-table::
    :header-rows: 1
 
    * - Placement
      - WNS at 813.80 ps
-     - HPWL (um)
+     - HPWL of the last global placement (um)
      - Lanes in their bay
      - East units in their bay
    * - release 3.0, seed 1
@@ -71,8 +72,9 @@ bay's units inside it. Release 3.0's placement (run 13) is the reference.
      - 46.7%
 
 Placed at the derivative's own period, the timing-driven placer sees no
-critical net and places for wire alone, so the worst path (the solver's
-``first_high`` registers) came out 164 ps longer than at 813.80 ps. The
+critical net and places for wire alone. The solver's ``first_high``
+registers then missed 813.80 ps by 163.6 ps, while placed at 813.80 ps they
+are not among the 20 worst endpoints (+17.6 ps worst). The
 derivative is therefore placed, repaired and routed at 813.80 ps, as release
 3.0 is, and signed off at 1017.25 ps.
 
@@ -82,37 +84,40 @@ west edge in front of ``u_ld2`` and ``u_ld3`` (picture
 ``r14_units_placed.png``). Counting search and report in the west column
 narrows the east bay to 26.89 um, and the SINR unit is then pushed over the
 macro column instead. That gave no better timing over two seeds, so the
-plan's split stays. Both bays end near the same fill (58.6% and 58.7% of
-their area), and the rooms hold the units they were given::
+plan's split stays. Counted by cell centre over each bay's whole height, the
+lane bay holds cells on 58.6% of its area and the east bay, with its port
+strip, on 58.7%. The rooms hold the units they were given::
 
     bay share: 87.8% of the lane_bay cells' area inside x 53.96 to 135.09 um
     bay share: 69.5% of the east_bay cells' area inside x 172.85 to 203.74 um
     room share: 91.5% of the 1074.8 um2 of cells in the room north of u_hd belong to u_sequencer*, u_expand*, u_search*, u_report*
     room share: 83.9% of the 224.3 um2 of cells in the room north of the macro column belong to g_lane*
 
-The first global placement put the movable cells at 59.2% of the free area
-(GPL-0019), under the density of 0.62, so the density was not raised.
+The first global placement put the movable cells at 59.2% of the free area,
+under the density of 0.62, so the density was not raised.
 
 Global route
 ------------
 
 The congestion report before detailed routing shows no overflow. Use rises
-from 27.5% (run 13) to 33.0% of the resources, and the tightest spot lies
-over ``u_bd``::
+from 27.5% (run 13) to 33.0% of the resources::
 
     M3              583543        286969           49.18%             0 /  1 /  1
     M4              519247        213878           41.19%             1 /  0 /  1
     Total          3414372       1127147           33.01%             2 /  1 /  6
-    [INFO GRT-9011] Tightest area (142.5, 88.9) (144.8, 91.2) um: 115% of what detailed routing can fill; 0.2% of the die is above 100%.
+
+The tightest spot, at (142.5, 88.9) um, reads 115% of what detailed routing
+can fill, and 0.2% of the die is above 100%.
 
 Clock tree and trim
 -------------------
 
 The tree stage read the mean register arrival at 281.8 ps before the SRAM
-branch and 280.4 ps after it, so its loop ended after one pass; a second
-pass did not run. Register skew at that point was 37.4 ps. The trim resized
-five taps and put a buffer behind the taps of ``u_bd`` and ``u_ld1`` (the
-delay-cell path), in two rounds, and no round was taken back::
+branch and 280.4 ps after it, so its loop ended after one pass and a second
+pass did not run. Register skew at that point was 37.4 ps. In two rounds
+the trim resized four taps, put a buffer behind the taps of ``u_bd`` and
+``u_ld1`` (the delay-cell path) and left those of ``u_pc0`` and ``u_ld2``.
+No round was taken back::
 
     clock trim: error 144.1 ps2 before, 4.5 ps2 after, worst lead miss 1.0 ps
 
@@ -157,8 +162,8 @@ Sign-off
 --------
 
 ``signoff run signoff/crombec_csi_compact.toml`` passed every check but
-``record``, which had no recorded figures yet; the run with ``--release
---record`` then wrote them to ``signoff.csv``::
+``record``, which had no recorded figures yet. A second run with
+``--record`` gave SIGNOFF PASS and wrote them to ``signoff.csv``::
 
     figures: bench_report_latency_cycles=64327 bench_cycles=64906 synth_cells=72424 die_area_um2=30929 core_area_um2=29407 cell_area_um2=12423 wire_length_um=6.4987e+05 power_mw=34.809 period_ns=1.0172 setup_slack_ns=0.19667 hold_slack_ns=0.008746 timed_endpoints=78843 exceptions=1 excepted_endpoints=0 sequential_clock_power_mw=10.027
 
@@ -199,15 +204,28 @@ Sign-off
      - 38.1 to 41.5 ps
      - 39.1 to 41.1 ps
 
-The project's checks on the routed derivative: clock check PASS (skew at
-most 26.8 ps, SRAM lead 39.1 to 41.1 ps at SS, SRAM-input hold at FF at
-least 12.0 ps with 65 hold buffers there, 2,598 in all), view check PASS at
-1017.25 ps, floorplan and scan target check PASS against the derivative's
-settings, Vt mix 15.4% SLVT, scan shift through 8 chains of 1,921 to 1,922
-flops, 57 of 57 gate enables from a register, the abstract's pins equal to
-release 1.1's by name, direction, layer, side and order in the derivative's
-outline, and the final netlist EQUIVALENT to the RTL (about 30 s).
+The project's checks on the routed derivative all passed:
 
-Left open: the placed timing of the derivative varies with the seed as
-release 3.0's does (the seed is pinned), and the tree stage's second pass
-and the trim's take-back of a worse round did not run here.
+- clock check, with skew at most 26.8 ps, SRAM lead 39.1 to 41.1 ps at SS
+  and SRAM-input hold at FF of at least 12.0 ps with 65 hold buffers there
+  (2,598 in all)
+- view check at 1017.25 ps
+- floorplan and scan target check against the derivative's settings
+- Vt mix, 15.4% SLVT
+- scan shift through 8 chains of 1,921 to 1,922 flops
+- 57 of 57 gate enables from a register
+- the abstract's pins against release 1.1's by name, direction, layer, side
+  and order, in the derivative's outline
+- the final netlist EQUIVALENT to the RTL, in about 30 s
+
+Left open:
+
+- The placed timing of the derivative varies with the seed as release 3.0's
+  does. The seed is pinned.
+- The tree stage's second pass and the trim's take-back of a worse round
+  did not run here.
+- The sizing leaves out a pocket of 16.72 x 22.68 um north of ``u_pc0`` and
+  west of ``u_hd``, so it asks for about 380 um\ :sup:`2` more bay than the
+  floorplan gives, on the safe side. Where the west column needs more
+  than its room, the sizing drops the excess instead of adding it to the
+  lane bay.

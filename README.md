@@ -35,14 +35,14 @@ same netlist in a smaller outline, signed off at 983.04 MHz only.
 | Cells, synthesized and placed | no limit | 72,424 and 79,018, run 13 | 72,424 and 79,018, run 13 | 72,424 and 79,431, run 14 |
 | Scan | full scan, 8 chains | 8 chains of 1,922 to 1,923 flops, run 13 | the same, run 13 | 8 chains of 1,921 to 1,922 flops, run 14 |
 | Line and branch coverage | ≥ 90%, 90% | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 14 |
-| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 14 |
+| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 13 | 28 of 30, 19 of 20 (not yet at a release), run 14 |
 | Planted faults caught | all | 11 of 11, run 13 | none planted, run 13 | 11 of 11, run 14 |
 | Final netlist against the RTL | equivalent | EQUIVALENT, run 13 | the same netlist, run 13 | EQUIVALENT, run 14 |
 
 Power, IR drop and the timing through the SRAMs rest on typical-only SRAM
 views and per-macro power figures, so they are estimates. The hand-off
 figures (clock insertion, skew, power by unit) are in the integration notes,
-Release 3.0.
+sections Release 3.0 and Release 4.0.
 
 ## Status
 
