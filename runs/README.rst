@@ -217,7 +217,7 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 12,074
      - r14_compact_derivative.rst
    * - 14, release 4.0 derivative, 207.52 x 149.04 um, placed and routed at 813.80 ps
-     - whole sign-off at 1,017.25 ps (all checks passed)
+     - whole sign-off at 1,017.25 ps (SIGNOFF PASS, recorded and under the release bars)
      - +17.6 placed, +13.4 flow at 813.80 ps; +196.7 at 1,017.25 ps (sign-off)
      - 0
      - +8.7 (sign-off)

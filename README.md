@@ -35,7 +35,7 @@ same netlist in a smaller outline, signed off at 983.04 MHz only.
 | Cells, synthesized and placed | no limit | 72,424 and 79,018, run 13 | 72,424 and 79,018, run 13 | 72,424 and 79,431, run 14 |
 | Scan | full scan, 8 chains | 8 chains of 1,922 to 1,923 flops, run 13 | the same, run 13 | 8 chains of 1,921 to 1,922 flops, run 14 |
 | Line and branch coverage | ≥ 90%, 90% | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 14 |
-| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 13 | 28 of 30, 19 of 20 (not yet at a release), run 14 |
+| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 14 |
 | Planted faults caught | all | 11 of 11, run 13 | none planted, run 13 | 11 of 11, run 14 |
 | Final netlist against the RTL | equivalent | EQUIVALENT, run 13 | the same netlist, run 13 | EQUIVALENT, run 14 |
 
@@ -46,28 +46,30 @@ sections Release 3.0 and Release 4.0.
 
 ## Status
 
-Release 3.0 is signed off. Both configurations (`signoff/crombec_csi.toml`
-and `signoff/crombec_csi_1228.toml`) give SIGNOFF PASS on run 13's layout,
-every project check passes and `signoff/pending` is empty. Its RTL is
-frozen at commit f7cd2ce. The figures above come from a clean
-`make signoff SIGNOFF_FLAGS=--release` of commit 0fcf475, which gave run
-13's figures again (`runs/release_3.0.rst`).
+Release 4.0 is signed off. A clean `make signoff SIGNOFF_FLAGS=--release`
+of commit 98b2f3a built both layouts and gave SIGNOFF PASS in all three
+configurations, with every project check passing and `signoff/pending`
+empty (`runs/release_4.0.rst`). Every figure above comes from that rebuild
+and equals the recorded figures of runs 13 and 14.
 
-The release 4.0 derivative (`signoff/crombec_csi_compact.toml`, name
-`crombec_csi-compact`) is release 3.0's netlist in a 207.52 x 149.04 um
-outline sized from its columns' demand (specification, Compact derivative).
-Run 14 passed every check of its sign-off at 983.04 MHz and every project
-check, and its figures are recorded in `runs/signoff.csv`
-(`runs/r14_compact_derivative.rst`). It is not signed off at 813.80 ps.
-Its figures above come from run 14, built from commit 9bc1e72's flow; the
-release run of both layouts from one clean checkout is still to be made.
+- Release 3.0's block (`signoff/crombec_csi.toml`,
+  `signoff/crombec_csi_1228.toml`) keeps the specification's outline and is
+  signed off at both clocks on run 13's layout. Its RTL is frozen at commit
+  f7cd2ce.
+- The release 4.0 derivative (`signoff/crombec_csi_compact.toml`, name
+  `crombec_csi-compact`) is the same netlist in a 207.52 x 149.04 um outline
+  sized from its columns' demand (specification, Compact derivative), on run
+  14's layout (`runs/r14_compact_derivative.rst`). It is signed off at
+  983.04 MHz only, not at 813.80 ps.
 
 Open weaknesses:
 
 - Placed timing moves with the placer's seed (-14.5 to +15.6 ps over three seeds, run 09). The seed is pinned.
 - The view check reads input arcs at 60 ps of slew, not the driver's 13.4 ps, so it reads up to 15.4 ps less input slack than the sign-off.
-- The SRAM clock trim's delay cells ran in run 14; its take-back of a worse round and the tree stage's second pass have run only in scratch tests.
-- The lanes are not held to their bay, and 16% of their cell area lies outside it (run 10); in the derivative 12%, and search and report stand in the room north of `u_hd` rather than in the east bay (run 14).
+- The SRAM clock trim's delay cells ran in run 14. Its take-back of a worse round and the tree stage's second pass have run only in scratch tests.
+- The lanes are not held to their bay, and 16% of their cell area lies outside it (run 10). In the derivative 12% lies outside, and search and report stand in the room north of `u_hd` rather than in the east bay (run 14).
+- The derivative's sizing leaves out a pocket of about 380 um² beside `u_hd` (on the safe side), and drops a west column's excess instead of adding it to the lane bay.
+- Release 3.0's M7 to M9 straps end 17 um short of the east edge, where the 21.6 um pitch runs out. The edge is fed through M5 and M6, and the IR check passes (0.53%).
 - The `u_hd` request a cycle ahead reads `rst_n` directly.
 - The 418 flops of the lane-side issue copies and the gather register have no power figure of their own.
 - The sign-off's bench build leaves the design's assertions out, so they run only in the project's four-state runs (`make check-bench-runs`, `make check-reset-x`).
@@ -93,7 +95,7 @@ OpenROAD, yosys-abc, KLayout's Python module (named by `PYTHON_EXE` or
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run, which `.ci/run` calls (model tests, the sign-off's bench, coverage and mutant checks, the flow through placement, equivalence, the early sign-off and the project checks) |
+| `make test` | the CI run, which `.ci/run` calls (model tests, the sign-off's bench, coverage and mutant checks, both layouts' flow through placement, equivalence, the early sign-off and the project checks), about 18 minutes |
 | `make signoff` | from a clean checkout to GDS and the hand-off views of both layouts (`build/backend/final/`, `build/compact/backend/final/`), the three whole sign-off runs and the project checks |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the release bars, with nothing open |
 | `make LAYOUT=compact <target>` | a target of the release 4.0 derivative (such as `views`), built into `build/compact/` from the same netlist |
@@ -110,5 +112,6 @@ release 2.1's.
 - Release 2.0, commit a9bedd5, the power recovery respin (`runs/release_2.0.rst`).
 - Release 2.1, commit 7ee4e99, header bit 37 and the bit 35 window as a metal-only ECO (`runs/release_2.1.rst`, proof in `runs/release_2.1_equivalence.rst`).
 - Release 3.0, commit 0fcf475, the 1228.8 MHz speed grade on run 13's layout (`runs/release_3.0.rst`).
+- Release 4.0, commit 98b2f3a, the compact derivative on run 14's layout beside release 3.0 (`runs/release_4.0.rst`).
 
 The table of runs and the record of each run are in `runs/`.
