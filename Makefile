@@ -54,7 +54,7 @@ export QT_QPA_PLATFORM := offscreen
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn scan gplace place equiv check-constraints check-floorplan \
-        early path-classes check-abstract-placed flow-picture unit-map gates-picture ci-flow ci-compact clean-flow FORCE
+        early path-classes check-abstract-placed flow-picture unit-map gates-picture ci-flow ci-compact ci-early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -189,15 +189,28 @@ gates-picture: $(BACKEND_DIR)/9_final.odb
 	$(UNIT_MAP) --def $(BACKEND_DIR)/9_final.def --mark --out $(BACKEND_FINAL)/$(DESIGN_TOP)_marked.png > /dev/null
 
 # CI
-ci-flow: place check-constraints check-floorplan check-abstract-placed equiv early
+ci-flow: place check-constraints check-floorplan check-abstract-placed equiv
 	$(if $(LAYOUT_SETTINGS),COMPACT,MAIN)_FLOW_DIR=$(FLOW_DIR) python3 -m pytest -q tests/test_check_floorplan.py \
 	  -k "$(if $(LAYOUT_SETTINGS),,not )compact"
 
 # The derivative shares the netlist and its equivalence run with the main layout, so CI places it
 # and runs only the checks of its floorplan, abstract and constraints.
 ci-compact:
-	$(call LAYOUT_MAKE,compact) place check-constraints check-floorplan check-abstract-placed early
+	$(call LAYOUT_MAKE,compact) place check-constraints check-floorplan check-abstract-placed
 	COMPACT_FLOW_DIR=build/compact/flow python3 -m pytest -q tests/test_check_floorplan.py -k compact
+
+# The early sign-off of all three configurations, side by side, since each spends minutes in one
+# timing session.
+COMPACT_CONFIG := signoff/$(DESIGN_TOP)_compact.toml
+ci-early: ci-flow ci-compact
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out build/early \
+	  > build/early.log 2>&1 & limits=$$!; \
+	signoff run $(SPEED_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out build/early-1228 \
+	  > build/early-1228.log 2>&1 & speed=$$!; \
+	signoff run $(COMPACT_CONFIG) -j $(THREADS) --early build/compact/flow/5_place.def --out build/compact/early \
+	  > build/compact/early.log 2>&1; compact=$$?; \
+	wait $$limits; limits=$$?; wait $$speed; speed=$$?; cat build/early.log build/early-1228.log build/compact/early.log; \
+	test $$limits -eq 0 -a $$speed -eq 0 -a $$compact -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -271,7 +284,7 @@ test-checks: $(FLOW_DIR)/5_place.v
 	  tests/test_eco_route.py tests/test_check_gate_enables.py tests/test_check_bench_runs.py
 
 # CONTINUOUS INTEGRATION
-test: model-test signoff-ci ci-flow ci-compact checks test-checks test-survivors
+test: model-test signoff-ci ci-flow ci-compact ci-early checks test-checks test-survivors
 
 # SIGN-OFF
 # The whole run reads the final layout; the project checks add what the command does not measure.
