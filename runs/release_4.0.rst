@@ -166,8 +166,9 @@ Every figure that the README gives, from this rebuild:
      - the same netlist
      - EQUIVALENT
 
-Later commits change only documents and the flow's comments and names.
-Rebuilt from the last of them, both layouts' final DEFs equal those of this
+Later commits change only documents, the flow's comments and names, and
+the order of CI's steps, which ``make signoff`` does not use. Rebuilt with
+the flow of commit 981912f, both layouts' final DEFs equal those of this
 rebuild.
 
 What was not run
