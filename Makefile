@@ -4,7 +4,6 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 4
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS       := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram_256x64
-SPEED_CONFIG   := signoff/$(DESIGN_TOP)_1228.toml
 
 # LAYOUT
 # LAYOUT is main (release 3.0's block at the specification's outline) or compact (release 4.0's
@@ -17,17 +16,22 @@ ifeq ($(LAYOUT),main)
   LAYOUT_SETTINGS :=
   SIGNOFF_CONFIG  := signoff/$(DESIGN_TOP).toml
   SIGNOFF_NAME    := $(DESIGN_TOP)
+  SPEED_CONFIG    := signoff/$(DESIGN_TOP)_1228.toml
+  SPEED_RUN       := build/signoff-1228
 else ifeq ($(LAYOUT),compact)
   LAYOUT_DIR      := build/compact
   LAYOUT_SETTINGS := flow/settings_compact.tcl
   SIGNOFF_CONFIG  := signoff/$(DESIGN_TOP)_compact.toml
   SIGNOFF_NAME    := $(DESIGN_TOP)-compact
+  SPEED_CONFIG    := signoff/$(DESIGN_TOP)_compact_1228.toml
+  SPEED_RUN       := build/compact/signoff-1228
 else
   $(error LAYOUT is main or compact, not $(LAYOUT))
 endif
 # Both layouts are placed, repaired and routed at the constraints' own 813.80 ps, so that the
 # placer pulls the paths that are critical there. Each configuration names the period it signs at.
 LIMITS_PERIOD := $(shell sed -n 's/.*CLOCK_PERIOD *= *"\([0-9.]*\)".*/\1/p' $(SIGNOFF_CONFIG))
+SPEED_PERIOD  := $(shell sed -n 's/^ *set clock_period \([0-9.]*\)$$/\1/p' constraints/func.sdc)
 export LAYOUT_SETTINGS
 # A make of the other layout starts from its own folders, not from the ones exported here.
 LAYOUT_MAKE = env -u FLOW_DIR -u BACKEND_DIR -u LAYOUT_SETTINGS $(MAKE) --no-print-directory LAYOUT=$(1)
@@ -301,7 +305,7 @@ signoff-run: views
 # The speed grade's own configuration on the same layout, after the first run, since whole runs
 # go one at a time.
 signoff-run-1228: signoff-run
-	signoff run $(SPEED_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-1228
+	signoff run $(SPEED_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SPEED_RUN)
 
 check-vt-final: $(BACKEND_DIR)/9_final.odb
 	python3 scripts/check_vt_mix.py $(BACKEND_DIR)/9_final.def
@@ -321,8 +325,8 @@ power-table:
 	python3 scripts/power_table.py --run $(POWER_RUN) --out $(POWER_TABLE) --source "$(POWER_RUN)"
 
 power-table-1228:
-	python3 scripts/power_table.py --run build/signoff-1228 --out $(BACKEND_FINAL)/$(DESIGN_TOP)_power_1228.rst \
-	  --source build/signoff-1228
+	python3 scripts/power_table.py --run $(SPEED_RUN) --out $(BACKEND_FINAL)/$(DESIGN_TOP)_power_1228.rst \
+	  --source $(SPEED_RUN)
 
 # ABSTRACT
 # The outline and pins stay release 1.1's.
@@ -359,6 +363,6 @@ signoff: check-prerequisites signoff-run signoff-run-1228 power-table power-tabl
          check-survivors check-vt-final check-scan-final check-gates-final test-final-checks check-abstract equiv-final
 	$(call LAYOUT_MAKE,compact) signoff
 else
-signoff: check-prerequisites signoff-run power-table check-clock check-views check-floorplan check-vt-final check-scan-final \
-         check-gates-final test-final-checks check-abstract equiv-final
+signoff: check-prerequisites signoff-run signoff-run-1228 power-table power-table-1228 check-clock check-views port-slack \
+         check-floorplan check-vt-final check-scan-final check-gates-final test-final-checks check-abstract equiv-final
 endif

@@ -92,9 +92,16 @@ gds: $(BACKEND_FINAL)/$(DESIGN_TOP).gds
 # from a session of their own.
 $(eval $(call content_stamp,views,$(BACKEND_DIR)/9_final.odb $(BACKEND_COMMON) constraints/shift.sdc flow/views.tcl \
   $(if $(LAYOUT_SETTINGS),$(SIGNOFF_CONFIG))))
-# The derivative's constraints are handed off at the clock that it is signed off at.
+# The derivative's functional constraints are handed off at both clocks that it is signed off at.
+# The models serve both, since no arc of theirs depends on the period.
 ifneq ($(LAYOUT_SETTINGS),)
+HANDOFF += $(BACKEND_FINAL)/$(DESIGN_TOP)_func_1228.sdc
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: export CLOCK_PERIOD := $(LIMITS_PERIOD)
+$(BACKEND_FINAL)/$(DESIGN_TOP)_func_1228.sdc: export CLOCK_PERIOD := $(SPEED_PERIOD)
+$(BACKEND_FINAL)/$(DESIGN_TOP)_func_1228.sdc: private THREADS := $(VIEW_THREADS)
+$(BACKEND_FINAL)/$(DESIGN_TOP)_func_1228.sdc: $(STAMP_DIR)/views.sum
+	VIEW=constraints VIEW_MODE=func VIEW_NAME=func_1228 VIEW_CORNER=SS FLOW_DIR=$(BACKEND_DIR) \
+	  $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_func_1228.log)
 endif
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: private THREADS := $(VIEW_THREADS)
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: $(STAMP_DIR)/views.sum
@@ -142,7 +149,7 @@ check-views: views
 # PORT SLACK BESIDE THE SIGN-OFF
 # The view check's slack at each port set beside the sign-off's own, functional mode at SS, from the
 # folder of a speed grade's sign-off run. It reports and judges nothing.
-PORT_SIGNOFF_RUN ?= build/signoff-1228
+PORT_SIGNOFF_RUN ?= $(SPEED_RUN)
 PORT_SLACK_ROWS  ?= 10
 port-slack:
 	@test -f $(VIEW_PORT_SLACK) || { echo "$(VIEW_PORT_SLACK) is missing: run make check-views first"; exit 1; }

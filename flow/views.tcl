@@ -14,7 +14,8 @@ if {$::env(VIEW) eq "constraints"} {
   # CONSTRAINTS OF A MODE
   read_sdc constraints/$mode.sdc
   read_spef $final_dir/$top.spef
-  write_sdc $final_dir/${top}_$mode.sdc
+  set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $mode}]
+  write_sdc $final_dir/${top}_$name.sdc
 } else {
   # TIMING MODEL
   # Written by OpenROAD, a model counts the clock port's driving cell into every arc and clock
