@@ -7,16 +7,21 @@ SRAM macros inside. The channel estimator abuts its west edge and the UCI
 multiplexer its east edge. We give here what the modem top needs beyond the
 port list in the interface document.
 
-Release 4.0: the compact derivative
------------------------------------
+Releases 4.0 and 4.1: the compact derivative
+--------------------------------------------
 
-Release 4.0 adds a second part, ``crombec_csi`` in a smaller outline, for
-products that run the block only at 983.04 MHz. Its function, ports, pin
-sides, pin layers, pin order and latency in cycles are release 3.0's, and
-so are its views' names. It is signed off at 1,017.25 ps only, and must not
-be clocked faster. ``make LAYOUT=compact views`` writes its views into
-``build/compact/backend/final/``, and its constraints carry the 1,017.25 ps
-clock. Release 3.0's part is unchanged beside it.
+Release 4.0 adds a second part, ``crombec_csi`` in a smaller outline. Its
+function, ports, pin sides, pin layers, pin order and latency in cycles are
+release 3.0's, and so are its views' names. Release 4.0 signs it off at
+983.04 MHz (1,017.25 ps), and release 4.1 signs the same layout off at
+1228.8 MHz (813.80 ps), so a top may run it at either clock, as it may
+release 3.0's part. ``make LAYOUT=compact views`` writes its views into
+``build/compact/backend/final/``. The functional constraints come at both
+clocks, ``crombec_csi_func.sdc`` at 1,017.25 ps and
+``crombec_csi_func_1228.sdc`` at 813.80 ps. The models and the shift-mode
+constraints serve both, since none of their arcs depends on the period (a
+model written at 1,017.25 ps differed from the one at 813.80 ps only in
+the sixth digit of its minimum period).
 
 .. list-table:: Outline and pins of the derivative (run 14)
    :header-rows: 1
@@ -48,7 +53,7 @@ The pins keep their order along each edge, so a top that routes to release
 abstract blocks the whole outline on M1 to M7 and the supply straps on
 M8.
 
-.. list-table:: Clock of the derivative at the ``clk`` pin, functional mode (run 14)
+.. list-table:: Clock of the derivative at the ``clk`` pin, functional mode, at both clocks (run 14's layout)
    :header-rows: 1
 
    * - Corner
@@ -73,62 +78,77 @@ M8.
      - 158.2 ps
 
 The insertion is about 20 ps longer than release 3.0's at SS, since the
-tree is placed and routed at higher density. At FF the SRAM inputs keep at
+tree is placed and routed at higher density. It does not depend on the
+period, so the top balances to the same figures at either clock. At FF the SRAM inputs keep at
 least 12.0 ps of hold slack. As for release 3.0, the hand-off file
 ``crombec_csi_clock.json`` holds these figures and the models' clock tree
 paths equal them within 2 ps.
 
-.. list-table:: Port budgets of the derivative at 1,017.25 ps and what each leaves inside the block, SS (run 14)
+.. list-table:: Port budgets of the derivative at both clocks and what each leaves inside the block, SS (run 14's layout)
    :header-rows: 1
 
    * - Ports
      - Dir
-     - Budget
+     - Budget at 813.80 / 1,017.25 ps
      - Left inside the block
      - Used, worst port
    * - ``s_axis_*`` inputs
      - in
-     - 460
-     - 527.3
+     - 460 / 460
+     - 323.8 / 527.3
      - 309.7 (``s_axis_tuser[11]``)
    * - ``s_axis_tready``
      - out
-     - 460
-     - 527.3
+     - 460 / 460
+     - 323.8 / 527.3
      - 121.4
    * - ``m_axis_*`` outputs
      - out
-     - 410
-     - 577.3
+     - 410 / 410
+     - 373.8 / 577.3
      - 225.7 (``m_axis_tdata[11]``)
    * - ``m_axis_tready``
      - in
-     - 410
-     - 577.3
+     - 410 / 410
+     - 373.8 / 577.3
      - 333.0
    * - ``rst_n``, ``scan_in``
      - in
-     - 508.6
-     - 478.6
+     - 406.9 / 508.6
+     - 376.9 / 478.6
      - 290.7 (``scan_in[5]``)
    * - ``scan_out``
      - out
-     - 508.6
-     - 478.6
+     - 406.9 / 508.6
+     - 376.9 / 478.6
      - 176.4
 
-The worst port keeps 188.0 ps (``scan_in[5]``) and the worst stream input
-217.6 ps.
+At 813.80 ps the worst input keeps 14.1 ps (``s_axis_tuser[11]``), and
+``m_axis_tready`` 40.8 ps. That input crosses the die to the report north
+of ``u_hd`` and uses 72 ps more than in release 3.0's part. The worst
+output keeps 148.1 ps. At 1,017.25 ps the worst port keeps 188.0 ps
+(``scan_in[5]``) and the worst stream input 217.6 ps. The sign-off reads
+these ports with more margin (``s_axis_tuser[11]`` +32.0 ps and
+``m_axis_tready`` +50.5 ps at 813.80 ps, run 15). The models are the
+pessimistic side at every input, by 9.7 to 30.3 ps.
 
-.. list-table:: Power of the derivative, ``workload`` run at TT at 983.04 MHz (estimates, SRAMs from their figures)
+.. list-table:: Power of the derivative, ``workload`` run at TT (estimates, SRAMs from their figures)
    :header-rows: 1
 
-   * - Power
+   * - Clock
+     - Power
      - Sequential and clock tree
      - Table by unit
-   * - 34.81 mW (goal 40)
+   * - 983.04 MHz
+     - 34.81 mW (goal 40, run 14)
      - 10.03 mW (goal 16)
      - ``make LAYOUT=compact power-table``, ``runs/power/r14_compact.rst``
+   * - 1228.8 MHz
+     - 39.59 mW (goal 50, run 15)
+     - 12.53 mW (goal 20)
+     - ``make LAYOUT=compact power-table-1228``, ``runs/power/r15_compact_1228.rst``
+
+At 1228.8 MHz the static IR drop is 0.57% per rail (run 15).
 
 Release 3.0
 -----------

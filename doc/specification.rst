@@ -1490,15 +1490,17 @@ These are internal and not visible at the ports.
 Compact derivative
 ------------------
 
-Release 4.0 adds a second part for products that run the block only at
-983.04 MHz. It is release 3.0's design in a smaller outline: the same RTL
-(frozen at f7cd2ce), the same synthesized netlist, bench and case files,
-and the same ports, pin sides and pin order. Only the floorplan differs, so
-the reports and the latency in cycles are release 3.0's. The derivative is
-signed off at 983.04 MHz alone, by its own configuration with an outline
-goal of at most 31,000 um\ :sup:`2`, and is not signed off at 813.80 ps.
-Release 3.0's layout keeps the specification's outline and the 54% starting
-utilization it was sized at, and stays the released block at both clocks.
+Release 4.0 adds a second part in a smaller outline. It is release 3.0's
+design: the same RTL (frozen at f7cd2ce), the same synthesized netlist,
+bench and case files, and the same ports, pin sides and pin order. Only the
+floorplan differs, so the reports and the latency in cycles are release
+3.0's. Release 4.0 signs the derivative off at 983.04 MHz, and release 4.1
+signs the same layout off at 1228.8 MHz (813.80 ps) as well, so both parts
+are offered at both clocks. Each clock has its own configuration with the
+derivative's outline goal of at most 31,000 um\ :sup:`2`, and the 1228.8 MHz
+one carries the speed grade's goals of release 3.0. Release 3.0's layout
+keeps the specification's outline and the 54% starting utilization it was
+sized at.
 
 The derivative starts from release 3.0's own netlist, mapped for 813.80 ps,
 so it keeps that netlist's margin and its equivalence run. Its layout is

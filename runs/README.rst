@@ -225,3 +225,12 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 12,423
      - r14_compact_derivative.rst
+   * - 15, release 4.1, run 14's layout signed off at 813.80 ps
+     - whole sign-off at 813.80 ps (SIGNOFF PASS, recorded)
+     - +19.2 at 813.80 ps (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - 12,423
+     - r15_compact_1228.rst

@@ -73,3 +73,18 @@ crombec_csi-compact,setup_slack_ns,0.196671
 crombec_csi-compact,synth_cells,72424
 crombec_csi-compact,timed_endpoints,78843
 crombec_csi-compact,wire_length_um,649874
+crombec_csi-compact-1228,bench_cycles,64906
+crombec_csi-compact-1228,bench_report_latency_cycles,64327
+crombec_csi-compact-1228,cell_area_um2,12423
+crombec_csi-compact-1228,core_area_um2,29407.4
+crombec_csi-compact-1228,die_area_um2,30929.1
+crombec_csi-compact-1228,excepted_endpoints,0
+crombec_csi-compact-1228,exceptions,1
+crombec_csi-compact-1228,hold_slack_ns,0.008746
+crombec_csi-compact-1228,period_ns,0.8138
+crombec_csi-compact-1228,power_mw,39.5855
+crombec_csi-compact-1228,sequential_clock_power_mw,12.5276
+crombec_csi-compact-1228,setup_slack_ns,0.019157
+crombec_csi-compact-1228,synth_cells,72424
+crombec_csi-compact-1228,timed_endpoints,78843
+crombec_csi-compact-1228,wire_length_um,649874
