@@ -34,10 +34,13 @@ if {$::env(VIEW) eq "constraints"} {
   set model $final_dir/${top}_${mode}_$corner.lib
   write_timing_model -library_name ${top}_${mode}_$corner $model
 
-  # CLOCK TREE PATHS
+  # CLOCK TREE PATHS AND CLOCK-TO-OUTPUT DELAYS
   # The model writer leaves the OCV derates out of min_clock_tree_path and max_clock_tree_path,
-  # though every other arc of the model carries them. Both are scaled here by the constraints'
-  # early and late derates, so that they give the insertion that the clock check measures.
+  # and out of the delays of both rising_edge groups of every output, though the setup and hold
+  # constraints carry them. These are scaled here by the constraints' early and late derates, so
+  # that the clock tree paths give the insertion that the clock check measures and an output's
+  # shortest and longest paths are timed as the sign-off times them. Of an output's two
+  # rising_edge groups, the first, marked sdf_cond "1'b1", holds the shortest paths.
   set derates {early 1.0 late 1.0}
   foreach line $lines {
     if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side value]} {
@@ -49,13 +52,22 @@ if {$::env(VIEW) eq "constraints"} {
   close $source
   set depth 0
   set factor ""
+  set delay_table 0
   set scaled {}
   foreach line $lines {
     if {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> side]} {
       set factor [dict get $derates [expr {$side eq "min" ? "early" : "late"}]]
       set group_depth $depth
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      set factor [dict get $derates late]
+      set group_depth $depth
+    } elseif {$factor ne "" && [regexp {sdf_cond : "1'b1";} $line]} {
+      set factor [dict get $derates early]
     }
-    if {$factor ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+    if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+      set delay_table [string match cell_* $table]
+    }
+    if {$factor ne "" && $delay_table && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head values tail]} {
       set values [lmap value [split $values ,] { format %.2f [expr {$value * $factor}] }]
       set line $head[join $values ,]$tail
     }
@@ -69,5 +81,5 @@ if {$::env(VIEW) eq "constraints"} {
   set copy [open $model w]
   puts -nonewline $copy [join $scaled "\n"]
   close $copy
-  puts "views: clock tree paths scaled by the derates $derates"
+  puts "views: clock tree paths and clock-to-output delays scaled by the derates $derates"
 }
