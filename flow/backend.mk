@@ -137,7 +137,8 @@ check-views: views
 	@test -n "$(LIMITS_PERIOD)" || { echo "no CLOCK_PERIOD in $(SIGNOFF_CONFIG)"; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/check_views.py --views $(BACKEND_FINAL) --top $(DESIGN_TOP) --def $(BACKEND_DIR)/9_final.def \
 	  --tech-lef $(firstword $(CELL_LEFS)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --liberty ,$(SYNTH_LIBERTY)) \
-	  --clock-handoff $(CLOCK_HANDOFF) $(addprefix --period func=,$(LIMITS_PERIOD)) --slack-table $(VIEW_PORT_SLACK)
+	  --clock-handoff $(CLOCK_HANDOFF) $(addprefix --period func=,$(LIMITS_PERIOD)) --slack-table $(VIEW_PORT_SLACK) \
+	  $(addprefix --signoff ,$(VIEW_SIGNOFF_RUNS))
 
 # PORT SLACK BESIDE THE SIGN-OFF
 # The view check's slack at each port set beside the sign-off's own, functional mode at SS, from the

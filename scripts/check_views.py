@@ -31,6 +31,21 @@ PORT_SLEW_PS = 60.0
 # short at SS, and a driving cell counted on either side adds about 80 ps.
 TREE_PATH_TOLERANCE_PS = 2.0
 
+# Hold is held at the slow and the fast corner, like the sign-off's.
+HOLD_CORNERS = ("SS", "FF")
+
+# The sign-off drives every input through the constraints' BUFx4 and counts the delay that the
+# port's load adds to it, which the models leave out. Its reports give 14.8 ps on clk's 8.2 fF at
+# SS and 8.7 ps on 8.7 fF at FF for the early path, 0.6 to 1.3 ps on a port buffer's 0.7 fF, and
+# up to 20 ps on the derivative's rst_n, which carries 10 fF.
+DRIVER_PS_PER_FF = {"SS": 1.8, "FF": 0.9}
+
+# The sign-off's hold slack at a port may differ from the model's, after the input driver, by this
+# much. The sign-off extracts the layout again and times from its own reference register, which
+# moved most ports by up to 3 ps against the models on both layouts, and 3 ps is well under the
+# 8.7 ps hold margin, so that an arc 5 ps off fails wherever the sign-off agrees within 2 ps.
+HOLD_AGREEMENT_PS = 3.0
+
 SIGNAL_EDGES = ("west", "east", "south", "north")
 
 
@@ -530,8 +545,9 @@ def numbers(text):
     return [float(value) for value in text.replace("\\", "").split(",") if value.strip()]
 
 
-def table_samples(table, templates, path):
-    """Values of a table at the port environment: every grid point and the limit, up to the slew limit."""
+def table_samples(table, templates, path, ideal_clock=False):
+    """Values of a table at the port environment: every grid point and the limit, up to the slew limit.
+    With ideal_clock, the clock pin's transition is taken as 0, where the clock hand-off is measured."""
     template_name = table["arguments"][0] if table["arguments"] else "scalar"
     values = [numbers(row) for row in table["attributes"].get("values", [])]
     if not values:
@@ -550,6 +566,8 @@ def table_samples(table, templates, path):
         axis = numbers(index[0])
         if "capacitance" in variable:
             points = [PORT_LOAD_FF]
+        elif ideal_clock and variable in ("related_pin_transition", "input_net_transition"):
+            points = [0.0]
         elif "transition" in variable:
             points = sorted({value for value in axis if value <= PORT_SLEW_PS} | {PORT_SLEW_PS})
         else:
@@ -645,7 +663,8 @@ def drives_nothing(port, connections, instances):
 def read_sdc(path):
     with open(path) as handle:
         lines = handle.read().splitlines()
-    found = {"period": None, "clock_port": None, "setup_uncertainty": 0.0, "held": {}}
+    found = {"period": None, "clock_port": None, "setup_uncertainty": 0.0, "hold_uncertainty": None, "held": {},
+             "min_delays": {}}
     for line in lines:
         if line.startswith("create_clock"):
             match = re.search(r"-period\s+([\d.]+).*\[get_ports \{?([^}\]]+)\}?\]", line)
@@ -658,6 +677,19 @@ def read_sdc(path):
             if match is None:
                 raise ParseError(f"{path}: unread uncertainty '{line[:80]}'")
             found["setup_uncertainty"] = float(match.group(1))
+        elif line.startswith("set_clock_uncertainty") and "-hold" in line:
+            match = re.search(r"-hold\s+([\d.]+)", line)
+            if match is None:
+                raise ParseError(f"{path}: unread uncertainty '{line[:80]}'")
+            found["hold_uncertainty"] = float(match.group(1))
+        elif line.startswith(("set_input_delay", "set_output_delay")):
+            match = re.match(r"set_(?:input|output)_delay\s+(-?[\d.]+)\s+(.*)"
+                             r"\[get_ports (?:\{([^}]*)\}|([^\]\s]+))\]\s*$", line)
+            if match is None:
+                raise ParseError(f"{path}: unread port delay '{line[:80]}'")
+            if "-max" not in match.group(2).split() or "-min" in match.group(2).split():
+                for name in (match.group(3) or match.group(4)).split():
+                    found["min_delays"][name] = float(match.group(1))
         elif line.startswith("set_case_analysis"):
             match = re.match(r"set_case_analysis\s+(\S+)\s+\[get_ports \{?([^}\]]+)\}?\]\s*$", line)
             if match is None:
@@ -806,6 +838,7 @@ def read_handoff(path):
                 srams = entry["srams"]
                 figures[(mode, corner)] = {
                     "mean": float(registers["late"]["mean"]),
+                    "early_mean": float(registers["early"]["mean"]),
                     "latest": max([float(registers["late"]["latest"])] +
                                   [float(sram["late"]) for sram in srams.values()]),
                     "earliest": min([float(registers["early"]["earliest"])] +
@@ -838,7 +871,7 @@ def rising_at_ideal_edge(pin, kind, templates, path):
     return None
 
 
-def check_arcs(views, arguments, mode, corner, netlist, constraints, handoff, slack_rows):
+def check_arcs(views, arguments, mode, corner, netlist, constraints, handoff, slack_rows, hold_figures):
     path = model_path(views, mode, corner)
     library = read_liberty(path)
     units = library["attributes"]
@@ -887,6 +920,22 @@ def check_arcs(views, arguments, mode, corner, netlist, constraints, handoff, sl
     if any(value is None for value in tree.values()):
         return problems, ""
 
+    # HOLD
+    # An input's data leaves at the early register insertion plus its minimum input delay and must
+    # come after the model's hold constraint and the hold uncertainty. An output's shortest
+    # clock-to-output plus its minimum output delay must come after the early insertion and the
+    # uncertainty. The sign-off's output hold check also takes the reference register's early
+    # arrival: with the late insertion the models would read about 35 ps less slack than the
+    # sign-off at the derivative's outputs at SS. The arcs are read at an ideal clock edge, where
+    # the insertion is measured, since a slower edge delays the reference and the registers alike.
+    hold = corner in HOLD_CORNERS
+    early = insertion["early_mean"]
+    figures = hold_figures.setdefault((mode, corner), {}) if hold else {}
+    if hold and sdc["hold_uncertainty"] is None:
+        problems.append("the constraints have no set_clock_uncertainty -hold")
+        hold = False
+    hold_worst = {}
+
     # BUDGETS
     # Budgets count from the mean late register arrival, as the clock check hands it off, and arcs
     # from the clk pin. A path fits if the block's share plus the budget leaves the period less the
@@ -916,6 +965,11 @@ def check_arcs(views, arguments, mode, corner, netlist, constraints, handoff, sl
         if missing:
             problems.append(f"{name} has no {' or '.join(missing)} arc")
             continue
+        if hold:
+            problems.extend(hold_slack(name, direction, pin, templates, path, sdc, early, figures, slack_rows,
+                                       mode, corner))
+            if name in figures and (direction not in hold_worst or figures[name]["slack"] < hold_worst[direction][0]):
+                hold_worst[direction] = (figures[name]["slack"], name)
         if corner != "SS":
             continue
         if direction == "input":
@@ -926,7 +980,7 @@ def check_arcs(views, arguments, mode, corner, netlist, constraints, handoff, sl
             available = period - sdc["setup_uncertainty"]
             budget = port_budget(name, mode, period)
             slack = available - share - budget
-            slack_rows.append((mode, corner, period, name, direction, share, budget, available, slack))
+            slack_rows.append((mode, corner, "setup", period, name, direction, share, budget, available, slack))
             if slack < 0:
                 at = "" if period == sdc["period"] else f" at {period:g} ps"
                 problems.append(f"{name}{at}: {share:.1f} + budget {budget:.1f} exceeds {available:.1f} "
@@ -939,6 +993,11 @@ def check_arcs(views, arguments, mode, corner, netlist, constraints, handoff, sl
         summary += f" ({'; '.join(notes)})"
     summary += (f"; clock tree paths {tree['min_clock_tree_path']:.1f} to {tree['max_clock_tree_path']:.1f} ps "
                 f"against {insertion['earliest']:.1f} to {insertion['latest']:.1f}")
+    if hold_worst:
+        summary += f"; hold from the early insertion {early:.1f} ps"
+        for direction in ("input", "output"):
+            if direction in hold_worst:
+                summary += f", worst {direction} {hold_worst[direction][1]} {hold_worst[direction][0]:.1f}"
     if corner == "SS":
         summary += f"; mean insertion {mean:.1f} ps"
         for period in periods:
@@ -950,11 +1009,130 @@ def check_arcs(views, arguments, mode, corner, netlist, constraints, handoff, sl
     return problems, summary
 
 
+def hold_slack(name, direction, pin, templates, path, sdc, early, figures, slack_rows, mode, corner):
+    """The model's hold slack at one used port, into figures and the slack rows; the problems found."""
+    if name not in sdc["min_delays"]:
+        return [f"{name} has no minimum {direction} delay in the constraints"]
+    delay = sdc["min_delays"][name]
+    uncertainty = sdc["hold_uncertainty"]
+    if direction == "input":
+        constraint = max(value for timing in pin["groups"] if timing["kind"] == "timing"
+                         and timing["attributes"].get("timing_type") == "hold_rising"
+                         for table in timing["groups"] if table["kind"] in ("rise_constraint", "fall_constraint")
+                         for value in table_samples(table, templates, path, ideal_clock=True))
+        arc = constraint
+        slack = early + delay - constraint - uncertainty
+    else:
+        # The model holds an output's shortest paths in one rising_edge group and its longest in another.
+        groups = []
+        for timing in pin["groups"]:
+            if timing["kind"] == "timing" and timing["attributes"].get("timing_type") == "rising_edge":
+                groups.append({table["kind"]: table_samples(table, templates, path, ideal_clock=True)
+                               for table in timing["groups"] if table["kind"] in ("cell_rise", "cell_fall")})
+        if len(groups) != 2 or any(set(group) != {"cell_rise", "cell_fall"} for group in groups):
+            return [f"{name} has {len(groups)} rising_edge arcs, not a shortest and a longest with rise and fall"]
+        shortest, longest = sorted(groups, key=lambda group: min(min(values) for values in group.values()))
+        if any(low > high for kind in shortest for low, high in zip(shortest[kind], longest[kind])):
+            return [f"{name}: its two rising_edge arcs cross, so neither holds the shortest paths"]
+        arc = min(min(values) for values in shortest.values())
+        slack = arc + delay - early - uncertainty
+    capacitance = pin["attributes"].get("capacitance")
+    figures[name] = {"direction": direction, "slack": slack, "arc": arc,
+                     "capacitance": None if capacitance is None else float(capacitance)}
+    slack_rows.append((mode, corner, "hold", sdc["period"], name, direction, arc, delay, early, slack))
+    if slack < 0:
+        what = "hold constraint" if direction == "input" else "shortest clock-to-output"
+        return [f"{name}: {what} {arc:.1f} ps leaves {slack:.1f} ps of hold slack from the early insertion "
+                f"{early:.1f} ps"]
+    return []
+
+
 def port_budget(name, mode, period):
     for prefix, budget in PORT_BUDGETS[mode].items():
         if name.startswith(prefix):
             return budget
     return period / 2
+
+
+# SIGN-OFF HOLD
+def signoff_hold(folder, mode, corner):
+    """Hold slack in ps at each port from a sign-off run's timing table of one mode and corner.
+
+    The table holds each endpoint's worst path: an output port is its own endpoint, and an input port
+    has the worst slack of the endpoints whose worst path starts at it."""
+    path = folder / "timing" / mode / corner / "sta.tsv"
+    if not path.is_file():
+        raise ParseError(f"{path} is missing")
+    slacks = {}
+    constraints = None
+    endpoints = 0
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "call" and len(fields) > 2 and fields[1] == "create_clock":
+                constraints = pathlib.Path(fields[2].rsplit(":", 1)[0]).stem
+            if fields[0] != "slack" or len(fields) < 2 or fields[1] != "min":
+                continue
+            if len(fields) < 7:
+                raise ParseError(f"{path}:{number}: unread slack line")
+            kind = fields[2]
+            if kind not in ("hold", "output hold"):
+                raise ParseError(f"{path}:{number}: unknown hold path kind {kind}")
+            try:
+                slack = float(fields[4]) * 1000
+            except ValueError:
+                raise ParseError(f"{path}:{number}: unread slack {fields[4]}")
+            endpoints += 1
+            port = fields[5] if kind == "output hold" else fields[6]
+            if "/" not in port:
+                slacks[port] = min(slack, slacks.get(port, slack))
+    if constraints != mode:
+        raise ParseError(f"{path}: timed with {constraints or 'no'} constraints, not {mode}'s")
+    if not endpoints:
+        raise ParseError(f"{path}: no hold slack")
+    return slacks
+
+
+def compare_hold(figures, folder, mode, corner):
+    if not figures:
+        return [f"no model hold slack of {mode} at {corner} to compare"], ""
+    signoff = signoff_hold(folder, mode, corner)
+    problems = []
+    beyond = []
+    differences = {"input": [], "output": []}
+    without = []
+    for name, figure in sorted(figures.items()):
+        own = signoff.get(name)
+        if own is None:
+            without.append(name)
+            continue
+        driver = 0.0
+        if figure["direction"] == "input":
+            if figure["capacitance"] is None:
+                problems.append(f"{name} has no pin capacitance in the model, so its driver's delay is unknown")
+                continue
+            driver = DRIVER_PS_PER_FF[corner] * figure["capacitance"]
+        difference = own - figure["slack"]
+        differences[figure["direction"]].append((difference, name))
+        off = difference - driver
+        if abs(off) > HOLD_AGREEMENT_PS:
+            side = "optimistic" if off < 0 else "pessimistic"
+            beyond.append((-abs(off), f"{name}: sign-off hold slack {own:.1f} ps, the model's {figure['slack']:.1f}"
+                           + (f" with {driver:.1f} ps of driver" if driver else "")
+                           + f", so the model is {abs(off):.1f} ps {side} (allowance {HOLD_AGREEMENT_PS:g})"))
+    problems.extend(text for _, text in sorted(beyond))
+    for name in sorted(set(signoff) - set(figures)):
+        problems.append(f"the sign-off times hold at {name}, which the model leaves unused")
+    summary = f"{len(figures) - len(without)} ports against {folder}"
+    for direction in ("input", "output"):
+        if differences[direction]:
+            low, high = min(differences[direction]), max(differences[direction])
+            summary += (f"; {direction}s sign-off less model {low[0]:.1f} ({low[1]}) to {high[0]:.1f} ps "
+                        f"({high[1]})")
+    summary += f"; {len(without)} without a sign-off slack of their own"
+    if without:
+        summary += f" ({', '.join(without)})"
+    return problems, summary
 
 
 SDC_SESSION = r"""
@@ -1064,17 +1242,18 @@ def def_header(path):
     return header
 
 
-def run_check(label, function, *parameters):
+def run_check(label, function, *parameters, shown=20):
     try:
         problems, summary = function(*parameters)
     except Exception as error:
         problems, summary = [f"{type(error).__name__}: {error}"], ""
     verdict = "FAIL" if problems else "PASS"
     print(f"check {label}: {verdict}{' ' + summary if summary else ''}")
-    for problem in problems[:20]:
+    shown = len(problems) if shown is None else shown
+    for problem in problems[:shown]:
         print(f"  {problem}")
-    if len(problems) > 20:
-        print(f"  and {len(problems) - 20} more")
+    if len(problems) > shown:
+        print(f"  and {len(problems) - shown} more")
     sys.stdout.flush()
     return not problems
 
@@ -1093,7 +1272,12 @@ def main():
                         help="the clock check's insertion at the clk pin without a driver (JSON), for the arcs")
     parser.add_argument("--period", action="append", default=[], metavar="MODE=PS",
                         help="a further clock period of a mode at which its port budgets are held, besides the SDC's")
-    parser.add_argument("--slack-table", type=pathlib.Path, help="file for each port's slack at SS (tab-separated)")
+    parser.add_argument("--slack-table", type=pathlib.Path,
+                        help="file for each port's setup slack at SS and hold slack at SS and FF (tab-separated)")
+    parser.add_argument("--signoff", action="append", default=[], type=pathlib.Path,
+                        help="a sign-off run's folder, whose hold slack at each port the models' must match")
+    parser.add_argument("--no-signoff-comparison", action="store_true",
+                        help="leave the models' hold slack uncompared with a sign-off; the run is then incomplete")
     arguments = parser.parse_args()
 
     periods = {}
@@ -1103,6 +1287,8 @@ def main():
             parser.error(f"--period {entry}: expected MODE=PS with a mode of {', '.join(MODES)}")
         periods.setdefault(mode, []).append(float(value))
     arguments.period = periods
+    if arguments.signoff and arguments.no_signoff_comparison:
+        parser.error("--signoff and --no-signoff-comparison exclude each other")
     selected = CHECKS if arguments.only is None else tuple(arguments.only.split(","))
     unknown = set(selected) - set(CHECKS)
     if unknown:
@@ -1126,6 +1312,7 @@ def main():
         for mode in MODES:
             for corner in CORNERS:
                 passed &= run_check(f"liberty {mode}_{corner}", check_liberty, views, arguments, mode, corner, netlist)
+    compared = True
     if netlist is not None and "arcs" in selected:
         constraints = {}
         handoff = None
@@ -1138,16 +1325,34 @@ def main():
             passed = False
         if len(constraints) == len(MODES) and handoff is not None:
             slack_rows = []
+            hold_figures = {}
             for mode in MODES:
                 for corner in CORNERS:
                     passed &= run_check(f"arcs {mode}_{corner}", check_arcs, views, arguments, mode, corner,
-                                        netlist, constraints, handoff, slack_rows)
+                                        netlist, constraints, handoff, slack_rows, hold_figures)
             if arguments.slack_table:
+                # Hold rows give the model's hold constraint or shortest clock-to-output as the share, the
+                # minimum port delay as the budget and the early insertion as the available time.
                 with open(arguments.slack_table, "w") as table:
-                    table.write("mode\tcorner\tperiod_ps\tport\tdirection\tshare_ps\tbudget_ps\tavailable_ps\tslack_ps\n")
-                    for mode, corner, period, name, direction, share, budget, available, slack in slack_rows:
-                        table.write(f"{mode}\t{corner}\t{period:g}\t{name}\t{direction}\t{share:.2f}\t{budget:.2f}\t"
-                                    f"{available:.2f}\t{slack:.2f}\n")
+                    table.write("mode\tcorner\tside\tperiod_ps\tport\tdirection\tshare_ps\tbudget_ps\t"
+                                "available_ps\tslack_ps\n")
+                    for mode, corner, side, period, name, direction, share, budget, available, slack in slack_rows:
+                        table.write(f"{mode}\t{corner}\t{side}\t{period:g}\t{name}\t{direction}\t{share:.2f}\t"
+                                    f"{budget:.2f}\t{available:.2f}\t{slack:.2f}\n")
+
+            # HOLD AGAINST THE SIGN-OFF
+            for folder in arguments.signoff:
+                for mode in MODES:
+                    for corner in HOLD_CORNERS:
+                        passed &= run_check(f"hold {mode}_{corner} against {folder.name}", compare_hold,
+                                            hold_figures.get((mode, corner), {}), folder, mode, corner, shown=None)
+        if not arguments.signoff and arguments.no_signoff_comparison:
+            print("check hold against the sign-off: not compared (--no-signoff-comparison)")
+            compared = False
+        elif not arguments.signoff:
+            print("check hold against the sign-off: FAIL no sign-off run given (--signoff), so the models' hold "
+                  "slack was not compared")
+            passed = False
 
     if "sdc" in selected:
         if not arguments.liberty:
@@ -1167,6 +1372,9 @@ def main():
         return 1
     if len(selected) < len(CHECKS):
         print(f"CHECK views INCOMPLETE: only {', '.join(selected)} ran")
+        return 2
+    if not compared:
+        print("CHECK views INCOMPLETE: the models' hold slack was not compared with a sign-off run")
         return 2
     print("CHECK views PASS")
     return 0

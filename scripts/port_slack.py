@@ -75,6 +75,8 @@ def view_slacks(table, period):
     slacks = {}
     with open(table) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
+            if row.get("side", "setup") != "setup":
+                continue
             if row["mode"] == MODE and row["corner"] == CORNER and abs(float(row["period_ps"]) - period) < 0.01:
                 slacks[row["port"]] = (float(row["slack_ps"]), row["direction"])
     if not slacks:

@@ -1,3 +1,4 @@
+import csv
 import json
 import os
 import pathlib
@@ -17,13 +18,23 @@ PLATFORM = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms
 TECH_LEF = PLATFORM / "lef" / "asap7_tech_1x_201209.lef"
 TOP = "crombec_csi"
 HANDOFF = VIEWS / f"{TOP}_clock.json"
+SIGNOFF_RUN = os.environ.get("SIGNOFF_RUN")
+SIGNOFF_RUN = None if SIGNOFF_RUN is None else pathlib.Path(SIGNOFF_RUN).resolve()
+
+sys.path.insert(0, str(ROOT / "scripts"))
+import check_views  # noqa: E402
 
 
-def run_check(views, checks, handoff=HANDOFF, options=()):
+def run_check(views, checks, handoff=HANDOFF, options=(), signoff=None):
+    """Without sign-off runs the hold comparison is declined; an empty list leaves the option out."""
     command = [sys.executable, str(SCRIPT), "--views", str(views), "--top", TOP, "--def", str(FINAL_DEF),
                "--tech-lef", str(TECH_LEF), "--only", checks, *options]
     if handoff is not None:
         command += ["--clock-handoff", str(handoff)]
+    if signoff is None:
+        command.append("--no-signoff-comparison")
+    for folder in signoff or ():
+        command += ["--signoff", str(folder)]
     return subprocess.run(command, capture_output=True, text=True, check=False)
 
 
@@ -33,6 +44,15 @@ def built_views():
         if not path.exists():
             pytest.fail(f"{path} is missing: run make views first")
     return VIEWS
+
+
+@pytest.fixture(scope="module")
+def signoff_run():
+    if SIGNOFF_RUN is None:
+        pytest.fail("SIGNOFF_RUN is not set: give the folder of the sign-off run of these views")
+    if not (SIGNOFF_RUN / "timing").is_dir():
+        pytest.fail(f"{SIGNOFF_RUN} holds no sign-off timing")
+    return SIGNOFF_RUN
 
 
 def damaged_copy(tmp_path, views, name, changes):
@@ -191,3 +211,112 @@ def test_model_written_with_the_driver_left_in_fails(tmp_path, built_views):
     # driver shows against the hand-off's latest arrival taken back to nominal delay.
     assert float(found.group(1)) - float(found.group(2)) > 2, found.group(0)
     assert float(found.group(1)) - float(found.group(2)) / 1.05 > 10, found.group(0)
+
+
+# HOLD
+def agreeing_port(tmp_path, views, signoff, direction):
+    """The used port of a direction where the sign-off's hold slack and the functional SS model's agree
+    best, after the input driver; close enough that an arc 5 ps off must fail there."""
+    table = tmp_path / "slack.tsv"
+    result = run_check(views, "arcs", options=("--slack-table", str(table)))
+    assert table.is_file(), result.stdout
+    _, pins = check_views.liberty_cell(check_views.read_liberty(views / f"{TOP}_func_SS.lib"), views)
+    own = check_views.signoff_hold(signoff, "func", "SS")
+    offsets = []
+    with open(table) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            if (row["side"], row["mode"], row["corner"], row["direction"]) != ("hold", "func", "SS", direction):
+                continue
+            if row["port"] not in own:
+                continue
+            driver = 0.0
+            if direction == "input":
+                driver = check_views.DRIVER_PS_PER_FF["SS"] * float(pins[row["port"]]["attributes"]["capacitance"])
+            offsets.append((abs(own[row["port"]] - float(row["slack_ps"]) - driver), row["port"]))
+    offset, port = min(offsets)
+    assert offset < 5 - check_views.HOLD_AGREEMENT_PS, \
+        f"no {direction} where the sign-off and the model agree within {5 - check_views.HOLD_AGREEMENT_PS:g} ps"
+    return port
+
+
+def shifted_arc(port, timing_type, tables, shift):
+    """A damaged_copy change: every value of the pin's first timing_type group in the named tables moved by shift."""
+    pattern = rf'(pin\("{re.escape(port)}"\) \{{(?:(?!pin\().)*?timing_type : {timing_type};.*?\n      \}})'
+
+    def moved(match):
+        def table(found):
+            values = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group()) + shift:.2f}", found.group(2))
+            return found.group(1) + values + found.group(3)
+        return re.sub(rf"((?:{'|'.join(tables)})\(\w+\) \{{\s*values\()(.*?)(\);)", table, match.group(1), flags=re.S)
+    return pattern, moved
+
+
+def check_damaged_arc(tmp_path, views, signoff, direction, shift):
+    """The port and the check's output for a copy of the functional SS model in which the hold side of
+    the best agreeing port of a direction is moved by shift: an input's hold constraint, or an
+    output's shortest clock-to-output, which its first rising_edge group holds."""
+    port = agreeing_port(tmp_path, views, signoff, direction)
+    arc = ("hold_rising", ("rise_constraint", "fall_constraint")) if direction == "input" else \
+        ("rising_edge", ("cell_rise", "cell_fall"))
+    (tmp_path / "damaged").mkdir()
+    damaged = damaged_copy(tmp_path / "damaged", views, f"{TOP}_func_SS.lib", [shifted_arc(port, *arc, shift)])
+    result = run_check(damaged, "arcs", signoff=[signoff])
+    assert result.returncode == 1, result.stdout
+    assert f"check hold func_SS against {signoff.name}: FAIL" in result.stdout
+    return port, result.stdout
+
+
+def test_hold_of_built_views_matches_the_signoff(built_views, signoff_run):
+    result = run_check(built_views, "arcs", signoff=[signoff_run])
+    assert result.returncode == 2, result.stdout
+    for mode in ("func", "shift"):
+        for corner in ("SS", "FF"):
+            assert re.search(rf"check arcs {mode}_{corner}: PASS .*hold from the early insertion", result.stdout)
+            assert f"check hold {mode}_{corner} against {signoff_run.name}: PASS" in result.stdout
+
+
+def test_hold_constraint_past_the_early_insertion_fails(tmp_path, built_views):
+    # 200 ps more of hold constraint at FF asks the data to stay beyond the early insertion.
+    views = damaged_copy(tmp_path, built_views, f"{TOP}_func_FF.lib", [
+        shifted_arc("s_axis_tvalid", "hold_rising", ("rise_constraint", "fall_constraint"), 200),
+    ])
+    result = run_check(views, "arcs")
+    assert result.returncode == 1, result.stdout
+    assert "check arcs func_FF: FAIL" in result.stdout and "check arcs func_SS: PASS" in result.stdout
+    assert re.search(r"s_axis_tvalid: hold constraint [\d.]+ ps leaves -[\d.]+ ps of hold slack from the early "
+                     r"insertion [\d.]+ ps", result.stdout), result.stdout
+
+
+@pytest.mark.parametrize("shift, side", [(-5, "optimistic"), (5, "pessimistic")])
+def test_input_hold_arc_5_ps_off_fails(tmp_path, built_views, signoff_run, shift, side):
+    # A hold constraint 5 ps smaller lets the model promise 5 ps more hold slack than the block has.
+    port, output = check_damaged_arc(tmp_path, built_views, signoff_run, "input", shift)
+    assert re.search(rf"  {re.escape(port)}: sign-off hold slack .* so the model is [\d.]+ ps {side}", output), output
+
+
+def test_output_shortest_clock_to_output_5_ps_long_fails(tmp_path, built_views, signoff_run):
+    port, output = check_damaged_arc(tmp_path, built_views, signoff_run, "output", 5)
+    assert re.search(rf"  {re.escape(port)}: sign-off hold slack .* so the model is [\d.]+ ps optimistic", output), \
+        output
+
+
+def test_missing_signoff_table_fails(tmp_path, built_views, signoff_run):
+    folder = tmp_path / "run"
+    for mode in ("func", "shift"):
+        for corner in ("SS", "FF"):
+            if (mode, corner) != ("shift", "FF"):
+                (folder / "timing" / mode / corner).mkdir(parents=True)
+                table = pathlib.Path("timing", mode, corner, "sta.tsv")
+                (folder / table).symlink_to(signoff_run / table)
+    result = run_check(built_views, "arcs", signoff=[folder])
+    assert result.returncode == 1, result.stdout
+    assert f"check hold shift_FF against run: FAIL\n  ParseError: {folder}/timing/shift/FF/sta.tsv is missing" \
+        in result.stdout
+
+    # Without a sign-off run the comparison fails, unless it is declined.
+    result = run_check(built_views, "arcs", signoff=[])
+    assert result.returncode == 1, result.stdout
+    assert "check hold against the sign-off: FAIL no sign-off run given (--signoff)" in result.stdout
+    result = run_check(built_views, "arcs")
+    assert "check hold against the sign-off: not compared (--no-signoff-comparison)" in result.stdout
+    assert "FAIL" not in result.stdout
