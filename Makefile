@@ -32,6 +32,8 @@ endif
 # placer pulls the paths that are critical there. Each configuration names the period it signs at.
 LIMITS_PERIOD := $(shell sed -n 's/.*CLOCK_PERIOD *= *"\([0-9.]*\)".*/\1/p' $(SIGNOFF_CONFIG))
 SPEED_PERIOD  := $(shell sed -n 's/^ *set clock_period \([0-9.]*\)$$/\1/p' constraints/func.sdc)
+VIEW_PERIODS  := $(LIMITS_PERIOD) $(SPEED_PERIOD)
+VIEW_SIGNOFF_RUNS := build/signoff/$(SIGNOFF_NAME) $(SPEED_RUN)
 export LAYOUT_SETTINGS
 # A make of the other layout starts from its own folders, not from the ones exported here.
 LAYOUT_MAKE = env -u FLOW_DIR -u BACKEND_DIR -u LAYOUT_SETTINGS $(MAKE) --no-print-directory LAYOUT=$(1)
@@ -344,7 +346,7 @@ equiv-final: $(BACKEND_DIR)/equiv/pass
 
 # The checks of the final layout are also seen to fail on damaged copies of it.
 test-final-checks: views
-	BACKEND_DIR=$(BACKEND_DIR) python3 -m pytest -q tests/test_check_clock.py tests/test_check_views.py
+	BACKEND_DIR=$(BACKEND_DIR) SIGNOFF_RUN=$(SPEED_RUN) python3 -m pytest -q tests/test_check_clock.py tests/test_check_views.py
 
 # A whole sign-off runs for over an hour, so every command and Python module that one of its steps
 # uses is looked for first.

@@ -72,9 +72,20 @@ $(BACKEND_DIR)/9_final.odb: $(STAMP_DIR)/final.sum
 	  EXPORT_EQUIV_NETLIST=$(BACKEND_FINAL)/$(DESIGN_TOP)_equiv.v \
 	  $(call run_layout,flow/export_netlist.tcl,$(BACKEND_LOGS)/9_final_netlist.log)
 	@grep -h "^progress:" $(BACKEND_LOGS)/9_final.log
-$(BACKEND_DIR)/9_final.def $(BACKEND_FINAL)/$(DESIGN_TOP).lef $(BACKEND_FINAL)/$(DESIGN_TOP).spef \
-  $(BACKEND_FINAL)/$(DESIGN_TOP).v: $(BACKEND_DIR)/9_final.odb
+$(BACKEND_DIR)/9_final.def $(BACKEND_FINAL)/$(DESIGN_TOP).lef $(BACKEND_FINAL)/$(DESIGN_TOP).v: $(BACKEND_DIR)/9_final.odb
 final: $(BACKEND_DIR)/9_final.odb
+
+# PARASITICS
+# The hand-off's parasitics are extracted from the final DEF by OpenROAD, as the sign-off extracts
+# them. From the layout tool's own extraction the models read up to 6.2 ps more output hold slack
+# than the sign-off at SS (run 15).
+$(eval $(call content_stamp,extract,$(BACKEND_DIR)/9_final.def flow/extract.tcl))
+$(BACKEND_FINAL)/$(DESIGN_TOP).spef: $(STAMP_DIR)/extract.sum
+	EXTRACT_DEF=$(BACKEND_DIR)/9_final.def EXTRACT_SPEF=$@ \
+	  EXTRACT_LEFS="$(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/extract.tcl > $(BACKEND_LOGS)/extract.log 2>&1 \
+	  || { tail -n 20 $(BACKEND_LOGS)/extract.log; exit 1; }
+	@grep -h "RCX-0045" $(BACKEND_LOGS)/extract.log
 
 # GDS
 $(eval $(call content_stamp,gds,$(BACKEND_DIR)/9_final.def scripts/flow_gds.py))
@@ -90,11 +101,13 @@ gds: $(BACKEND_FINAL)/$(DESIGN_TOP).gds
 # TIMING VIEWS AND CONSTRAINTS
 # Each Liberty view (one mode at one corner, named MODE_CORNER) and each mode's constraints come
 # from a session of their own.
-$(eval $(call content_stamp,views,$(BACKEND_DIR)/9_final.odb $(BACKEND_COMMON) constraints/shift.sdc flow/views.tcl \
+$(eval $(call content_stamp,views,$(BACKEND_DIR)/9_final.odb $(BACKEND_FINAL)/$(DESIGN_TOP).spef $(BACKEND_COMMON) \
+  constraints/shift.sdc flow/views.tcl \
   $(if $(LAYOUT_SETTINGS),$(SIGNOFF_CONFIG))))
 # The derivative's functional constraints are handed off at both clocks that it is signed off at.
 # The models serve both, since no arc of theirs depends on the period.
 ifneq ($(LAYOUT_SETTINGS),)
+VIEW_EXTRA_SDC := func_1228
 HANDOFF += $(BACKEND_FINAL)/$(DESIGN_TOP)_func_1228.sdc
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: export CLOCK_PERIOD := $(LIMITS_PERIOD)
 $(BACKEND_FINAL)/$(DESIGN_TOP)_func_1228.sdc: export CLOCK_PERIOD := $(SPEED_PERIOD)
@@ -137,15 +150,16 @@ check-clock: $(BACKEND_DIR)/9_final.def $(BACKEND_FINAL)/$(DESIGN_TOP).spef
 	  --jobs $(THREADS)
 
 # VIEW CHECK
-# The views are written at the speed grade's period. Their arcs do not depend on the period, so the
-# port budgets are also held at the period that the specification's limits are signed off at.
+# The arcs do not depend on the period, so the port budgets are held at both clocks whatever
+# period the constraints carry. The models' hold side is compared with each sign-off run of the
+# layout, which must have run first.
 VIEW_PORT_SLACK := $(BACKEND_LOGS)/view_port_slack.tsv
 check-views: views
 	@test -n "$(LIMITS_PERIOD)" || { echo "no CLOCK_PERIOD in $(SIGNOFF_CONFIG)"; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/check_views.py --views $(BACKEND_FINAL) --top $(DESIGN_TOP) --def $(BACKEND_DIR)/9_final.def \
 	  --tech-lef $(firstword $(CELL_LEFS)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --liberty ,$(SYNTH_LIBERTY)) \
-	  --clock-handoff $(CLOCK_HANDOFF) $(addprefix --period func=,$(LIMITS_PERIOD)) --slack-table $(VIEW_PORT_SLACK) \
-	  $(addprefix --signoff ,$(VIEW_SIGNOFF_RUNS))
+	  --clock-handoff $(CLOCK_HANDOFF) $(addprefix --period func=,$(VIEW_PERIODS)) --slack-table $(VIEW_PORT_SLACK) \
+	  $(addprefix --extra-sdc ,$(VIEW_EXTRA_SDC)) $(addprefix --signoff ,$(VIEW_SIGNOFF_RUNS))
 
 # PORT SLACK BESIDE THE SIGN-OFF
 # The view check's slack at each port set beside the sign-off's own, functional mode at SS, from the

@@ -53,10 +53,11 @@ puts $file [join $kept "\n"]
 close $file
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners read the same file.
+# The kit has one set of extraction rules, so both corners read the same file. These parasitics
+# serve this stage's reports only; the hand-off's own come from the final DEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final_dir/$top.spef
-read_spef $final_dir/$top.spef
+write_spef $out_dir/9_final.spef
+read_spef $out_dir/9_final.spef
 
 report_clock_latency -digits 1
 report_clock_skew -digits 1

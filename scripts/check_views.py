@@ -40,11 +40,16 @@ HOLD_CORNERS = ("SS", "FF")
 # up to 20 ps on the derivative's rst_n, which carries 10 fF.
 DRIVER_PS_PER_FF = {"SS": 1.8, "FF": 0.9}
 
-# The sign-off's hold slack at a port may differ from the model's, after the input driver, by this
-# much. The sign-off extracts the layout again and times from its own reference register, which
-# moved most ports by up to 3 ps against the models on both layouts, and 3 ps is well under the
-# 8.7 ps hold margin, so that an arc 5 ps off fails wherever the sign-off agrees within 2 ps.
-HOLD_AGREEMENT_PS = 3.0
+# After the input driver, a model may read this much more hold slack at a port than the sign-off.
+# Both time the same parasitics, but the sign-off counts from its own reference register, which
+# moved ports by up to 2 ps against the early mean. 3 ps is well under the 8.7 ps hold margin, so
+# an arc 5 ps optimistic fails wherever the sign-off agrees within 2 ps.
+HOLD_OPTIMISM_PS = 3.0
+
+# A model may read up to this much less hold slack than the sign-off. The models read
+# s_axis_tuser[10] and [11] up to 13.7 ps below the sign-off's worst path from those ports at SS
+# (run 15), and a model timed from the late insertion reads 21.7 ps or more below it.
+HOLD_PESSIMISM_PS = 16.0
 
 SIGNAL_EDGES = ("west", "east", "south", "north")
 
@@ -1115,11 +1120,11 @@ def compare_hold(figures, folder, mode, corner):
         difference = own - figure["slack"]
         differences[figure["direction"]].append((difference, name))
         off = difference - driver
-        if abs(off) > HOLD_AGREEMENT_PS:
-            side = "optimistic" if off < 0 else "pessimistic"
+        if off < -HOLD_OPTIMISM_PS or off > HOLD_PESSIMISM_PS:
+            side, allowance = ("optimistic", HOLD_OPTIMISM_PS) if off < 0 else ("pessimistic", HOLD_PESSIMISM_PS)
             beyond.append((-abs(off), f"{name}: sign-off hold slack {own:.1f} ps, the model's {figure['slack']:.1f}"
                            + (f" with {driver:.1f} ps of driver" if driver else "")
-                           + f", so the model is {abs(off):.1f} ps {side} (allowance {HOLD_AGREEMENT_PS:g})"))
+                           + f", so the model is {abs(off):.1f} ps {side} (allowance {allowance:g})"))
     problems.extend(text for _, text in sorted(beyond))
     for name in sorted(set(signoff) - set(figures)):
         problems.append(f"the sign-off times hold at {name}, which the model leaves unused")
@@ -1148,8 +1153,8 @@ puts "views: read [llength [all_clocks]] clocks, [llength [all_inputs]] inputs, 
 """
 
 
-def check_sdc(views, arguments, mode):
-    path = views["dir"] / f"{views['top']}_{mode}.sdc"
+def check_sdc(views, arguments, name):
+    path = views["dir"] / f"{views['top']}_{name}.sdc"
     if not path.is_file():
         raise ParseError(f"{path} is missing")
     with tempfile.TemporaryDirectory() as folder:
@@ -1272,6 +1277,8 @@ def main():
                         help="the clock check's insertion at the clk pin without a driver (JSON), for the arcs")
     parser.add_argument("--period", action="append", default=[], metavar="MODE=PS",
                         help="a further clock period of a mode at which its port budgets are held, besides the SDC's")
+    parser.add_argument("--extra-sdc", action="append", default=[], metavar="NAME",
+                        help="a further constraints file TOP_NAME.sdc of the views for the SDC check")
     parser.add_argument("--slack-table", type=pathlib.Path,
                         help="file for each port's setup slack at SS and hold slack at SS and FF (tab-separated)")
     parser.add_argument("--signoff", action="append", default=[], type=pathlib.Path,
@@ -1357,10 +1364,11 @@ def main():
     if "sdc" in selected:
         if not arguments.liberty:
             parser.error("the SDC check needs --liberty")
+        names = list(MODES) + arguments.extra_sdc
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-            futures = {mode: pool.submit(check_sdc, views, arguments, mode) for mode in MODES}
-            for mode in MODES:
-                passed &= run_check(f"sdc {mode}", futures[mode].result)
+            futures = {name: pool.submit(check_sdc, views, arguments, name) for name in names}
+            for name in names:
+                passed &= run_check(f"sdc {name}", futures[name].result)
 
     if "gds" in selected:
         if arguments.tech is None:

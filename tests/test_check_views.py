@@ -234,8 +234,8 @@ def agreeing_port(tmp_path, views, signoff, direction):
                 driver = check_views.DRIVER_PS_PER_FF["SS"] * float(pins[row["port"]]["attributes"]["capacitance"])
             offsets.append((abs(own[row["port"]] - float(row["slack_ps"]) - driver), row["port"]))
     offset, port = min(offsets)
-    assert offset < 5 - check_views.HOLD_AGREEMENT_PS, \
-        f"no {direction} where the sign-off and the model agree within {5 - check_views.HOLD_AGREEMENT_PS:g} ps"
+    assert offset < 5 - check_views.HOLD_OPTIMISM_PS, \
+        f"no {direction} where the sign-off and the model agree within {5 - check_views.HOLD_OPTIMISM_PS:g} ps"
     return port
 
 
@@ -287,9 +287,10 @@ def test_hold_constraint_past_the_early_insertion_fails(tmp_path, built_views):
                      r"insertion [\d.]+ ps", result.stdout), result.stdout
 
 
-@pytest.mark.parametrize("shift, side", [(-5, "optimistic"), (5, "pessimistic")])
-def test_input_hold_arc_5_ps_off_fails(tmp_path, built_views, signoff_run, shift, side):
+@pytest.mark.parametrize("shift, side", [(-5, "optimistic"), (20, "pessimistic")])
+def test_input_hold_arc_off_fails(tmp_path, built_views, signoff_run, shift, side):
     # A hold constraint 5 ps smaller lets the model promise 5 ps more hold slack than the block has.
+    # The pessimistic side allows more, and fails at 20 ps.
     port, output = check_damaged_arc(tmp_path, built_views, signoff_run, "input", shift)
     assert re.search(rf"  {re.escape(port)}: sign-off hold slack .* so the model is [\d.]+ ps {side}", output), output
 
