@@ -25,7 +25,10 @@ views, one layout signed off at both clocks), and rows C5 to C8 were found
 by the runs of that closure (runs 12 and 13) and are given the same way.
 Rows D1 to D4 are the cases worked through for release 4.0's plan, the
 compact derivative at 983.04 MHz, and rows D5 to D7 were found by its runs
-(run 14).
+(run 14). Rows G1 to G4 are the cases worked through for release 4.1's
+plan, the derivative signed off at 1228.8 MHz on its own layout with the
+models' hold side checked, and the rows after them were found by its runs
+(run 15).
 
 .. list-table::
    :header-rows: 1
@@ -598,3 +601,92 @@ compact derivative at 983.04 MHz, and rows D5 to D7 were found by its runs
        pushed the SINR unit over the macro column and gave no better timing
        on two seeds, so the plan's split stays.
      - run 14's placement table and unit picture
+   * - G1
+     - The ECO stage repairs only what its own timing reads as a setup
+       miss or a hold slack under its 2 ps floor, and skips paths above its
+       10 ps setup margin. A miss that only the sign-off sees leaves it
+       idle, and the margins are set after the derivative's settings are
+       read. Changing them for both layouts would move release 3.0's hold
+       and its recorded figures.
+     - medium
+     - The derivative is signed off at 813.80 ps on run 14's layout before
+       any change, and a class that fails there is given to the
+       derivative's ECO stage alone. None failed (setup +19.2 ps, hold
+       +8.7 ps), and the flow reads setup 5.8 ps below the sign-off, so no
+       ECO input was added and neither layout changed.
+     - run 15's sign-off at 813.80 ps; both final DEFs of the release run
+       identical to release 4.0's, and the record checks of runs 13 and 14
+       in it
+   * - G2
+     - A hold check of the models that counts inputs from the late mean
+       insertion (148.9 ps at FF) reads about 14 ps too kind at FF and
+       23 ps at SS, more than the derivative's +8.7 ps hold margin, and a
+       tolerance reused from the setup side (14.8 to 17.6 ps) would pass
+       any hold arc wrong by less than about 15 ps.
+     - medium
+     - The view check's hold side takes each port's hold constraint or
+       shortest clock-to-output per mode at SS and FF, counts from the
+       early register insertion with the 8 ps hold uncertainty, and must
+       not read more than 3 ps above the sign-off's hold slack at any
+       port, after the input driver's 0.6 to 20 ps.
+     - ``make check-views`` in every configuration, against both sign-off
+       runs of each layout; seen failing on a model with one input hold
+       arc 5 ps optimistic and one output 5 ps optimistic
+       (``tests/test_check_views.py``)
+   * - G3
+     - The plan scaled the port margins at 813.80 ps from ``scan_in[5]`` and
+       ``scan_out``, half-period ports that move by 101.7 ps rather than
+       203.45 ps. From the used figures at SS, ``s_axis_tuser[11]`` keeps
+       about +14.1 ps (309.7 of 323.8 ps) and ``m_axis_tready`` about
+       +40.8 ps, since it crosses the die to the report north of ``u_hd``.
+     - low
+     - Margins restated from the used figures, with those two ports named
+       as the ones to watch. The flow's +13.4 ps is compared with release
+       3.0's +17.4 ps in the flow against +23.5 ps in the sign-off.
+     - run 15: view check +14.1 and +40.8 ps, sign-off +32.0 and +50.5 ps
+       at those ports, every input 9.7 to 30.3 ps more pessimistic in the
+       models; sign-off +19.2 ps against the flow's +13.4 ps
+   * - G4
+     - CI takes 1,150 s of about 1,200, and a fourth early run would take
+       about three minutes to check the same constraints on the same
+       netlist as ``crombec_csi-1228``'s early run and the same placed
+       database as ``crombec_csi-compact``'s.
+     - low
+     - No fourth early run in CI. The configuration is judged in ``make
+       signoff``, and the README says so.
+     - CI's time on a clean clone; the release run
+   * - G5
+     - The model writer leaves the OCV derates out of both clock-to-output
+       tables of every output, as it does out of the clock tree paths, so
+       the models gave 9 to 28 ps more output hold slack at SS than the
+       sign-off, and up to 23 ps more output setup slack.
+     - high
+     - The view stage scales an output's shortest clock-to-output by the
+       early derate and its longest by the late one. The port budgets in
+       the notes are restated for both layouts.
+     - the view check's hold comparison on both layouts (outputs within
+       1.5 ps of the sign-off)
+   * - G6
+     - The layout tool's extraction gives other parasitics than the
+       sign-off's (84,051 nets against 84,082 on the derivative), so the
+       hand-off's SPEF and the models built on it read up to 6.2 ps more
+       output hold slack than the sign-off, beyond any allowance under the
+       hold margin that still catches a 5 ps error.
+     - medium
+     - The hand-off's SPEF is extracted from the final DEF by OpenROAD, as
+       the sign-off extracts it, and the views and the clock hand-off are
+       timed on it. The flow's own stages keep their extraction, so no
+       layout changes.
+     - the view check on both layouts; both final DEFs unchanged
+   * - G7
+     - The models read ``s_axis_tuser[10]`` and ``s_axis_tuser[11]`` 5.0 to
+       14.0 ps below the sign-off's hold slack at those ports, after the
+       driver, on the same parasitics and with no reconvergence credit in
+       the sign-off's path, while every other port agrees within 2.7 ps.
+       The cause was not found.
+     - low
+     - The models are on the safe side there, so the view check allows a
+       model 16 ps of pessimism, less than the 21.7 ps by which a model
+       counted from the late insertion would read at FF. Listed as an open
+       weakness.
+     - the view check's hold comparison, which names both ports' figures

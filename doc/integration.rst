@@ -53,7 +53,7 @@ The pins keep their order along each edge, so a top that routes to release
 abstract blocks the whole outline on M1 to M7 and the supply straps on
 M8.
 
-.. list-table:: Clock of the derivative at the ``clk`` pin, functional mode, at both clocks (run 14's layout)
+.. list-table:: Clock of the derivative at the ``clk`` pin, functional mode, at both clocks (run 14's layout, release 4.1's parasitics)
    :header-rows: 1
 
    * - Corner
@@ -62,29 +62,29 @@ M8.
      - SRAM lead on the mean
      - Mean with the constraints' BUFx4 on ``clk``
    * - SS
-     - 226.0 to 252.7 ps (240.5)
-     - 26.6 ps
-     - 39.1 to 41.1 ps
+     - 226.0 to 252.4 ps (240.2)
+     - 26.3 ps
+     - 34.8 to 39.8 ps
      - 262.5 ps
    * - TT
-     - 169.4 to 194.2 ps (181.6)
-     - 24.8 ps
-     - 34.2 to 36.3 ps
-     - 195.2 ps
+     - 170.0 to 196.3 ps (181.8)
+     - 26.4 ps
+     - 31.2 to 35.1 ps
+     - 195.5 ps
    * - FF
-     - 137.5 to 164.4 ps (148.9)
-     - 26.8 ps
-     - 31.6 to 34.5 ps
-     - 158.2 ps
+     - 138.3 to 165.2 ps (149.5)
+     - 26.9 ps
+     - 29.2 to 33.2 ps
+     - 158.6 ps
 
 The insertion is about 20 ps longer than release 3.0's at SS, since the
 tree is placed and routed at higher density. It does not depend on the
 period, so the top balances to the same figures at either clock. At FF the SRAM inputs keep at
-least 12.0 ps of hold slack. As for release 3.0, the hand-off file
+least 10.7 ps of hold slack. As for release 3.0, the hand-off file
 ``crombec_csi_clock.json`` holds these figures and the models' clock tree
 paths equal them within 2 ps.
 
-.. list-table:: Port budgets of the derivative at both clocks and what each leaves inside the block, SS (run 14's layout)
+.. list-table:: Port budgets of the derivative at both clocks and what each leaves inside the block, SS (run 15)
    :header-rows: 1
 
    * - Ports
@@ -96,41 +96,43 @@ paths equal them within 2 ps.
      - in
      - 460 / 460
      - 323.8 / 527.3
-     - 309.7 (``s_axis_tuser[11]``)
+     - 307.4 (``s_axis_tuser[11]``)
    * - ``s_axis_tready``
      - out
      - 460 / 460
      - 323.8 / 527.3
-     - 121.4
+     - 139.1
    * - ``m_axis_*`` outputs
      - out
      - 410 / 410
      - 373.8 / 577.3
-     - 225.7 (``m_axis_tdata[11]``)
+     - 243.0 (``m_axis_tdata[4]``)
    * - ``m_axis_tready``
      - in
      - 410 / 410
      - 373.8 / 577.3
-     - 333.0
+     - 332.5
    * - ``rst_n``, ``scan_in``
      - in
      - 406.9 / 508.6
      - 376.9 / 478.6
-     - 290.7 (``scan_in[5]``)
+     - 291.5 (``scan_in[5]``)
    * - ``scan_out``
      - out
      - 406.9 / 508.6
      - 376.9 / 478.6
-     - 176.4
+     - 195.1
 
-At 813.80 ps the worst input keeps 14.1 ps (``s_axis_tuser[11]``), and
-``m_axis_tready`` 40.8 ps. That input crosses the die to the report north
-of ``u_hd`` and uses 72 ps more than in release 3.0's part. The worst
-output keeps 148.1 ps. At 1,017.25 ps the worst port keeps 188.0 ps
-(``scan_in[5]``) and the worst stream input 217.6 ps. The sign-off reads
+At 813.80 ps the worst input keeps 16.4 ps (``s_axis_tuser[11]``), and
+``m_axis_tready`` 41.3 ps. That input crosses the die to the report north
+of ``u_hd`` and uses 74 ps more than in release 3.0's part. The worst
+output keeps 130.8 ps. At 1,017.25 ps the worst port keeps 187.1 ps
+(``scan_in[5]``) and the worst stream input 219.9 ps. The sign-off reads
 these ports with more margin (``s_axis_tuser[11]`` +32.0 ps and
-``m_axis_tready`` +50.5 ps at 813.80 ps, run 15). The models are the
-pessimistic side at every input, by 9.7 to 30.3 ps.
+``m_axis_tready`` +50.5 ps at 813.80 ps, run 15). At 813.80 ps the models
+read every stream input 8.8 to 27.6 ps below the sign-off and every output
+10.3 to 12.4 ps below it, and ``rst_n`` 3.4 ps above it, within the
+14.8 ps of the clock port's driver that the sign-off counts.
 
 .. list-table:: Power of the derivative, ``workload`` run at TT (estimates, SRAMs from their figures)
    :header-rows: 1
@@ -163,11 +165,11 @@ the environment sets the other period for a top that times at 983.04 MHz.
 The arcs do not depend on the period, so the same models serve both.
 
 The SRAMs are now clocked from a branch of their own and lead the registers
-by 38 to 42 ps at SS, against 110 to 138 ps in releases 2.0 and 2.1, so the block's
+by 37 to 40 ps at SS, against 110 to 138 ps in releases 2.0 and 2.1, so the block's
 insertion fell by about 100 ps and 97 hold buffers now sit at SRAM inputs.
 A top balanced to release 2.1's insertion must take the figures below.
 
-.. list-table:: Clock of release 3.0 at the ``clk`` pin, functional mode (run 13)
+.. list-table:: Clock of release 3.0 at the ``clk`` pin, functional mode (run 13's layout, release 4.1's parasitics)
    :header-rows: 1
 
    * - Corner
@@ -176,29 +178,32 @@ A top balanced to release 2.1's insertion must take the figures below.
      - SRAM lead on the mean
      - Mean with the constraints' BUFx4 on ``clk``
    * - SS
-     - 204.2 to 234.6 ps (220.6)
-     - 30.5 ps
-     - 38.2 to 41.5 ps
-     - 242.2 ps
+     - 203.2 to 235.5 ps (219.9)
+     - 32.3 ps
+     - 36.5 to 39.8 ps
+     - 242.3 ps
    * - TT
-     - 152.7 to 178.0 ps (165.7)
-     - 25.3 ps
-     - 30.1 to 34.0 ps
-     - 179.1 ps
+     - 152.3 to 179.2 ps (165.6)
+     - 27.0 ps
+     - 28.9 to 34.0 ps
+     - 179.5 ps
    * - FF
-     - 123.5 to 146.6 ps (135.1)
-     - 23.0 ps
-     - 25.1 to 30.1 ps
-     - 144.0 ps
+     - 123.1 to 148.0 ps (135.2)
+     - 24.9 ps
+     - 24.2 to 30.3 ps
+     - 144.5 ps
 
 The insertion is measured at the ``clk`` pin with no driving cell, as the
 top's own driver will stand there, late and with the constraints' 5% OCV.
 The constraints' BUFx4 adds about 22 ps at SS; the sign-off and the clock
 check's own figures count it, and the hand-off does not. ``crombec_csi_clock.json`` holds these figures for every corner and
 mode, and the timing models' clock tree paths equal them within 2 ps. At
-FF the SRAM inputs keep at least 12.5 ps of hold slack.
+FF the SRAM inputs keep at least 11.4 ps of hold slack. Release 4.1 times
+these figures on the sign-off's own parasitics, which moved the mean
+insertion by less than 1 ps and the SRAM lead by up to 4 ps against
+release 4.0's notes.
 
-.. list-table:: Port budgets at both clocks and what each leaves inside the block, SS (run 13)
+.. list-table:: Port budgets at both clocks and what each leaves inside the block, SS (run 13's layout, release 4.1's views)
    :header-rows: 1
 
    * - Ports
@@ -210,37 +215,41 @@ FF the SRAM inputs keep at least 12.5 ps of hold slack.
      - in
      - 460 / 460
      - 323.8 / 527.3
-     - 271.8 (``s_axis_tuser[10]``)
+     - 269.0 (``s_axis_tuser[10]``)
    * - ``s_axis_tready``
      - out
      - 460 / 460
      - 323.8 / 527.3
-     - 121.0
+     - 143.7
    * - ``m_axis_*`` outputs
      - out
      - 410 / 410
      - 373.8 / 577.3
-     - 213.8 (``m_axis_tdata[3]``)
+     - 236.3 (``m_axis_tdata[3]``)
    * - ``m_axis_tready``
      - in
      - 410 / 410
      - 373.8 / 577.3
-     - 261.1
+     - 258.5
    * - ``rst_n``, ``scan_in``
      - in
      - 406.9 / 508.6
      - 376.9 / 478.6
-     - 263.3 (``rst_n``)
+     - 267.5 (``rst_n``)
    * - ``scan_out``
      - out
      - 406.9 / 508.6
      - 376.9 / 478.6
-     - 203.9
+     - 222.0
 
 What is left inside is the period less the 30 ps setup uncertainty and the
 budget. An input uses its setup arc plus the mean insertion, and an output
 its clock-to-output arc less the mean insertion, so at 813.80 ps the worst
-input keeps 52.0 ps and the worst output 160.0 ps (``make check-views``).
+input keeps 54.8 ps and the worst output 137.5 ps (``make check-views``).
+Release 3.0's views gave the outputs' clock-to-output without the OCV
+derate. Release 4.1's views carry it and are timed on the sign-off's own
+parasitics, so the outputs use 18 to 23 ps more than release 3.0's notes
+gave, and the inputs differ by at most 4.2 ps.
 
 .. list-table:: Power, ``workload`` run at TT (estimates, SRAMs from their figures)
    :header-rows: 1
@@ -386,10 +395,12 @@ Hand-off views
      - final netlist with scan, the SRAMs and the port buffers
      - simulation, equivalence and flat timing of the top
    * - ``crombec_csi.spef``
-     - parasitics extracted from the final database
+     - parasitics extracted from the final DEF, as the sign-off extracts
+       them
      - flat timing, with the netlist (one file serves every corner)
    * - ``crombec_csi_func.sdc``, ``crombec_csi_shift.sdc``
-     - the block's own constraints of each mode
+     - the block's own constraints of each mode (the derivative adds
+       ``crombec_csi_func_1228.sdc`` at 813.80 ps)
      - flat timing, and the budgets below
    * - ``crombec_csi_func_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models of the functional mode
@@ -412,7 +423,10 @@ Each model is written in a session with one corner loaded, from a copy of
 the mode's constraints without ``set_driving_cell``, so that the top's own
 driver is not counted twice. Its clock tree paths carry the constraints'
 OCV derates and equal the clock hand-off file's earliest and latest
-insertion within 2 ps. The functional models are timed with
+insertion within 2 ps. Each output has two clock-to-output groups, the
+shortest paths (marked ``sdf_cond : "1'b1"``) with the early derate and the
+longest with the late one. Before release 4.1 both were left at nominal
+delay, which overstated an output's hold slack by up to 28 ps at SS. The functional models are timed with
 ``scan_en`` held low, so ``scan_en`` has no arcs in them. In the shift
 mode ``scan_en`` is timed like any other input, so the shift models give it
 setup and hold arcs of its own, and every other port gets the worse of its
@@ -420,6 +434,41 @@ scan and functional arcs. The block's shift constraints and its shift
 models agree, since both come from the same file unchanged.
 ``s_axis_tuser[9]`` is reserved and its port buffer drives nothing, so it
 has arcs in no model.
+
+The models' hold side holds for a top that launches the inputs and
+captures the outputs at the early register insertion of the clock hand-off
+file, with the 8 ps hold uncertainty and no minimum delay outside the
+block. An input then keeps the early insertion less its hold constraint
+and the uncertainty, and an output its shortest clock-to-output less the
+early insertion and the uncertainty. ``make check-views`` requires every
+port to keep a positive figure at SS and FF, and compares it with the
+sign-off's own hold slack at that port. No model reads more than 2.7 ps
+above the sign-off after the input driver, and every port but
+``s_axis_tuser[10]`` and ``s_axis_tuser[11]`` is within 2.0 ps below it.
+Those two read 5.0 to 14.0 ps below the sign-off, which is the safe side,
+and the cause is not known.
+
+.. list-table:: Worst hold slack of the functional models from the early insertion (release 4.1's views)
+   :header-rows: 1
+
+   * - Layout
+     - Early insertion, SS / FF
+     - Input at SS
+     - Output at SS
+     - Input at FF
+     - Output at FF
+   * - release 3.0 (run 13)
+     - 185.9 / 115.3 ps
+     - 43.5 ps (``s_axis_tdata[89]``)
+     - 90.7 ps (``m_axis_tdata[44]``)
+     - 13.4 ps (``m_axis_tready``)
+     - 44.5 ps (``m_axis_tdata[44]``)
+   * - derivative (run 14)
+     - 203.8 / 127.7 ps
+     - 42.8 ps (``rst_n``)
+     - 89.5 ps (``m_axis_tdata[41]``)
+     - 15.8 ps (``s_axis_tdata[60]``)
+     - 43.4 ps (``m_axis_tdata[31]``)
 
 The SRAM Liberty views are typical-only and carry a 10% derate, so every
 timing figure on a path through a macro is an estimate. The SRAMs' power
@@ -685,7 +734,7 @@ Clock
 
 ``clk`` enters at the middle of the north edge and drives the block's own
 tree. The top treats the pin as one sink, with the mean insertion delay of
-the clock hand-off file at each corner (Release 3.0 above), measured at the
+the clock hand-off file at each corner (Release 3.0 and Releases 4.0 and 4.1 above), measured at the
 pin with no driving cell, and balances it against its own registers. The spread from minimum to maximum is the block's own skew,
 which the block's sign-off already covers.
 
@@ -707,7 +756,7 @@ registers together with its own registers sees the same budgets.
 
    * - Ports
      - Dir
-     - Functional (1,017.25 ps; 813.80 ps in release 3.0)
+     - Functional (1,017.25 ps; 813.80 ps at 1228.8 MHz)
      - Scan shift (10,000 ps period)
    * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
        ``s_axis_tvalid``
@@ -728,11 +777,11 @@ registers together with its own registers sees the same budgets.
      - 3,000
    * - ``rst_n``, ``scan_in``
      - in
-     - half the period (508.625; 406.90 in release 3.0)
+     - half the period (508.625; 406.90 at 1228.8 MHz)
      - 3,000
    * - ``scan_out``
      - out
-     - half the period (508.625; 406.90 in release 3.0)
+     - half the period (508.625; 406.90 at 1228.8 MHz)
      - 3,000
    * - ``scan_en``
      - in

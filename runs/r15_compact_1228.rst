@@ -72,34 +72,34 @@ their used figures in the models suggest::
     slack  max  setup  0  0.050485  u_report.m_axis_tdata[31]$_DFFE_PP_/D  m_axis_tready
 
 ``make LAYOUT=compact check-views port-slack`` sets the view check's slack at
-813.80 ps beside the sign-off's, port by port (functional mode at SS)::
+813.80 ps beside the sign-off's, port by port (functional mode at SS), on
+the views as rebuilt below::
 
     port                 dir     sign-off      view  view-so  driver
-    s_axis_tuser[11]     input       32.0      14.1    -17.9       -  beyond the clock driver's delay
-    m_axis_tready        input       50.5      40.8     -9.7       -
-    s_axis_tdata[49]     input       59.2      47.3    -11.9       -
-    s_axis_tdata[47]     input       59.7      48.3    -11.4       -
-    s_axis_tvalid        input       64.2      50.2    -14.0       -
-    226 ports, view less sign-off -30.3 to 14.2 ps; 0 with no sign-off slack of their own (no endpoint's worst path starts at them); 7 beyond the clock driver's delay
+    s_axis_tuser[11]     input       32.0      16.4    -15.6       -  beyond the clock driver's delay
+    m_axis_tready        input       50.5      41.3     -9.2       -
+    s_axis_tdata[49]     input       59.2      50.0     -9.2       -
+    s_axis_tdata[47]     input       59.7      50.4     -9.2       -
+    s_axis_tvalid        input       64.2      52.6    -11.6       -
+    226 ports, view less sign-off -27.6 to 3.4 ps; 0 with no sign-off slack of their own (no endpoint's worst path starts at them); 5 beyond the clock driver's delay
     clk driver in the sign-off's paths: 17.4 ps in the launch clock, 14.8 ps in the capture clock
 
-Every input reads 9.7 to 30.3 ps less slack in the models than in the
-sign-off, so the models are the safe side there. The seven ports marked
-are inputs on that side. Outputs read up to 14.2 ps more in the models,
-within the 14.8 ps of the clock port's driver that the sign-off counts and
-the models leave out. The view check passes at both periods: at 813.80 ps
-the worst input keeps 14.1 ps and the worst output 148.1 ps
-(``m_axis_tdata[11]``).
+Every stream input reads 8.8 to 27.6 ps less slack in the models than in
+the sign-off, and every output 10.3 to 12.4 ps less, so the models are the
+safe side there. Only ``rst_n`` reads more (3.4 ps), within the clock
+port's driver. The view check passes at both periods: at 813.80 ps the worst
+input keeps 16.4 ps and the worst output 130.8 ps (``m_axis_tdata[4]``), at
+1,017.25 ps 187.1 ps (``scan_in[5]``) and 283.6 ps (``scan_out[3]``).
 
 Clock
 -----
 
-The insertion does not depend on the period, and ``make LAYOUT=compact
-check-clock`` passes on the same database as in run 14::
+The insertion does not depend on the period. ``make LAYOUT=compact
+check-clock`` passes, here on the rebuilt hand-off parasitics (below)::
 
-    func FF: SRAM-input hold slack at least 12.0 ps (u_pc1.g_pc.u_macro/wd_in[51], 905 of 909 inputs timed), hold buffers 65 at SRAM inputs of 2598 in all
-    func SS without driver: registers 15372 of 15372 measured, SRAMs 8 of 8, insertion 226.0 to 252.7 ps (mean 240.5), skew 26.6 ps, earliest early arrival 192.3 ps, SRAM lead 39.1 to 41.1 ps on the mean
-    CHECK clock PASS skew at most 26.8 ps, clock slew at most 75.7 ps, SRAM lead 39.1 to 41.1 ps at func SS
+    func FF: SRAM-input hold slack at least 10.7 ps (u_pc1.g_pc.u_macro/wd_in[51], 905 of 909 inputs timed), hold buffers 65 at SRAM inputs of 2598 in all
+    func SS without driver: registers 15372 of 15372 measured, SRAMs 8 of 8, insertion 226.0 to 252.4 ps (mean 240.2), skew 26.3 ps, earliest early arrival 192.3 ps, SRAM lead 34.8 to 39.8 ps on the mean
+    CHECK clock PASS skew at most 26.9 ps, clock slew at most 76.1 ps, SRAM lead 34.8 to 39.7 ps at func SS
 
 Views
 -----
@@ -110,6 +110,65 @@ clocks. A functional FF model written in a scratch session with the
 period set to 1,017.25 ps differed from the built one (written at
 813.80 ps) in two lines only, its minimum period (474.28589 against
 474.28583 ps).
+
+The view check's new hold side (specification of the check in the
+integration notes, Hand-off views) first failed on both layouts, and
+showed two faults of the views:
+
+- The model writer leaves the OCV derates out of both clock-to-output
+  groups of every output, so the models gave 9 to 28 ps more output hold
+  slack at SS than the sign-off. The view stage now scales them, as it
+  already scaled the clock tree paths.
+- The layout tool's extraction is not the sign-off's (84,051 nets against
+  84,082). On its SPEF the derated models still read up to 6.2 ps more
+  output hold slack than the sign-off (``m_axis_tdata[11]`` at SS), and
+  sixteen ports a corner missed a 3 ps allowance. Giving the cuts the kit's
+  via resistance changed that SPEF only in the order of its coupling
+  entries. Models written in a scratch session on the sign-off's own SPEF
+  agreed within 1.7 ps at every output. The hand-off's SPEF is now
+  extracted from the final DEF by OpenROAD, as the sign-off extracts it,
+  and it equals the sign-off's SPEF line for line below the header.
+
+On the rebuilt views, sign-off less model, after the input driver::
+
+    check hold func_SS against signoff-1228: PASS 226 ports against build/compact/signoff-1228; inputs sign-off less model 2.2 (scan_in[2]) to 17.2 ps (rst_n); outputs sign-off less model -1.0 (scan_out[2]) to 1.4 ps (scan_out[1]); 0 without a sign-off slack of their own
+    check hold func_FF against signoff-1228: PASS 226 ports against build/compact/signoff-1228; inputs sign-off less model 0.7 (scan_in[3]) to 7.7 ps (s_axis_tuser[10]); outputs sign-off less model 0.3 (scan_out[7]) to 1.5 ps (scan_out[1]); 0 without a sign-off slack of their own
+
+.. list-table:: Sign-off less model hold slack after the input driver, functional mode
+   :header-rows: 1
+
+   * - Layout, corner
+     - Most optimistic model
+     - Most pessimistic model
+   * - release 3.0, SS
+     - -1.1 ps (``rst_n``)
+     - +11.2 ps (``s_axis_tuser[11]``)
+   * - release 3.0, FF
+     - -0.5 ps (``rst_n``)
+     - +6.2 ps (``s_axis_tuser[11]``)
+   * - derivative, SS
+     - -1.0 ps (``scan_out[2]``)
+     - +14.0 ps (``s_axis_tuser[10]``)
+   * - derivative, FF
+     - -2.7 ps (``rst_n``)
+     - +6.8 ps (``s_axis_tuser[10]``)
+
+Every port other than ``s_axis_tuser[10]`` and ``[11]`` lies within 2.0 ps
+on the pessimistic side. The sign-off's worst hold path from
+``s_axis_tuser[11]`` at SS, read in a scratch timing session on its own
+parasitics, has no reconvergence credit and captures at
+``u_ingest.skid_user[11]`` through two hold buffers, and the model's hold
+constraint is still about 7 ps above it. The cause was not found, and the
+check allows 16 ps of pessimism. A model with one input hold arc 5 ps
+optimistic fails the check, as does one with an output's shortest
+clock-to-output 5 ps long (``tests/test_check_views.py``).
+
+The rebuilt views move the hand-off figures a little on both layouts. At
+SS the derivative's mean insertion is 240.2 ps (240.5 before) and its SRAM
+lead 34.8 to 39.8 ps (39.1 to 41.1), and the FF SRAM inputs keep 10.7 ps
+of hold slack (12.0). The outputs now use about 20 ps more of their
+budgets. Both final DEFs are unchanged (the derivative's SHA-256 begins
+b1833a8d, release 3.0's 6207b7a6).
 
 Not run
 -------

@@ -9,63 +9,73 @@ the west edge (`s_axis_*`), and one report per occasion leaves on a 64-bit
 AXI4-Stream on the east edge (`m_axis_*`). There is no register bus. The
 block is a flat ASAP7 hard macro with one clock at 983.04 MHz, three
 multiply-accumulate lanes and eight SRAM macros. Release 3.0 also signs the
-same layout off at 1228.8 MHz as a speed grade.
+same layout off at 1228.8 MHz as a speed grade, and a derivative in a
+smaller outline is signed off at both clocks (releases 4.0 and 4.1).
 
 ![Routed layout of release 3.0, run 13](runs/r13_routed.png)
 
 ## Targets
 
-Both release 3.0 columns are one layout. The release 4.0 derivative is the
-same netlist in a smaller outline, signed off at 983.04 MHz only.
+Both release 3.0 columns are one layout, and both derivative columns are
+another: the same netlist in a smaller outline (release 4.0 at 983.04 MHz,
+release 4.1 at 1228.8 MHz).
 
-| Target | Limit or goal | 3.0 at 983.04 MHz | 3.0 at 1228.8 MHz | 4.0 derivative |
-|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, run 13 | PASS, run 13 | PASS, run 14 |
-| Clock period | 1017.25 ps (speed grade 813.80 ps) | 1017.25 ps, run 13 | 813.80 ps, run 13 | 1017.25 ps, run 14 |
-| Setup WNS at SS, 5% OCV, both modes | ≥ 0 | +213.2 ps, run 13 | +23.5 ps, run 13 | +196.7 ps, run 14 |
-| Hold WNS at SS, TT and FF | ≥ 0 | +7.7 ps (FF), run 13 | +7.7 ps (FF), run 13 | +8.7 ps (FF), run 14 |
-| Power, workload at TT (estimate) | ≤ 40 mW (≤ 50 mW at 1228.8 MHz) | 34.51 mW, run 13 | 39.21 mW, run 13 | 34.81 mW, run 14 |
-| Sequential plus clock-tree power | ≤ 16 mW (≤ 20 mW at 1228.8 MHz) | 9.87 mW, run 13 | 12.33 mW, run 13 | 10.03 mW, run 14 |
-| Static IR drop per rail | ≤ 2% | 0.53%, run 13 | 0.59%, run 13 | 0.51%, run 14 |
-| Die area | ≤ 35,476 um² (derivative ≤ 31,000 um²) | 35,475.5 um², run 13 | 35,475.5 um², run 13 | 30,929.1 um², run 14 |
-| Outline, pins and pin order | release 1.1's (release 3.0) | 0 differences, run 13 | 0 differences, run 13 | pins 0 differences in its own outline, run 14 |
-| Port budgets in the timing models, worst input, output | slack ≥ 0 | +215.4 and +274.7 ps, run 13 | +52.0 and +160.0 ps, run 13 | +188.0 and +302.2 ps, run 14 |
-| Report latency, largest configuration, 3 lanes | ≤ 70,000 cycles | 64,327, run 13 | 64,327, run 13 | 64,327, run 14 |
-| SLVT share of placed cells | ≤ 35% | 14.5%, run 13 | 14.5%, run 13 | 15.4%, run 14 |
-| Cells, synthesized and placed | no limit | 72,424 and 79,018, run 13 | 72,424 and 79,018, run 13 | 72,424 and 79,431, run 14 |
-| Scan | full scan, 8 chains | 8 chains of 1,922 to 1,923 flops, run 13 | the same, run 13 | 8 chains of 1,921 to 1,922 flops, run 14 |
-| Line and branch coverage | ≥ 90%, 90% | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 14 |
-| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 14 |
-| Planted faults caught | all | 11 of 11, run 13 | none planted, run 13 | 11 of 11, run 14 |
-| Final netlist against the RTL | equivalent | EQUIVALENT, run 13 | the same netlist, run 13 | EQUIVALENT, run 14 |
+| Target | Limit or goal | 3.0 at 983.04 MHz | 3.0 at 1228.8 MHz | Derivative at 983.04 MHz | Derivative at 1228.8 MHz |
+|---|---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | PASS, run 13 | PASS, run 13 | PASS, run 14 | PASS, run 15 |
+| Clock period | 1017.25 ps (speed grade 813.80 ps) | 1017.25 ps, run 13 | 813.80 ps, run 13 | 1017.25 ps, run 14 | 813.80 ps, run 15 |
+| Setup WNS at SS, 5% OCV, both modes | ≥ 0 | +213.2 ps, run 13 | +23.5 ps, run 13 | +196.7 ps, run 14 | +19.2 ps, run 15 |
+| Hold WNS at SS, TT and FF | ≥ 0 | +7.7 ps (FF), run 13 | +7.7 ps (FF), run 13 | +8.7 ps (FF), run 14 | +8.7 ps (FF), run 15 |
+| Power, workload at TT (estimate) | ≤ 40 mW (≤ 50 mW at 1228.8 MHz) | 34.51 mW, run 13 | 39.21 mW, run 13 | 34.81 mW, run 14 | 39.59 mW, run 15 |
+| Sequential plus clock-tree power | ≤ 16 mW (≤ 20 mW at 1228.8 MHz) | 9.87 mW, run 13 | 12.33 mW, run 13 | 10.03 mW, run 14 | 12.53 mW, run 15 |
+| Static IR drop per rail | ≤ 2% | 0.53%, run 13 | 0.59%, run 13 | 0.51%, run 14 | 0.57%, run 15 |
+| Die area | ≤ 35,476 um² (derivative ≤ 31,000 um²) | 35,475.5 um², run 13 | 35,475.5 um², run 13 | 30,929.1 um², run 14 | 30,929.1 um², run 15 |
+| Outline, pins and pin order | release 1.1's (release 3.0) | 0 differences, run 13 | 0 differences, run 13 | pins 0 differences in its own outline, run 14 | the same layout, run 14 |
+| Port budgets in the timing models, worst input, output | slack ≥ 0 | +211.1 and +256.7 ps, run 13 | +54.8 and +137.5 ps, run 13 | +187.1 and +283.6 ps, run 14 | +16.4 and +130.8 ps, run 15 |
+| Hold in the timing models at FF, worst input, output | ≥ 0, at most 3 ps above the sign-off | +13.4 and +44.5 ps, run 13 | the same, run 13 | +15.8 and +43.4 ps, run 14 | the same, run 15 |
+| Report latency, largest configuration, 3 lanes | ≤ 70,000 cycles | 64,327, run 13 | 64,327, run 13 | 64,327, run 14 | 64,327, run 15 |
+| SLVT share of placed cells | ≤ 35% | 14.5%, run 13 | 14.5%, run 13 | 15.4%, run 14 | the same layout, run 14 |
+| Cells, synthesized and placed | no limit | 72,424 and 79,018, run 13 | 72,424 and 79,018, run 13 | 72,424 and 79,431, run 14 | 72,424 and 79,431, run 15 |
+| Scan | full scan, 8 chains | 8 chains of 1,922 to 1,923 flops, run 13 | the same, run 13 | 8 chains of 1,921 to 1,922 flops, run 14 | the same, run 14 |
+| Line and branch coverage | ≥ 90%, 90% | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 14 | 96.0%, 92.0%, run 15 |
+| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 14 | 28 of 30, 17 of 20, run 15 |
+| Planted faults caught | all | 11 of 11, run 13 | none planted, run 13 | 11 of 11, run 14 | none planted, run 15 |
+| Final netlist against the RTL | equivalent | EQUIVALENT, run 13 | the same netlist, run 13 | EQUIVALENT, run 14 | the same netlist, run 14 |
 
 Power, IR drop and the timing through the SRAMs rest on typical-only SRAM
-views and per-macro power figures, so they are estimates. The hand-off
-figures (clock insertion, skew, power by unit) are in the integration notes,
-sections Release 3.0 and Release 4.0.
+views and per-macro power figures, so they are estimates. The model figures
+come from release 4.1's views of each layout (on the sign-off's own
+parasitics, with the clock-to-output derates). The hand-off figures (clock
+insertion, skew, power by unit) are in the integration notes, sections
+Release 3.0 and Releases 4.0 and 4.1.
 
 ## Status
 
-Release 4.0 is signed off. A clean `make signoff SIGNOFF_FLAGS=--release`
-of commit 98b2f3a built both layouts and gave SIGNOFF PASS in all three
-configurations, with every project check passing and `signoff/pending`
-empty (`runs/release_4.0.rst`). Every figure above comes from that rebuild
-and equals the recorded figures of runs 13 and 14.
+Release 4.1 is not yet rebuilt as a release. Its figures come from runs 13
+to 15 at commit c8a7d5b, and every check of `make signoff` passed on them
+one by one. Release 4.0 (commit 98b2f3a) is the signed-off release.
 
 - Release 3.0's block (`signoff/crombec_csi.toml`,
   `signoff/crombec_csi_1228.toml`) keeps the specification's outline and is
   signed off at both clocks on run 13's layout. Its RTL is frozen at commit
   f7cd2ce.
-- The release 4.0 derivative (`signoff/crombec_csi_compact.toml`, name
-  `crombec_csi-compact`) is the same netlist in a 207.52 x 149.04 um outline
-  sized from its columns' demand (specification, Compact derivative), on run
-  14's layout (`runs/r14_compact_derivative.rst`). It is signed off at
-  983.04 MHz only, not at 813.80 ps.
+- The derivative (`signoff/crombec_csi_compact.toml` and
+  `signoff/crombec_csi_compact_1228.toml`, names `crombec_csi-compact` and
+  `crombec_csi-compact-1228`) is the same netlist in a 207.52 x 149.04 um
+  outline sized from its columns' demand (specification, Compact
+  derivative), on run 14's layout. Release 4.0 signed it off at
+  983.04 MHz (`runs/r14_compact_derivative.rst`), and run 15 at 1228.8 MHz
+  with no change to the layout (`runs/r15_compact_1228.rst`).
+- Release 4.1 also fixes two faults of the hand-off views that the models'
+  new hold check found: the outputs' clock-to-output lacked the OCV
+  derates, and the parasitics were not the sign-off's. Neither layout
+  changed.
 
 Open weaknesses:
 
 - Placed timing moves with the placer's seed (-14.5 to +15.6 ps over three seeds, run 09). The seed is pinned.
-- The view check reads input arcs at 60 ps of slew, not the driver's 13.4 ps, so it reads up to 15.4 ps less input slack than the sign-off.
+- The view check reads input setup arcs at 60 ps of slew, not the driver's, so it reads up to 42.4 ps less input slack than the sign-off at 813.80 ps, and 10.3 to 13.9 ps less at the outputs.
+- The models read the hold of `s_axis_tuser[10]` and `[11]` 5.0 to 14.0 ps below the sign-off (safe side); the cause is not known. The view check's optimistic allowance of 3 ps is met with 0.3 ps to spare (`rst_n` at FF on the derivative, whose 10 fF driver delay is estimated).
 - The SRAM clock trim's delay cells ran in run 14. Its take-back of a worse round and the tree stage's second pass have run only in scratch tests.
 - The lanes are not held to their bay, and 16% of their cell area lies outside it (run 10). In the derivative 12% lies outside, and search and report stand in the room north of `u_hd` rather than in the east bay (run 14).
 - The derivative's sizing leaves out a pocket of about 380 um² beside `u_hd` (on the safe side), and drops a west column's excess instead of adding it to the lane bay.
@@ -81,7 +91,8 @@ Open weaknesses:
 - Accuracy falls at strong interference, to 4 codes of error at 22 dB INR and 45 at 32 dB (specification, Numerical range).
 - Release 1.1's saturation flag marks only part of the large errors, and a clear flag bounds nothing above about 22 dB.
 - The sign-off proves release 1.1's final netlist against release 1.0's synthesized netlist with the ECO's patch, not a fresh synthesis.
-- The view check holds no hold arcs to the port budgets, treats the abstract's obstructions as whole-block blockages and reads only the GDS outline.
+- The view check treats the abstract's obstructions as whole-block blockages and reads only the GDS outline.
+- The flow's own stages time on the layout tool's extraction, which is not the sign-off's; their setup reads about 6 ps below the sign-off's on both layouts.
 - `s_axis_tuser[9]` is reserved and unread, so no timing model has arcs for it.
 - The sign-off's comparison of the synthesized netlist with the RTL rests on random runs for part of the lanes. The project's equivalence runs (`make equiv`, `make equiv-final`) prove it all.
 
@@ -95,10 +106,15 @@ OpenROAD, yosys-abc, KLayout's Python module (named by `PYTHON_EXE` or
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run, which `.ci/run` calls (model tests, the sign-off's bench, coverage and mutant checks, both layouts' flow through placement, equivalence, the early sign-off of all three configurations side by side and the project checks), 19 min 10 s on a clean clone of 49306b3 |
-| `make signoff` | from a clean checkout to GDS and the hand-off views of both layouts (`build/backend/final/`, `build/compact/backend/final/`), the three whole sign-off runs and the project checks |
+| `make test` | the CI run, which `.ci/run` calls (model tests, the sign-off's bench, coverage and mutant checks, both layouts' flow through placement, equivalence, the early sign-off of three configurations side by side and the project checks), 19 min 10 s on a clean clone of 49306b3 |
+| `make signoff` | from a clean checkout to GDS and the hand-off views of both layouts (`build/backend/final/`, `build/compact/backend/final/`), the four whole sign-off runs and the project checks |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the release bars, with nothing open |
 | `make LAYOUT=compact <target>` | a target of the release 4.0 derivative (such as `views`), built into `build/compact/` from the same netlist |
+
+CI runs no early sign-off of `crombec_csi-compact-1228`: its constraints at
+813.80 ps are those that `crombec_csi-1228`'s early run checks on the same
+netlist, and its placed database is the one that `crombec_csi-compact`'s
+checks. It is judged in `make signoff`.
 
 ## Releases
 
