@@ -51,9 +51,11 @@ Release 3.0 and Releases 4.0 and 4.1.
 
 ## Status
 
-Release 4.1 is not yet rebuilt as a release. Its figures come from runs 13
-to 15 at commit c8a7d5b, and every check of `make signoff` passed on them
-one by one. Release 4.0 (commit 98b2f3a) is the signed-off release.
+Release 4.1 is signed off. A clean `make signoff SIGNOFF_FLAGS=--release`
+of commit 2f119af built both layouts and gave SIGNOFF PASS in all four
+configurations, with every project check passing and `signoff/pending`
+empty (`runs/release_4.1.rst`). Every figure above comes from that rebuild
+and equals the recorded figures of runs 13 to 15.
 
 - Release 3.0's block (`signoff/crombec_csi.toml`,
   `signoff/crombec_csi_1228.toml`) keeps the specification's outline and is
@@ -129,5 +131,6 @@ release 2.1's.
 - Release 2.1, commit 7ee4e99, header bit 37 and the bit 35 window as a metal-only ECO (`runs/release_2.1.rst`, proof in `runs/release_2.1_equivalence.rst`).
 - Release 3.0, commit 0fcf475, the 1228.8 MHz speed grade on run 13's layout (`runs/release_3.0.rst`).
 - Release 4.0, commit 98b2f3a, the compact derivative on run 14's layout beside release 3.0 (`runs/release_4.0.rst`).
+- Release 4.1, commit 2f119af, the derivative also at 1228.8 MHz and the models' hold side (`runs/release_4.1.rst`).
 
 The table of runs and the record of each run are in `runs/`.
