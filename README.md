@@ -108,7 +108,7 @@ OpenROAD, yosys-abc, KLayout's Python module (named by `PYTHON_EXE` or
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run, which `.ci/run` calls (model tests, the sign-off's bench, coverage and mutant checks, both layouts' flow through placement, equivalence, the early sign-off of three configurations side by side and the project checks), 19 min 10 s on a clean clone of 49306b3 |
+| `make test` | the CI run, which `.ci/run` calls (model tests, the sign-off's bench, coverage and mutant checks, both layouts' flow through placement, equivalence, the early sign-off of three configurations side by side and the project checks), 15 min 34 s on a clean clone of 2f119af |
 | `make signoff` | from a clean checkout to GDS and the hand-off views of both layouts (`build/backend/final/`, `build/compact/backend/final/`), the four whole sign-off runs and the project checks |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the release bars, with nothing open |
 | `make LAYOUT=compact <target>` | a target of the release 4.0 derivative (such as `views`), built into `build/compact/` from the same netlist |
