@@ -831,5 +831,6 @@ report latency of every configuration, counted from the occasion's last
 channel beat with ``m_axis_tready`` held high, and the figures table gives
 the measured one of the largest configuration. Back-pressure on the
 report stream delays the next hypothesis's search once the report unit
-holds one hypothesis, so a long stall lengthens the latency by the stall
-and never loses results. Configuration traffic never moves the schedule.
+holds one hypothesis. It lengthens the latency by at most the
+number of cycles in which ``m_axis_tvalid`` is high and ``m_axis_tready``
+low, and never loses results. Configuration traffic never moves the schedule.

@@ -123,6 +123,8 @@ has I in ``tdata[32r+15:32r]`` and Q in ``tdata[32r+31:32r+16]``, both
 16-bit two's complement. A configuration beat holds two 64-bit descriptor
 words, the even one in ``tdata[63:0]``. A header holds the 16-bit occasion
 number in ``tdata[15:0]``. ``tlast`` is read on configuration beats only.
+Channel beats, headers and reserved beats are taken one per cycle while
+nothing ahead of them waits.
 
 A beat of reserved type is accepted and discarded, whatever its ``tdata``,
 ``tlast`` and ``tuser[9:0]``. It is not counted, does not end a
@@ -148,10 +150,12 @@ n div 32 and port n mod 32.
   configuration (see Configuration), gives a report of one header beat with
   the flags and nothing else. So does a clean occasion whose configuration
   has no candidates (both counts zero).
-* Processing of a clean occasion starts at its 512th beat. From then on
-  channel beats and headers are held off (``s_axis_tready`` falls once they
-  reach the input) until the last beat of its report has transferred.
-  Configuration beats ahead of them still flow.
+* Processing of a clean occasion starts at its 512th beat. From the ending
+  beat of every occasion, header-only ones included, channel beats and
+  headers are held off until the last beat of its report has transferred,
+  and at most two of them are taken (into the beat register and the skid
+  buffer) before ``s_axis_tready`` falls. Configuration beats ahead of them
+  still flow.
 * Only a header opens an occasion. Channel beats that arrive while no
   occasion is open (after reset, after an occasion has ended, or a 513th
   beat) are accepted and discarded, without being counted, written or
@@ -285,9 +289,12 @@ to 15 with layer 0 before layer 1 in each subband. A block with no
 candidates is not sent. The arithmetic of codes and metrics is given in the
 specification, SINR and codes.
 
-A hypothesis's block leaves as soon as its search ends. The report latency of
-a configuration is given in the specification, Schedule, and is the same on
-every run of that configuration.
+A hypothesis's block leaves as soon as its search ends. Back-pressure
+lengthens the latency by at most the number of cycles in which
+``m_axis_tvalid`` is high and ``m_axis_tready`` low. A header-only report
+has no Schedule figure, and leaves a few cycles after its ending beat. The
+report latency of a configuration is given in the specification, Schedule,
+and is the same on every run of that configuration.
 
 Reset
 -----

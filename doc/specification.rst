@@ -196,8 +196,8 @@ A precoder word holds, for each beam-port *b* (0 to 7), an amplitude code
 in bits 6b+2:6b and a phase code in bits 6b+5:6b+3. Bits 63:48 are ignored.
 The candidate list of hypothesis *h* holds in bits 3i+2:3i the rank-1
 codebook entry of its candidate *i*, and in bits 24+3i+2:24+3i the rank-2
-codebook entry of its candidate *i* (*i* from 0 to 7). Candidates keep their
-list position as their index in the report.
+codebook entry of its candidate *i* (*i* from 0 to 7). Bits 63:48 are
+ignored. Candidates keep their list position as their index in the report.
 
 Notation
 --------
@@ -492,10 +492,16 @@ list position.
 Numerical range
 ---------------
 
-The formats hold the SINR to within one code of a floating-point
+On the draws below, the SINR stays within one code of a floating-point
 evaluation while the interference-to-noise ratio (INR) per Rx stays at or
-below about 12 dB. Beyond that the error grows. Three narrowings cause it,
-and the table below separates them.
+below about 12 dB. Other channels give errors of 2 and 3 codes at these
+INRs, for about one code in 20,000. The INR per Rx is the co-users'
+received power per Rx antenna, averaged over the antennas, subbands and
+hypotheses, over sigma\ :sup:`2`. The reference code is
+round(80 log10 SINR) + 160, clamped to 0 to 511, of the MMSE SINR computed
+in floating point from the same G and expanded coefficients. Beyond 12 dB
+the error grows. Three narrowings cause it, and the table below separates
+them.
 
 We measure the error on eight random draws (seed 31), each with two
 hypotheses of three co-users and four rank-1 and two rank-2 candidates, and

@@ -90,7 +90,7 @@ Open weaknesses:
 - Releases 2.0 and 2.1 keep their SRAM clock lead of 110 to 138 ps at SS.
 - Branch coverage and the locked bench's mutant scores are close to their bars. Survivors 93 and 105 (unit gates held open) are caught only by the clock-gating bench, which does not count at a release.
 - Three mutants that no input reaches are argued in `tb/README.rst` and checked by `make check-survivors`.
-- Accuracy falls at strong interference, to 4 codes of error at 22 dB INR and 45 at 32 dB (specification, Numerical range).
+- Accuracy falls at strong interference, to 4 codes of error at 22 dB INR and 45 at 32 dB. At 12 dB INR and below, some channels give errors of 2 and 3 codes, for about one code in 20,000 (specification, Numerical range).
 - Release 1.1's saturation flag marks only part of the large errors, and a clear flag bounds nothing above about 22 dB.
 - The sign-off proves release 1.1's final netlist against release 1.0's synthesized netlist with the ECO's patch, not a fresh synthesis.
 - The view check treats the abstract's obstructions as whole-block blockages and reads only the GDS outline.
