@@ -346,7 +346,8 @@ equiv-final: $(BACKEND_DIR)/equiv/pass
 
 # The checks of the final layout are also seen to fail on damaged copies of it.
 test-final-checks: views
-	BACKEND_DIR=$(BACKEND_DIR) SIGNOFF_RUN=$(SPEED_RUN) python3 -m pytest -q tests/test_check_clock.py tests/test_check_views.py
+	BACKEND_DIR=$(BACKEND_DIR) SIGNOFF_RUN=$(SPEED_RUN) LIMITS_PERIOD=$(LIMITS_PERIOD) SPEED_PERIOD=$(SPEED_PERIOD) \
+	  python3 -m pytest -q tests/test_check_clock.py tests/test_check_views.py
 
 # A whole sign-off runs for over an hour, so every command and Python module that one of its steps
 # uses is looked for first.

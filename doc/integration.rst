@@ -16,12 +16,7 @@ release 3.0's, and so are its views' names. Release 4.0 signs it off at
 983.04 MHz (1,017.25 ps), and release 4.1 signs the same layout off at
 1228.8 MHz (813.80 ps), so a top may run it at either clock, as it may
 release 3.0's part. ``make LAYOUT=compact views`` writes its views into
-``build/compact/backend/final/``. The functional constraints come at both
-clocks, ``crombec_csi_func.sdc`` at 1,017.25 ps and
-``crombec_csi_func_1228.sdc`` at 813.80 ps. The models and the shift-mode
-constraints serve both, since none of their arcs depends on the period (a
-model written at 1,017.25 ps differed from the one at 813.80 ps only in
-the sixth digit of its minimum period).
+``build/compact/backend/final/``, with the same files as release 3.0's.
 
 .. list-table:: Outline and pins of the derivative (run 14)
    :header-rows: 1
@@ -160,9 +155,11 @@ function, outline, pins, pin order and latency in cycles, so the top's
 floorplan takes it as it is. One layout serves both clocks: it is signed
 off at 813.80 ps and at 1,017.25 ps (983.04 MHz), and a top may run it at
 either. The views that ``make views`` builds carry the arcs of that layout.
-The functional constraints set 813.80 ps, and ``CLOCK_PERIOD=1017.25`` in
-the environment sets the other period for a top that times at 983.04 MHz.
-The arcs do not depend on the period, so the same models serve both.
+The functional constraints come at both clocks, ``crombec_csi_func.sdc`` at
+1,017.25 ps and ``crombec_csi_func_1228.sdc`` at 813.80 ps. The models and
+the shift-mode constraints serve both, since none of their arcs depends on
+the period (a model written at 1,017.25 ps differed from the one at
+813.80 ps only in the sixth digit of its minimum period).
 
 The SRAMs are now clocked from a branch of their own and lead the registers
 by 37 to 40 ps at SS, against 110 to 138 ps in releases 2.0 and 2.1, so the block's
@@ -399,8 +396,8 @@ Hand-off views
        them
      - flat timing, with the netlist (one file serves every corner)
    * - ``crombec_csi_func.sdc``, ``crombec_csi_shift.sdc``
-     - the block's own constraints of each mode (the derivative adds
-       ``crombec_csi_func_1228.sdc`` at 813.80 ps)
+     - the block's own constraints of each mode, the functional ones at
+       1,017.25 ps (``crombec_csi_func_1228.sdc`` at 813.80 ps)
      - flat timing, and the budgets below
    * - ``crombec_csi_func_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models of the functional mode

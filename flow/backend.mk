@@ -102,11 +102,10 @@ gds: $(BACKEND_FINAL)/$(DESIGN_TOP).gds
 # Each Liberty view (one mode at one corner, named MODE_CORNER) and each mode's constraints come
 # from a session of their own.
 $(eval $(call content_stamp,views,$(BACKEND_DIR)/9_final.odb $(BACKEND_FINAL)/$(DESIGN_TOP).spef $(BACKEND_COMMON) \
-  constraints/shift.sdc flow/views.tcl \
-  $(if $(LAYOUT_SETTINGS),$(SIGNOFF_CONFIG))))
-# The derivative's functional constraints are handed off at both clocks that it is signed off at.
-# The models serve both, since no arc of theirs depends on the period.
-ifneq ($(LAYOUT_SETTINGS),)
+  constraints/shift.sdc flow/views.tcl $(SIGNOFF_CONFIG)))
+# Each layout's functional constraints are handed off at both clocks that it is signed off at:
+# its configuration's period, and the speed grade's 813.80 ps under a name of their own. The models
+# serve both, since no arc of theirs depends on the period.
 VIEW_EXTRA_SDC := func_1228
 HANDOFF += $(BACKEND_FINAL)/$(DESIGN_TOP)_func_1228.sdc
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.sdc: export CLOCK_PERIOD := $(LIMITS_PERIOD)
@@ -115,7 +114,6 @@ $(BACKEND_FINAL)/$(DESIGN_TOP)_func_1228.sdc: private THREADS := $(VIEW_THREADS)
 $(BACKEND_FINAL)/$(DESIGN_TOP)_func_1228.sdc: $(STAMP_DIR)/views.sum
 	VIEW=constraints VIEW_MODE=func VIEW_NAME=func_1228 VIEW_CORNER=SS FLOW_DIR=$(BACKEND_DIR) \
 	  $(call run_layout,flow/views.tcl,$(BACKEND_LOGS)/views_func_1228.log)
-endif
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: private THREADS := $(VIEW_THREADS)
 $(BACKEND_FINAL)/$(DESIGN_TOP)_%.lib: $(STAMP_DIR)/views.sum
 	VIEW=model VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) FLOW_DIR=$(BACKEND_DIR) \
@@ -159,7 +157,8 @@ check-views: views
 	$(KLAYOUT_PYTHON) scripts/check_views.py --views $(BACKEND_FINAL) --top $(DESIGN_TOP) --def $(BACKEND_DIR)/9_final.def \
 	  --tech-lef $(firstword $(CELL_LEFS)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --liberty ,$(SYNTH_LIBERTY)) \
 	  --clock-handoff $(CLOCK_HANDOFF) $(addprefix --period func=,$(VIEW_PERIODS)) --slack-table $(VIEW_PORT_SLACK) \
-	  $(addprefix --extra-sdc ,$(VIEW_EXTRA_SDC)) $(addprefix --signoff ,$(VIEW_SIGNOFF_RUNS))
+	  $(addprefix --extra-sdc ,$(VIEW_EXTRA_SDC)) --sdc-period func=$(LIMITS_PERIOD) --sdc-period func_1228=$(SPEED_PERIOD) \
+	  $(addprefix --signoff ,$(VIEW_SIGNOFF_RUNS))
 
 # PORT SLACK BESIDE THE SIGN-OFF
 # The view check's slack at each port set beside the sign-off's own, functional mode at SS, from the

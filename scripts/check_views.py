@@ -1187,6 +1187,15 @@ def check_sdc(views, arguments, name):
     return problems, summary if problems else summary + ", no unmatched name"
 
 
+def check_sdc_period(views, name, expected):
+    found = read_sdc(views["dir"] / f"{views['top']}_{name}.sdc")["period"]
+    if expected is None:
+        return [f"clock period {found:g} ps, and no period is given for {name} (--sdc-period)"], ""
+    if abs(found - expected) > 0.001:
+        return [f"clock period {found:g} ps, where {expected:g} ps is due"], ""
+    return [], f"clock period {found:g} ps"
+
+
 def check_gds(views, arguments):
     header = def_header(arguments.def_file)
     try:
@@ -1279,6 +1288,9 @@ def main():
                         help="a further clock period of a mode at which its port budgets are held, besides the SDC's")
     parser.add_argument("--extra-sdc", action="append", default=[], metavar="NAME",
                         help="a further constraints file TOP_NAME.sdc of the views for the SDC check")
+    parser.add_argument("--sdc-period", action="append", default=[], metavar="NAME=PS",
+                        help="the clock period that the constraints file TOP_NAME.sdc must carry; every functional "
+                             "file needs one")
     parser.add_argument("--slack-table", type=pathlib.Path,
                         help="file for each port's setup slack at SS and hold slack at SS and FF (tab-separated)")
     parser.add_argument("--signoff", action="append", default=[], type=pathlib.Path,
@@ -1294,6 +1306,13 @@ def main():
             parser.error(f"--period {entry}: expected MODE=PS with a mode of {', '.join(MODES)}")
         periods.setdefault(mode, []).append(float(value))
     arguments.period = periods
+    sdc_periods = {}
+    for entry in arguments.sdc_period:
+        name, _, value = entry.partition("=")
+        if not name or not re.fullmatch(r"[0-9]+(\.[0-9]*)?", value):
+            parser.error(f"--sdc-period {entry}: expected NAME=PS")
+        sdc_periods[name] = float(value)
+    arguments.sdc_period = sdc_periods
     if arguments.signoff and arguments.no_signoff_comparison:
         parser.error("--signoff and --no-signoff-comparison exclude each other")
     selected = CHECKS if arguments.only is None else tuple(arguments.only.split(","))
@@ -1369,6 +1388,10 @@ def main():
             futures = {name: pool.submit(check_sdc, views, arguments, name) for name in names}
             for name in names:
                 passed &= run_check(f"sdc {name}", futures[name].result)
+        for name in names:
+            if name.split("_")[0] == "func" or name in arguments.sdc_period:
+                passed &= run_check(f"sdc {name} period", check_sdc_period, views, name,
+                                    arguments.sdc_period.get(name))
 
     if "gds" in selected:
         if arguments.tech is None:

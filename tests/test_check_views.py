@@ -137,6 +137,36 @@ def test_budget_at_a_further_period(built_views):
     assert "check arcs shift_SS: PASS" in result.stdout
 
 
+@pytest.fixture(scope="module")
+def due_periods():
+    periods = {name: os.environ.get(variable) for name, variable in (("func", "LIMITS_PERIOD"),
+                                                                   ("func_1228", "SPEED_PERIOD"))}
+    missing = [variable for variable, value in zip(("LIMITS_PERIOD", "SPEED_PERIOD"), periods.values()) if not value]
+    if missing:
+        pytest.fail(f"{' and '.join(missing)} not set: give the periods that the functional constraints carry")
+    return {name: float(value) for name, value in periods.items()}
+
+
+def test_handed_off_constraints_carry_their_periods(built_views, due_periods):
+    views = {"dir": built_views, "top": TOP}
+    for name, period in due_periods.items():
+        assert check_views.check_sdc_period(views, name, period) == ([], f"clock period {period:g} ps")
+
+
+def test_functional_constraints_at_the_speed_grade_period_fail(tmp_path, built_views, due_periods):
+    # The functional file written at the speed grade's period in place of the configuration's own.
+    folder = damaged_copy(tmp_path, built_views, f"{TOP}_func.sdc", [
+        (r"(create_clock [^\n]*-period )[\d.]+", rf"\g<1>{due_periods['func_1228']:g}"),
+    ])
+    problems, _ = check_views.check_sdc_period({"dir": folder, "top": TOP}, "func", due_periods["func"])
+    assert problems == [f"clock period {due_periods['func_1228']:g} ps, where {due_periods['func']:g} ps is due"]
+
+
+def test_functional_constraints_without_a_due_period_fail(built_views):
+    problems, _ = check_views.check_sdc_period({"dir": built_views, "top": TOP}, "func", None)
+    assert len(problems) == 1 and "no period is given for func " in problems[0]
+
+
 def test_missing_clock_handoff_fails(tmp_path, built_views):
     result = run_check(built_views, "arcs", handoff=tmp_path / "absent.json")
     assert result.returncode == 1, result.stdout
