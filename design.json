@@ -46,13 +46,13 @@
       "+test=backpressure +seed=1",
       "+test=config_errors,bit35_window",
       "+test=order_errors,reserved_beats",
-      "+test=repeated,noise_zero",
-      "+test=saturation",
+      "+test=repeated,noise_zero,saturation",
       "+test=stall,reserved_stall",
       "+test=reset_traffic",
       "+test=reset_min",
       "+test=reserved_idle,reserved_reset",
-      "+test=small +case=low_amplitudes"
+      "+test=small +case=low_amplitudes",
+      "+test=small +case=config_to_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -182,8 +182,9 @@ bank. The bank layout is given in the specification, Descriptor bank.
 * Configuration words wait in a write buffer and reach the descriptor memory
   in cycles that processing leaves free, so configuration traffic never
   moves the schedule. The buffer holds four words (two beats). While it is
-  full the next configuration beat waits in the input skid buffer and
-  ``s_axis_tready`` falls, so no word is lost. A header is taken only once the buffer is empty, so a swap always
+  full the next configuration beat waits in the beat register and
+  ``s_axis_tready`` is low, so no word is lost and no beat is taken behind
+  it. A header is taken only once the buffer is empty, so a swap always
   sees the whole packet.
 
 A packet may arrive at any time, during processing included. It never

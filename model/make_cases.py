@@ -13,7 +13,7 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from .arith import bitlen, narrow, rshift_round
-from .descriptor import Bank, bank_image, precoder_codes, precoder_word
+from .descriptor import PACKET_BEATS, Bank, bank_image, precoder_codes, precoder_word
 from .engine import (PORTS, RX, SUBBANDS, beam_transform, covariance, expand, factor, item_gram,
                      subband_factors)
 from .schedule import LANES_RANGE, report_latency
@@ -805,6 +805,66 @@ def reserved_reset(rng):
         model.run(beats[:event.index + 1], events[:n])
         check(model.reserved_seen, f"reserved_reset: no reserved beat is pending at the reset after {event.index}")
     return beats, events
+
+
+# CONFIGURATION UP TO THE 512TH BEAT
+
+def last_beat_waits(length):
+    """Whether the last of length configuration beats, sent back to back into the empty write
+    buffer, has to wait for room. The buffer holds two beats and writes one word a cycle while no
+    occasion is processed, and beats past the 32nd are not written."""
+    count = 0
+    words = 0
+    for beat in range(length):
+        waited = False
+        while True:
+            room = count < 2
+            pop = False
+            if count:
+                words = (words + 1) % 2
+                pop = words == 0
+            count += int(room and beat < PACKET_BEATS) - int(pop)
+            if room:
+                break
+            waited = True
+    return waited
+
+
+@case
+def config_to_end(rng):
+    words = random_bank(rng, 2, 1, 2, 1, sigma2=80000)
+    occasion = occasion_source(rng, words)
+
+    # The last beat of each run waits for the write buffer, and the 512th beat is offered
+    # behind it
+    runs = ((configuration_beats(words)[:3], CONFIG_ERROR),
+            (configuration_beats(words), 0),
+            (configuration_beats(words, length=34)[:33], CONFIG_ERROR),
+            (configuration_beats(words, length=33), CONFIG_ERROR))
+    beats = configuration_beats(words)
+    plain = configuration_beats(words)
+    plan = []
+    ends = []
+    for number, (run, flags) in enumerate(runs, start=1):
+        check(last_beat_waits(len(run)),
+              f"config_to_end: the last of {len(run)} configuration beats ahead of [{number}] finds room")
+        body = occasion(number)
+        beats += body[:-1] + run
+        ends.append(len(beats))
+        beats += body[-1:]
+        plain += body
+        plan.append((number, flags))
+
+    reports = PortModel().run(beats)
+    check_plan("config_to_end", reports, plan)
+    check([report.end_index for report in reports] == ends, "config_to_end: an occasion ends elsewhere")
+
+    # The runs change the header flags alone
+    for report, alone in zip(reports, PortModel().run(plain)):
+        check(list(report.bank.words) == words, f"config_to_end: occasion {report.occasion} used another bank")
+        check(report.words[0] & ~CONFIG_ERROR == alone.words[0] and report.words[1:] == alone.words[1:],
+              f"config_to_end: the runs changed the report of {report.occasion}")
+    return beats
 
 
 # LOW AMPLITUDES

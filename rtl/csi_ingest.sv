@@ -61,12 +61,16 @@ module csi_ingest (
   logic         beat_valid_next;
   logic [11:0]  beat_user_next;
   logic         config_beat;        // a configuration beat in the beat register
+  logic         config_beat_next;
+  logic         config_stall_next;
+  logic [1:0]   buffer_count_next;
 
   assign take      = s_axis_tvalid & s_axis_tready;
   assign beat_free = ~beat_valid | beat_done;
   assign skid_next = ~beat_free & (skid_valid | take);
   assign beat_valid_next = ~reset & (beat_free ? (skid_valid | take) : beat_valid);
   assign beat_user_next = skid_valid ? skid_user : s_axis_tuser;
+  assign config_beat_next = beat_free ? (skid_valid | take) && beat_user_next[11:10] == TYPE_CONFIG : config_beat;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -76,18 +80,21 @@ module csi_ingest (
     end else begin
       beat_valid <= beat_valid_next;
       skid_valid <= skid_next;
-      if (beat_free) begin
-        config_beat <= (skid_valid | take) && beat_user_next[11:10] == TYPE_CONFIG;
-      end
+      config_beat <= config_beat_next;
     end
   end
 
-  // s_axis_tready drops at the first edge that samples rst_n low.
+  // s_axis_tready drops at the first edge that samples rst_n low. It is also low while the beat
+  // register holds a configuration beat that the full write buffer cannot take. A beat taken
+  // behind it would leave the beat register a cycle late, and an occasion's 512th beat would move
+  // the schedule.
+  assign config_stall_next = config_beat_next & (buffer_count_next == 2'd2);
+
   always_ff @(posedge clk) begin
     if (reset || !rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= ~skid_next;
+      s_axis_tready <= ~skid_next & ~config_stall_next;
     end
   end
 
@@ -112,7 +119,6 @@ module csi_ingest (
   logic       unit_clk;
   logic       unit_enable;
   logic       buffer_empty;
-  logic [1:0] buffer_count_next;
   logic       occasion_end_next;
   logic       config_error_next;
 

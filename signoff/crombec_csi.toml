@@ -107,6 +107,11 @@ fails = "bench"
 patch = "tests/faults/bit35_old_event.patch"
 fails = "bench"
 
+# The input's hold behind a configuration beat that waits for the write buffer, caught by the bench.
+[[fault]]
+patch = "tests/faults/config_beat_ready.patch"
+fails = "bench"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

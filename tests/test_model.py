@@ -479,7 +479,7 @@ RELEASE_2_1_EXPECTED = {
 
 # Cases added since release 2.1. Their files have no release digest, and make_cases --check holds
 # them to the model.
-NEW_CASES = ("low_amplitudes",)
+NEW_CASES = ("low_amplitudes", "config_to_end")
 
 
 def test_expected_reports_equal_release_2_1():
