@@ -233,7 +233,7 @@ TEST_THREADS ?= 4
 
 .PHONY: model-test bench signoff-ci checks check-latency check-vt-mix check-reset-x \
         check-scan-shift check-pin-table check-gate-enables check-bench-runs check-survivors \
-        test-survivors test-checks test signoff
+        test-survivors test-checks test-eco-scripts test signoff
 
 # MODEL
 model-test:
@@ -286,8 +286,13 @@ checks: check-latency check-reset-x check-bench-runs check-survivors check-vt-mi
 test-checks: $(FLOW_DIR)/5_place.v
 	python3 -m pytest -q tests/test_check_latency.py tests/test_check_vt_mix.py \
 	  tests/test_check_reset_x.py tests/test_check_scan_shift.py tests/test_gen_pin_table.py \
-	  tests/test_compare_abstracts.py tests/test_eco_netlist.py tests/test_power_table.py \
-	  tests/test_eco_route.py tests/test_check_gate_enables.py tests/test_check_bench_runs.py
+	  tests/test_compare_abstracts.py tests/test_power_table.py \
+	  tests/test_check_gate_enables.py tests/test_check_bench_runs.py
+
+# The scripts of release 1.1's functional ECO and release 2.1's metal-only ECO. The present layouts
+# are built from the RTL and need neither, so these tests run outside CI and make signoff.
+test-eco-scripts:
+	python3 -m pytest -q tests/test_eco_netlist.py tests/test_eco_route.py
 
 # CONTINUOUS INTEGRATION
 test: model-test signoff-ci ci-flow ci-compact ci-early checks test-checks test-survivors
