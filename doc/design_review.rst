@@ -28,7 +28,8 @@ compact derivative at 983.04 MHz, and rows D5 to D7 were found by its runs
 (run 14). Rows G1 to G4 are the cases worked through for release 4.1's
 plan, the derivative signed off at 1228.8 MHz on its own layout with the
 models' hold side checked, and the rows after them were found by its runs
-(run 15).
+(run 15). Rows H1 and H2 were found in release 4.1 and are fixed in release
+4.2, which lays out both parts again from the mended RTL (runs 16 and 17).
 
 .. list-table::
    :header-rows: 1
@@ -690,3 +691,28 @@ models' hold side checked, and the rows after them were found by its runs
        counted from the late insertion would read at FF. Listed as an open
        weakness.
      - the view check's hold comparison, which names both ports' figures
+   * - H1
+     - With the write buffer full, a configuration beat waits in the beat
+       register while ``s_axis_tready`` stays high, so the port takes the
+       next beat into the skid buffer. Three configuration beats, a whole
+       packet or a cut packet of up to 33 beats sent right before a 512th
+       channel beat make that beat leave the beat register two cycles after
+       its handshake, and the report latency reads 6,836 cycles where the
+       Schedule gives 6,835 (three lanes).
+     - high
+     - ``s_axis_tready`` is also registered low for the cycles in which the
+       beat register will hold a configuration beat that the full buffer
+       cannot take, so no beat is taken behind it. Both layouts are built
+       again from the mended RTL.
+     - bench case ``config_to_end`` (latency against the model at three to
+       six lanes), planted fault ``config_beat_ready``
+   * - H2
+     - Release 3.0's hand-off wrote ``crombec_csi_func.sdc`` at 813.80 ps,
+       because only the derivative's views took the configuration's period.
+       Its ``rst_n`` and scan budgets were 406.9 ps in place of 508.6 ps,
+       and no functional constraints at 983.04 MHz were handed off.
+     - medium
+     - Both layouts write ``crombec_csi_func.sdc`` at 1,017.25 ps and
+       ``crombec_csi_func_1228.sdc`` at 813.80 ps.
+     - the view check's clock period of every functional constraints file,
+       which fails on release 4.1's file of release 3.0

@@ -7,14 +7,28 @@ SRAM macros inside. The channel estimator abuts its west edge and the UCI
 multiplexer its east edge. We give here what the modem top needs beyond the
 port list in the interface document.
 
+Release 4.2
+-----------
+
+Release 4.2 lays out both parts again, release 3.0's and the compact
+derivative, from RTL in which ``s_axis_tready`` also stays low while a
+configuration beat waits for the full write buffer (interface document,
+Configuration). Configuration beats sent right before a 512th channel beat
+then no longer move the schedule, so the report latency of a configuration
+is its Schedule figure on every run. Outlines, pins, pin order, function and
+the latency in cycles are unchanged, and so are the views' names. Each part
+now hands off its functional constraints at both clocks. The clock
+insertion, port budgets and power below are the new layouts' (runs 16 and
+17), and a top must take them in place of release 4.1's.
+
 Releases 4.0 and 4.1: the compact derivative
 --------------------------------------------
 
 Release 4.0 adds a second part, ``crombec_csi`` in a smaller outline. Its
 function, ports, pin sides, pin layers, pin order and latency in cycles are
 release 3.0's, and so are its views' names. Release 4.0 signs it off at
-983.04 MHz (1,017.25 ps), and release 4.1 signs the same layout off at
-1228.8 MHz (813.80 ps), so a top may run it at either clock, as it may
+983.04 MHz (1,017.25 ps), and release 4.1 at 1228.8 MHz (813.80 ps) as
+well, so a top may run it at either clock, as it may
 release 3.0's part. ``make LAYOUT=compact views`` writes its views into
 ``build/compact/backend/final/``, with the same files as release 3.0's.
 
@@ -48,7 +62,7 @@ The pins keep their order along each edge, so a top that routes to release
 abstract blocks the whole outline on M1 to M7 and the supply straps on
 M8.
 
-.. list-table:: Clock of the derivative at the ``clk`` pin, functional mode, at both clocks (run 14's layout, release 4.1's parasitics)
+.. list-table:: Clock of the derivative at the ``clk`` pin, functional mode, at both clocks (run 17)
    :header-rows: 1
 
    * - Corner
@@ -57,29 +71,29 @@ M8.
      - SRAM lead on the mean
      - Mean with the constraints' BUFx4 on ``clk``
    * - SS
-     - 226.0 to 252.4 ps (240.2)
-     - 26.3 ps
-     - 34.8 to 39.8 ps
-     - 262.5 ps
+     - 210.5 to 246.0 ps (230.5)
+     - 35.5 ps
+     - 36.5 to 42.7 ps
+     - 254.3 ps
    * - TT
-     - 170.0 to 196.3 ps (181.8)
-     - 26.4 ps
-     - 31.2 to 35.1 ps
-     - 195.5 ps
+     - 157.4 to 190.0 ps (174.9)
+     - 32.6 ps
+     - 30.9 to 35.9 ps
+     - 189.5 ps
    * - FF
-     - 138.3 to 165.2 ps (149.5)
-     - 26.9 ps
-     - 29.2 to 33.2 ps
-     - 158.6 ps
+     - 127.7 to 160.6 ps (144.1)
+     - 32.9 ps
+     - 28.7 to 33.3 ps
+     - 153.7 ps
 
-The insertion is about 20 ps longer than release 3.0's at SS, since the
-tree is placed and routed at higher density. It does not depend on the
-period, so the top balances to the same figures at either clock. At FF the SRAM inputs keep at
-least 10.7 ps of hold slack. As for release 3.0, the hand-off file
+The insertion is about 10 ps longer than release 3.0's part's at SS, since
+the tree is placed and routed at higher density. It does not depend on the
+period, so the top balances to the same figures at either clock. At FF the
+SRAM inputs keep at least 18.1 ps of hold slack. As for release 3.0, the hand-off file
 ``crombec_csi_clock.json`` holds these figures and the models' clock tree
 paths equal them within 2 ps.
 
-.. list-table:: Port budgets of the derivative at both clocks and what each leaves inside the block, SS (run 15)
+.. list-table:: Port budgets of the derivative at both clocks and what each leaves inside the block, SS (run 17)
    :header-rows: 1
 
    * - Ports
@@ -91,43 +105,44 @@ paths equal them within 2 ps.
      - in
      - 460 / 460
      - 323.8 / 527.3
-     - 307.4 (``s_axis_tuser[11]``)
+     - 302.0 (``s_axis_tuser[11]``)
    * - ``s_axis_tready``
      - out
      - 460 / 460
      - 323.8 / 527.3
-     - 139.1
+     - 140.0
    * - ``m_axis_*`` outputs
      - out
      - 410 / 410
      - 373.8 / 577.3
-     - 243.0 (``m_axis_tdata[4]``)
+     - 240.8 (``m_axis_tdata[51]``)
    * - ``m_axis_tready``
      - in
      - 410 / 410
      - 373.8 / 577.3
-     - 332.5
+     - 265.7
    * - ``rst_n``, ``scan_in``
      - in
      - 406.9 / 508.6
      - 376.9 / 478.6
-     - 291.5 (``scan_in[5]``)
+     - 275.3 (``rst_n``)
    * - ``scan_out``
      - out
      - 406.9 / 508.6
      - 376.9 / 478.6
-     - 195.1
+     - 216.4 (``scan_out[4]``)
 
-At 813.80 ps the worst input keeps 16.4 ps (``s_axis_tuser[11]``), and
-``m_axis_tready`` 41.3 ps. That input crosses the die to the report north
-of ``u_hd`` and uses 74 ps more than in release 3.0's part. The worst
-output keeps 130.8 ps. At 1,017.25 ps the worst port keeps 187.1 ps
-(``scan_in[5]``) and the worst stream input 219.9 ps. The sign-off reads
-these ports with more margin (``s_axis_tuser[11]`` +32.0 ps and
-``m_axis_tready`` +50.5 ps at 813.80 ps, run 15). At 813.80 ps the models
-read every stream input 8.8 to 27.6 ps below the sign-off and every output
-10.3 to 12.4 ps below it, and ``rst_n`` 3.4 ps above it, within the
-14.8 ps of the clock port's driver that the sign-off counts.
+At 813.80 ps the worst input keeps 21.8 ps (``s_axis_tuser[11]``, whose
+path ends at the ``s_axis_tready`` register), and ``m_axis_tready``
+108.1 ps. The worst output keeps 133.0 ps. At 1,017.25 ps the worst port
+keeps 203.3 ps (``rst_n``) and the worst stream input 225.3 ps. The
+sign-off reads the worst input with more margin (+29.9 ps at 813.80 ps,
+run 17, the derivative's worst path at that clock). ``make LAYOUT=compact
+port-slack`` sets the models' setup slack beside the sign-off's, port by
+port: the models read every port 2.9 to 47.5 ps below the sign-off, and
+two inputs (``s_axis_tuser[10]`` and ``s_axis_tvalid``) lie beyond the
+16.5 ps of the clock port's driver that the sign-off counts, on the safe
+side.
 
 .. list-table:: Power of the derivative, ``workload`` run at TT (estimates, SRAMs from their figures)
    :header-rows: 1
@@ -137,15 +152,16 @@ read every stream input 8.8 to 27.6 ps below the sign-off and every output
      - Sequential and clock tree
      - Table by unit
    * - 983.04 MHz
-     - 34.81 mW (goal 40, run 14)
-     - 10.03 mW (goal 16)
-     - ``make LAYOUT=compact power-table``, ``runs/power/r14_compact.rst``
+     - 34.39 mW (goal 40, run 17)
+     - 9.78 mW (goal 16)
+     - ``make LAYOUT=compact power-table``, ``runs/power/r17_compact.rst``
    * - 1228.8 MHz
-     - 39.59 mW (goal 50, run 15)
-     - 12.53 mW (goal 20)
-     - ``make LAYOUT=compact power-table-1228``, ``runs/power/r15_compact_1228.rst``
+     - 39.05 mW (goal 50, run 17)
+     - 12.22 mW (goal 20)
+     - ``make LAYOUT=compact power-table-1228``, ``runs/power/r17_compact_1228.rst``
 
-At 1228.8 MHz the static IR drop is 0.57% per rail (run 15).
+The static IR drop is 0.57% at 983.04 MHz and 0.68% at 1228.8 MHz, on the
+worst rail (run 17).
 
 Release 3.0
 -----------
@@ -163,10 +179,10 @@ the period (a model written at 1,017.25 ps differed from the one at
 
 The SRAMs are now clocked from a branch of their own and lead the registers
 by 37 to 40 ps at SS, against 110 to 138 ps in releases 2.0 and 2.1, so the block's
-insertion fell by about 100 ps and 97 hold buffers now sit at SRAM inputs.
+insertion fell by about 100 ps and 126 hold buffers now sit at SRAM inputs.
 A top balanced to release 2.1's insertion must take the figures below.
 
-.. list-table:: Clock of release 3.0 at the ``clk`` pin, functional mode (run 13's layout, release 4.1's parasitics)
+.. list-table:: Clock of release 3.0's part at the ``clk`` pin, functional mode (run 16)
    :header-rows: 1
 
    * - Corner
@@ -175,32 +191,30 @@ A top balanced to release 2.1's insertion must take the figures below.
      - SRAM lead on the mean
      - Mean with the constraints' BUFx4 on ``clk``
    * - SS
-     - 203.2 to 235.5 ps (219.9)
-     - 32.3 ps
-     - 36.5 to 39.8 ps
-     - 242.3 ps
+     - 203.5 to 233.1 ps (220.8)
+     - 29.6 ps
+     - 37.5 to 40.4 ps
+     - 244.1 ps
    * - TT
-     - 152.3 to 179.2 ps (165.6)
-     - 27.0 ps
-     - 28.9 to 34.0 ps
-     - 179.5 ps
+     - 151.4 to 177.5 ps (166.4)
+     - 26.1 ps
+     - 29.9 to 33.8 ps
+     - 180.6 ps
    * - FF
-     - 123.1 to 148.0 ps (135.2)
-     - 24.9 ps
-     - 24.2 to 30.3 ps
-     - 144.5 ps
+     - 122.3 to 148.7 ps (136.4)
+     - 26.3 ps
+     - 25.9 to 30.2 ps
+     - 145.7 ps
 
 The insertion is measured at the ``clk`` pin with no driving cell, as the
 top's own driver will stand there, late and with the constraints' 5% OCV.
 The constraints' BUFx4 adds about 22 ps at SS; the sign-off and the clock
 check's own figures count it, and the hand-off does not. ``crombec_csi_clock.json`` holds these figures for every corner and
 mode, and the timing models' clock tree paths equal them within 2 ps. At
-FF the SRAM inputs keep at least 11.4 ps of hold slack. Release 4.1 times
-these figures on the sign-off's own parasitics, which moved the mean
-insertion by less than 1 ps and the SRAM lead by up to 4 ps against
-release 4.0's notes.
+FF the SRAM inputs keep at least 10.7 ps of hold slack. The figures are
+timed on the sign-off's own parasitics.
 
-.. list-table:: Port budgets at both clocks and what each leaves inside the block, SS (run 13's layout, release 4.1's views)
+.. list-table:: Port budgets of release 3.0's part at both clocks and what each leaves inside the block, SS (run 16)
    :header-rows: 1
 
    * - Ports
@@ -212,41 +226,40 @@ release 4.0's notes.
      - in
      - 460 / 460
      - 323.8 / 527.3
-     - 269.0 (``s_axis_tuser[10]``)
+     - 290.4 (``s_axis_tuser[11]``)
    * - ``s_axis_tready``
      - out
      - 460 / 460
      - 323.8 / 527.3
-     - 143.7
+     - 153.7
    * - ``m_axis_*`` outputs
      - out
      - 410 / 410
      - 373.8 / 577.3
-     - 236.3 (``m_axis_tdata[3]``)
+     - 244.8 (``m_axis_tdata[2]``)
    * - ``m_axis_tready``
      - in
      - 410 / 410
      - 373.8 / 577.3
-     - 258.5
+     - 272.8
    * - ``rst_n``, ``scan_in``
      - in
      - 406.9 / 508.6
      - 376.9 / 478.6
-     - 267.5 (``rst_n``)
+     - 288.6 (``rst_n``)
    * - ``scan_out``
      - out
      - 406.9 / 508.6
      - 376.9 / 478.6
-     - 222.0
+     - 255.8 (``scan_out[1]``)
 
 What is left inside is the period less the 30 ps setup uncertainty and the
 budget. An input uses its setup arc plus the mean insertion, and an output
 its clock-to-output arc less the mean insertion, so at 813.80 ps the worst
-input keeps 54.8 ps and the worst output 137.5 ps (``make check-views``).
-Release 3.0's views gave the outputs' clock-to-output without the OCV
-derate. Release 4.1's views carry it and are timed on the sign-off's own
-parasitics, so the outputs use 18 to 23 ps more than release 3.0's notes
-gave, and the inputs differ by at most 4.2 ps.
+input keeps 33.4 ps and the worst output 121.2 ps (``make check-views``).
+The worst input's path ends at the ``s_axis_tready`` register, and the
+sign-off reads it at +40.2 ps. At 1,017.25 ps the worst port keeps
+190.0 ps (``rst_n``).
 
 .. list-table:: Power, ``workload`` run at TT (estimates, SRAMs from their figures)
    :header-rows: 1
@@ -256,13 +269,13 @@ gave, and the inputs differ by at most 4.2 ps.
      - Sequential and clock tree
      - Table by unit
    * - 983.04 MHz
-     - 34.51 mW (goal 40)
-     - 9.87 mW (goal 16)
-     - ``make power-table``, ``runs/power/r13.rst``
+     - 34.61 mW (goal 40)
+     - 9.97 mW (goal 16)
+     - ``make power-table``, ``runs/power/r16.rst``
    * - 1228.8 MHz
-     - 39.21 mW (goal 50)
-     - 12.33 mW (goal 20)
-     - ``make power-table-1228``, ``runs/power/r13_1228.rst``
+     - 39.33 mW (goal 50)
+     - 12.45 mW (goal 20)
+     - ``make power-table-1228``, ``runs/power/r16_1228.rst``
 
 Release 2.1
 -----------
@@ -439,13 +452,13 @@ block. An input then keeps the early insertion less its hold constraint
 and the uncertainty, and an output its shortest clock-to-output less the
 early insertion and the uncertainty. ``make check-views`` requires every
 port to keep a positive figure at SS and FF, and compares it with the
-sign-off's own hold slack at that port. No model reads more than 2.7 ps
-above the sign-off after the input driver, and every port but
-``s_axis_tuser[10]`` and ``s_axis_tuser[11]`` is within 2.0 ps below it.
-Those two read 5.0 to 14.0 ps below the sign-off, which is the safe side,
-and the cause is not known.
+sign-off's own hold slack at that port. After the input driver, every
+model at FF reads within 0.4 ps above and 2.2 ps below the sign-off. At SS
+release 3.0's part reads within 0.9 ps above and 2.7 ps below it, and the
+derivative's inputs read 0.7 to 8.8 ps below it (``s_axis_tuser[11]`` the
+furthest), on the safe side, for a cause not known.
 
-.. list-table:: Worst hold slack of the functional models from the early insertion (release 4.1's views)
+.. list-table:: Worst hold slack of the functional models from the early insertion
    :header-rows: 1
 
    * - Layout
@@ -454,18 +467,18 @@ and the cause is not known.
      - Output at SS
      - Input at FF
      - Output at FF
-   * - release 3.0 (run 13)
-     - 185.9 / 115.3 ps
-     - 43.5 ps (``s_axis_tdata[89]``)
-     - 90.7 ps (``m_axis_tdata[44]``)
-     - 13.4 ps (``m_axis_tready``)
-     - 44.5 ps (``m_axis_tdata[44]``)
-   * - derivative (run 14)
-     - 203.8 / 127.7 ps
-     - 42.8 ps (``rst_n``)
-     - 89.5 ps (``m_axis_tdata[41]``)
-     - 15.8 ps (``s_axis_tdata[60]``)
-     - 43.4 ps (``m_axis_tdata[31]``)
+   * - release 3.0's part (run 16)
+     - 186.5 / 116.2 ps
+     - 41.7 ps (``s_axis_tdata[19]``)
+     - 96.5 ps (``m_axis_tdata[60]``)
+     - 10.0 ps (``s_axis_tdata[82]``)
+     - 47.7 ps (``m_axis_tdata[60]``)
+   * - derivative (run 17)
+     - 194.6 / 122.6 ps
+     - 53.2 ps (``scan_in[4]``)
+     - 96.9 ps (``s_axis_tready``)
+     - 21.9 ps (``s_axis_tuser[6]``)
+     - 50.5 ps (``s_axis_tready``)
 
 The SRAM Liberty views are typical-only and carry a 10% derate, so every
 timing figure on a path through a macro is an estimate. The SRAMs' power
@@ -475,8 +488,8 @@ estimates, so the power and IR drop figures are estimates too.
 Figures
 -------
 
-These are the figures that the top needs from release 3.0's layout (run
-13). The clock's figures are in Release 3.0 above and in the clock hand-off
+These are the figures that the top needs from release 3.0's part (run
+16). The clock's figures are in Release 3.0 above and in the clock hand-off
 file.
 
 .. list-table::
@@ -486,27 +499,27 @@ file.
      - Value
      - Source
    * - static IR drop, VDD, at 983.04 and 1228.8 MHz
-     - 0.53% (3.73 mV) and 0.59% (4.15 mV) in the block, so 1.47% and 1.41%
+     - 0.52% (3.67 mV) and 0.58% (4.07 mV) in the block, so 1.48% and 1.42%
        left to the top
-     - run 13, sign-off
+     - run 16, sign-off
    * - static IR drop, VSS, at 983.04 and 1228.8 MHz
-     - 0.47% (3.27 mV) and 0.53% (3.68 mV) in the block
-     - run 13, sign-off
+     - 0.46% (3.23 mV) and 0.51% (3.58 mV) in the block
+     - run 16, sign-off
    * - power at TT, ``workload`` run, at 983.04 and 1228.8 MHz
-     - 34.51 mW and 39.21 mW, of which 19.26 mW and 20.20 mW in the SRAMs
-     - run 13, sign-off
+     - 34.61 mW and 39.33 mW, of which 19.25 mW and 20.18 mW in the SRAMs
+     - run 16, sign-off
    * - scan chains 0 to 3
      - 1,923 flops each, output inverted
-     - run 13, scan check
+     - run 16, scan check
    * - scan chains 4 to 7
      - 1,922 flops each, output in phase with the input
-     - run 13, scan check
+     - run 16, scan check
    * - report latency, largest configuration
      - 64,327 cycles (52.3 us at 1228.8 MHz, 65.4 us at 983.04 MHz)
-     - run 13, bench
+     - run 16, bench
    * - pin positions
      - table under Pins
-     - run 13, abstract equal to release 1.1's
+     - run 16, abstract equal to release 1.1's
 
 Pins
 ----

@@ -1460,9 +1460,9 @@ B and C, 148 of solver drain, 55,088 of phase D and 15 for the last report
 block, 64,327 in all. Four lanes would meet the bound with room but add
 about 12,000 cells inside the fixed outline; they were not needed.
 
-Release 3.0's RTL is frozen at commit f7cd2ce, the RTL of runs 10 to 13.
-With the clock tree of run 12 the view check passes every port at both
-periods, so no capture stage was added ahead of the ingest's skid logic
+The RTL is frozen at commit c527c2a, the RTL of runs 16 and 17 and of
+both parts. With the clock tree of run 12 the view check passes every port
+at both periods, so no capture stage was added ahead of the ingest's skid logic
 and the latency by phase stays release 2.1's. A later RTL change names the
 report, review row or failing test that calls for it.
 
@@ -1497,11 +1497,11 @@ Compact derivative
 ------------------
 
 Release 4.0 adds a second part in a smaller outline. It is release 3.0's
-design: the same RTL (frozen at f7cd2ce), the same synthesized netlist,
+design: the same RTL, the same synthesized netlist,
 bench and case files, and the same ports, pin sides and pin order. Only the
 floorplan differs, so the reports and the latency in cycles are release
 3.0's. Release 4.0 signs the derivative off at 983.04 MHz, and release 4.1
-signs the same layout off at 1228.8 MHz (813.80 ps) as well, so both parts
+at 1228.8 MHz (813.80 ps) as well, so both parts
 are offered at both clocks. Each clock has its own configuration with the
 derivative's outline goal of at most 31,000 um\ :sup:`2`, and the 1228.8 MHz
 one carries the speed grade's goals of release 3.0. Release 3.0's layout

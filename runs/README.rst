@@ -234,3 +234,21 @@ sign-off run. Area is the placed standard-cell area without macros.
      - 0
      - 12,423
      - r15_compact_1228.rst
+   * - 16, release 4.2, release 3.0's part from the mended RTL
+     - whole sign-off at both periods (SIGNOFF PASS, recorded)
+     - -5.2 placed, +22.9 flow at 813.80 ps; +30.2 at 813.80 ps, +191.3 at 1,017.25 ps (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 12,465
+     - r16_r17_ingest_mend.rst
+   * - 17, release 4.2, the derivative from the mended RTL
+     - whole sign-off at both periods (SIGNOFF PASS, recorded)
+     - -9.0 placed, +27.9 flow at 813.80 ps; +29.9 at 813.80 ps, +206.2 at 1,017.25 ps (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 12,417
+     - r16_r17_ingest_mend.rst

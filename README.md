@@ -11,77 +11,84 @@ block is a flat ASAP7 hard macro with one clock at 983.04 MHz, three
 multiply-accumulate lanes and eight SRAM macros. Release 3.0 also signs the
 same layout off at 1228.8 MHz as a speed grade, and a derivative in a
 smaller outline is signed off at both clocks (releases 4.0 and 4.1).
+Release 4.2 lays out both parts again from the mended RTL.
 
-![Routed layout of release 3.0, run 13](runs/r13_routed.png)
+![Routed layout of release 3.0's part, run 16](runs/r16_routed.png)
 
 ## Targets
 
-Both release 3.0 columns are one layout, and both derivative columns are
-another: the same netlist in a smaller outline (release 4.0 at 983.04 MHz,
-release 4.1 at 1228.8 MHz).
+Both columns of release 3.0's part are one layout (run 16), and both
+derivative columns are another (run 17): the same netlist in a smaller
+outline.
 
 | Target | Limit or goal | 3.0 at 983.04 MHz | 3.0 at 1228.8 MHz | Derivative at 983.04 MHz | Derivative at 1228.8 MHz |
 |---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, run 13 | PASS, run 13 | PASS, run 14 | PASS, run 15 |
-| Clock period | 1017.25 ps (speed grade 813.80 ps) | 1017.25 ps, run 13 | 813.80 ps, run 13 | 1017.25 ps, run 14 | 813.80 ps, run 15 |
-| Setup WNS at SS, 5% OCV, both modes | ≥ 0 | +213.2 ps, run 13 | +23.5 ps, run 13 | +196.7 ps, run 14 | +19.2 ps, run 15 |
-| Hold WNS at SS, TT and FF | ≥ 0 | +7.7 ps (FF), run 13 | +7.7 ps (FF), run 13 | +8.7 ps (FF), run 14 | +8.7 ps (FF), run 15 |
-| Power, workload at TT (estimate) | ≤ 40 mW (≤ 50 mW at 1228.8 MHz) | 34.51 mW, run 13 | 39.21 mW, run 13 | 34.81 mW, run 14 | 39.59 mW, run 15 |
-| Sequential plus clock-tree power | ≤ 16 mW (≤ 20 mW at 1228.8 MHz) | 9.87 mW, run 13 | 12.33 mW, run 13 | 10.03 mW, run 14 | 12.53 mW, run 15 |
-| Static IR drop per rail | ≤ 2% | 0.53%, run 13 | 0.59%, run 13 | 0.51%, run 14 | 0.57%, run 15 |
-| Die area | ≤ 35,476 um² (derivative ≤ 31,000 um²) | 35,475.5 um², run 13 | 35,475.5 um², run 13 | 30,929.1 um², run 14 | 30,929.1 um², run 15 |
-| Outline, pins and pin order | release 1.1's (release 3.0) | 0 differences, run 13 | 0 differences, run 13 | pins 0 differences in its own outline, run 14 | the same layout, run 14 |
-| Port budgets in the timing models, worst input, output | slack ≥ 0 | +211.1 and +256.7 ps, run 13 | +54.8 and +137.5 ps, run 13 | +187.1 and +283.6 ps, run 14 | +16.4 and +130.8 ps, run 15 |
-| Hold in the timing models at FF, worst input, output | ≥ 0, at most 3 ps above the sign-off | +13.4 and +44.5 ps, run 13 | the same, run 13 | +15.8 and +43.4 ps, run 14 | the same, run 15 |
-| Report latency, largest configuration, 3 lanes | ≤ 70,000 cycles | 64,327, run 13 | 64,327, run 13 | 64,327, run 14 | 64,327, run 15 |
-| SLVT share of placed cells | ≤ 35% | 14.5%, run 13 | 14.5%, run 13 | 15.4%, run 14 | the same layout, run 14 |
-| Cells, synthesized and placed | no limit | 72,424 and 79,018, run 13 | 72,424 and 79,018, run 13 | 72,424 and 79,431, run 14 | 72,424 and 79,431, run 15 |
-| Scan | full scan, 8 chains | 8 chains of 1,922 to 1,923 flops, run 13 | the same, run 13 | 8 chains of 1,921 to 1,922 flops, run 14 | the same, run 14 |
-| Line and branch coverage | ≥ 90%, 90% | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 13 | 96.0%, 92.0%, run 14 | 96.0%, 92.0%, run 15 |
-| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 13 | 28 of 30, 17 of 20, run 14 | 28 of 30, 17 of 20, run 15 |
-| Planted faults caught | all | 11 of 11, run 13 | none planted, run 13 | 11 of 11, run 14 | none planted, run 15 |
-| Final netlist against the RTL | equivalent | EQUIVALENT, run 13 | the same netlist, run 13 | EQUIVALENT, run 14 | the same netlist, run 14 |
+| Whole sign-off run | SIGNOFF PASS | PASS, run 16 | PASS, run 16 | PASS, run 17 | PASS, run 17 |
+| Clock period | 1017.25 ps (speed grade 813.80 ps) | 1017.25 ps | 813.80 ps | 1017.25 ps | 813.80 ps |
+| Setup WNS at SS, 5% OCV, both modes | ≥ 0 | +191.3 ps | +30.2 ps | +206.2 ps | +29.9 ps |
+| Hold WNS at SS, TT and FF | ≥ 0 | +6.7 ps (FF) | +6.7 ps (FF) | +10.7 ps (FF) | +10.7 ps (FF) |
+| Power, workload at TT (estimate) | ≤ 40 mW (≤ 50 mW at 1228.8 MHz) | 34.61 mW | 39.33 mW | 34.39 mW | 39.05 mW |
+| Sequential plus clock-tree power | ≤ 16 mW (≤ 20 mW at 1228.8 MHz) | 9.97 mW | 12.45 mW | 9.78 mW | 12.22 mW |
+| Static IR drop per rail | ≤ 2% | 0.52% | 0.58% | 0.57% | 0.68% |
+| Die area | ≤ 35,476 um² (derivative ≤ 31,000 um²) | 35,475.5 um² | 35,475.5 um² | 30,929.1 um² | 30,929.1 um² |
+| Outline, pins and pin order | release 1.1's (release 3.0) | 0 differences | the same layout | pins 0 differences in its own outline | the same layout |
+| Port budgets in the timing models, worst input, output | slack ≥ 0 | +190.0 and +222.9 ps | +33.4 and +121.2 ps | +203.3 and +262.2 ps | +21.8 and +133.0 ps |
+| Hold in the timing models at FF, worst input, output | ≥ 0, at most 3 ps above the sign-off | +10.0 and +47.7 ps | the same | +21.9 and +50.5 ps | the same |
+| Report latency, largest configuration, 3 lanes | ≤ 70,000 cycles | 64,327 | 64,327 | 64,327 | 64,327 |
+| SLVT share of placed cells | ≤ 35% | 14.0% | the same layout | 17.6% | the same layout |
+| Cells, synthesized and placed | no limit | 72,665 and 79,865 | the same | 72,665 and 79,527 | the same |
+| Scan | full scan, 8 chains | 8 chains of 1,922 to 1,923 flops | the same | 8 chains of 1,921 to 1,922 flops | the same |
+| Line and branch coverage | ≥ 90%, 90% | 96.0%, 92.1% | 96.0%, 92.1% | 96.0%, 92.1% | 96.0%, 92.1% |
+| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 |
+| Planted faults caught | all | 12 of 12 | none planted | 12 of 12 | none planted |
+| Final netlist against the RTL | equivalent | EQUIVALENT | the same netlist | EQUIVALENT | the same netlist |
 
 Power, IR drop and the timing through the SRAMs rest on typical-only SRAM
-views and per-macro power figures, so they are estimates. The model figures
-come from release 4.1's views of each layout (on the sign-off's own
-parasitics, with the clock-to-output derates). The hand-off figures (clock
-insertion, skew, power by unit) are in the integration notes, sections
-Release 3.0 and Releases 4.0 and 4.1.
+views and per-macro power figures, so they are estimates. The figures come
+from the recorded sign-off runs 16 and 17 and the project checks of
+`make signoff SIGNOFF_FLAGS=--record` at commit 6a90bc0. The 983.04 MHz
+control figure counts the clock-gating bench, which a release leaves out.
+The hand-off figures (clock insertion, skew, power by unit) are in the
+integration notes, sections Release 3.0 and Releases 4.0 and 4.1.
 
 ## Status
 
-Release 4.1 is signed off. A clean `make signoff SIGNOFF_FLAGS=--release`
-of commit 2f119af built both layouts and gave SIGNOFF PASS in all four
-configurations, with every project check passing and `signoff/pending`
-empty (`runs/release_4.1.rst`). Every figure above comes from that rebuild
-and equals the recorded figures of runs 13 to 15.
+Release 4.2 lays out both parts from the RTL of commit c527c2a, whose
+ingest no longer lets configuration beats right before a 512th channel beat
+move the schedule (design review, H1), and hands off each part's
+functional constraints at both clocks (H2). Runs 16 and 17 gave SIGNOFF
+PASS in all four configurations with every project check passing, and
+`signoff/pending` is empty (`runs/r16_r17_ingest_mend.rst`). The clean
+release rebuild of release 4.2 has not run yet, so release 4.1
+(`runs/release_4.1.rst`) stays the signed-off release, with the schedule
+fault that H1 describes.
 
-- Release 3.0's block (`signoff/crombec_csi.toml`,
-  `signoff/crombec_csi_1228.toml`) keeps the specification's outline and is
-  signed off at both clocks on run 13's layout. Its RTL is frozen at commit
-  f7cd2ce.
+- Release 3.0's part (`signoff/crombec_csi.toml`,
+  `signoff/crombec_csi_1228.toml`) keeps the specification's outline and
+  its pins, on run 16's layout.
 - The derivative (`signoff/crombec_csi_compact.toml` and
   `signoff/crombec_csi_compact_1228.toml`, names `crombec_csi-compact` and
   `crombec_csi-compact-1228`) is the same netlist in a 207.52 x 149.04 um
   outline sized from its columns' demand (specification, Compact
-  derivative), on run 14's layout. Release 4.0 signed it off at
-  983.04 MHz (`runs/r14_compact_derivative.rst`), and run 15 at 1228.8 MHz
-  with no change to the layout (`runs/r15_compact_1228.rst`).
-- Release 4.1 also fixes two faults of the hand-off views that the models'
-  new hold check found: the outputs' clock-to-output lacked the OCV
-  derates, and the parasitics were not the sign-off's. Neither layout
-  changed.
+  derivative), on run 17's layout.
+- The scripts of release 1.1's functional ECO and release 2.1's metal-only
+  ECO (`flow/functional_eco.tcl`, `flow/eco_branches.tcl`,
+  `flow/eco_load.tcl`, `flow/eco_picture.tcl`, `scripts/eco_netlist.py`,
+  `scripts/eco_route.py`, `scripts/netlist_rename.py`,
+  `scripts/spare_map.py`, `tools/eco21_equiv.mk`) are kept for those
+  releases, which run them at commits 1c3ae12 and 7ee4e99. Neither layout
+  needs them, so they stand outside the build and CI. Their tests run with
+  `make test-eco-scripts`, and pass at commit 6a90bc0.
 
 Open weaknesses:
 
 - Placed timing moves with the placer's seed (-14.5 to +15.6 ps over three seeds, run 09). The seed is pinned.
-- The view check reads input setup arcs at 60 ps of slew, not the driver's, so it reads up to 42.4 ps less input slack than the sign-off at 813.80 ps, and 10.3 to 13.9 ps less at the outputs.
-- The models read the hold of `s_axis_tuser[10]` and `[11]` 5.0 to 14.0 ps below the sign-off (safe side); the cause is not known. The view check's optimistic allowance of 3 ps is met with 0.3 ps to spare (`rst_n` at FF on the derivative, whose 10 fF driver delay is estimated).
+- The view check reads input setup arcs at 60 ps of slew, not the driver's, so it reads up to 64.9 ps less input slack than the sign-off at 813.80 ps (`s_axis_tuser[10]`, run 16), and 11.0 to 14.8 ps less at the outputs (`make port-slack`, runs 16 and 17).
+- The derivative's models read the hold of its inputs at SS up to 8.8 ps below the sign-off (`s_axis_tuser[11]`, safe side, run 17); the cause is not known. The view check's optimistic allowance of 3 ps is met with 2.1 ps to spare (`rst_n` at SS on release 3.0's part, whose driver delay is estimated).
 - The SRAM clock trim's delay cells ran in run 14. Its take-back of a worse round and the tree stage's second pass have run only in scratch tests.
 - The lanes are not held to their bay, and 16% of their cell area lies outside it (run 10). In the derivative 12% lies outside, and search and report stand in the room north of `u_hd` rather than in the east bay (run 14).
 - The derivative's sizing leaves out a pocket of about 380 um² beside `u_hd` (on the safe side), and drops a west column's excess instead of adding it to the lane bay.
-- Release 3.0's M7 to M9 straps end 17 um short of the east edge, where the 21.6 um pitch runs out. The edge is fed through M5 and M6, and the IR check passes (0.53%).
+- Release 3.0's M7 to M9 straps end 17 um short of the east edge, where the 21.6 um pitch runs out. The edge is fed through M5 and M6, and the IR check passes (0.52%, run 16).
 - The `u_hd` request a cycle ahead reads `rst_n` directly.
 - The 418 flops of the lane-side issue copies and the gather register have no power figure of their own.
 - The sign-off's bench build leaves the design's assertions out, so they run only in the project's four-state runs (`make check-bench-runs`, `make check-reset-x`).
@@ -90,11 +97,12 @@ Open weaknesses:
 - Releases 2.0 and 2.1 keep their SRAM clock lead of 110 to 138 ps at SS.
 - Branch coverage and the locked bench's mutant scores are close to their bars. Survivors 93 and 105 (unit gates held open) are caught only by the clock-gating bench, which does not count at a release.
 - Three mutants that no input reaches are argued in `tb/README.rst` and checked by `make check-survivors`.
+- A case cannot hold a single idle cycle, so four or more configuration beats followed by one idle cycle before a 512th beat (which also fills the write buffer then) have no bench case of their own.
 - Accuracy falls at strong interference, to 4 codes of error at 22 dB INR and 45 at 32 dB. At 12 dB INR and below, some channels give errors of 2 and 3 codes, for about one code in 20,000 (specification, Numerical range).
 - Release 1.1's saturation flag marks only part of the large errors, and a clear flag bounds nothing above about 22 dB.
 - The sign-off proves release 1.1's final netlist against release 1.0's synthesized netlist with the ECO's patch, not a fresh synthesis.
 - The view check treats the abstract's obstructions as whole-block blockages and reads only the GDS outline.
-- The flow's own stages time on the layout tool's extraction, which is not the sign-off's; their setup reads about 6 ps below the sign-off's on both layouts.
+- The flow's own stages time on the layout tool's extraction, which is not the sign-off's; their setup reads 7.3 ps (run 16) and 2.0 ps (run 17) below the sign-off's at 813.80 ps.
 - `s_axis_tuser[9]` is reserved and unread, so no timing model has arcs for it.
 - The sign-off's comparison of the synthesized netlist with the RTL rests on random runs for part of the lanes. The project's equivalence runs (`make equiv`, `make equiv-final`) prove it all.
 
