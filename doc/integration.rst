@@ -32,7 +32,7 @@ well, so a top may run it at either clock, as it may
 release 3.0's part. ``make LAYOUT=compact views`` writes its views into
 ``build/compact/backend/final/``, with the same files as release 3.0's.
 
-.. list-table:: Outline and pins of the derivative (run 14)
+.. list-table:: Outline and pins of the derivative (runs 14 and 17)
    :header-rows: 1
 
    * - Item

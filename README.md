@@ -39,16 +39,14 @@ outline.
 | Cells, synthesized and placed | no limit | 72,665 and 79,865 | the same | 72,665 and 79,527 | the same |
 | Scan | full scan, 8 chains | 8 chains of 1,922 to 1,923 flops | the same | 8 chains of 1,921 to 1,922 flops | the same |
 | Line and branch coverage | ≥ 90%, 90% | 96.0%, 92.1% | 96.0%, 92.1% | 96.0%, 92.1% | 96.0%, 92.1% |
-| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 |
+| Mutants caught, all and control | ≥ 85%, 70% | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
 | Planted faults caught | all | 12 of 12 | none planted | 12 of 12 | none planted |
 | Final netlist against the RTL | equivalent | EQUIVALENT | the same netlist | EQUIVALENT | the same netlist |
 
 Power, IR drop and the timing through the SRAMs rest on typical-only SRAM
 views and per-macro power figures, so they are estimates. The figures come
-from the recorded sign-off runs 16 and 17 and the project checks of
-`make signoff SIGNOFF_FLAGS=--record` at commit 6a90bc0. The 983.04 MHz
-control figure counts the clock-gating bench, which a release leaves out.
-The hand-off figures (clock insertion, skew, power by unit) are in the
+from the clean release rebuild of commit d20e40b and equal the recorded
+runs 16 and 17. The hand-off figures (clock insertion, skew, power by unit) are in the
 integration notes, sections Release 3.0 and Releases 4.0 and 4.1.
 
 ## Status
@@ -57,11 +55,12 @@ Release 4.2 lays out both parts from the RTL of commit c527c2a, whose
 ingest no longer lets configuration beats right before a 512th channel beat
 move the schedule (design review, H1), and hands off each part's
 functional constraints at both clocks (H2). Runs 16 and 17 gave SIGNOFF
-PASS in all four configurations with every project check passing, and
-`signoff/pending` is empty (`runs/r16_r17_ingest_mend.rst`). The clean
-release rebuild of release 4.2 has not run yet, so release 4.1
-(`runs/release_4.1.rst`) stays the signed-off release, with the schedule
-fault that H1 describes.
+PASS in all four configurations with every project check passing
+(`runs/r16_r17_ingest_mend.rst`). Release 4.2 is signed off: a clean
+`make signoff SIGNOFF_FLAGS=--release` of commit d20e40b rebuilt both
+layouts equal to runs 16 and 17 and gave SIGNOFF PASS in all four
+configurations, with every project check passing and `signoff/pending`
+empty (`runs/release_4.2.rst`).
 
 - Release 3.0's part (`signoff/crombec_csi.toml`,
   `signoff/crombec_csi_1228.toml`) keeps the specification's outline and
@@ -116,7 +115,7 @@ OpenROAD, yosys-abc, KLayout's Python module (named by `PYTHON_EXE` or
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run, which `.ci/run` calls (model tests, the sign-off's bench, coverage and mutant checks, both layouts' flow through placement, equivalence, the early sign-off of three configurations side by side and the project checks), 15 min 34 s on a clean clone of 2f119af |
+| `make test` | the CI run, which `.ci/run` calls (model tests, the sign-off's bench, coverage and mutant checks, both layouts' flow through placement, equivalence, the early sign-off of three configurations side by side and the project checks), 24 min 30 s on a clean clone of 6a90bc0 beside a whole sign-off run |
 | `make signoff` | from a clean checkout to GDS and the hand-off views of both layouts (`build/backend/final/`, `build/compact/backend/final/`), the four whole sign-off runs and the project checks |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the release bars, with nothing open |
 | `make LAYOUT=compact <target>` | a target of the release 4.0 derivative (such as `views`), built into `build/compact/` from the same netlist |
@@ -140,5 +139,6 @@ release 2.1's.
 - Release 3.0, commit 0fcf475, the 1228.8 MHz speed grade on run 13's layout (`runs/release_3.0.rst`).
 - Release 4.0, commit 98b2f3a, the compact derivative on run 14's layout beside release 3.0 (`runs/release_4.0.rst`).
 - Release 4.1, commit 2f119af, the derivative also at 1228.8 MHz and the models' hold side (`runs/release_4.1.rst`).
+- Release 4.2, commit d20e40b, both parts laid out again from the mended ingest, with the functional constraints at both clocks (`runs/release_4.2.rst`).
 
 The table of runs and the record of each run are in `runs/`.
