@@ -293,9 +293,10 @@ specification, SINR and codes.
 A hypothesis's block leaves as soon as its search ends. Back-pressure
 lengthens the latency by at most the number of cycles in which
 ``m_axis_tvalid`` is high and ``m_axis_tready`` low. A header-only report
-has no Schedule figure, and leaves a few cycles after its ending beat. The
-report latency of a configuration is given in the specification, Schedule,
-and is the same on every run of that configuration.
+has no Schedule figure, and leaves a few cycles after its ending beat, or
+after the report ahead of it when that ends later. The report latency of
+a configuration is given in the specification, Schedule, and is the same on
+every run of that configuration.
 
 Reset
 -----

@@ -494,20 +494,22 @@ Numerical range
 
 On the draws below, the SINR stays within one code of a floating-point
 evaluation while the interference-to-noise ratio (INR) per Rx stays at or
-below about 12 dB. Other channels give errors of 2 and 3 codes at these
-INRs, for about one code in 20,000. The INR per Rx is the co-users'
-received power per Rx antenna, averaged over the antennas, subbands and
-hypotheses, over sigma\ :sup:`2`. The reference code is
-round(80 log10 SINR) + 160, clamped to 0 to 511, of the MMSE SINR computed
-in floating point from the same G and expanded coefficients. Beyond 12 dB
-the error grows. Three narrowings cause it, and the table below separates
-them.
+below about 12 dB. Channels of one to three plane waves per polarization
+give larger errors at the same INR, because their interference gathers in
+some subbands and antennas. About one code in 7,000 is 2 or more codes off
+at 6 dB, and one in 400 at 12 dB, the largest by 8 codes in 24,000 draws.
+The INR per Rx is the co-users' received power per Rx antenna, averaged
+over the antennas, subbands and hypotheses, over sigma\ :sup:`2`. The
+reference code is round(80 log10 SINR) + 160, clamped to 0 to 511, of the
+MMSE SINR computed in floating point from the same G and expanded
+coefficients. Beyond 12 dB the error grows. Three narrowings cause it, and
+the table below separates them.
 
-We measure the error on eight random draws (seed 31), each with two
-hypotheses of three co-users and four rank-1 and two rank-2 candidates, and
-with the noise power set for each INR. That gives 2,048 codes per point,
-each compared with a floating-point evaluation from the same G and
-coefficients. The model test
+We measure the error on eight random draws (seed 31) of independent
+Gaussian channel samples, each with two hypotheses of three co-users and
+four rank-1 and two rank-2 candidates, and with the noise power set for
+each INR. That gives 2,048 codes per point, each compared with a
+floating-point evaluation from the same G and coefficients. The model test
 ``test_code_error_against_interference_to_noise_ratio`` checks the as-built
 row. The other rows widen formats and keep every other narrowing bit-exact:
 

@@ -60,7 +60,8 @@ PASS in all four configurations with every project check passing
 `make signoff SIGNOFF_FLAGS=--release` of commit d20e40b rebuilt both
 layouts equal to runs 16 and 17 and gave SIGNOFF PASS in all four
 configurations, with every project check passing and `signoff/pending`
-empty (`runs/release_4.2.rst`).
+empty (`runs/release_4.2.rst`). Later commits change documents and
+records only.
 
 - Release 3.0's part (`signoff/crombec_csi.toml`,
   `signoff/crombec_csi_1228.toml`) keeps the specification's outline and
@@ -97,7 +98,7 @@ Open weaknesses:
 - Branch coverage and the locked bench's mutant scores are close to their bars. Survivors 93 and 105 (unit gates held open) are caught only by the clock-gating bench, which does not count at a release.
 - Three mutants that no input reaches are argued in `tb/README.rst` and checked by `make check-survivors`.
 - A case cannot hold a single idle cycle, so four or more configuration beats followed by one idle cycle before a 512th beat (which also fills the write buffer then) have no bench case of their own.
-- Accuracy falls at strong interference, to 4 codes of error at 22 dB INR and 45 at 32 dB. At 12 dB INR and below, some channels give errors of 2 and 3 codes, for about one code in 20,000 (specification, Numerical range).
+- Accuracy falls at strong interference, to 4 codes of error at 22 dB INR and 45 at 32 dB. Channels of a few plane waves give errors of 2 to 8 codes at 6 and 12 dB INR, for about one code in 7,000 and one in 400 (specification, Numerical range).
 - Release 1.1's saturation flag marks only part of the large errors, and a clear flag bounds nothing above about 22 dB.
 - The sign-off proves release 1.1's final netlist against release 1.0's synthesized netlist with the ECO's patch, not a fresh synthesis.
 - The view check treats the abstract's obstructions as whole-block blockages and reads only the GDS outline.
